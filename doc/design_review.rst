@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. design_review.rst  Tucana-MIC review findings and their cover
+.. ===========================================================================
+
+================================
+Tucana-MIC design review table
+================================
+
+The plan was reviewed against the statement of work before design work
+began, by working concrete cases through it. Each finding that held is listed
+below with its failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. Runs named here are the testbench runs of the
+verification plan and the flow stages of the floorplan notes.
+
+1 Plan review
+=============
+
+The findings of the plan review are listed below.
+
+=====  ============================================  ========  ================================  ===========================
+Id     Failing case                                  Severity  Fix                               Covered by
+=====  ============================================  ========  ================================  ===========================
+R1     Tiles sized by the stacked SRAMs (44 x 93.6   serious   The tile is sized from its own    Tile floorplan stage; the
+       um) hold 2,389 um2 at 58%, but 22,000 cells             cell area at 58%, and the band    CI floorplan check holds
+       with about 2,000 scan flops need 2,600 to               and outline follow the tiles.     utilization at the
+       2,900 um2, so placement starts at 63 to 70%.                                              floorplan.
+R2     Register groups behind clock gates whose      serious   Each clock gate's enable          Four-state reset
+       enable is low during reset see no edge and              includes its domain's reset.      simulation; bench runs
+       stay unknown.                                                                             from a random start state
+                                                                                                 (both_reset).
+R3     A reset of one domain alone breaks the        serious   Each reset is carried into the    Bench runs core_reset,
+       toggle handshakes: a commit is reported done            other domain, both handshake      apb_reset and both_reset,
+       that never happened, or a readback waits.               ends are held idle while either   with each reset falling in
+                                                               reset is low, and commit and      each pclk cycle of a
+                                                               snapshot answer pslverr while     transfer.
+                                                               the core is in reset.
+R4     A snapshot taken while levels 0 to 3 are      serious   The snapshot is taken in the      Bench run pattern, with
+       being written mixes two windows.                        cycle after a level 3 update.     readback at all 16 request
+                                                                                                 phases, bit-exact.
+R5     The sample path left out the SRAM read        minor     Tables recounted: three           Bench figure latency_cycles
+       cycle and the estimator the tile's raw                  registers between SRAM and        (46); the latency tables of
+       register, leaving one spare cycle.                      tile, L = 35, use at cycle 26.    the design specification.
+R6     An even L puts a read and a write in one      minor     L is odd by construction; the     RTL assertion in every
+       single-port bank; a late estimate would                 tile has a fresh bit per level,   bench run.
+       correct a window with the wrong pair.                   checked at each swap.
+R7     One set applied at the raw window boundary    minor     A change flag travels beside      Bench run commit.
+       reaches the back end in the middle of a                 the delay buffer; the back end
+       delayed window.                                         switches at that flag.
+R8     A level with no valid sample keeps            minor     A level with zero count keeps     Bench run levels.
+       predicting and drifts into saturation.                  its value and rate.
+R9     A zero-wait access right after presetn        minor     pready stays low while the        Bench runs core_reset and
+       ends, or samples arriving while tiles still             synchronized presetn is low;      apb_reset, with an access
+       leave reset, reach logic in reset.                      ingress and tiles leave reset     and a word in the first
+                                                               from the same depth.              cycle after each reset.
+R10    A window ending in idle cycles has its last   minor     Latency counts from the           Bench run pattern (50 of 64
+       symbol earlier than its last cycle.                     window's last cycle, which        valid).
+                                                               holds for any valid pattern.
+R11    The SRAM supplies are M4 stripes inside its   minor     Each SRAM column gets M5          CI unconnected-supply check
+       obstruction with no M5 above them.                      straps with M4 to M5 and M5 to    at placement.
+                                                               M6 connections.
+=====  ============================================  ========  ================================  ===========================
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan found two further cases, both of which held for
+the plan as written. They are listed below.
+
+=====  ============================================  ========  ================================  ===========================
+Id     Failing case                                  Severity  Fix                               Covered by
+=====  ============================================  ========  ================================  ===========================
+R12    Commits written back to back reach the core   serious   The core acknowledges a commit    Bench run commit, with two
+       about 42 cycles apart. The front end applies            only after its change flag has    commits back to back in
+       the second before the first's change flag               passed every tile's back end      mid-traffic; the tile's
+       reaches the back end 39 cycles later, so                (48 cycles after the apply), and  back-end set loads from its
+       windows sliced with the first set are                   the APB bus waits until then.     own front-end copy.
+       re-sliced with the second.
+R13    rst_n falls just before a commit's setup      serious   pready stays low on a commit or   Bench run core_reset, with
+       phase ends. The APB block sees the core                 snapshot until the core           rst_n falling in each pclk
+       reset only two pclk edges later, reports                acknowledges; pslverr is          cycle of a commit and of a
+       success, and the core then starts with the              returned once the synchronized    snapshot.
+       default set. Snapshots have the same gap.               core reset is seen first.
+=====  ============================================  ========  ================================  ===========================
+
+3 Hazards of the specification
+==============================
+
+The specification adds the hazards below. Each is handled as stated.
+
+=====  ============================================  ========  ================================  ===========================
+Id     Failing case                                  Severity  Fix                               Covered by
+=====  ============================================  ========  ================================  ===========================
+S1     The estimate hand-over has no spare cycle:    serious   Fixed depths of estimate,         RTL assertion on the fresh
+       level 3 of E(k) reaches the tile two cycles             pending, difference and offset    bits at every swap, in every
+       before dly_first, and the offsets are ready             registers; the latency table      bench run.
+       in the cycle of the swap.                               fixes each register.
+S2     A clk edge and a pclk edge at one instant     minor     The verification time base        Every bench run; the model
+       make the crossing's outcome depend on the               states that each domain samples   follows the same rule.
+       simulator's order.                                      the other's old value.
+S3     SRAM words that were never written are read   minor     Reads are enabled only for words  Bench run both_reset, from a
+       after a reset and reach the tiles.                      whose valid flag is set, and      random start state.
+                                                               outputs are zero while invalid.
+S4     A core reset shorter than the APB block's     serious   Minimum length of rst_n is four   Bench runs core_reset and
+       synchronizer delay leaves a request toggle              pclk periods and of presetn       both_reset at the minimum
+       that the core sees as new after release.                three.                            lengths.
+S5     The estimator's gains could change in the     minor     The update of window k uses the   Bench run commit.
+       middle of a window's four level updates.                set that sliced window k.
+S6     A mean over a few samples of full-scale       minor     The mean saturates to 16 bits     Bench run levels.
+       error exceeds the estimate range.                       before the innovation.
+=====  ============================================  ========  ================================  ===========================

@@ -1,0 +1,231 @@
+.. ===========================================================================
+.. interface.rst  Tucana-MIC ports and registers
+.. ===========================================================================
+
+==================================
+Tucana-MIC ports and registers
+==================================
+
+This document specifies what is seen at every port and register of
+``tucana_mic`` and ``mic_tile``. Cycle numbers and arithmetic follow the
+design specification.
+
+1 Top ports
+===========
+
+Lane n uses bits [12n+11:12n] of a data bus and [2n+1:2n] of a decision bus.
+Lane 0 is the westmost on both long edges. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output drives 4 fF. The ports of
+``tucana_mic`` are listed below.
+
+==================  =====  ====  =======  ====================================
+Port                Dir    Bits  Edge     Function
+==================  =====  ====  =======  ====================================
+clk                 in     1     north    Core clock, 941.176 ps
+rst_n               in     1     north    Core reset, low, asynchronous assert
+eq_data             in     768   north    Equalized samples, 64 lanes
+eq_valid            in     1     north    Word valid
+fec_data            out    768   south    Corrected samples
+fec_dec             out    128   south    Decisions, 2 bits a lane
+fec_valid           out    1     south    Word valid, eq_valid delayed 46
+pclk                in     1     west     APB clock, 10 ns
+presetn             in     1     west     APB reset, low, asynchronous assert
+psel                in     1     west     APB select
+penable             in     1     west     APB enable
+pwrite              in     1     west     APB write
+paddr               in     12    west     APB byte address
+pwdata              in     32    west     APB write data
+prdata              out    32    west     APB read data
+pready              out    1     west     APB ready
+pslverr             out    1     west     APB error
+scan_en             in     1     east     Scan shift enable
+scan_in             in     40    east     Scan chain inputs
+scan_out            out    40    east     Scan chain outputs
+==================  =====  ====  =======  ====================================
+
+Scan chains 4T to 4T+3 are the four chains of tile ``u_tileT``. Chains 32 to
+38 are the top's own ``clk`` chains and chain 39 its ``pclk`` chain. In the
+RTL the top's own scan outputs are tied low; chains are stitched after
+synthesis.
+
+``fec_data`` and ``fec_dec`` are zero in every cycle in which ``fec_valid``
+is low.
+
+2 Tile ports
+============
+
+Every tile input and output is registered at the tile edge. The ports of
+``mic_tile`` are listed below.
+
+=================  ====  ====  ======  =======================================
+Port               Dir   Bits  Edge    Function
+=================  ====  ====  ======  =======================================
+clk                in    1     north   Core clock
+rst_n              in    1     north   Synchronous reset, low
+tile_index         in    3     west    Tile number T, tied at the top
+raw_data           in    96    north   Raw samples, lanes 8T to 8T+7
+raw_valid          in    1     north   Raw word valid
+raw_last           in    1     north   Raw word at window position 15
+dly_data           in    96    north   Delayed samples
+dly_valid          in    1     north   Delayed word valid
+dly_first          in    1     north   Delayed word at window position 0
+dly_change         in    1     north   First delayed word of a new set
+cfg_threshold      in    36    west    t2, t1, t0 (t0 in bits 11:0)
+cfg_level          in    48    west    Levels 3 to 0 (level 0 in bits 11:0)
+cfg_enable         in    1     west    Canceller enable
+cfg_change         in    1     west    Load strobe for the set
+acc_sum            out   20    west    Window error sum of one level
+acc_count          out   8     west    Window sample count of one level
+acc_valid          out   1     west    Bus valid, four cycles a window
+est_value          in    16    west    Estimate, Q4
+est_level          in    2     west    Level of est_value
+est_valid          in    1     west    Estimate valid
+out_data           out   96    south   Corrected samples
+out_dec            out   16    south   Decisions
+out_valid          out   1     south   Output word valid
+scan_en            in    1     west    Scan shift enable
+scan_in            in    4     west    Scan chain inputs
+scan_out           out   4     west    Scan chain outputs
+=================  ====  ====  ======  =======================================
+
+The tile loads ``cfg_threshold``, ``cfg_level`` and ``cfg_enable`` into its
+front-end set at every edge at which ``cfg_change`` is high or its registered
+reset is active. The top holds the default set on these ports while the core
+is in reset. ``acc_*`` carries level 0 to 3 of one window in four consecutive
+cycles with ``acc_valid`` high, level 0 in cycle 7 of the estimator path.
+``acc_sum`` and ``acc_count`` are zero while ``acc_valid`` is low.
+``out_data`` and ``out_dec`` are zero while ``out_valid`` is low.
+
+3 APB protocol
+==============
+
+The APB port follows the AMBA APB protocol with wait states and error
+response. Outputs are registered. For an ordinary register the APB block
+decodes the setup phase and raises ``pready`` in the first access cycle,
+so the transfer takes two ``pclk`` cycles. ``prdata`` holds read data only in
+the access cycle in which ``pready`` is high and is zero otherwise. ``paddr``
+bits 1 and 0 are ignored.
+
+The APB block is idle between transfers. At a ``pclk`` edge at which
+``psel`` is high, the block is idle and the synchronized ``presetn`` is high,
+it decodes the transfer, usually in its setup phase:
+
+* An ordinary access loads ``pready`` high, with ``pslverr`` and ``prdata``,
+  and performs a write at this edge.
+* A write of COMMIT or SNAPSHOT while the APB view of the core reset is low
+  loads ``pready`` and ``pslverr`` high.
+* Otherwise a write of COMMIT or SNAPSHOT toggles its request and the block
+  waits. At the first later edge at which the synchronized acknowledge equals
+  the request, it loads ``pready`` high (for a snapshot it also loads the
+  ESTIMATE registers). At the first later edge at which the APB view of the
+  core reset is low, it loads ``pready`` and ``pslverr`` high and returns the
+  request to idle.
+
+At the edge at which ``psel``, ``penable`` and ``pready`` are all high the
+transfer completes: ``pready``, ``pslverr`` and ``prdata`` return to zero and
+the block is idle again.
+
+While the synchronized ``presetn`` is low, ``pready`` stays low and no
+transfer is accepted. A transfer whose setup phase falls in that time waits
+and is decoded at the first edge after the release. A transfer that is in
+progress when ``presetn`` falls is lost.
+
+4 Registers
+===========
+
+Registers are 32 bits wide. Fields are right-aligned, and unused bits read
+zero and are ignored on write. The register map is listed below.
+
+=======  ===========  ======  ========  =====================================
+Offset   Name         Access  Reset     Fields
+=======  ===========  ======  ========  =====================================
+0x000    ENABLE       RW      0         [0] canceller enable
+0x004    THRESHOLD0   RW      0xC00     [11:0] t0, two's complement
+0x008    THRESHOLD1   RW      0x000     [11:0] t1
+0x00C    THRESHOLD2   RW      0x400     [11:0] t2
+0x010    LEVEL0       RW      0xA00     [11:0] level 0
+0x014    LEVEL1       RW      0xE00     [11:0] level 1
+0x018    LEVEL2       RW      0x200     [11:0] level 2
+0x01C    LEVEL3       RW      0x600     [11:0] level 3
+0x020    GAIN_VALUE   RW      0x400     [11:0] Gv, Q0.12
+0x024    GAIN_RATE    RW      0x040     [11:0] Gr, Q0.12
+0x028    COMMIT       W       0         Any write hands the set to the core
+0x02C    SNAPSHOT     W       0         Any write takes an estimate snapshot
+0x030    STATUS       R       0         [0] core in reset, as the APB block
+                                        sees it
+0x040    ESTIMATE0    R       0         [15:0] E of level 0 at the snapshot
+0x044    ESTIMATE1    R       0         [15:0] E of level 1
+0x048    ESTIMATE2    R       0         [15:0] E of level 2
+0x04C    ESTIMATE3    R       0         [15:0] E of level 3
+=======  ===========  ======  ========  =====================================
+
+The staging registers (0x000 to 0x024) are the APB block's copy. A write
+changes nothing in the core until a commit. COMMIT, SNAPSHOT and the
+ESTIMATE registers read zero at COMMIT and SNAPSHOT and the snapshot values
+otherwise. Reset values are those of ``presetn``; ``rst_n`` changes no APB
+register.
+
+The response to each kind of access is listed below.
+
+==============================================  =========================  ========
+Access                                          Wait states                pslverr
+==============================================  =========================  ========
+Read or write of a staging register             0                          0
+Read of COMMIT, SNAPSHOT, STATUS, ESTIMATEn     0                          0
+Write of STATUS or ESTIMATEn                    0                          1
+Read or write of an unmapped offset             0                          1
+Write of COMMIT or SNAPSHOT, core running       until acknowledged         0
+Write of COMMIT or SNAPSHOT, core in reset at   0                          1
+the setup phase
+Write of COMMIT or SNAPSHOT, core reset seen    until seen, then 1 cycle   1
+while waiting
+==============================================  =========================  ========
+
+A write that ends with ``pslverr`` changes no register. A COMMIT or
+SNAPSHOT that ends with ``pslverr`` has no effect in the core.
+
+5 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one resource is listed below.
+
+==============================================  ==============================
+Case                                            Outcome
+==============================================  ==============================
+Commit while a window is in the delay buffer    The set applies at the next
+with the previous set                           window boundary at the front
+                                                end and with that window's
+                                                first word at the back end.
+                                                Windows in flight keep their
+                                                set at both ends.
+Second commit right after the first             Cannot overtake: the first is
+                                                acknowledged only after its
+                                                change flag has reached every
+                                                tile's back end, and the APB
+                                                bus is stalled until then.
+Staging write while a commit waits              Cannot happen: the bus is
+                                                stalled.
+Snapshot request against an estimate update     The snapshot is taken after
+                                                the next complete level 3
+                                                update, so it holds one
+                                                window at any request phase.
+Read of ESTIMATEn against a snapshot            Cannot happen: the bus is
+                                                stalled until the copy.
+rst_n falls during a commit or snapshot         pslverr once the APB block
+                                                sees the core reset; the set
+                                                is not applied or the
+                                                snapshot not taken, unless the
+                                                apply or the snapshot edge
+                                                came first.
+rst_n falls after an apply, before the          The apply stands until the
+acknowledge                                     reset clears it to the
+                                                default; pslverr is returned.
+presetn falls during a commit or snapshot       The transfer is lost; the core
+                                                drops the request if it has
+                                                not applied it yet.
+A transfer in the first cycle after presetn     Wait states until the
+ends                                            synchronized presetn is high.
+A word at eq_data in the first cycles after     Words before the sixth edge
+rst_n ends                                      after the rise are dropped
+                                                and never reach fec_data.
+==============================================  ==============================

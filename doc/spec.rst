@@ -1,0 +1,469 @@
+.. ===========================================================================
+.. spec.rst  Tucana-MIC design specification
+.. ===========================================================================
+
+==================================
+Tucana-MIC design specification
+==================================
+
+Tucana-MIC is the multipath interference canceller of one 800G PAM4 optical
+lane. It takes 64 equalized 12-bit samples per cycle at 1.0625 GHz, estimates
+the slowly varying interference beat at each of the four PAM4 levels, and
+subtracts the interpolated beat from every sample before the final slicer.
+It is hardened on ASAP7 as one macro of two levels: the top ``tucana_mic``,
+which holds the six delay-buffer SRAMs, the estimator and every port, and
+eight copies ``u_tile0`` to ``u_tile7`` of the tile ``mic_tile``, hardened
+once. Tile ``u_tileT`` owns lanes 8T to 8T+7.
+
+This document is the plan of record. The ports and registers are specified in
+the interface specification, and the review findings in the design review.
+
+1 Function
+==========
+
+1.1 Data flow
+-------------
+
+Samples arrive as 64 lanes of 12-bit two's complement words with one valid
+bit for the whole word. The top registers each word at its pins and sends it
+two ways: to the delay buffer, and to the tiles as raw samples. A free-running
+counter cuts time into windows of 16 cycles. Window positions count cycles,
+valid or not.
+
+On the raw samples each tile slices every valid sample against three
+thresholds, forms the error against the ideal level of the decision, and sums
+the errors and counts the samples of each level over the window. The top adds
+the eight tiles' sums and counts, forms the mean error of each level and runs
+a steady-state Kalman update of the beat value and rate, one level a cycle.
+The new estimate of each level is broadcast to every tile.
+
+The delay buffer holds each word for L = 35 cycles, so that the symbols of
+window k reach the tiles once the estimate E(k) of that window is known. For
+each delayed sample the tile interpolates the beat of all four levels between
+E(k-1) and E(k), slices the sample with a preliminary decision, subtracts the
+beat that this decision selects, saturates, and slices again. The output is
+the corrected sample and its 2-bit decision on every lane.
+
+1.2 Number formats
+------------------
+
+The formats below are used throughout. Q-notation gives the fraction bits.
+
+=================  ======  ===========  =====================================
+Quantity           Bits    Fraction     Range
+=================  ======  ===========  =====================================
+Sample, level,     12      0            -2048 to 2047, two's complement
+threshold
+Error              13      0            -4095 to 4095
+Tile window sum    20      0            exact, at most 128 samples
+Tile window count  8       0            0 to 128, unsigned
+Reduced sum        23      0            exact, at most 1024 samples
+Reduced count      11      0            0 to 1024, unsigned
+Mean, estimate,    16      4            -2048 to 2047.9375 sample LSB
+beat value
+Beat rate          16      8            per window, -128 to 127.996
+Innovation         17      4            exact
+Gain               12      12           0 to 4095/4096, unsigned
+Interpolated beat  27      14           exact, before rounding
+=================  ======  ===========  =====================================
+
+1.3 Rounding and saturation
+---------------------------
+
+Every narrowing rounds half up, that is toward plus infinity at exactly one
+half, and then saturates to the range of the result. With ``>>>`` an
+arithmetic right shift and ``sat_N`` a clamp to N-bit two's complement, the
+narrowing of a value X by S bits is ``sat_N((X + 2^(S-1)) >>> S)``. Division
+is written out in section 1.5. No other operation narrows.
+
+1.4 Slicing and front end
+-------------------------
+
+A slice of sample x against thresholds t0, t1 and t2 is the count of
+thresholds that x reaches::
+
+   slice(x) = (x >= t0) + (x >= t1) + (x >= t2)
+
+so the decision is 0 to 3 even when the thresholds are not in order. Level 0
+is the lowest. The error of a valid raw sample x is ``e = x - level[slice(x)]``
+(13 bits, exact).
+
+For each window and level the tile forms the sum of the errors and the count
+of the valid samples of its eight lanes whose decision is that level. Invalid
+samples add nothing.
+
+1.5 Estimator
+-------------
+
+For each level the top keeps a value v (Q4) and a rate r (Q8, per window).
+With S the reduced sum and N the reduced count of the level in window k, and
+Gv and Gr the value and rate gains, the update is:
+
+=========================  ==================================================
+Step                       Definition
+=========================  ==================================================
+Mean                       ``m = sat16(floor((32*S + N) / (2*N)))``, the
+                           half-up rounding of 16*S/N, floor toward minus
+                           infinity
+Prediction                 ``vp = sat16(v + ((r + 8) >>> 4))``
+Innovation                 ``i = m - vp`` (17 bits, exact)
+Value                      ``v' = sat16(vp + ((Gv*i + 2048) >>> 12))``
+Rate                       ``r' = sat16(r + ((Gr*i + 128) >>> 8))``
+=========================  ==================================================
+
+A level with N = 0 keeps v and r unchanged (v' = v, r' = r). While the
+estimator's enable is low, v' = 0 and r' = 0 for every level, whatever N is.
+The estimate of the level for window k is E(k) = v'. After a core reset every
+v and r is 0, and each tile holds E = 0 for every level.
+
+1.6 Interpolation, select and subtract
+--------------------------------------
+
+The symbol on global lane n (0 to 63) in the cycle at position c (0 to 15) of
+window k has position p = 64c + n. For level l, with D = E(k) - E(k-1) (17
+bits), the interpolated beat in Q14 is::
+
+   B(l, p) = 1024 * E(k-1) + D * (p + 1)
+
+which is E(k-1) + D(p+1)/1024 in estimate units. Each tile has
+``INTERP_POINTS`` = P interpolation points. Lane i (0 to 7) of tile T uses
+point j = floor(iP/8), whose lane index is the lowest lane of that group,
+i_j = ceil(8j/P), so the beat of every lane of the group is computed at
+p = 64c + 8T + i_j. With P = 8 each lane has its own point.
+
+The preliminary decision of the delayed sample x is d0 = slice(x), with the
+back-end thresholds (section 3.3). The beat of level d0 is rounded to the
+sample scale, ``b = (B(d0, p) + 8192) >>> 14`` (13 bits, -2048 to 2048),
+and the corrected sample is::
+
+   y = enable ? sat12(x - b) : x
+
+with the back-end enable. The output decision is slice(y), with the same
+thresholds. An invalid cycle leaves the output data and decision at zero.
+
+1.7 Sizing parameter
+--------------------
+
+``INTERP_POINTS`` of ``mic_tile`` accepts 2 to 8 and is set as the default of
+the parameter, never overridden at instantiation. Throughput is 64 symbols a
+cycle at every value. The value is chosen from the first synthesis (section 8).
+
+2 Pipeline and latency
+======================
+
+2.1 Cycle reference
+-------------------
+
+Cycles are counted in rising edges of ``clk``. The register that samples
+``eq_data`` at edge t holds that word in cycle t+1; its input register is
+register 1 of the word. A window's last cycle is the cycle whose word sits at
+position 15; latencies of the estimator count from the eq_data cycle of that
+word, which is cycle 0 in the tables below.
+
+2.2 Estimator path
+------------------
+
+The estimator path of window k runs as follows. The cycle is the one in which
+the named register holds the value for level 0; levels 1 to 3 follow one
+cycle apart from the accumulator bus onwards.
+
+======================================================  =======  ===========
+Register                                                Cycle    Unit
+======================================================  =======  ===========
+Input port register (last word of window k)             1        ingress
+Tile raw-sample register                                2        tile
+Slice and error                                         3        tile
+Lane sums by level, first half                          4        tile
+Lane sums by level, whole tile                          5        tile
+Window accumulators (whole window)                      6        tile
+Accumulator bus register, level 0                       7        tile
+Reduction, pairs of tiles                               8        reduce
+Reduction, fours                                        9        reduce
+Reduction, all eight                                    10       reduce
+Estimator stages 1 to 7                                 11-17    kalman
+Estimate register E(k), level 0                         18       kalman
+Broadcast register 1                                    19       top
+Broadcast register 2                                    20       top
+Tile estimate register, level 0                         21       tile
+Tile estimate register, level 3                         24       tile
+Pending estimate and difference, level 3                25       tile
+Interpolation offsets, level 3                          26       tile
+E(k) in use for the first symbol of window k            26       tile
+======================================================  =======  ===========
+
+Each window's accumulators pass the bus in four consecutive cycles, level 0
+first. A window's estimate is in use 26 cycles after its last cycle, against
+the limit of 28.
+
+2.3 Sample path
+---------------
+
+A word that the input register holds in cycle u is written to the delay
+buffer at the edge that ends cycle u and read L = 35 cycles later. The
+registers after the read are as follows.
+
+======================================================  =================
+Register                                                Cycle of the word
+======================================================  =================
+Input port register                                     u
+SRAM read data                                          u + L + 1
+Bank select register                                    u + L + 2
+Distribution register                                   u + L + 3
+Ingress-strip register (tile ``dly_*`` ports)           u + L + 4
+Tile delayed-sample register                            u + L + 5
+Tile interpolation register                             u + L + 6
+Tile subtract register                                  u + L + 7
+Tile re-slice register                                  u + L + 8
+Tile output register (tile ``out_*`` ports)             u + L + 9
+Output port register (``fec_*``)                        u + L + 10
+======================================================  =================
+
+With eq_data sampled at edge t the input register holds the word in cycle
+u = t + 1, so the word leaves at ``fec_*`` in cycle t + L + 11 = t + 46. The
+latency from a symbol at eq_data to its decision at fec_dec is 46 cycles,
+against the limit of 52, for every symbol. ``fec_valid`` is ``eq_valid``
+delayed by the same 46 cycles.
+
+The first symbol of window k is at eq_data 15 cycles before the window's last
+cycle and reaches the tile's delayed-sample register in cycle
+-15 + L + 6 = 26, the cycle at which E(k) is in use. L is odd, so each SRAM
+is written or read in a cycle, never both.
+
+2.4 Estimate hand-over in the tile
+----------------------------------
+
+A broadcast estimate is loaded into the tile's estimate register and, one
+cycle later, into the pending register of its level with its fresh bit set,
+together with the difference to the current estimate of that level. One
+cycle later the interpolation offsets of that level are formed from the
+difference. When the delayed-sample register holds a word with ``dly_first``
+set, the tile moves current to previous and pending to current for every
+level, clears the fresh bits and starts the interpolation of the new window
+from these values. The tile therefore needs level 3 of E(k) at its ``est_*``
+ports at least two cycles before ``dly_first`` of window k is at its
+``dly_*`` ports. An RTL assertion checks at every swap that all four fresh
+bits are set.
+
+3 Configuration
+===============
+
+3.1 Register set
+----------------
+
+The configuration set is the three thresholds, the four levels, the value and
+rate gains and the enable. The APB block holds a staging copy, written by
+software. A write to COMMIT hands the staging copy to the core, which applies
+it at a window boundary. The core leaves every reset with the default set and
+keeps it until the next commit.
+
+=================  ===========================================
+Field              Default
+=================  ===========================================
+Thresholds t0..t2  -1024, 0, 1024
+Levels 0..3        -1536, -512, 512, 1536
+Value gain Gv      1024 (0.25)
+Rate gain Gr       64 (1/64)
+Enable             0
+=================  ===========================================
+
+3.2 Commit
+----------
+
+A commit is a toggle handshake from ``pclk`` to ``clk``. The APB block toggles
+the request at the ``pclk`` edge that ends the setup phase of a COMMIT write,
+and holds ``pready`` low. The core sees the toggle at the second ``clk`` edge
+after it (the edge that loads the synchronizer's second stage). A ``clk`` edge
+at the same instant as the toggling ``pclk`` edge samples the old value. Call
+that edge s. At edge s+1 the core copies the staging set into its own
+next-set register. The staging registers cannot change meanwhile, since the
+APB bus is stalled by ``pready``.
+
+The core applies the set at the first window boundary edge from s+2 on. A window boundary edge is an edge at which the input register
+loads a word at position 0. At that edge the shadow set driving the tiles
+takes the new values, and ``cfg_change`` is set for the following cycle,
+together with the configuration-change flag of that word in the delay
+buffer's flag line. The tile's front end loads the set at the edge after,
+with the word at position 0 in its raw-sample register, so the first window
+sliced with the new set is the one that starts at that boundary.
+
+The tile's back end keeps its own copy of the thresholds and the enable. It
+loads the tile's front-end copy of both when the delayed-sample register holds
+a word with ``dly_change`` set, so each symbol is sliced with one set at both
+ends. The estimator's gains and enable for the update of window k are the
+ones that sliced window k.
+
+The core toggles its acknowledge at the edge 48 cycles after the apply edge,
+once the change flag has passed the delayed-sample register of every tile (40
+cycles after the apply). Until then no other set can be applied, so a second
+commit can never overtake the first in the delay buffer. The APB block's
+synchronizer loads the acknowledge at the second ``pclk`` edge after it. At
+the next ``pclk`` edge the APB block raises ``pready``, and the transfer
+completes with ``pslverr`` low at the edge after that.
+
+3.3 Snapshot
+------------
+
+A write to SNAPSHOT starts a second toggle handshake of the same timing. The
+core sees the request at edge s, as for a commit. The snapshot is taken at the
+first edge after s that ends a cycle in which the estimate register of level
+3 holds a value loaded at the edge before, so a snapshot always holds the four
+levels of one window. At that edge the four estimates are copied into the
+core's snapshot register and the acknowledge toggles. At the ``pclk`` edge
+after the one that loads its synchronizer's second stage, the APB block copies
+the snapshot into its ESTIMATE registers and raises ``pready``.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+=======  ===========  ===========================================
+Clock    Period       Domain
+=======  ===========  ===========================================
+clk      941.176 ps   Data path, estimator, tiles, delay buffer
+pclk     10 ns        APB block, asynchronous to clk
+=======  ===========  ===========================================
+
+In the scan shift mode (``shift``) both clocks run at 10 ns with ``scan_en``
+high. Only two crossings exist, the two toggle handshakes with their data,
+and the two resets carried into the other domain. All go through the
+synchronizer wrapper ``mic_sync`` (two stages).
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core and ``presetn`` the APB block. Each is asserted
+asynchronously and released through a two-stage synchronizer of its own
+domain (``mic_reset_sync``), whose flip-flops are the only ones with an
+asynchronous reset. Every other flip-flop has a synchronous reset or none.
+
+The synchronized core reset is registered twice at the top and reaches every
+tile's ``rst_n`` at the same depth. The tile registers it once more, and the
+top's ingress, window counter and every other core register are reset from a
+register at that same depth. With rst_n rising between two edges, the
+synchronizer releases at the second edge after the rise, and the first word
+that the input register accepts, at position 0 of window 0, is the word
+sampled at the sixth edge after the rise.
+
+The following table states what each reset does.
+
+==================  ========================================================
+Event               Effect
+==================  ========================================================
+rst_n low           Window counter, delay-buffer flags, accumulators,
+                    estimator state, tile estimates and every valid bit are
+                    cleared; the core and tiles take the default set.
+                    ``fec_valid`` is low from the sixth edge after the fall.
+                    Both core ends of both handshakes are held idle. The APB
+                    staging and ESTIMATE registers keep their contents.
+                    COMMIT and SNAPSHOT requests are answered with
+                    ``pslverr`` while the APB block sees the core in reset.
+presetn low         APB registers take their reset values and ``pready`` is
+                    low while the synchronized presetn is low. The core
+                    keeps running with its applied set. A commit or snapshot
+                    not yet applied or taken is dropped, and both handshake
+                    ends are held idle.
+Both                Both of the above.
+==================  ========================================================
+
+The two domains see each other's reset through ``mic_sync``. The APB block
+sees the output of the core's reset synchronizer, and the core sees the output
+of the APB block's. The timing of each view is listed below; "the second edge
+after" an event means the second rising edge strictly after its instant.
+
+============================  ================================================
+Signal                        Timing
+============================  ================================================
+Core reset synchronizer       Low at the fall of rst_n; high after the second
+output                        clk edge after its rise
+Core reset, depth 1 to 3      Registered copies; depth 2 drives the tiles'
+                              rst_n; depth 3 resets every core register of
+                              the top, and the tile's own register of rst_n
+                              is also at depth 3
+APB reset synchronizer        Low at the fall of presetn; high after the
+output                        second pclk edge after its rise
+APB view of the core reset    The core reset synchronizer output after the
+                              second pclk edge after each change
+Core view of the APB reset    The APB reset synchronizer output after the
+                              second clk edge after each change
+============================  ================================================
+
+Every core register of the top, including the core ends of both handshakes,
+is reset synchronously from depth 3. The core ends of both handshakes are
+also held idle while the core view of the APB reset is low. The APB ends are
+held idle while the APB reset synchronizer output is low or the APB view of
+the core reset is low. Held idle means that the request and acknowledge
+toggles and the registers that track them are 0, and no request is pending.
+
+4.3 Minimum reset length
+------------------------
+
+Each reset must stay low long enough for its own synchronous resets to act
+and for the other domain to see it and clear its end of each handshake. The
+minimum lengths, with both clocks running, are as follows.
+
+=========  =======================  =========================================
+Reset      Minimum low time         Reason
+=========  =======================  =========================================
+rst_n      4 ``pclk`` periods       The APB block must see the core reset
+           (40 ns, 43 clk cycles)   through its synchronizer and clear its
+                                    request toggle, and the core's
+                                    synchronizer must carry the cleared
+                                    toggle before release.
+presetn    3 ``pclk`` periods       The core must see it and clear its
+           (30 ns)                  acknowledge toggles before the APB
+                                    synchronizers are released.
+=========  =======================  =========================================
+
+4.4 Clock gating
+----------------
+
+Register groups with a load enable are clocked through ``mic_clock_gate``, a
+wrapper of the ASAP7 integrated clock gate with its test enable on
+``scan_en``. The enable of each gate includes its domain's reset, so a
+synchronous reset always reaches the registers behind it.
+
+5 Valid pattern
+===============
+
+Words are valid on 50 cycles of every 64. The latency limits count from a
+window's last cycle, so they hold for any pattern. The window's estimate is
+formed from whatever valid samples it held. A window with no valid sample at
+some level leaves that level's estimate unchanged. No port has back-pressure.
+
+6 Floorplan
+===========
+
+The macro is a 5:1 rectangle between the equalizer to the north and the FEC
+decoder to the south. Data flows north to south and lanes run west to east.
+
+=====================  ======================================================
+Region                 Contents
+=====================  ======================================================
+Ingress strip (north)  Input port registers by lane, delayed-bus registers
+Band                   APB, T0, C0, T1, T2, T3, C1 with the estimator, T4,
+                       T5, T6, C2, T7, scan ports
+Egress strip (south)   Output port registers by lane, estimator spine
+=====================  ======================================================
+
+Each SRAM column Cj stacks its bank 0 and bank 1 SRAM and holds bits
+256j+255 to 256j (C0 lanes 0 to 21, C1 21 to 42, C2 42 to 63). Tiles are
+sized from their own cell area at 58% utilization. Tile to tile channels are
+at most 12 um. Floorplan figures are derived in the floorplan notes from the
+first synthesis.
+
+7 Power and layers
+==================
+
+Tiles route signals on M1 to M5 and have supply pins on M5. The top routes
+signals on M1 to M7; M8 and M9 carry power only. The static drop limit of 3%
+per rail is shared as 1% in the tile and 2% at the top, with each SRAM taken
+at 2.5 mW. SLVT cells are at most 32% of the cells at each level.
+
+8 Size
+======
+
+The planned size is about 22,000 cells a tile and 17,000 of the top's own,
+about 193,000 in all. The value of ``INTERP_POINTS`` is the one whose first
+synthesis comes nearest 22,000 cells a tile.

@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. verification.rst  Tucana-MIC test plan and vector formats
+.. ===========================================================================
+
+=================================
+Tucana-MIC verification plan
+=================================
+
+The top-level testbench ``tb/tucana_mic_tb.sv`` replays vectors written by
+the reference model and compares every output, cycle by cycle, with the
+model's. The model ``model/tucana_mic.py`` is bit-exact and cycle-exact in
+both clock domains. ``model/gen_cases.py`` writes the vectors into
+tests/cases/. The tile is tested where it stands, inside the top.
+
+1 Time base
+===========
+
+The bench and the model use the same clock edges, in picoseconds, so that
+every crossing resolves identically in both. The edges are listed below.
+
+==========  ===================  ===================  =======================
+Clock       Rising edge n        Falling edge         Inputs driven
+==========  ===================  ===================  =======================
+clk         470 + 941 n          941 (n + 1)          at 941 n, for edge n
+pclk        5250 + 10000 n       250 + 10000 n        at 250 + 10000 n, for
+                                                      edge n
+==========  ===================  ===================  =======================
+
+``rst_n`` changes only at the drive instant of a clk edge and ``presetn``
+only at that of a pclk edge. Where a clk and a pclk edge fall at the same
+instant, a register of either domain samples the value from before the
+other's edge, as nonblocking assignment gives in simulation.
+
+2 Vector files
+==============
+
+All vector files are text, generated, and name their generator in a header
+line that starts with ``#``. The files of one test sit in
+tests/cases/TEST/, beside the shared stimulus.
+
+2.1 Stimulus
+------------
+
+tests/cases/stimulus.hex holds 2048 words, one a line, each 192 hex digits of
+``eq_data[767:0]``, most significant first. Clk cycle n drives word
+n mod 2048. The words are PAM4 symbols at the four default levels, with an
+interference beat that differs by level and drifts over about 1,000 cycles,
+and with noise.
+
+2.2 Core vectors
+----------------
+
+tests/cases/TEST/core.txt has one line for each clk edge n, from 0, with four
+fields separated by spaces:
+
+========  ===================================================================
+Field     Meaning
+========  ===================================================================
+V         ``eq_valid`` driven for edge n (0 or 1)
+R         ``rst_n`` driven at 941 n (0 or 1)
+M         1 if the outputs are checked just before edge n, 0 if not
+C         CRC of the outputs just before edge n, 8 hex digits
+========  ===================================================================
+
+The outputs just before edge n are the values that edge n would capture. The
+CRC is zlib's CRC-32 over the 113 bytes of the 904-bit word
+``{7'b0, fec_valid, fec_dec, fec_data}``, byte i being bits 8i+7 to 8i,
+from byte 0.
+
+2.3 APB vectors
+---------------
+
+tests/cases/TEST/apb.txt holds one line for each transfer or presetn event,
+in order of edge:
+
+==================================================  =========================
+Line                                                Meaning
+==================================================  =========================
+``M presetn V``                                     presetn driven to V at
+                                                    250 + 10000 M
+``M write ADDR DATA WAITS ERR``                     Setup phase sampled at
+``M read ADDR 0 WAITS ERR RDATA``                   pclk edge M; the access
+                                                    phase ends at edge
+                                                    M + 1 + WAITS
+``M write ADDR DATA lost 0``                        A transfer dropped by
+                                                    presetn, which the bench
+                                                    abandons at that event
+==================================================  =========================
+
+ADDR, DATA and RDATA are hex. The bench drives the setup phase for edge M
+and the access phase from edge M + 1, checks that ``pready`` is low at
+edges M + 1 to M + WAITS and high at M + 1 + WAITS, and there checks
+``pslverr`` and, for a read, ``prdata``. Between transfers ``psel``,
+``penable``, ``pwrite``, ``paddr`` and ``pwdata`` are 0.
+
+3 Runs
+======
+
+The bench selects its vectors with ``+test=TEST``. Each run has a watchdog.
+The runs and what each covers are listed below.
+
+=================  ==========================================================
+Run                Covers
+=================  ==========================================================
+workload           Valid on every cycle, commit of an enabled set, steady
+                   state. Prints ``FIGURE symbols_per_cycle`` and
+                   ``FIGURE latency_cycles``.
+pattern            50-of-64 valid pattern, APB programming and readback of
+                   every register, snapshot requests at all 16 window
+                   phases, unmapped and read-only accesses
+commit             Commits in mid-traffic, two commits back to back, enable
+                   off and on, thresholds that change the decisions
+levels             One level absent for many windows then full traffic,
+                   full-scale samples, saturating estimates
+core_reset         rst_n alone in mid-traffic at its minimum length, an
+                   access and a word in the first cycle after it ends, and
+                   rst_n falling in each pclk cycle of a commit and of a
+                   snapshot
+apb_reset          presetn alone in mid-traffic at its minimum length, an
+                   access in the first cycle after it ends, and presetn
+                   falling in each pclk cycle of a commit and of a snapshot
+both_reset         Both resets together at their minimum lengths, from a
+                   random start state, at several offsets between the clocks
+=================  ==========================================================
