@@ -121,12 +121,16 @@ it decodes the transfer, usually in its setup phase:
   core reset is low, it loads ``pready`` and ``pslverr`` high and returns the
   request to idle.
 
+Where both happen at one edge, the core reset wins and ``pslverr`` is
+returned.
+
 At the edge at which ``psel``, ``penable`` and ``pready`` are all high the
 transfer completes: ``pready``, ``pslverr`` and ``prdata`` return to zero and
 the block is idle again.
 
-While the synchronized ``presetn`` is low, ``pready`` stays low and no
-transfer is accepted. A transfer whose setup phase falls in that time waits
+From the first ``pclk`` edge after ``presetn`` falls until the
+synchronized ``presetn`` is high again, ``pready`` stays low and no transfer
+is accepted. A transfer whose setup phase falls in that time waits
 and is decoded at the first edge after the release. A transfer that is in
 progress when ``presetn`` falls is lost.
 
@@ -160,9 +164,8 @@ Offset   Name         Access  Reset     Fields
 =======  ===========  ======  ========  =====================================
 
 The staging registers (0x000 to 0x024) are the APB block's copy. A write
-changes nothing in the core until a commit. COMMIT, SNAPSHOT and the
-ESTIMATE registers read zero at COMMIT and SNAPSHOT and the snapshot values
-otherwise. Reset values are those of ``presetn``; ``rst_n`` changes no APB
+changes nothing in the core until a commit. COMMIT and SNAPSHOT read zero,
+and the ESTIMATE registers read the values of the last snapshot. Reset values are those of ``presetn``; ``rst_n`` changes no APB
 register.
 
 The response to each kind of access is listed below.

@@ -327,8 +327,10 @@ pclk     10 ns        APB block, asynchronous to clk
 
 In the scan shift mode (``shift``) both clocks run at 10 ns with ``scan_en``
 high. Only two crossings exist, the two toggle handshakes with their data,
-and the two resets carried into the other domain. All go through the
-synchronizer wrapper ``mic_sync`` (two stages).
+and the two resets carried into the other domain. The toggles and the resets
+go through the synchronizer wrapper ``mic_sync`` (two stages). The staging
+set and the snapshot cross as held data, loaded only under a synchronized
+toggle while the sending side cannot change them.
 
 4.2 Resets
 ----------
@@ -354,7 +356,7 @@ Event               Effect
 rst_n low           Window counter, delay-buffer flags, accumulators,
                     estimator state, tile estimates and every valid bit are
                     cleared; the core and tiles take the default set.
-                    ``fec_valid`` is low from the sixth edge after the fall.
+                    ``fec_valid`` is low from the fourth edge after the fall.
                     Both core ends of both handshakes are held idle. The APB
                     staging and ESTIMATE registers keep their contents.
                     COMMIT and SNAPSHOT requests are answered with
@@ -389,8 +391,11 @@ Core view of the APB reset    The APB reset synchronizer output after the
                               second clk edge after each change
 ============================  ================================================
 
-Every core register of the top, including the core ends of both handshakes,
-is reset synchronously from depth 3. The core ends of both handshakes are
+Every core register of the top that holds control state, including the core
+ends of both handshakes, is reset synchronously from depth 3. The next-set
+and snapshot registers are loaded only under a handshake and keep their
+contents through a reset, so a snapshot taken before rst_n falls is still
+copied if its acknowledge has already left the core. The core ends of both handshakes are
 also held idle while the core view of the APB reset is low. The APB ends are
 held idle while the APB reset synchronizer output is low or the APB view of
 the core reset is low. Held idle means that the request and acknowledge

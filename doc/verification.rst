@@ -27,7 +27,8 @@ pclk        5250 + 10000 n       250 + 10000 n        at 250 + 10000 n, for
 ==========  ===================  ===================  =======================
 
 ``rst_n`` changes only at the drive instant of a clk edge and ``presetn``
-only at that of a pclk edge. Where a clk and a pclk edge fall at the same
+only at that of a pclk edge. The vectors never change a reset at the instant
+of an edge of the other clock, since no rule orders the two. Where a clk and a pclk edge fall at the same
 instant, a register of either domain samples the value from before the
 other's edge, as nonblocking assignment gives in simulation.
 

@@ -115,7 +115,7 @@ module mic_tile_interpolate #(
       end
 
       // Tile part of the offsets, 8T times the difference
-      wire signed [22:0] difference_wide = difference_q;
+      wire signed [22:0] difference_wide = {{6{difference_q[16]}}, difference_q};
       wire signed [22:0] tile_term0      = tile_index[0] ? (difference_wide <<< 3) : 23'sd0;
       wire signed [22:0] tile_term1      = tile_index[1] ? (difference_wide <<< 4) : 23'sd0;
       wire signed [22:0] tile_term2      = tile_index[2] ? (difference_wide <<< 5) : 23'sd0;
@@ -134,7 +134,7 @@ module mic_tile_interpolate #(
   // Every level must have its new estimate when the window starts
   always @(posedge clk) begin
     if (!reset && window_start) begin
-      assert (&fresh_all) else $error("mic_tile: window start without a fresh estimate");
+      fresh_at_window_start : assert (&fresh_all);
     end
   end
 
@@ -147,8 +147,10 @@ module mic_tile_interpolate #(
   // rounded beat and are not kept.
   generate
     for (j = 0; j < INTERP_POINTS; j = j + 1) begin : g_point
-      localparam integer       LOW_LANE  = (8 * j + INTERP_POINTS - 1) / INTERP_POINTS;
-      localparam signed [22:0] LANE_STEP = LOW_LANE + 1;
+      localparam integer LOW_LANE  = (8 * j + INTERP_POINTS - 1) / INTERP_POINTS;
+      localparam integer LANE_STEP = LOW_LANE + 1;
+
+      wire signed [22:0] lane_step = LANE_STEP[22:0];
 
       reg  [83:0] interp_beat_q;
       wire [83:0] beat_next;
@@ -161,8 +163,8 @@ module mic_tile_interpolate #(
         wire signed [20:0] beat_now   = interp_beat_q[21*l +: 21];
 
         // Offset D (8T + lane + 1) of the next window
-        wire signed [22:0] difference_wide = difference;
-        wire signed [22:0] offset_full     = tile_part + difference_wide * LANE_STEP;
+        wire signed [22:0] difference_wide = {{6{difference[16]}}, difference};
+        wire signed [22:0] offset_full     = tile_part + difference_wide * lane_step;
         reg  signed [16:0] offset_next_q;
 
         always @(posedge offset_clk[l]) begin
@@ -175,7 +177,9 @@ module mic_tile_interpolate #(
 
         // Start of a window or one step of D
         wire signed [20:0] addend_base = window_start ? start : beat_now;
-        wire signed [20:0] addend_step = window_start ? offset_next_q : slope;
+        wire signed [20:0] offset_wide = {{4{offset_next_q[16]}}, offset_next_q};
+        wire signed [20:0] slope_wide  = {{4{slope[16]}}, slope};
+        wire signed [20:0] addend_step = window_start ? offset_wide : slope_wide;
 
         assign beat_next[21*l +: 21] = addend_base + addend_step;
         assign beat[52*j + 13*l +: 13] = interp_beat_q[21*l + 8 +: 13];

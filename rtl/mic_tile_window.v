@@ -107,7 +107,7 @@ module mic_tile_window (
 
         for (i = 0; i < 4; i = i + 1) begin : g_term
           wire signed [12:0] error = error_all[13*(4*h+i) +: 13];
-          wire signed [14:0] error_wide = error;
+          wire signed [14:0] error_wide = {{2{error[12]}}, error};
 
           assign match[i]             = decide_valid_q & (decision_all[2*(4*h+i) +: 2] == l);
           assign term_all[15*i +: 15] = match[i] ? error_wide : 15'sd0;
@@ -138,7 +138,7 @@ module mic_tile_window (
       end
 
       // Window accumulators, restarted by the word after a window's last
-      wire signed [19:0] tile_sum_wide   = tile_sum_q;
+      wire signed [19:0] tile_sum_wide   = {{4{tile_sum_q[15]}}, tile_sum_q};
       wire        [7:0]  tile_count_wide = {4'b0000, tile_count_q};
 
       reg signed [19:0] window_sum_q;

@@ -1,0 +1,23 @@
+# ============================================================================
+# tucana_mic.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/tucana_mic.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/tucana_mic/results/asap7/tucana_mic/base/1_2_yosys.v"
+odb   = "build/tucana_mic/results/asap7/tucana_mic/base/6_final.odb"
+gds   = "build/tucana_mic/results/asap7/tucana_mic/base/6_final.gds"
+
+# Delay-buffer SRAM
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.v"]
+
+# Scan ports
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after synthesis, and the RTL ties the scan outputs low"

@@ -1,0 +1,860 @@
+`timescale 1ps/1ps
+// ============================================================================
+// tucana_mic_tb.sv  Self-checking top-level testbench of Tucana-MIC
+// ============================================================================
+
+module tucana_mic_tb;
+
+  // Time base in picoseconds
+  localparam integer CLK_RISE       = 470;
+  localparam integer CLK_HIGH       = 471;
+  localparam integer CLK_LOW        = 470;
+  localparam integer CLK_PERIOD     = 941;
+  localparam integer PCLK_RISE      = 5250;
+  localparam integer PCLK_DRIVE     = 250;
+  localparam integer PCLK_HALF      = 5000;
+  localparam integer PCLK_PERIOD    = 10000;
+  localparam real    PERIOD_NS      = 0.941176;
+  localparam real    PERIOD_MARGIN  = 0.01;
+
+  // Vector sizes and limits
+  localparam integer STIMULUS_WORDS = 2048;
+  localparam integer MAX_EDGES      = 262144;
+  localparam integer MAX_LINES      = 8192;
+  localparam integer MAX_ERRORS     = 10;
+  localparam integer WATCHDOG_SLACK = 2000000;
+
+  // APB line kinds
+  localparam integer KIND_PRESETN   = 0;
+  localparam integer KIND_WRITE     = 1;
+  localparam integer KIND_READ      = 2;
+
+  // Latency measurement by matching words
+  localparam integer HISTORY        = 256;
+  localparam integer TAGGED_WORDS   = 8;
+  localparam integer LANE_TOLERANCE = 256;
+  localparam integer MIN_WINDOW     = 256;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  reg          clk;
+  reg          rst_n;
+  reg  [767:0] eq_data;
+  reg          eq_valid;
+  wire [767:0] fec_data;
+  wire [127:0] fec_dec;
+  wire         fec_valid;
+  reg          pclk;
+  reg          presetn;
+  reg          psel;
+  reg          penable;
+  reg          pwrite;
+  reg  [11:0]  paddr;
+  reg  [31:0]  pwdata;
+  wire [31:0]  prdata;
+  wire         pready;
+  wire         pslverr;
+  reg          scan_en;
+  reg  [39:0]  scan_in;
+  wire [39:0]  scan_out;
+
+  tucana_mic dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .eq_data   (eq_data),
+    .eq_valid  (eq_valid),
+    .fec_data  (fec_data),
+    .fec_dec   (fec_dec),
+    .fec_valid (fec_valid),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Vectors and run state
+  // ==========================================================================
+
+  reg [767:0] stimulus    [0:STIMULUS_WORDS-1];
+
+  reg         core_valid  [0:MAX_EDGES-1];
+  reg         core_reset  [0:MAX_EDGES-1];
+  reg         core_check  [0:MAX_EDGES-1];
+  reg [31:0]  core_crc    [0:MAX_EDGES-1];
+  integer     core_edges;
+
+  integer     apb_edge    [0:MAX_LINES-1];
+  integer     apb_kind    [0:MAX_LINES-1];
+  reg [11:0]  apb_addr    [0:MAX_LINES-1];
+  reg [31:0]  apb_data    [0:MAX_LINES-1];
+  integer     apb_waits   [0:MAX_LINES-1];
+  reg         apb_lost    [0:MAX_LINES-1];
+  integer     apb_abandon [0:MAX_LINES-1];
+  reg         apb_error   [0:MAX_LINES-1];
+  reg [31:0]  apb_rdata   [0:MAX_LINES-1];
+  integer     apb_lines;
+
+  string      test_name;
+  string      case_dir;
+  real        period_ns;
+  time        end_time;
+
+  integer     crc_errors;
+  integer     apb_errors;
+  integer     protocol_errors;
+  integer     setup_errors;
+  integer     checked_cycles;
+  integer     checked_transfers;
+  reg         outputs_armed;
+  reg         run_finished;
+  integer     drivers_done;
+
+  // Values for the next drive instant of each clock
+  event       core_drive;
+  event       apb_drive;
+  event       reset_drive;
+  reg         next_rst_n;
+  reg         next_eq_valid;
+  reg [767:0] next_eq_data;
+  reg         next_presetn;
+  reg         next_psel;
+  reg         next_penable;
+  reg         next_pwrite;
+  reg [11:0]  next_paddr;
+  reg [31:0]  next_pwdata;
+
+  // Figures
+  reg         output_valid  [0:MAX_EDGES-1];
+  reg [767:0] input_history [0:HISTORY-1];
+  integer     latency_score [0:HISTORY-1];
+  integer     release_edge;
+  integer     tagged_words;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    #(CLK_RISE);
+    forever begin
+      clk = 1'b1;
+      #(CLK_HIGH);
+      clk = 1'b0;
+      #(CLK_LOW);
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_RISE);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_HALF);
+      pclk = 1'b0;
+      #(PCLK_HALF);
+    end
+  end
+
+  // ==========================================================================
+  // Drives
+  // ==========================================================================
+
+  // A drive acts after any edge of the other clock at the same instant, as a
+  // nonblocking assignment does, which Verilator gives only outside initial blocks
+  always @(core_drive) begin
+    rst_n    <= next_rst_n;
+    eq_valid <= next_eq_valid;
+    eq_data  <= next_eq_data;
+  end
+
+  always @(reset_drive) begin
+    presetn <= next_presetn;
+  end
+
+  always @(apb_drive) begin
+    psel    <= next_psel;
+    penable <= next_penable;
+    pwrite  <= next_pwrite;
+    paddr   <= next_paddr;
+    pwdata  <= next_pwdata;
+  end
+
+  // ==========================================================================
+  // Time helpers
+  // ==========================================================================
+
+  function automatic time clk_drive_time(input integer edge_number);
+    return time'(edge_number) * CLK_PERIOD;
+  endfunction
+
+  // Outputs are read one picosecond before the edge that would capture them
+  function automatic time clk_sample_time(input integer edge_number);
+    return time'(edge_number) * CLK_PERIOD + CLK_RISE - 1;
+  endfunction
+
+  function automatic time pclk_drive_time(input integer edge_number);
+    return time'(edge_number) * PCLK_PERIOD + PCLK_DRIVE;
+  endfunction
+
+  function automatic time pclk_sample_time(input integer edge_number);
+    return time'(edge_number) * PCLK_PERIOD + PCLK_RISE - 1;
+  endfunction
+
+  task automatic wait_until(input time instant);
+    if (instant > $time) begin
+      #(instant - $time);
+    end
+  endtask
+
+  // ==========================================================================
+  // Errors and the verdict
+  // ==========================================================================
+
+  function automatic integer error_count();
+    return crc_errors + apb_errors + protocol_errors + setup_errors;
+  endfunction
+
+  // The calling process, and others at the same instant, go on after $finish,
+  // so nothing is printed once the verdict is out
+  task automatic finish_run;
+    if (run_finished) begin
+      return;
+    end
+    run_finished = 1'b1;
+    $display("checked %0d core cycles and %0d APB transfers", checked_cycles, checked_transfers);
+    if (error_count() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL crc_errors=%0d apb_errors=%0d protocol_errors=%0d setup_errors=%0d",
+               crc_errors, apb_errors, protocol_errors, setup_errors);
+    end
+    $finish;
+    wait (1'b0);
+  endtask
+
+  task automatic check_error_limit;
+    if (error_count() >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", error_count());
+      finish_run();
+    end
+  endtask
+
+  task automatic setup_error(input string message);
+    if (run_finished) begin
+      return;
+    end
+    $display("ERROR setup: %s", message);
+    setup_errors = setup_errors + 1;
+  endtask
+
+  task automatic protocol_error(input string message);
+    if (run_finished) begin
+      return;
+    end
+    $display("ERROR protocol at %0t ps: %s", $time, message);
+    protocol_errors = protocol_errors + 1;
+    check_error_limit();
+  endtask
+
+  // ==========================================================================
+  // Vector reading
+  // ==========================================================================
+
+  // Blank lines and the generator's header lines carry no vector
+  function automatic bit is_vector_line(input string line);
+    for (int i = 0; i < line.len(); i++) begin
+      byte character;
+      character = line.getc(i);
+      if (character == "#") begin
+        return 1'b0;
+      end
+      if (character != " " && character != "\t" && character != "\n" && character != "\r") begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic integer hex_digits(input string line);
+    integer count;
+    count = 0;
+    for (int i = 0; i < line.len(); i++) begin
+      byte character;
+      character = line.getc(i);
+      if ((character >= "0" && character <= "9") ||
+          (character >= "a" && character <= "f") ||
+          (character >= "A" && character <= "F")) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic load_stimulus(input string path);
+    integer     file;
+    integer     words;
+    string      line;
+    reg [767:0] word;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      setup_error({"cannot open ", path});
+      return;
+    end
+
+    words = 0;
+    while ($fgets(line, file) > 0) begin
+      if (!is_vector_line(line)) begin
+        continue;
+      end
+      if (hex_digits(line) != 192 || $sscanf(line, "%h", word) != 1) begin
+        setup_error($sformatf("%s line %0d is not a 192-digit word", path, words + 1));
+        break;
+      end
+      if (words < STIMULUS_WORDS) begin
+        stimulus[words] = word;
+      end
+      words = words + 1;
+    end
+    $fclose(file);
+
+    if (words != STIMULUS_WORDS) begin
+      setup_error($sformatf("%s holds %0d words, not %0d", path, words, STIMULUS_WORDS));
+    end
+  endtask
+
+  task automatic load_core_vectors(input string path);
+    integer    file;
+    string     line;
+    integer    valid;
+    integer    reset;
+    integer    check;
+    reg [31:0] crc;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      setup_error({"cannot open ", path});
+      return;
+    end
+
+    core_edges = 0;
+    while ($fgets(line, file) > 0) begin
+      if (!is_vector_line(line)) begin
+        continue;
+      end
+      if ($sscanf(line, "%d %d %d %h", valid, reset, check, crc) != 4 ||
+          valid < 0 || valid > 1 || reset < 0 || reset > 1 || check < 0 || check > 1) begin
+        setup_error($sformatf("%s edge %0d cannot be read: %s", path, core_edges, line));
+        break;
+      end
+      if (core_edges == MAX_EDGES) begin
+        setup_error($sformatf("%s has more than %0d edges", path, MAX_EDGES));
+        break;
+      end
+      core_valid[core_edges] = valid[0];
+      core_reset[core_edges] = reset[0];
+      core_check[core_edges] = check[0];
+      core_crc[core_edges]   = crc;
+      core_edges = core_edges + 1;
+    end
+    $fclose(file);
+
+    if (core_edges == 0) begin
+      setup_error({path, " holds no edge"});
+    end
+  endtask
+
+  task automatic load_apb_vectors(input string path);
+    integer    file;
+    string     line;
+    integer    edge_number;
+    string     kind;
+    string     waits_text;
+    integer    fields;
+    integer    level;
+    integer    error_flag;
+    reg [31:0] address;
+    reg [31:0] data;
+    reg [31:0] read_data;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      setup_error({"cannot open ", path});
+      return;
+    end
+
+    apb_lines = 0;
+    while ($fgets(line, file) > 0) begin
+      if (!is_vector_line(line)) begin
+        continue;
+      end
+      if (apb_lines == MAX_LINES) begin
+        setup_error($sformatf("%s has more than %0d lines", path, MAX_LINES));
+        break;
+      end
+
+      fields = $sscanf(line, "%d %s", edge_number, kind);
+      apb_edge[apb_lines]    = edge_number;
+      apb_addr[apb_lines]    = 12'h000;
+      apb_data[apb_lines]    = 32'h0;
+      apb_waits[apb_lines]   = 0;
+      apb_lost[apb_lines]    = 1'b0;
+      apb_abandon[apb_lines] = 0;
+      apb_error[apb_lines]   = 1'b0;
+      apb_rdata[apb_lines]   = 32'h0;
+
+      if (fields == 2 && kind == "presetn") begin
+        fields = $sscanf(line, "%d %s %d", edge_number, kind, level);
+        apb_kind[apb_lines] = KIND_PRESETN;
+        apb_data[apb_lines] = level;
+        if (fields != 3 || level < 0 || level > 1) begin
+          fields = -1;
+        end
+      end else if (fields == 2 && (kind == "write" || kind == "read")) begin
+        // $sscanf gives -1, not a count, for a line shorter than its format
+        read_data = 32'h0;
+        fields = $sscanf(line, "%d %s %h %h %s %d", edge_number, kind, address, data,
+                         waits_text, error_flag);
+        if (fields == 6 && kind == "read" && waits_text != "lost") begin
+          fields = $sscanf(line, "%d %s %h %h %s %d %h", edge_number, kind, address, data,
+                           waits_text, error_flag, read_data);
+        end
+        apb_kind[apb_lines]  = (kind == "write") ? KIND_WRITE : KIND_READ;
+        apb_addr[apb_lines]  = address[11:0];
+        apb_data[apb_lines]  = data;
+        apb_lost[apb_lines]  = (waits_text == "lost");
+        apb_waits[apb_lines] = waits_text.atoi();
+        apb_error[apb_lines] = error_flag[0];
+        apb_rdata[apb_lines] = read_data;
+        if (fields < 6 || (kind == "read" && waits_text != "lost" && fields != 7) ||
+            error_flag < 0 || error_flag > 1 ||
+            (waits_text != "lost" && $sformatf("%0d", waits_text.atoi()) != waits_text)) begin
+          fields = -1;
+        end
+      end else begin
+        fields = -1;
+      end
+
+      if (fields < 0 || edge_number < 0 ||
+          (apb_lines > 0 && edge_number < apb_edge[apb_lines - 1])) begin
+        setup_error($sformatf("%s line cannot be read or is out of order: %s", path, line));
+        break;
+      end
+      apb_lines = apb_lines + 1;
+    end
+    $fclose(file);
+
+    check_apb_sequence(path);
+  endtask
+
+  // A lost transfer ends at the next presetn fall, and transfers never overlap
+  task automatic check_apb_sequence(input string path);
+    integer free_edge;
+    free_edge = 0;
+    for (int i = 0; i < apb_lines; i++) begin
+      if (apb_kind[i] == KIND_PRESETN) begin
+        continue;
+      end
+      if (apb_edge[i] < free_edge) begin
+        setup_error($sformatf("%s transfer at edge %0d overlaps the one before", path, apb_edge[i]));
+      end
+      if (apb_lost[i]) begin
+        apb_abandon[i] = -1;
+        for (int j = i + 1; j < apb_lines && apb_abandon[i] < 0; j++) begin
+          if (apb_kind[j] == KIND_PRESETN && apb_data[j] == 0) begin
+            apb_abandon[i] = apb_edge[j];
+          end
+        end
+        if (apb_abandon[i] <= apb_edge[i]) begin
+          setup_error($sformatf("%s lost transfer at edge %0d has no later presetn fall", path, apb_edge[i]));
+        end
+        free_edge = apb_abandon[i];
+      end else begin
+        free_edge = apb_edge[i] + apb_waits[i] + 2;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Output CRC
+  // ==========================================================================
+
+  // CRC-32 as zlib computes it, over the bytes of the word from byte 0
+  function automatic [31:0] output_crc(input [903:0] word);
+    reg [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < 904; i++) begin
+      if (crc[0] ^ word[i]) begin
+        crc = (crc >> 1) ^ 32'hEDB88320;
+      end else begin
+        crc = crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  // ==========================================================================
+  // Core side
+  // ==========================================================================
+
+  task automatic run_core;
+    for (int n = 0; n < core_edges; n++) begin
+      wait_until(clk_drive_time(n));
+      next_eq_valid = core_valid[n];
+      next_rst_n    = core_reset[n];
+      next_eq_data  = stimulus[n % STIMULUS_WORDS];
+      -> core_drive;
+      track_input(n);
+
+      wait_until(clk_sample_time(n));
+      check_outputs(n);
+    end
+  endtask
+
+  task automatic check_outputs(input integer n);
+    reg [903:0] word;
+    reg [31:0]  actual;
+
+    word = {7'b0, fec_valid, fec_dec, fec_data};
+    if (core_check[n]) begin
+      outputs_armed  = 1'b1;
+      checked_cycles = checked_cycles + 1;
+      actual = output_crc(word);
+      if (actual !== core_crc[n] && !run_finished) begin
+        $display("ERROR cycle %0d: CRC expected %08h actual %08h fec_valid %b",
+                 n, core_crc[n], actual, fec_valid);
+        crc_errors = crc_errors + 1;
+        check_error_limit();
+      end
+    end
+
+    // Interface specification: data and decisions are zero while fec_valid is low
+    if (outputs_armed && fec_valid !== 1'b1 && (fec_data !== 768'b0 || fec_dec !== 128'b0)) begin
+      protocol_error($sformatf("cycle %0d: fec_data or fec_dec not zero while fec_valid is low", n));
+    end
+
+    track_output(n);
+  endtask
+
+  // ==========================================================================
+  // APB side
+  // ==========================================================================
+
+  task automatic apb_idle;
+    next_psel    = 1'b0;
+    next_penable = 1'b0;
+    next_pwrite  = 1'b0;
+    next_paddr   = 12'h000;
+    next_pwdata  = 32'h0;
+    -> apb_drive;
+  endtask
+
+  task automatic run_apb_resets;
+    for (int i = 0; i < apb_lines; i++) begin
+      if (apb_kind[i] == KIND_PRESETN) begin
+        wait_until(pclk_drive_time(apb_edge[i]));
+        next_presetn = apb_data[i][0];
+        -> reset_drive;
+      end
+    end
+  endtask
+
+  task automatic run_apb_transfers;
+    for (int i = 0; i < apb_lines; i++) begin
+      if (apb_kind[i] != KIND_PRESETN) begin
+        apb_transfer(i);
+      end
+    end
+  endtask
+
+  task automatic apb_check(input integer line_index, input integer edge_number, input string what,
+                           input [31:0] expected, input [31:0] actual);
+    string direction;
+    direction = (apb_kind[line_index] == KIND_WRITE) ? "write" : "read";
+    if (actual !== expected && !run_finished) begin
+      $display("ERROR APB transfer at edge %0d (%s 0x%03h): %s at edge %0d expected %0h actual %0h",
+               apb_edge[line_index], direction, apb_addr[line_index], what, edge_number, expected, actual);
+      apb_errors = apb_errors + 1;
+      check_error_limit();
+    end
+  endtask
+
+  task automatic apb_transfer(input integer line_index);
+    integer setup_edge;
+    integer ready_edge;
+
+    // Setup phase
+    setup_edge = apb_edge[line_index];
+    wait_until(pclk_drive_time(setup_edge));
+    next_psel    = 1'b1;
+    next_penable = 1'b0;
+    next_pwrite  = (apb_kind[line_index] == KIND_WRITE);
+    next_paddr   = apb_addr[line_index];
+    next_pwdata  = (apb_kind[line_index] == KIND_WRITE) ? apb_data[line_index] : 32'h0;
+    -> apb_drive;
+
+    // Access phase
+    wait_until(pclk_drive_time(setup_edge + 1));
+    next_penable = 1'b1;
+    -> apb_drive;
+
+    // A lost transfer waits without pready until presetn falls
+    if (apb_lost[line_index]) begin
+      for (int e = setup_edge + 1; e < apb_abandon[line_index]; e++) begin
+        wait_until(pclk_sample_time(e));
+        apb_check(line_index, e, "pready", 32'h0, {31'b0, pready});
+      end
+      wait_until(pclk_drive_time(apb_abandon[line_index]));
+      apb_idle();
+      checked_transfers = checked_transfers + 1;
+      return;
+    end
+
+    // Wait states, then the response
+    ready_edge = setup_edge + 1 + apb_waits[line_index];
+    for (int e = setup_edge + 1; e < ready_edge; e++) begin
+      wait_until(pclk_sample_time(e));
+      apb_check(line_index, e, "pready", 32'h0, {31'b0, pready});
+    end
+    wait_until(pclk_sample_time(ready_edge));
+    apb_check(line_index, ready_edge, "pready", 32'h1, {31'b0, pready});
+    apb_check(line_index, ready_edge, "pslverr", {31'b0, apb_error[line_index]}, {31'b0, pslverr});
+    if (apb_kind[line_index] == KIND_READ) begin
+      apb_check(line_index, ready_edge, "prdata", apb_rdata[line_index], prdata);
+    end
+    checked_transfers = checked_transfers + 1;
+
+    wait_until(pclk_drive_time(ready_edge + 1));
+    apb_idle();
+  endtask
+
+  // Interface specification: pready only in an access phase, outputs zero without it
+  task automatic watch_apb;
+    reg reset_before;
+    reset_before = 1'b0;
+    for (int e = 0; ; e++) begin
+      wait_until(pclk_sample_time(e));
+      if (e >= 2) begin
+        // The edge right after presetn falls may still show a response that the fall cut off
+        if (pready === 1'b1 && !(psel === 1'b1 && penable === 1'b1) &&
+            (presetn === 1'b1 || reset_before)) begin
+          protocol_error($sformatf("pclk edge %0d: pready high outside an access phase", e));
+        end
+        if (pready !== 1'b1 && (prdata !== 32'h0 || pslverr !== 1'b0)) begin
+          protocol_error($sformatf("pclk edge %0d: prdata or pslverr not zero while pready is low", e));
+        end
+      end
+      reset_before = (presetn !== 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  // Input words of the last few cycles, and the first edge after each reset
+  task automatic track_input(input integer n);
+    input_history[n % HISTORY] = stimulus[n % STIMULUS_WORDS];
+    if (core_reset[n] && (n == 0 || !core_reset[n - 1])) begin
+      release_edge = n;
+      tagged_words = 0;
+      for (int d = 0; d < HISTORY; d++) begin
+        latency_score[d] = 0;
+      end
+    end
+  endtask
+
+  function automatic integer matching_lanes(input [767:0] output_word, input [767:0] input_word);
+    integer           count;
+    reg signed [12:0] difference;
+    count = 0;
+    for (int lane = 0; lane < 64; lane++) begin
+      difference = $signed(output_word[12 * lane +: 12]) - $signed(input_word[12 * lane +: 12]);
+      if (difference > -LANE_TOLERANCE && difference < LANE_TOLERANCE) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // The first words out after a reset are matched against every recent input word
+  task automatic track_output(input integer n);
+    output_valid[n] = (fec_valid === 1'b1);
+    if (output_valid[n] && core_reset[n] && tagged_words < TAGGED_WORDS) begin
+      for (int d = 1; d < HISTORY && n - d >= release_edge; d++) begin
+        if (core_valid[n - d]) begin
+          latency_score[d] = latency_score[d] + matching_lanes(fec_data, input_history[(n - d) % HISTORY]);
+        end
+      end
+      tagged_words = tagged_words + 1;
+    end
+  endtask
+
+  task automatic report_figures;
+    integer latency;
+    integer first_output;
+    integer window_cycles;
+    integer window_words;
+    integer n;
+
+    // Latency: the input word that the first outputs match
+    latency = 1;
+    for (int d = 2; d < HISTORY; d++) begin
+      if (latency_score[d] > latency_score[latency]) begin
+        latency = d;
+      end
+    end
+    if (tagged_words < TAGGED_WORDS || latency_score[latency] * 10 < TAGGED_WORDS * 64 * 9) begin
+      protocol_error($sformatf("latency not measured: %0d words after the last reset, best match %0d lanes",
+                               tagged_words, latency_score[latency]));
+      return;
+    end
+
+    // Throughput over the outputs whose inputs were valid every cycle
+    first_output = release_edge;
+    while (first_output < core_edges && !output_valid[first_output]) begin
+      first_output = first_output + 1;
+    end
+    window_cycles = 0;
+    window_words  = 0;
+    n = first_output;
+    while (n < core_edges && n >= latency && core_valid[n - latency] && core_reset[n]) begin
+      window_cycles = window_cycles + 1;
+      window_words  = window_words + output_valid[n];
+      n = n + 1;
+    end
+    if (window_cycles < MIN_WINDOW) begin
+      protocol_error($sformatf("steady window of %0d cycles is too short", window_cycles));
+      return;
+    end
+
+    $display("steady window from edge %0d to %0d", first_output, n - 1);
+    $display("FIGURE symbols_per_cycle %0.3f", 64.0 * window_words / window_cycles);
+    $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    // Ports and drives
+    rst_n             = 1'b0;
+    eq_valid          = 1'b0;
+    eq_data           = 768'b0;
+    presetn           = 1'b0;
+    psel              = 1'b0;
+    penable           = 1'b0;
+    pwrite            = 1'b0;
+    paddr             = 12'h000;
+    pwdata            = 32'h0;
+    scan_en           = 1'b0;
+    scan_in           = 40'b0;
+    next_rst_n        = 1'b0;
+    next_eq_valid     = 1'b0;
+    next_eq_data      = 768'b0;
+    next_presetn      = 1'b0;
+    next_psel         = 1'b0;
+    next_penable      = 1'b0;
+    next_pwrite       = 1'b0;
+    next_paddr        = 12'h000;
+    next_pwdata       = 32'h0;
+
+    // Run state
+    core_edges        = 0;
+    apb_lines         = 0;
+    end_time          = 0;
+    crc_errors        = 0;
+    apb_errors        = 0;
+    protocol_errors   = 0;
+    setup_errors      = 0;
+    checked_cycles    = 0;
+    checked_transfers = 0;
+    outputs_armed     = 1'b0;
+    run_finished      = 1'b0;
+    drivers_done      = 0;
+    release_edge      = 0;
+    tagged_words      = 0;
+    for (int d = 0; d < HISTORY; d++) begin
+      latency_score[d] = 0;
+      input_history[d] = 768'b0;
+    end
+
+    // The clk period is fixed by the time base and must match the one signoff states
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      setup_error("+period_ns is missing");
+    end else if (period_ns < PERIOD_NS * (1.0 - PERIOD_MARGIN) ||
+                 period_ns > PERIOD_NS * (1.0 + PERIOD_MARGIN)) begin
+      setup_error($sformatf("+period_ns=%f is more than 1%% from the time base of %f ns",
+                            period_ns, PERIOD_NS));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      setup_error("+test is missing");
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    if (error_count() != 0) begin
+      finish_run();
+    end
+
+    load_stimulus({case_dir, "/stimulus.hex"});
+    load_core_vectors({case_dir, "/", test_name, "/core.txt"});
+    load_apb_vectors({case_dir, "/", test_name, "/apb.txt"});
+    if (error_count() != 0) begin
+      finish_run();
+    end
+    $display("test %s: %0d core edges, %0d APB lines", test_name, core_edges, apb_lines);
+
+    // Watchdog on simulated time
+    end_time = clk_drive_time(core_edges);
+    for (int i = 0; i < apb_lines; i++) begin
+      if (pclk_drive_time(apb_edge[i] + apb_waits[i] + 2) > end_time) begin
+        end_time = pclk_drive_time(apb_edge[i] + apb_waits[i] + 2);
+      end
+    end
+
+    // A plain join here fails to compile once Verilator splits the bench into
+    // several functions, so the drivers count themselves out instead
+    fork
+      begin
+        run_core();
+        drivers_done = drivers_done + 1;
+      end
+      begin
+        run_apb_resets();
+        drivers_done = drivers_done + 1;
+      end
+      begin
+        run_apb_transfers();
+        drivers_done = drivers_done + 1;
+      end
+      begin
+        wait_until(end_time + WATCHDOG_SLACK);
+        protocol_error("watchdog: the run did not end in time");
+        finish_run();
+      end
+      watch_apb();
+    join_none
+    wait (drivers_done == 3);
+
+    if (test_name == "workload") begin
+      report_figures();
+    end
+    finish_run();
+  end
+
+endmodule
