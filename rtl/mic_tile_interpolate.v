@@ -131,9 +131,24 @@ module mic_tile_interpolate #(
     end
   endgenerate
 
-  // Every level must have its new estimate when the window starts
+  // Every level must have its new estimate when the window starts. The check
+  // is armed by the first reset, since a simulation may start from random
+  // register contents. The arming flag feeds only the assertion, so synthesis
+  // removes it together with the assertion.
+  reg check_armed_q;
+
+  initial begin
+    check_armed_q = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!reset && window_start) begin
+    if (reset) begin
+      check_armed_q <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_armed_q && !reset && window_start) begin
       fresh_at_window_start : assert (&fresh_all);
     end
   end
