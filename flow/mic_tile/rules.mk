@@ -1,0 +1,109 @@
+# ============================================================================
+# rules.mk  Tile flow of mic_tile from synthesis to placement
+# ============================================================================
+# Included by the root Makefile and run from the project root. Each stage
+# goes through the stage runner, which skips it while its inputs hold.
+
+TILE_FLOW     := flow/mic_tile
+TILE_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+include $(TILE_FLOW)/settings.mk
+
+TILE_STAGE    = flow/common/run_stage.sh $(TILE_BUILD)
+TILE_OPENROAD = openroad -exit -no_init -no_splash -threads $(TILE_THREADS)
+TILE_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base \
+  NUM_CORES=$(TILE_THREADS) "DONT_USE_CELLS=$(TILE_DONT_USE)"
+TILE_ORFS_RESULTS = $(TILE_BUILD)/results/asap7/mic_tile/base
+
+TILE_RTL          = $(sort $(wildcard rtl/mic_tile*.v)) rtl/mic_clock_gate.v
+TILE_CONSTRAINTS  = constraints/mic_tile_func.sdc constraints/mic_tile_shift.sdc $(TILE_FLOW)/ports.tcl
+
+TILE_FLOORPLAN_VARIABLES = TILE_UTILIZATION TILE_ASPECT TILE_CORE_MARGIN TILE_TAP_DISTANCE \
+  TILE_PIN_LAYER_LANES TILE_PIN_LAYER_WEST TILE_PIN_SPACING TILE_LANE_PIN_SPREAD \
+  TILE_STRAP_LAYER TILE_STRAP_WIDTH TILE_STRAP_SPACING TILE_STRAP_PITCH TILE_STRAP_OFFSET
+TILE_PDN_VARIABLES = TILE_STRAP_LAYER TILE_STRAP_WIDTH TILE_STRAP_SPACING TILE_STRAP_PITCH \
+  TILE_STRAP_OFFSET
+TILE_PLACE_VARIABLES = ASAP7_USE_VT TILE_DONT_USE_PLACED TILE_MIN_ROUTING_LAYER \
+  TILE_MAX_ROUTING_LAYER TILE_PLACE_DENSITY TILE_SCAN_CHAINS
+
+.PHONY: tile-synth tile-orfs-synth tile-floorplan tile-pdn tile-scan tile-global-place \
+  tile-place tile-checks tile-early ci-tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+tile-synth:
+	$(TILE_STAGE) 1_synth "" "$(TILE_BUILD)/1_synth.odb $(TILE_BUILD)/1_synth.v" \
+	  "$(TILE_RTL) $(TILE_FLOW)/config.mk constraints/mic_tile_func.sdc $(TILE_FLOW)/ports.tcl" \
+	  "TILE_DONT_USE FLOW_HOME" -- \
+	  $(MAKE) --no-print-directory -f $(TILE_MAKEFILE) tile-orfs-synth
+
+tile-orfs-synth:
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+	cp $(TILE_ORFS_RESULTS)/1_synth.odb $(TILE_BUILD)/1_synth.odb
+	cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $(TILE_BUILD)/1_synth.v
+	mkdir -p $(TILE_BUILD)/reports
+	cp $(TILE_BUILD)/reports/asap7/mic_tile/base/synth_stat.txt $(TILE_BUILD)/reports/1_synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and scan flops
+# ----------------------------------------------------------------------------
+tile-floorplan: tile-synth
+	$(TILE_STAGE) 2_floorplan 1_synth "$(TILE_BUILD)/2_floorplan.odb" \
+	  "$(TILE_FLOW)/floorplan.tcl" "$(TILE_FLOORPLAN_VARIABLES)" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/floorplan.tcl
+
+tile-pdn: tile-floorplan
+	$(TILE_STAGE) 3_pdn 2_floorplan "$(TILE_BUILD)/3_pdn.odb" \
+	  "$(TILE_FLOW)/pdn.tcl" "$(TILE_PDN_VARIABLES)" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/pdn.tcl
+
+tile-scan: tile-pdn
+	$(TILE_STAGE) 4_scan 3_pdn "$(TILE_BUILD)/4_scan.odb" \
+	  "$(TILE_FLOW)/scan.tcl flow/common/scan_replace.tcl" "" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+tile-global-place: tile-scan
+	$(TILE_STAGE) 5_1_global 4_scan "$(TILE_BUILD)/5_1_global.odb" \
+	  "$(TILE_FLOW)/global_place.tcl $(TILE_FLOW)/mic_tile_slices.tcl $(TILE_FLOW)/slice_map.tsv \
+	   flow/common/scan_stitch.tcl flow/common/read_liberty.tcl $(TILE_CONSTRAINTS)" \
+	  "$(TILE_PLACE_VARIABLES)" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/global_place.tcl
+
+tile-place: tile-global-place
+	$(TILE_STAGE) 5_place 5_1_global "$(TILE_BUILD)/5_place.odb $(TILE_BUILD)/reports/5_place.png" \
+	  "$(TILE_FLOW)/place.tcl flow/common/read_liberty.tcl $(TILE_CONSTRAINTS)" \
+	  "$(TILE_PLACE_VARIABLES)" -- \
+	  env QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) $(TILE_FLOW)/place.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Constraints of both modes, supplies and macros, then the floorplan and
+# scan targets, on the placed tile. The inputs can be pointed elsewhere to
+# see a check fail.
+TILE_CHECK_SDC      ?= constraints
+TILE_CHECK_SETTINGS ?= $(TILE_FLOW)/settings.mk
+
+tile-checks: tile-place
+	for mode in func shift; do \
+	  TILE_CHECK_DB=$(TILE_BUILD)/5_place.odb TILE_CHECK_MODE=$$mode TILE_CHECK_SDC=$(TILE_CHECK_SDC) \
+	    nice -n 10 $(TILE_OPENROAD) $(TILE_FLOW)/ci_checks.tcl > $(TILE_BUILD)/logs/checks_$$mode.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(TILE_BUILD)/logs/checks_$$mode.log; exit 1; }; \
+	  grep '^Checks' $(TILE_BUILD)/logs/checks_$$mode.log; \
+	done
+	TILE_CHECK_SETTINGS=$(TILE_CHECK_SETTINGS) TILE_CHECK_FLOORPLAN=$(TILE_BUILD)/2_floorplan.odb \
+	  TILE_CHECK_DB=$(TILE_BUILD)/5_place.odb \
+	  nice -n 10 $(TILE_OPENROAD) scripts/check_floorplan.tcl > $(TILE_BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(TILE_BUILD)/logs/check_floorplan.log; exit 1; }
+	grep -E '^(Floorplan check|PASS)' $(TILE_BUILD)/logs/check_floorplan.log
+
+# Constraints and taps of the placed tile against the sign-off limits
+tile-early: tile-place
+	nice -n 10 signoff run signoff/mic_tile.toml --early $(TILE_BUILD)/5_place.odb --out build/signoff_early_tile
+
+ci-tile: tile-checks

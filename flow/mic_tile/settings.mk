@@ -1,0 +1,58 @@
+# ============================================================================
+# settings.mk  Stage settings of the tile mic_tile
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Every stage
+# ----------------------------------------------------------------------------
+export TILE_BUILD   ?= build/mic_tile
+export TILE_THREADS  = 6
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+
+# The flavours of config.mk, for the Liberty of the later stages
+export ASAP7_USE_VT  = LVT RVT SLVT
+
+# The platform's own list, and DFFHQx4, which has no scan twin. Once the
+# flops are scan flops, the SDFH sizes are free for repair.
+export TILE_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export TILE_DONT_USE_PLACED = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Cells with the scan flops they will become, over the core, in percent
+export TILE_UTILIZATION = 58
+
+# Height over width of the plan's first tile, 106 by 47 um
+export TILE_ASPECT      = 2.2553
+
+export TILE_CORE_MARGIN = 0.54
+export TILE_TAP_DISTANCE = 25
+
+# Long edges carry the lanes on the vertical layer, the west edge the rest
+export TILE_PIN_LAYER_LANES = M5
+export TILE_PIN_LAYER_WEST  = M4
+export TILE_PIN_SPACING     = 4
+export TILE_LANE_PIN_SPREAD = 0.75
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M5 straps, which are also the supply pins that the top joins from M6
+export TILE_STRAP_LAYER   = M5
+export TILE_STRAP_WIDTH   = 0.12
+export TILE_STRAP_SPACING = 0.072
+export TILE_STRAP_PITCH   = 5.4
+export TILE_STRAP_OFFSET  = 0.3
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export TILE_SCAN_CHAINS = 4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export TILE_MIN_ROUTING_LAYER = M2
+export TILE_MAX_ROUTING_LAYER = M5
+export TILE_PLACE_DENSITY     = 0.65
