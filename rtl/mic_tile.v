@@ -137,9 +137,14 @@ module mic_tile #(
     backend_enable_q    <= frontend_enable_q;
   end
 
-  // The re-slice runs one cycle behind the preliminary slice, so it keeps
-  // its own copy of the thresholds that switches one cycle later. Otherwise
-  // the last word before a change would be re-sliced with the new set.
+  // The preliminary slice runs on the delayed-sample register, a cycle
+  // before the back end would hold the word's set, so it takes the set that
+  // the back end loads at the end of that cycle.
+  wire [35:0] backend_threshold_next = (dly_change_q | reset) ? frontend_threshold_q : backend_threshold_q;
+
+  // The re-slice runs one cycle behind the back end, so it keeps its own
+  // copy of the thresholds that switches one cycle later. Otherwise the
+  // last word before a change would be re-sliced with the new set.
   wire       reslice_clk;
   reg [35:0] reslice_threshold_q;
   reg        interp_change_q;
@@ -183,15 +188,16 @@ module mic_tile #(
   mic_tile_interpolate #(
     .INTERP_POINTS (INTERP_POINTS)
   ) u_interpolate (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .tile_index   (tile_index_q),
-    .est_value    (est_value_q),
-    .est_level    (est_level_q),
-    .est_valid    (est_valid_q),
-    .window_start (dly_first_q),
-    .beat         (beat_all)
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .tile_index        (tile_index_q),
+    .est_value         (est_value_q),
+    .est_level         (est_level_q),
+    .est_valid         (est_valid_q),
+    .window_start      (dly_first_q),
+    .window_start_next (dly_first),
+    .beat              (beat_all)
   );
 
   // ==========================================================================
@@ -236,24 +242,27 @@ module mic_tile #(
 
       assign raw_sample_all[12*i +: 12] = raw_sample_q;
 
-      // Interpolation stage
-      reg [11:0] interp_sample_q;
-
-      always @(posedge clk) begin
-        interp_sample_q <= dly_sample_q;
-      end
-
-      // Preliminary slice, beat select and subtract
+      // Preliminary slice, beside the interpolation
       wire [1:0] preliminary;
 
       mic_tile_slicer u_preliminary (
-        .sample    (interp_sample_q),
-        .threshold (backend_threshold_q),
+        .sample    (dly_sample_q),
+        .threshold (backend_threshold_next),
         .decision  (preliminary)
       );
 
+      // Interpolation stage
+      reg [11:0] interp_sample_q;
+      reg [1:0]  preliminary_q;
+
+      always @(posedge clk) begin
+        interp_sample_q <= dly_sample_q;
+        preliminary_q   <= preliminary;
+      end
+
+      // Beat select and subtract
       wire signed [11:0] sample     = interp_sample_q;
-      wire signed [12:0] beat       = beat_all[52*POINT + 13*preliminary +: 13];
+      wire signed [12:0] beat       = beat_all[52*POINT + 13*preliminary_q +: 13];
       wire signed [12:0] difference = sample - beat;
       wire               overflow   = difference[12] ^ difference[11];
       wire        [11:0] saturated  = overflow ? {difference[12], {11{~difference[12]}}} : difference[11:0];

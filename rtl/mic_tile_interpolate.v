@@ -13,6 +13,7 @@ module mic_tile_interpolate #(
   input  wire [1:0]                  est_level,
   input  wire                        est_valid,
   input  wire                        window_start,
+  input  wire                        window_start_next,
   output wire [52*INTERP_POINTS-1:0] beat
 );
 
@@ -114,11 +115,21 @@ module mic_tile_interpolate #(
         slope_q <= difference_q;
       end
 
+      // Each level keeps its own copy of the tile index, so that no buffer
+      // tree sits ahead of the offset adders. The index is tied, so the copy
+      // needs no reset. Keep stops synthesis from merging the copies.
+      reg [2:0] tile_index_copy_q;
+
+      (* keep *)
+      always @(posedge clk) begin
+        tile_index_copy_q <= tile_index;
+      end
+
       // Tile part of the offsets, 8T times the difference
       wire signed [22:0] difference_wide = {{6{difference_q[16]}}, difference_q};
-      wire signed [22:0] tile_term0      = tile_index[0] ? (difference_wide <<< 3) : 23'sd0;
-      wire signed [22:0] tile_term1      = tile_index[1] ? (difference_wide <<< 4) : 23'sd0;
-      wire signed [22:0] tile_term2      = tile_index[2] ? (difference_wide <<< 5) : 23'sd0;
+      wire signed [22:0] tile_term0      = tile_index_copy_q[0] ? (difference_wide <<< 3) : 23'sd0;
+      wire signed [22:0] tile_term1      = tile_index_copy_q[1] ? (difference_wide <<< 4) : 23'sd0;
+      wire signed [22:0] tile_term2      = tile_index_copy_q[2] ? (difference_wide <<< 5) : 23'sd0;
 
       // Start value (1024 E + 8192) / 64
       wire signed [16:0] current_rounded = current_q + 17'sd8;
@@ -190,11 +201,25 @@ module mic_tile_interpolate #(
           end
         end
 
+        // Each point and level keeps its own copy of window_start, loaded
+        // from the same source, so that each copy drives only the 42 selects
+        // below. Keep stops synthesis from merging the copies.
+        reg window_start_copy_q;
+
+        (* keep *)
+        always @(posedge clk) begin
+          if (reset) begin
+            window_start_copy_q <= 1'b0;
+          end else begin
+            window_start_copy_q <= window_start_next;
+          end
+        end
+
         // Start of a window or one step of D
-        wire signed [20:0] addend_base = window_start ? start : beat_now;
+        wire signed [20:0] addend_base = window_start_copy_q ? start : beat_now;
         wire signed [20:0] offset_wide = {{4{offset_next_q[16]}}, offset_next_q};
         wire signed [20:0] slope_wide  = {{4{slope[16]}}, slope};
-        wire signed [20:0] addend_step = window_start ? offset_wide : slope_wide;
+        wire signed [20:0] addend_step = window_start_copy_q ? offset_wide : slope_wide;
 
         assign beat_next[21*l +: 21] = addend_base + addend_step;
         assign beat[52*j + 13*l +: 13] = interp_beat_q[21*l + 8 +: 13];
