@@ -7,6 +7,7 @@ import argparse
 import copy
 import math
 import os
+import re
 import sys
 
 import numpy as np
@@ -22,7 +23,7 @@ SEED        = 20250611
 RESET_CLK   = 43
 RESET_PCLK  = 3
 RELEASE     = 50
-INTERP_POINTS = 8
+INTERP_POINTS = None
 RUNS        = ["workload", "pattern", "commit", "levels", "core_reset", "apb_reset", "both_reset"]
 
 
@@ -470,11 +471,20 @@ def write_run(directory, name, sim):
         handle.write("\n".join(sim.apb_text()) + "\n")
 
 
+def rtl_interp_points():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "mic_tile.v")
+    with open(path) as handle:
+        match = re.search(r"parameter\s+INTERP_POINTS\s*=\s*(\d+)", handle.read())
+    if not match:
+        sys.exit("gen_cases: no INTERP_POINTS default in rtl/mic_tile.v")
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write Tucana-MIC test vectors")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
-    parser.add_argument("--interp-points", type=int, default=8)
+    parser.add_argument("--interp-points", type=int, default=rtl_interp_points())
     parser.add_argument("--only", nargs="*", default=RUNS)
     arguments = parser.parse_args()
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mic_tile #(
-  parameter INTERP_POINTS = 8
+  parameter INTERP_POINTS = 5
 ) (
   input  wire        clk,
   input  wire        rst_n,
