@@ -132,7 +132,7 @@ i_j = ceil(8j/P), so the beat of every lane of the group is computed at
 p = 64c + 8T + i_j. With P = 8 each lane has its own point.
 
 The preliminary decision of the delayed sample x is d0 = slice(x), with the
-back-end thresholds (section 3.3). The beat of level d0 is rounded to the
+back-end thresholds (section 3.2). The beat of level d0 is rounded to the
 sample scale, ``b = (B(d0, p) + 8192) >>> 14`` (13 bits, -2048 to 2048),
 and the corrected sample is::
 
