@@ -119,13 +119,21 @@ proc edge_tracks {layer direction low high} {
 }
 
 # Puts each pin on the free track nearest its wanted place, keeping
-# the given spacing in tracks and clear of the keep-outs
-proc place_edge_pins {wanted tracks spacing keepouts layer edge fixed} {
-  set taken {}
+# the given spacing in tracks and clear of the keep-outs. Tracks taken on
+# an edge stay taken for later calls. With ordered set, each pin goes east
+# of the one before, so a bus keeps its bit order around the keep-outs.
+proc place_edge_pins {wanted tracks spacing keepouts layer edge fixed {ordered 0}} {
+  global taken_tracks
+  if {![info exists taken_tracks($edge)]} {
+    set taken_tracks($edge) {}
+  }
+  set taken $taken_tracks($edge)
+  set previous -1
   foreach {name position} $wanted {
     set best -1
     set best_distance 1e9
-    for {set index 0} {$index < [llength $tracks]} {incr index} {
+    set first [expr {$ordered ? $previous + 1 : 0}]
+    for {set index $first} {$index < [llength $tracks]} {incr index} {
       set track [lindex $tracks $index]
       set distance [expr {abs($track - $position)}]
       if {$distance >= $best_distance} continue
@@ -151,6 +159,7 @@ proc place_edge_pins {wanted tracks spacing keepouts layer edge fixed} {
       error "no free track for pin $name on the $edge edge"
     }
     lappend taken $best
+    set previous $best
     set track [lindex $tracks $best]
     if {$edge eq "west"} {
       set location [list 0 $track]
@@ -161,6 +170,7 @@ proc place_edge_pins {wanted tracks spacing keepouts layer edge fixed} {
     }
     place_pin -pin_name $name -layer [$layer getName] -location $location -force_to_die_boundary -placed_status
   }
+  set taken_tracks($edge) $taken
 }
 
 # North edge: raw then delayed samples of each lane, word flags, clock
@@ -174,6 +184,9 @@ for {set index 0} {$index < [llength $centre_pins]} {incr index} {
   set offset [expr {($index + 1) / 2 * ($index % 2 ? -1 : 1) * $step}]
   lappend wanted [lindex $centre_pins $index] [expr {$centre + $offset}]
 }
+place_edge_pins $wanted $north_tracks $spacing $keepouts $lane_layer north $die_height
+
+set wanted {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set names {}
   foreach bus {raw_data dly_data} {
@@ -187,11 +200,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
     lappend wanted [lindex $names $index] [expr {$lane_centre + ($index - ([llength $names] - 1) / 2.0) * $pitch}]
   }
 }
-place_edge_pins $wanted $north_tracks $spacing $keepouts $lane_layer north $die_height
+place_edge_pins $wanted $north_tracks $spacing $keepouts $lane_layer north $die_height 1
 
 # South edge: corrected samples and decisions of each lane, valid at the
 # centre
-set wanted [list out_valid $centre]
+place_edge_pins [list out_valid $centre] $north_tracks $spacing $keepouts $lane_layer south 0
+
+set wanted {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set names {}
   for {set bit [expr {12 * $lane}]} {$bit < 12 * $lane + 12} {incr bit} {
@@ -206,7 +221,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     lappend wanted [lindex $names $index] [expr {$lane_centre + ($index - ([llength $names] - 1) / 2.0) * $pitch}]
   }
 }
-place_edge_pins $wanted $north_tracks $spacing $keepouts $lane_layer south 0
+place_edge_pins $wanted $north_tracks $spacing $keepouts $lane_layer south 0 1
 
 # West edge, north to south: position, configuration, accumulators,
 # estimates and scan, evenly spread

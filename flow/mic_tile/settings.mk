@@ -32,8 +32,8 @@ export TILE_TAP_DISTANCE = 25
 # Long edges carry the lanes on the vertical layer, the west edge the rest
 export TILE_PIN_LAYER_LANES = M5
 export TILE_PIN_LAYER_WEST  = M4
-export TILE_PIN_SPACING     = 4
-export TILE_LANE_PIN_SPREAD = 0.75
+export TILE_PIN_SPACING     = 3
+export TILE_LANE_PIN_SPREAD = 0.85
 
 # ----------------------------------------------------------------------------
 # Power grid
