@@ -59,3 +59,26 @@ SLVT share                  16.8%        18.6%
 The worst path of T2 runs from ``g_lane[7].preliminary_q`` to
 ``g_lane[7].subtract_q`` with +8.0 ps, a thin margin for the clock tree and
 routing. Neither run went past placement, and hold was not judged.
+
+4 Run T3
+========
+
+Run T3 took the tile of commit e73cb5e, with ``INTERP_POINTS`` 5, through
+the same flow from a clean build directory. Synthesis gave 20,776 cells
+(2,703 um2). The floorplan stage sized the core at 47.196 x 106.380 um
+(57.96% with scan growth and taps), close to the plan's 47 x 106 um, and the
+die at 48.276 x 107.460 um. The first attempt at this width failed the
+floorplan check, since the nearest-track pin placement pushed three dly_data
+bits out of their lanes and out of bit order. The lane pins now go east of
+the one before. The tile's checks then passed in both modes::
+
+   Checks: func, 456 ports on constrained paths
+   Checks: shift, 457 ports on constrained paths
+   Floorplan check: 2451 scan flops, 2451 on chains
+   Floorplan check: 496 lane registers fixed in their slices
+   PASS floorplan, pins, layers, scan chains and slices
+
+Placement gave WNS +52.9 ps and TNS 0 at 58% utilization, with no overflow
+in global routing (M2 31%, M3 36%, M4 4%, M5 2% of resources). The early
+sign-off run of the placed tile passed lock, placement (taps), exceptions,
+constrained and sdc.

@@ -21,3 +21,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after synthesis, and the RTL ties the scan outputs low"
+
+# Hardened tile, by the views that the top is placed against
+[vars]
+tile_views = "build/tucana_mic/tile_views"
+
+[[macro]]
+name = "mic_tile"
+lef  = "$tile_views/mic_tile.lef"
+lib  = { slow = "$tile_views/mic_tile_slow.lib", typical = "$tile_views/mic_tile_typical.lib", fast = "$tile_views/mic_tile_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tucana_mic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tucana_mic_shift.sdc"]
