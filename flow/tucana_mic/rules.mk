@@ -1,0 +1,99 @@
+# ============================================================================
+# rules.mk  Top flow of tucana_mic from synthesis to placement
+# ============================================================================
+# Included by the root Makefile and run from the project root. Each stage
+# goes through the stage runner, which skips it while its inputs hold.
+
+TOP_FLOW     := flow/tucana_mic
+TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+include $(TOP_FLOW)/settings.mk
+
+TOP_STAGE    = taskset -c $(TOP_CPUS) flow/common/run_stage.sh $(TOP_BUILD)
+TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
+  NUM_CORES=$(TOP_THREADS) "DONT_USE_CELLS=$(TOP_DONT_USE)"
+TOP_ORFS_RESULTS = $(TOP_BUILD)/results/asap7/tucana_mic/base
+
+TOP_SYNTH_INPUTS = $(filter-out rtl/mic_tile%.v,$(sort $(wildcard rtl/*.v))) \
+  constraints/tucana_mic_func.sdc $(TOP_FLOW)/config.mk $(TILE_LEF) $(TILE_LIB_SLOW)
+TOP_FLOORPLAN_VARIABLES = TOP_CHANNEL_WIDTH TOP_STRIP_HEIGHT TOP_APB_WIDTH TOP_SCAN_WIDTH \
+  TOP_ESTIMATOR_WIDTH TOP_MACRO_HALO TOP_TAP_DISTANCE
+TOP_PLACE_VARIABLES = TOP_DONT_USE TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_PLACE_DENSITY \
+  TILE_LIB_SLOW
+
+.PHONY: top-views top-synth top-orfs-synth top-floorplan top-pdn top-scan top-global-place top-place \
+  top-image top-early
+
+# ----------------------------------------------------------------------------
+# Provisional tile views
+# ----------------------------------------------------------------------------
+top-views:
+	$(TOP_STAGE) 0_tile_views "" "$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)" \
+	  "$(TOP_FLOW)/tile_views.py $(TILE_PORTS)" \
+	  "TILE_SIZE TILE_LEF TILE_LIB_SLOW TILE_LIB_TYPICAL TILE_LIB_FAST" -- \
+	  $(PYTHON_EXE) $(TOP_FLOW)/tile_views.py --verilog $(TILE_PORTS) \
+	    --width $(word 1,$(TILE_SIZE)) --height $(word 2,$(TILE_SIZE)) \
+	    --lef $(TILE_LEF) --lib-slow $(TILE_LIB_SLOW) --lib-typical $(TILE_LIB_TYPICAL) \
+	    --lib-fast $(TILE_LIB_FAST)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+top-synth: $(if $(filter $(TILE_VIEWS)/%,$(TILE_LEF)),top-views)
+	$(TOP_STAGE) 1_synth "" "$(TOP_BUILD)/1_synth.odb $(TOP_BUILD)/1_synth.v" \
+	  "$(TOP_SYNTH_INPUTS)" "TOP_DONT_USE ASAP7_USE_VT" -- \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-orfs-synth
+
+top-orfs-synth:
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	cp $(TOP_ORFS_RESULTS)/1_synth.odb $(TOP_BUILD)/1_synth.odb
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
+	mkdir -p $(TOP_BUILD)/reports
+	cp $(TOP_BUILD)/reports/asap7/tucana_mic/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid, scan and placement
+# ----------------------------------------------------------------------------
+top-floorplan: top-synth
+	$(TOP_STAGE) 2_floorplan 1_synth "$(TOP_BUILD)/2_floorplan.odb" \
+	  "$(TOP_FLOW)/floorplan.tcl" "$(TOP_FLOORPLAN_VARIABLES)" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl
+
+top-pdn: top-floorplan
+	$(TOP_STAGE) 3_pdn 2_floorplan "$(TOP_BUILD)/3_pdn.odb" \
+	  "$(TOP_FLOW)/pdn.tcl" "" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl
+
+top-scan: top-pdn
+	$(TOP_STAGE) 4_scan 3_pdn "$(TOP_BUILD)/4_scan.odb" \
+	  "$(TOP_FLOW)/scan.tcl flow/common/scan_replace.tcl flow/common/scan_stitch.tcl" \
+	  "TOP_CLK_CHAINS TOP_PCLK_CHAIN TOP_PLACE_DENSITY TOP_CHANNEL_WIDTH TOP_MACRO_HALO" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl
+
+top-global-place: top-scan
+	$(TOP_STAGE) 5_1_global 4_scan "$(TOP_BUILD)/5_1_global.odb" \
+	  "$(TOP_FLOW)/global_place.tcl flow/common/read_liberty.tcl constraints/tucana_mic_func.sdc \
+	   $(TILE_LIB_SLOW)" \
+	  "$(TOP_PLACE_VARIABLES)" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/global_place.tcl
+
+top-place: top-global-place
+	$(TOP_STAGE) 5_place 5_1_global "$(TOP_BUILD)/5_place.odb" \
+	  "$(TOP_FLOW)/place.tcl flow/common/read_liberty.tcl constraints/tucana_mic_func.sdc \
+	   $(TILE_LIB_SLOW)" \
+	  "$(TOP_PLACE_VARIABLES)" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl
+
+# ----------------------------------------------------------------------------
+# Picture and early sign-off of the placed top
+# ----------------------------------------------------------------------------
+top-image: top-place
+	$(TOP_STAGE) 5_place_image 5_place "$(TOP_BUILD)/reports/5_place.png" \
+	  "$(TOP_FLOW)/layout_image.tcl $(TOP_FLOW)/layout_image.py" "" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/layout_image.tcl
+
+top-early: top-place
+	taskset -c $(TOP_CPUS) nice -n 10 signoff run signoff/tucana_mic.toml --early $(TOP_BUILD)/5_place.odb \
+	  --out build/signoff_early_top

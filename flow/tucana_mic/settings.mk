@@ -1,0 +1,57 @@
+# ============================================================================
+# settings.mk  Stage settings of the top tucana_mic
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Every stage
+# ----------------------------------------------------------------------------
+export TOP_BUILD     ?= build/tucana_mic
+export TOP_THREADS    = 4
+export TOP_CPUS      ?= 8-11
+export PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+export ASAP7_USE_VT   = LVT RVT SLVT
+
+# The platform's own list, and DFFHQx4, which has no scan twin
+export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Tile views
+# Until the tile flow hands over the views of the placed tile, a provisional
+# abstract of the planned size stands in, written from the tile's ports.
+export TILE_PORTS       ?= rtl/mic_tile.v
+export TILE_SIZE        ?= 47 106
+export TILE_VIEWS       ?= $(TOP_BUILD)/tile_views
+export TILE_LEF         ?= $(TILE_VIEWS)/mic_tile.lef
+export TILE_LIB_SLOW    ?= $(TILE_VIEWS)/mic_tile_slow.lib
+export TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/mic_tile_typical.lib
+export TILE_LIB_FAST    ?= $(TILE_VIEWS)/mic_tile_fast.lib
+
+# SRAM views
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Widths in um across the band, west to east, and the strip height. The
+# tile to tile channels take the rest of the 5:1 outline, up to 12 um.
+export TOP_CHANNEL_WIDTH   = 12
+export TOP_STRIP_HEIGHT    = 6
+export TOP_APB_WIDTH       = 12
+export TOP_SCAN_WIDTH      = 6
+export TOP_ESTIMATOR_WIDTH = 24
+export TOP_MACRO_HALO      = 1
+export TOP_TAP_DISTANCE    = 25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 32 to 38 on clk, west to east, and 39 on pclk
+export TOP_CLK_CHAINS  = 32 33 34 35 36 37 38
+export TOP_PCLK_CHAIN  = 39
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export TOP_MIN_ROUTING_LAYER = M2
+export TOP_MAX_ROUTING_LAYER = M7
+export TOP_PLACE_DENSITY     = 0.55
