@@ -49,7 +49,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tucana_mic.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": ["fakeram7_64x256", "mic_tile"],
   "platform": "asap7",
   "flow": {
     "config": "flow/tucana_mic/config.mk",

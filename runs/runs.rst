@@ -12,11 +12,12 @@ ideal; "n/a" marks a figure that the run did not reach. Overflow is that of
 the global route that placement runs for its congestion estimate. Area is the
 placed cell area without taps, against the core.
 
-=====  =========  ========  ===========  ========  =========  ====  ========  ====  ===================  ==========================
-Run    Level      Commit    Stage        WNS (ps)  TNS (ps)   Hold  Overflow  DRC   Area (um2)           Record
-=====  =========  ========  ===========  ========  =========  ====  ========  ====  ===================  ==========================
-S1     mic_tile   bb8c5f3   synthesis    n/a       n/a        n/a   n/a       n/a   2,698 at P = 5       tile_synthesis_points.rst
-T1     mic_tile   bb8c5f3   placement    -48.3     -4,273.0   n/a   0         n/a   3,649 of 6,034       tile_place_paths.rst
-T2     mic_tile   753f8e0   placement    +8.0      0.0        n/a   0         n/a   3,602 of 6,034       tile_place_paths.rst
-T3     mic_tile   e73cb5e   placement    +52.9     0.0        n/a   0         n/a   2,910 of 5,021       tile_place_paths.rst
-=====  =========  ========  ===========  ========  =========  ====  ========  ====  ===================  ==========================
+===  ==========  =======  =========  ========  ========  ====  ========  ===  ====================  =========================
+Run  Level       Commit   Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)            Record
+===  ==========  =======  =========  ========  ========  ====  ========  ===  ====================  =========================
+S1   mic_tile    bb8c5f3  synthesis  n/a       n/a       n/a   n/a       n/a  2,698 at P = 5        tile_synthesis_points.rst
+T1   mic_tile    bb8c5f3  placement  -48.3     -4,273.0  n/a   0         n/a  3,649 of 6,034        tile_place_paths.rst
+T2   mic_tile    753f8e0  placement  +8.0      0.0       n/a   0         n/a  3,602 of 6,034        tile_place_paths.rst
+T3   mic_tile    e73cb5e  placement  +52.9     0.0       n/a   0         n/a  2,910 of 5,021        tile_place_paths.rst
+P1   tucana_mic  8c6e4ce  placement  -71.1     -118.7    +19   n/a       n/a  3,730 of 16,632 rows  top_place.rst
+===  ==========  =======  =========  ========  ========  ====  ========  ===  ====================  =========================

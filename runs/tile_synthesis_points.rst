@@ -2,9 +2,9 @@
 .. tile_synthesis_points.rst  Run S1, tile cell count by interpolation points
 .. ===========================================================================
 
-=============================================
+===============================================
 Run S1: tile cell count by interpolation points
-=============================================
+===============================================
 
 The tile was synthesized with the project's ORFS settings
 (flow/mic_tile/config.mk: CORNER WC, LVT RVT SLVT, empty adder map, flat) at

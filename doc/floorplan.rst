@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. floorplan.rst  Tucana-MIC floorplan notes
+.. ===========================================================================
+
+==============================
+Tucana-MIC floorplan notes
+==============================
+
+These notes derive the outline of each level from its synthesized cell
+area, and the tile's port budgets from the top floorplan. Figures name the
+run of runs/runs.rst that made them.
+
+1 Tile
+======
+
+1.1 Outline
+-----------
+
+The floorplan stage (flow/mic_tile/floorplan.tcl) sizes the core from the
+synthesized cells, the growth of every flip-flop into its scan twin, and the
+taps, at 58% utilization, with the height over width of the plan's first
+tile (106 by 47 um). The figures of run T3, at ``INTERP_POINTS`` 5, are
+listed below.
+
+==================================  ===============
+Quantity                            Run T3
+==================================  ===============
+Synthesized cells                   20,776
+Cell area after synthesis           2,703 um2
+Core                                47.196 x 106.380 um
+Utilization at the floorplan        57.96%
+Die, with 0.54 um margins           48.276 x 107.460 um
+Utilization after placement         58%
+==================================  ===============
+
+The tile thus keeps the plan's 47 by 106 um. At ``INTERP_POINTS`` 8 the same
+derivation gave a core of 51.732 x 116.640 um (run T1), which would have
+grown the band and the outline.
+
+1.2 Pins and slices
+-------------------
+
+Raw and delayed samples enter on the north edge and corrected samples leave
+on the south edge, on M5, each lane in its eighth of the width with its bits
+in order from west to east and clear of the M5 supply straps. Clock, reset
+and the word flags sit at the centre of the north edge. Configuration,
+accumulator, estimate, position and scan ports are on the west edge, on M4.
+The slice script (flow/mic_tile/mic_tile_slices.tcl) places and fixes the
+input, interpolation, subtract and re-slice registers of each lane in the
+lane's column, in pin bit order, from the committed slice map
+(flow/mic_tile/slice_map.tsv), before the rest is placed.
+
+1.3 Port budgets
+----------------
+
+Every tile port is registered at the tile edge, and the register at the
+other end belongs to the top. The budgets, counted from the mean clock
+arrival, are derived in flow/mic_tile/ports.tcl from the slow-corner
+Liberty and the distances of the top floorplan, and are listed below.
+
+==========================  =========  =========  ===============================
+Ports                       Max (ps)   Min (ps)   Source at the top
+==========================  =========  =========  ===============================
+raw_*, dly_*                150        0          Ingress strip, about 10 um away
+cfg_*, est_*, rst_n,        300        0          Centre column, up to 300 um
+tile_index
+acc_* (output)              120        -60        Reduction registers beside the
+                                                  tile pair
+out_* (output)              100        -60        Egress strip, about 10 um away
+scan_*                      half the   0          Scan ports of the top
+                            period
+==========================  =========  =========  ===============================
+
+2 Top
+=====
+
+2.1 Outline
+-----------
+
+The outline follows the tiles, since the top's own cells need far less room
+than the band between the strips. Its derivation in run P1 is listed below.
+
+==================================  ===========================================
+Quantity                            Value
+==================================  ===========================================
+Tile height                         106.11 um (provisional abstract)
+Core margin, strip height           1.08 um, 5.40 um, north and south
+Height                              106.11 + 2 x (1.08 + 5.40) = 119.07 um
+Width, 5:1                          595.35 um
+Band, fixed items                   562.18 um
+Tile to tile channel                8.29 um (limit 12 um)
+Top cell area                       2,766 um2 after synthesis, 3,730 placed
+Macros                              49,263 um2
+==================================  ===========================================
+
+The band runs, west to east: APB 12 um, T0, C0 with its 12 um pin channel,
+T1, T2, T3, C1 with the estimator channel of 36 um, T4, T5, T6, C2 with its
+12 um pin channel, T7, and 5.5 um for the scan ports. Each SRAM column stacks
+bank 0 under bank 1 and turns its pins east. The band starts on a 2.16 um
+grid, where rows and M4 tracks coincide, so that the SRAM pins sit on tracks.
+
+2.2 Power grid
+--------------
+
+The top grid has M1 and M2 rails, M5 straps every 5.4 um, and M6, M7, M8 and
+M9 straps, with supply pins on M9. Each SRAM column gets six M5 straps with
+M4 to M5 and M5 to M6 connections, 3 um clear of both side edges. The tiles'
+M5 supply pins join the M6 straps. Cut pitches are 0.078 um between M6, M7
+and M8, and 0.114 um between M8 and M9.

@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. top_place.rst  Run P1, first placement of the top
+.. ===========================================================================
+
+=====================================
+Run P1: first placement of the top
+=====================================
+
+1 Run
+=====
+
+Run P1 took the top of commit 8c6e4ce through synthesis, floorplan, power
+grid, scan, global placement, and repair with detailed placement
+(``make top-image top-early``, 4 threads, about 17 minutes). The tile was a
+provisional abstract of the planned 47 x 106 um with estimated arcs, written
+by flow/tucana_mic/tile_views.py, and the SRAMs have only a typical view, so
+every figure here is an estimate. Two runs from the same inputs gave the same
+figures.
+
+The floorplan stage set the outline from the tile height: 106.11 um of tile
+plus twice 1.08 um of margin and 5.40 um of strip gives 119.07 um, and 5:1
+gives 595.35 um. The fixed items of the band take 562.18 um, which leaves
+8.29 um for each tile to tile channel. Every SRAM column turns its pins
+east, into a channel that also faces the west pins of the next tile. The
+early sign-off run of the placed database passed lock, placement, constrained,
+exceptions and sdc.
+
+2 Timing
+========
+
+Setup at SS in func, with ideal clocks, is listed below by interface.
+
+==================================  =====================  ====================
+Paths                               Placement parasitics   After repair on
+                                    (ps)                   global route (ps)
+==================================  =====================  ====================
+Worst of all                        -145.5                 -71.1
+TNS                                 -1,252                 -118.7
+SRAM to bank select                 +406                   +411
+Bank select to distribution         +577                   +566
+Distribution to ingress strip       +669                   +671
+Ingress strip to tile               +604                   +604
+Broadcast to tile                   +442                   +394
+Tile to reduction pair              +76                    +72
+Reduction to estimator              +42                    +17
+==================================  =====================  ====================
+
+Every path that misses by more than 3 ps is a scan port path in func mode.
+The scan ports take half the period outside the die, leaving 442 ps for up
+to 540 um from a tile's west edge to the east edge. The worst path, from
+build/tucana_mic/reports/5_place_paths_routed.txt::
+
+   u_tile1/scan_out[3] (mic_tile)          95.6    95.6 v
+   tile_pin_buffer_612471/Y (BUFx12f)      25.3   120.9 v
+   place12105 .. place12102 (BUFx6f)      277.8   398.7 v
+   output1789/Y (BUFx6f_ASAP7_75t_SL)     114.4   513.1 v
+   scan_out[7] (out)                               513.7
+   output external delay                 -470.6
+   slack (VIOLATED)                                -71.1
+
+The port buffer alone takes 114 ps, since it drives a long wire to the pin.
+The estimator's product stage misses by 1 to 3 ps. Hold at placement is +19
+ps worst.
+
+3 What follows
+==============
+
+The target of -47 ps is missed by 24 ps, on scan ports alone. The next run
+places the port buffers at the ports and adds a retiming flip-flop for each
+tile chain beside the scan ports, which leaves the func-mode port path a few
+micrometres long. Clock trees, fast-corner hold and routing were not run.
+Synthesis merged the eight per-tile copies of the depth-2 reset and the three
+per-column bank selects into one flip-flop each; they need to be kept apart.
