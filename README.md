@@ -112,7 +112,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make top-place` | Top from RTL to a placed database under build/tucana_mic/ |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit 31e4ac1 in
+`make ci` passed from a clean clone with an empty HOME at commit 8298f73 in
 10.5 minutes on this machine. Build output goes to build/, which is never
 committed. Every result is rebuilt
 from the committed files.
