@@ -124,9 +124,17 @@ module mic_delay_buffer (
   );
 
   // Bank read last cycle, one copy per column
-  always @(posedge clk) begin
-    read_bank <= {3{read_index[0]}};
-  end
+  // Each copy is a process of its own with keep, since synthesis would
+  // otherwise merge the equal registers into one.
+  genvar column;
+  generate
+    for (column = 0; column < 3; column = column + 1) begin : g_read_bank
+      (* keep *)
+      always @(posedge clk) begin
+        read_bank[column] <= read_index[0];
+      end
+    end
+  endgenerate
 
   // Bank select register
   always @(posedge clk) begin

@@ -25,8 +25,19 @@ module mic_reset_pipe (
   end
 
   // Depth 2, one copy per tile and one for the top
+  // Each copy is a process of its own with keep, since synthesis would
+  // otherwise merge the equal registers into one.
+  genvar tile;
+  generate
+    for (tile = 0; tile < 8; tile = tile + 1) begin : g_tile_reset
+      (* keep *)
+      always @(posedge clk) begin
+        tile_reset_n[tile] <= reset_depth1_n;
+      end
+    end
+  endgenerate
+
   always @(posedge clk) begin
-    tile_reset_n   <= {8{reset_depth1_n}};
     reset_depth2_n <= reset_depth1_n;
   end
 

@@ -69,7 +69,7 @@ top-pdn: top-floorplan
 top-scan: top-pdn
 	$(TOP_STAGE) 4_scan 3_pdn "$(TOP_BUILD)/4_scan.odb" \
 	  "$(TOP_FLOW)/scan.tcl flow/common/scan_replace.tcl flow/common/scan_stitch.tcl" \
-	  "TOP_CLK_CHAINS TOP_PCLK_CHAIN TOP_PLACE_DENSITY TOP_CHANNEL_WIDTH TOP_MACRO_HALO" -- \
+	  "TOP_CLK_CHAINS TOP_PCLK_CHAIN TOP_SCAN_RETIME_CELL TOP_PLACE_DENSITY TOP_CHANNEL_WIDTH TOP_MACRO_HALO TOP_SCAN_WIDTH" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl
 
 top-global-place: top-scan

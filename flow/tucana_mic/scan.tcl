@@ -103,6 +103,39 @@ set chain $::env(TOP_PCLK_CHAIN)
 stitch_scan_chains $pclk_flops [list [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
 
 # ----------------------------------------------------------------------------
+# Retiming flops of the tile chains
+# ----------------------------------------------------------------------------
+# A tile chain would otherwise run from the tile's west edge to the east
+# scan port within the half period that the port leaves. One flop beside
+# the port takes it, and adds one inverting stage to the chain.
+
+set clock_net [[$block findBTerm clk] getNet]
+set retime_master [[ord::get_db] findMaster $::env(TOP_SCAN_RETIME_CELL)]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+  set tile_net [$bterm getNet]
+  set driver ""
+  foreach iterm [$tile_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "mic_tile"} continue
+
+  set flop [odb::dbInst_create $block $retime_master "scan_retime_flop_$chain"]
+  set port_net [odb::dbNet_create $block "scan_retime_out_$chain"]
+  $bterm connect $port_net
+  [$flop findITerm D] connect $tile_net
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm QN] connect $port_net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $flop setLocation [expr {[$box xMin] - round($::env(TOP_SCAN_WIDTH) * $dbu)}] [$box yMin]
+  $flop setPlacementStatus PLACED
+  puts "Scan: chain $chain retimed by [$flop getName] after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # Every scan flop is on a chain, and no chain ends on the first stage of a

@@ -49,6 +49,9 @@ export TOP_TAP_DISTANCE    = 25
 export TOP_CLK_CHAINS  = 32 33 34 35 36 37 38
 export TOP_PCLK_CHAIN  = 39
 
+# Flop that retimes each tile chain beside the scan ports
+export TOP_SCAN_RETIME_CELL = DFFHQNx2_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
