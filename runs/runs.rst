@@ -20,4 +20,5 @@ T1   mic_tile    bb8c5f3  placement  -48.3     -4,273.0  n/a   0         n/a  3,
 T2   mic_tile    753f8e0  placement  +8.0      0.0       n/a   0         n/a  3,602 of 6,034        tile_place_paths.rst
 T3   mic_tile    e73cb5e  placement  +52.9     0.0       n/a   0         n/a  2,910 of 5,021        tile_place_paths.rst
 P1   tucana_mic  8c6e4ce  placement  -71.1     -118.7    +19   n/a       n/a  3,730 of 16,632 rows  top_place.rst
+P2   tucana_mic  cbb5444  placement  -12.6     -38.2     +19   n/a       n/a  3,693 of 16,632 rows  top_place.rst
 ===  ==========  =======  =========  ========  ========  ====  ========  ===  ====================  =========================

@@ -71,3 +71,32 @@ tile chain beside the scan ports, which leaves the func-mode port path a few
 micrometres long. Clock trees, fast-corner hold and routing were not run.
 Synthesis merged the eight per-tile copies of the depth-2 reset and the three
 per-column bank selects into one flip-flop each; they need to be kept apart.
+
+4 Run P2
+========
+
+Run P2 took the top of commit cbb5444 through the same stages
+(``make top-image``, 4 threads, provisional tile views). The scan stage put
+a retiming flip-flop (DFFHQNx2) beside the east scan ports for each of the
+32 tile chains, and synthesis kept the eight depth-2 reset copies and the
+three bank selects apart (11 flip-flops in place of 2).
+
+The table below compares the two runs at SS in func.
+
+==================================  ============  ============
+Paths                               P1 (ps)       P2 (ps)
+==================================  ============  ============
+Worst, placement parasitics         -145.5        -68.0
+Worst, after repair on global route -71.1         -12.6
+TNS, after repair on global route   -118.7        -38.2
+Tile to reduction pair              +72           +44.6
+Reduction to estimator              +17           +5.8
+Hold, worst                         +19           +19.2
+==================================  ============  ============
+
+The worst paths are now the estimator's product stage (-12.6 ps, from
+``u_kalman.active_gain_value_q[6]`` to ``u_kalman.product_value_q[27]``) and
+chain 32 of the top's own flops, which ends on ``u_egress.fec_data[0]`` at
+the west end of the die (-4.2 ps to ``scan_out[32]``). The next commit
+retimes every clk chain at the ports, the top's own included. The target
+of -47 ps at placement is met, on provisional tile views.
