@@ -110,16 +110,79 @@ pattern            50-of-64 valid pattern, APB programming and readback of
                    every register, snapshot requests at all 16 window
                    phases, unmapped and read-only accesses
 commit             Commits in mid-traffic, two commits back to back, enable
-                   off and on, thresholds that change the decisions
+                   off and on, thresholds that change the decisions, odd
+                   thresholds inside the sample clusters with the canceller
+                   off and then on
 levels             One level absent for many windows then full traffic,
                    full-scale samples, saturating estimates
 core_reset         rst_n alone in mid-traffic at its minimum length, an
-                   access and a word in the first cycle after it ends, and
+                   access and a word in the first cycle after it ends,
                    rst_n falling in each pclk cycle of a commit and of a
-                   snapshot
+                   snapshot, and rst_n falling in each of the 16 window
+                   phases with the canceller on, each release followed by
+                   a commit at once
 apb_reset          presetn alone in mid-traffic at its minimum length, an
                    access in the first cycle after it ends, and presetn
                    falling in each pclk cycle of a commit and of a snapshot
 both_reset         Both resets together at their minimum lengths, from a
                    random start state, at several offsets between the clocks
 =================  ==========================================================
+
+4 Coverage and mutants
+======================
+
+4.1 Code coverage
+-----------------
+
+The sign-off coverage check builds the bench with line coverage and runs all
+seven runs. It counts the lines of the RTL and both arms of every branch,
+with the instances of a module counted once, and asks for 90% of each. No
+exclusion is used. The figures of ``signoff run --only coverage`` on the
+present runs are listed below.
+
+=========  ================  ==================
+Level      Lines             Branches
+=========  ================  ==================
+top        609 of 609, 100%  191 of 191, 100%
+tile       182 of 182, 100%  56 of 56, 100%
+=========  ================  ==================
+
+4.2 Mutants
+-----------
+
+The mutants check of the top catches 27 of the 30 mutants of its draw over
+all modules and 18 of the 20 in control logic. The five survivors below
+change no port in any input sequence that the specification allows, so no
+bench run can catch them. Each was also run against the whole bench,
+including the core resets in every window phase of the core_reset run, and
+survived.
+
+==================================  =========================================
+Mutant                              Why no port shows it
+==================================  =========================================
+``mic_kalman``, division stage 1    The stage loads every cycle instead of
+clock gate enabled in every cycle   one cycle after each valid level. Its
+                                    extra loads copy the same stage 0
+                                    registers again, and stage 2 loads it
+                                    only in the cycle after a valid load.
+``mic_broadcast``, ``out_valid``    A tile reloads the level that the
+set at reset                        broadcast holds with the value it holds.
+                                    Every swap at a window start follows a
+                                    full burst of four levels, which sets
+                                    the same pending values, differences and
+                                    offsets.
+``mic_tile_window`` of tile 3,      The count of 4 reaches the estimator
+``bus_count`` of 4 in reset         only while its own reset loads every
+                                    stage, and each valid bit is then low.
+                                    The tile's ``acc_count`` shows it, and
+                                    no port of the top does.
+``mic_tile_interpolate`` of tile    The offsets of level 0 keep their value
+3, level 0 offsets not cleared      through a reset. The estimate of the
+by reset                            first window after the reset reloads
+                                    them before the first swap, which the
+                                    fresh-bit assertion requires.
+``mic_tile_interpolate`` of tile    The offsets of level 2 load in every
+6, level 2 offset load in every     cycle. They are formed from the held
+cycle                               difference and the tied tile index, so
+                                    each extra load gives the same value.
+==================================  =========================================
