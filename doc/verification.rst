@@ -186,3 +186,88 @@ by reset                            first window after the reset reloads
 cycle                               difference and the tied tile index, so
                                     each extra load gives the same value.
 ==================================  =========================================
+
+5 Scan shift and reset simulations
+==================================
+
+Two simulations of the project's own complete the bench. Both use Icarus
+Verilog, which keeps unknown and floating values, so that such a value is seen
+and fails.
+
+5.1 Scan shift
+--------------
+
+``scripts/scan_shift.py`` reads a netlist with stitched chains and traces
+every chain from its ``scan_in`` port through the SI pins of its flip-flops
+to its ``scan_out`` port. Buffers and inverters on the way are followed. A
+flip-flop's QN output inverts the chain. The trace gives the length, the
+polarity and the clock of each chain. A chain fails when it breaks, branches,
+loops, ends at another port, holds no flip-flop, mixes clocks, passes a net
+with more than one driver, or ends on the first stage of a synchronizer.
+
+All chains are then shifted together in one simulation with the ASAP7 cell
+models of the platform. ``scan_en`` and the resets are held high and every
+other input is held low. ``clk`` and ``pclk`` run in phase at 10 ns. Each
+chain receives 2L + 16 random bits, where L is the longest chain. Every bit
+that leaves a full chain is compared with the bit driven L_k cycles before it,
+L_k being that chain's traced length, with the traced polarity. A wrong,
+unknown or floating bit fails the chain.
+
+At the top, the tile's netlist is linked into every tile copy, so that chains
+0 to 31 are simulated through the tiles. Chain k must enter ``u_tileT`` at
+``scan_in[c]`` and leave it at ``scan_out[c]``, with T = k / 4 and c = k mod 4.
+Chains 32 to 39 must not enter a tile.
+
+The runs are made as follows.
+
+=====  ==========================================================================
+Level  Command
+=====  ==========================================================================
+Tile   ``scan_shift.py --top mic_tile --netlist TILE.v --clock clk
+       --reset-low rst_n --out DIR``
+Top    ``scan_shift.py --top tucana_mic --netlist TOP.v --netlist TILE.v
+       --model tb/fakeram7_64x256.v --clock clk --clock pclk --reset-low rst_n
+       --reset-low presetn --block mic_tile --out DIR``
+=====  ==========================================================================
+
+The chain lengths and run times of the placed netlists are listed below. The
+top run takes about 21 minutes and 3.1 GB on one thread.
+
+=====  ======  ===================================  ============  ==========
+Level  Chains  Flip-flops per chain                 Shift cycles  Simulation
+=====  ======  ===================================  ============  ==========
+Tile   4       612, 613, 613, 613                   1,242         80 s
+Top    40      612 to 613 (0 to 31), 743 to 744     1,504         1,220 s
+               (32 to 38), 201 (39, ``pclk``)
+=====  ======  ===================================  ============  ==========
+
+5.2 Four-state reset simulation
+-------------------------------
+
+``scripts/reset_xcheck.py`` runs ``tb/reset_xcheck_tb.v`` on the RTL files
+of design.json with the SRAM model ``tb/fakeram7_64x256.v`` and the clock gate
+model ``tb/ICGx1_ASAP7_75t_R.v``. Every register starts unknown. The clocks
+follow the time base of section 1. Both resets are asserted together at their
+minimum lengths of the design specification, section 4.3 (``rst_n`` for 43
+``clk`` cycles, ``presetn`` for 3 ``pclk`` periods). Then ``rst_n`` alone and
+``presetn`` alone are asserted the same way. All other inputs are low.
+
+For 300 ``clk`` cycles after each release, the bench checks before every edge
+of either clock that the outputs below are neither unknown nor floating.
+
+=================================  ==========================================
+Output                             Why it is known at idle
+=================================  ==========================================
+``fec_valid``                      Every valid bit is cleared by ``rst_n``
+``pready``, ``pslverr``            Cleared by ``presetn``
+``prdata``                         Zero outside an access
+``u_tileN.out_valid``              Cleared by the tile's ``rst_n``
+``u_tileN.acc_valid``              Cleared by the tile's ``rst_n``
+=================================  ==========================================
+
+The clock gate model passes no edge while its latched enable is unknown, and
+prints each such edge. An unknown pulse would be taken as a rising edge by the
+registers behind the gate, so a group whose enable misses the reset would look
+reset. Any unknown enable after the first release fails the run. Note that an
+``if`` on an unknown condition takes its ``else`` branch in RTL simulation, so
+an unknown value that reaches only such conditions is not seen here.
