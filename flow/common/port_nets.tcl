@@ -3,11 +3,23 @@
 # ============================================================================
 #
 # write_verilog names a net after itself, so a port left on a net named
-# after another port (as the scan ports' shared tie net leaves the last one)
-# reads as that other port in the netlist. Nets that reach one port take its
-# name, through a unique interim name so that two such nets can swap.
+# after another port (as the scan ports' shared tie net leaves the last one),
+# or an inner net that keeps a port's name, reads as that port in the
+# netlist. Such inner nets are renamed, and nets that reach one port take
+# its name, through a unique interim name so that two such nets can swap.
 
 set block [ord::get_db_block]
+
+# Inner nets that carry a port's name, as a net does once repair has put a
+# buffer between it and its port
+set clashes 0
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named eq "NULL" || $named eq [$bterm getNet]} continue
+  $named rename "port_name_inner_$clashes"
+  incr clashes
+}
+
 set renamed {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -23,4 +35,4 @@ foreach entry $renamed {
   }
   $net rename $name
 }
-puts "Port nets: [llength $renamed] renamed after their ports"
+puts "Port nets: $clashes inner nets renamed, [llength $renamed] renamed after their ports"

@@ -27,7 +27,7 @@ TILE_PLACE_VARIABLES = ASAP7_USE_VT TILE_DONT_USE_PLACED TILE_MIN_ROUTING_LAYER 
   TILE_MAX_ROUTING_LAYER TILE_PLACE_DENSITY TILE_SCAN_CHAINS
 
 .PHONY: tile-synth tile-orfs-synth tile-floorplan tile-pdn tile-scan tile-global-place \
-  tile-place tile-checks tile-early ci-tile
+  tile-place tile-checks tile-early ci-tile tile-cts tile-route tile-finish tile-gds tile-orfs-gds tile-views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -79,6 +79,52 @@ tile-place: tile-global-place
 	  "$(TILE_FLOW)/place.tcl flow/common/read_liberty.tcl $(TILE_CONSTRAINTS)" \
 	  "$(TILE_PLACE_VARIABLES)" -- \
 	  env QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) $(TILE_FLOW)/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, fill and GDS
+# ----------------------------------------------------------------------------
+TILE_CTS_VARIABLES = TILE_MIN_CLOCK_LAYER TILE_CLOCK_ROOT_BUFFER TILE_CLOCK_BUFFERS \
+  TILE_SETUP_MARGIN TILE_HOLD_MARGIN
+TILE_FINAL = $(TILE_ORFS_RESULTS)/6_final
+
+tile-cts: tile-place
+	$(TILE_STAGE) 6_cts 5_place "$(TILE_BUILD)/6_cts.odb" \
+	  "$(TILE_FLOW)/cts.tcl flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
+	  "$(TILE_PLACE_VARIABLES) $(TILE_CTS_VARIABLES)" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/cts.tcl
+
+tile-route: tile-cts
+	$(TILE_STAGE) 7_route 6_cts "$(TILE_BUILD)/7_route.odb" \
+	  "$(TILE_FLOW)/route.tcl flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
+	  "TILE_ROUTING_ADJUSTMENT" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/route.tcl
+
+tile-finish: tile-route
+	$(TILE_STAGE) 8_finish 7_route "$(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef" \
+	  "$(TILE_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/port_nets.tcl $(TILE_CONSTRAINTS)" "" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/finish.tcl
+
+tile-gds: tile-finish
+	$(TILE_STAGE) 9_gds 8_finish "$(TILE_FINAL).gds" "" "" -- \
+	  $(MAKE) --no-print-directory -f $(TILE_MAKEFILE) tile-orfs-gds
+
+tile-orfs-gds:
+	rm -f $(TILE_ORFS_RESULTS)/6_1_merged.gds
+	$(TILE_ORFS) do-klayout_tech do-klayout do-gds-merged
+	cp $(TILE_ORFS_RESULTS)/6_1_merged.gds $(TILE_FINAL).gds
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+# One corner a session, slow first, which also writes the abstract
+TILE_VIEWS_OUT = $(TILE_ORFS_RESULTS)/mic_tile.lef $(TILE_ORFS_RESULTS)/mic_tile_slow.lib \
+  $(TILE_ORFS_RESULTS)/mic_tile_typical.lib $(TILE_ORFS_RESULTS)/mic_tile_fast.lib
+
+tile-views: tile-gds
+	$(TILE_STAGE) 10_views 9_gds "$(TILE_VIEWS_OUT)" \
+	  "$(TILE_FLOW)/views.tcl flow/common/read_liberty.tcl constraints/mic_tile_views.sdc" "" -- \
+	  sh -c 'for corner in slow typical fast; do \
+	    TILE_VIEW_CORNER=$$corner $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; done'
 
 # ----------------------------------------------------------------------------
 # Checks

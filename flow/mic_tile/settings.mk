@@ -56,3 +56,19 @@ export TILE_SCAN_CHAINS = 4
 export TILE_MIN_ROUTING_LAYER = M2
 export TILE_MAX_ROUTING_LAYER = M5
 export TILE_PLACE_DENSITY     = 0.65
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export TILE_MIN_CLOCK_LAYER        = M4
+export TILE_CLOCK_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+export TILE_CLOCK_BUFFERS          = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# Flat timing read hold inside a block a few ps worse than the block alone
+export TILE_SETUP_MARGIN = 10
+export TILE_HOLD_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export TILE_ROUTING_ADJUSTMENT = 0.3
