@@ -27,14 +27,58 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
 ci-function:
-	nice -n 5 signoff run signoff/tucana_mic.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	nice -n 5 signoff run signoff/tucana_mic.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/tucana_mic_function
-	nice -n 5 signoff run signoff/mic_tile.toml --only lock,design,bench -j $(CI_THREADS) \
+	nice -n 5 signoff run signoff/mic_tile.toml --only lock,design,bench,coverage -j $(CI_THREADS) \
 	  --out $(CI_OUT)/mic_tile_function
 
 ci-flow: ci-tile
 	nice -n 5 signoff run signoff/mic_tile.toml --early $(TILE_BUILD)/5_place.odb \
 	  --out $(CI_OUT)/mic_tile_early
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth TILE_VIEWS=$(TOP_BUILD)/tile_views
 	nice -n 5 signoff run signoff/tucana_mic.toml --early $(TOP_BUILD)/1_synth.v \
-	  --out $(CI_OUT)/tucana_mic_early
+	  -D tile_views=$(TOP_BUILD)/tile_views --out $(CI_OUT)/tucana_mic_early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Each level to GDS and its views, the installed sign-off of the tile and
+# then the top, and the project's own checks. The tile's run must pass
+# before the top's check 'levels' can.
+SIGNOFF_THREADS = 6
+CHECK_CPUS      = 0-6
+TILE_FINAL_NETLIST = $(TILE_ORFS_RESULTS)/6_final.v
+TOP_FINAL_NETLIST  = $(TOP_ORFS_RESULTS)/6_final.v
+
+.PHONY: signoff signoff-tile signoff-top checks-tile checks-top handoff
+
+signoff: signoff-tile signoff-top checks-tile checks-top
+
+signoff-tile: tile-views
+	nice -n 5 signoff run signoff/mic_tile.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: top-views-final signoff-tile
+	nice -n 5 signoff run signoff/tucana_mic.toml -j $(SIGNOFF_THREADS)
+
+checks-tile: tile-views
+	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/scan_shift.py --top mic_tile \
+	  --netlist $(TILE_FINAL_NETLIST) --clock clk --reset-low rst_n --out build/checks/scan_tile
+	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/reset_xcheck.py --out build/checks/reset_rtl
+
+checks-top: top-views-final
+	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/scan_shift.py --top tucana_mic \
+	  --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
+	  --model tb/fakeram7_64x256.v --clock clk --clock pclk --reset-low rst_n --reset-low presetn \
+	  --block mic_tile --out build/checks/scan_top
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+HANDOFF = build/handoff
+
+handoff: tile-views top-views-final
+	mkdir -p $(HANDOFF)/mic_tile $(HANDOFF)/tucana_mic
+	cp $(TILE_FINAL).gds $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_VIEWS_OUT) $(HANDOFF)/mic_tile/
+	cp constraints/mic_tile_func.sdc constraints/mic_tile_shift.sdc $(TILE_FLOW)/ports.tcl $(HANDOFF)/mic_tile/
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_VIEWS_OUT) $(HANDOFF)/tucana_mic/
+	cp constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc $(HANDOFF)/tucana_mic/

@@ -22,13 +22,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after synthesis, and the RTL ties the scan outputs low"
 
-# Hardened tile, by the views that the top is placed against
+# Hardened tile, by the views that its own flow wrote. CI points tile_views
+# at the provisional views with -D.
 [vars]
-tile_views = "build/tucana_mic/tile_views"
+tile_views = "build/mic_tile/results/asap7/mic_tile/base"
 
 [[macro]]
 name = "mic_tile"
 lef  = "$tile_views/mic_tile.lef"
+gds  = "$tile_views/6_final.gds"
 lib  = { slow = "$tile_views/mic_tile_slow.lib", typical = "$tile_views/mic_tile_typical.lib", fast = "$tile_views/mic_tile_fast.lib" }
 
 # Modes

@@ -28,6 +28,8 @@ TOP_PLACE_VARIABLES = TOP_DONT_USE TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER T
 # ----------------------------------------------------------------------------
 # Provisional tile views
 # ----------------------------------------------------------------------------
+# An abstract of the planned tile size with estimated arcs, written from the
+# tile's ports, for runs that start before the tile flow has finished
 top-views:
 	$(TOP_STAGE) 0_tile_views "" "$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL) $(TILE_LIB_FAST)" \
 	  "$(TOP_FLOW)/tile_views.py $(TILE_PORTS)" \
@@ -40,7 +42,10 @@ top-views:
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-top-synth: $(if $(filter $(TILE_VIEWS)/%,$(TILE_LEF)),top-views)
+# The provisional views stand in where the tile flow has not run, as in CI
+PROVISIONAL_TILE_VIEWS = $(TOP_BUILD)/tile_views
+
+top-synth: $(if $(filter $(PROVISIONAL_TILE_VIEWS)/%,$(TILE_LEF)),top-views,tile-views)
 	$(TOP_STAGE) 1_synth "" "$(TOP_BUILD)/1_synth.odb $(TOP_BUILD)/1_synth.v" \
 	  "$(TOP_SYNTH_INPUTS)" "TOP_DONT_USE ASAP7_USE_VT" -- \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-orfs-synth
@@ -97,3 +102,56 @@ top-image: top-place
 top-early: top-place
 	taskset -c $(TOP_CPUS) nice -n 10 signoff run signoff/tucana_mic.toml --early $(TOP_BUILD)/5_place.odb \
 	  --out build/signoff_early_top
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing, fill and GDS
+# ----------------------------------------------------------------------------
+TOP_MACRO_VIEWS = $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LEF)
+TOP_CTS_VARIABLES = TOP_DONT_USE_PLACED TOP_MIN_CLOCK_LAYER TOP_CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS \
+  SRAM_NAME TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+TOP_FINAL = $(TOP_ORFS_RESULTS)/6_final
+
+top-cts: top-place
+	$(TOP_STAGE) 6_cts 5_place "$(TOP_BUILD)/6_cts.odb" \
+	  "$(TOP_FLOW)/cts.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc $(TOP_MACRO_VIEWS)" \
+	  "$(TOP_CTS_VARIABLES)" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
+
+top-route: top-cts
+	$(TOP_STAGE) 7_route 6_cts "$(TOP_BUILD)/7_route.odb" \
+	  "$(TOP_FLOW)/route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
+	  "TOP_ROUTING_ADJUSTMENT" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
+
+top-finish: top-route
+	$(TOP_STAGE) 8_finish 7_route "$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef" \
+	  "$(TOP_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/port_nets.tcl constraints/tucana_mic_func.sdc" "" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
+
+# The SRAM has no layout in the kit, so its cell stays empty in the GDS
+top-gds: top-finish
+	$(TOP_STAGE) 9_gds 8_finish "$(TOP_FINAL).gds" "$(TILE_GDS)" "" -- \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-orfs-gds
+
+top-orfs-gds:
+	rm -f $(TOP_ORFS_RESULTS)/6_1_merged.gds
+	$(TOP_ORFS) ADDITIONAL_GDS=$(TILE_GDS) GDS_ALLOW_EMPTY=$(SRAM_NAME) \
+	  do-klayout_tech do-klayout do-gds-merged
+	cp $(TOP_ORFS_RESULTS)/6_1_merged.gds $(TOP_FINAL).gds
+
+.PHONY: top-cts top-route top-finish top-gds top-orfs-gds
+
+# ----------------------------------------------------------------------------
+# Views for chip integration
+# ----------------------------------------------------------------------------
+# One corner a session, slow first, which also writes the abstract
+TOP_VIEWS_OUT = $(TOP_ORFS_RESULTS)/tucana_mic.lef $(TOP_ORFS_RESULTS)/tucana_mic_slow.lib \
+  $(TOP_ORFS_RESULTS)/tucana_mic_typical.lib $(TOP_ORFS_RESULTS)/tucana_mic_fast.lib
+
+top-views-final: top-gds
+	$(TOP_STAGE) 10_views 9_gds "$(TOP_VIEWS_OUT)" \
+	  "$(TOP_FLOW)/views.tcl flow/common/read_liberty.tcl constraints/tucana_mic_views.sdc" "" -- \
+	  sh -c 'for corner in slow typical fast; do \
+	    TOP_VIEW_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl || exit 1; done'
+
+.PHONY: top-views-final

@@ -105,9 +105,11 @@ stitch_scan_chains $pclk_flops [list [list "scan_in\[$chain\]" "scan_out\[$chain
 # ----------------------------------------------------------------------------
 # Retiming flops of the tile chains
 # ----------------------------------------------------------------------------
-# A tile chain would otherwise run from the tile's west edge to the east
-# scan port within the half period that the port leaves. One flop beside
-# the port takes it, and adds one inverting stage to the chain.
+# A chain would otherwise run from a tile's west edge, or from its last
+# flop anywhere on the die, to the east scan port within the half period
+# that the port leaves. One flop beside the port takes every clk chain, and
+# adds one inverting stage to it. The pclk chain shifts at 10 ns and needs
+# none.
 
 set clock_net [[$block findBTerm clk] getNet]
 set retime_master [[ord::get_db] findMaster $::env(TOP_SCAN_RETIME_CELL)]
@@ -120,7 +122,7 @@ foreach bterm [$block getBTerms] {
       set driver $iterm
     }
   }
-  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "mic_tile"} continue
+  if {$driver eq "" || $chain == $::env(TOP_PCLK_CHAIN)} continue
 
   set flop [odb::dbInst_create $block $retime_master "scan_retime_flop_$chain"]
   set port_net [odb::dbNet_create $block "scan_retime_out_$chain"]
@@ -162,6 +164,8 @@ foreach chain [concat $::env(TOP_CLK_CHAINS) $::env(TOP_PCLK_CHAIN)] {
       set inst [$iterm getInst]
       if {[string match SDFH* [[$inst getMaster] getName]]} {
         set last $inst
+      } elseif {[string match scan_retime_flop_* [$inst getName]]} {
+        set net [[$inst findITerm D] getNet]
       } else {
         set net [[$inst findITerm A] getNet]
       }

@@ -6,8 +6,8 @@
 # Every stage
 # ----------------------------------------------------------------------------
 export TOP_BUILD     ?= build/tucana_mic
-export TOP_THREADS    = 4
-export TOP_CPUS      ?= 8-11
+export TOP_THREADS    = 8
+export TOP_CPUS      ?= 7-14
 export PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 export ASAP7_USE_VT   = LVT RVT SLVT
 
@@ -15,12 +15,10 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Tile views
-# Until the tile flow hands over the views of the placed tile, a provisional
-# abstract of the planned size stands in, written from the tile's ports.
-export TILE_PORTS       ?= rtl/mic_tile.v
-export TILE_SIZE        ?= 47 106
-export TILE_VIEWS       ?= $(TOP_BUILD)/tile_views
+# Written by the tile flow from its final database, one corner a session
+export TILE_VIEWS       ?= $(TILE_BUILD)/results/asap7/mic_tile/base
 export TILE_LEF         ?= $(TILE_VIEWS)/mic_tile.lef
+export TILE_GDS         ?= $(TILE_VIEWS)/6_final.gds
 export TILE_LIB_SLOW    ?= $(TILE_VIEWS)/mic_tile_slow.lib
 export TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/mic_tile_typical.lib
 export TILE_LIB_FAST    ?= $(TILE_VIEWS)/mic_tile_fast.lib
@@ -58,3 +56,21 @@ export TOP_SCAN_RETIME_CELL = DFFHQNx2_ASAP7_75t_L
 export TOP_MIN_ROUTING_LAYER = M2
 export TOP_MAX_ROUTING_LAYER = M7
 export TOP_PLACE_DENSITY     = 0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export TOP_DONT_USE_PLACED   = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+export TOP_MIN_CLOCK_LAYER   = M4
+export TOP_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_CLOCK_BUFFERS     = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SRAM_NAME             = fakeram7_64x256
+
+# Flat timing read hold inside a block a few ps worse than the block alone
+export TOP_SETUP_MARGIN = 10
+export TOP_HOLD_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export TOP_ROUTING_ADJUSTMENT = 0.3

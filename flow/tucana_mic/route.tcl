@@ -1,0 +1,61 @@
+# ============================================================================
+# route.tcl  Global and detailed routing of the top
+# ============================================================================
+
+set build   $::env(TOP_BUILD)
+set reports $build/reports
+read_db $build/6_cts.odb
+
+set macro_liberty_slow [list $::env(TILE_LIB_SLOW) $::env(SRAM_LIB)]
+set macro_liberty_fast [list $::env(TILE_LIB_FAST) $::env(SRAM_LIB)]
+source flow/common/read_corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/tucana_mic_func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_dont_use $::env(TOP_DONT_USE_PLACED)
+set layers $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $layers $::env(TOP_ROUTING_ADJUSTMENT)
+pin_access
+global_route -resistance_aware -congestion_iterations 50 \
+  -congestion_report_file $reports/7_route_congestion.rpt
+
+# Repair on global-route parasitics, with scan enable free for hold
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $reports/7_route_congestion_repair.rpt
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 20
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $reports/7_route_drc.rpt \
+  -verbose 1
+
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+  repair_antennas
+  detailed_route \
+    -output_drc $reports/7_route_drc.rpt \
+    -verbose 1
+  incr antenna_round
+}
+check_antennas -report_file $reports/7_route_antennas.txt
+
+write_db $build/7_route.odb
