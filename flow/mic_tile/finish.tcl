@@ -6,7 +6,7 @@ set build   $::env(TILE_BUILD)
 set reports $build/reports
 set results $build/results/asap7/mic_tile/base
 file mkdir $results
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -22,7 +22,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-source flow/common/port_nets.tcl
+source flow/common/final_names.tcl
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

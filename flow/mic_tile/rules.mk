@@ -27,7 +27,7 @@ TILE_PLACE_VARIABLES = ASAP7_USE_VT TILE_DONT_USE_PLACED TILE_MIN_ROUTING_LAYER 
   TILE_MAX_ROUTING_LAYER TILE_PLACE_DENSITY TILE_SCAN_CHAINS
 
 .PHONY: tile-synth tile-orfs-synth tile-floorplan tile-pdn tile-scan tile-global-place \
-  tile-place tile-checks tile-early ci-tile tile-cts tile-route tile-finish tile-gds tile-orfs-gds tile-views
+  tile-place tile-checks tile-early ci-tile tile-cts tile-route tile-eco tile-finish tile-gds tile-orfs-gds tile-views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -99,9 +99,15 @@ tile-route: tile-cts
 	  "TILE_ROUTING_ADJUSTMENT" -- \
 	  $(TILE_OPENROAD) $(TILE_FLOW)/route.tcl
 
-tile-finish: tile-route
-	$(TILE_STAGE) 8_finish 7_route "$(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef" \
-	  "$(TILE_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/port_nets.tcl $(TILE_CONSTRAINTS)" "" -- \
+tile-eco: tile-route
+	$(TILE_STAGE) 7_eco 7_route "$(TILE_BUILD)/7_eco.odb" \
+	  "$(TILE_FLOW)/eco.tcl flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
+	  "TILE_ECO_HOLD_PORTS" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/eco.tcl
+
+tile-finish: tile-eco
+	$(TILE_STAGE) 8_finish 7_eco "$(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef" \
+	  "$(TILE_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/final_names.tcl $(TILE_CONSTRAINTS)" "" -- \
 	  $(TILE_OPENROAD) $(TILE_FLOW)/finish.tcl
 
 tile-gds: tile-finish

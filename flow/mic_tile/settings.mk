@@ -72,3 +72,9 @@ export TILE_HOLD_MARGIN  = 10
 # Routing
 # ----------------------------------------------------------------------------
 export TILE_ROUTING_ADJUSTMENT = 0.3
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+# Outputs with a hold budget, whose port buffers go to RVT
+export TILE_ECO_HOLD_PORTS = out_* acc_*

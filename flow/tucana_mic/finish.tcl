@@ -22,7 +22,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-source flow/common/port_nets.tcl
+source flow/common/final_names.tcl
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

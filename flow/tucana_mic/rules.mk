@@ -125,7 +125,7 @@ top-route: top-cts
 
 top-finish: top-route
 	$(TOP_STAGE) 8_finish 7_route "$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef" \
-	  "$(TOP_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/port_nets.tcl constraints/tucana_mic_func.sdc" "" -- \
+	  "$(TOP_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/final_names.tcl constraints/tucana_mic_func.sdc" "" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
 
 # The SRAM has no layout in the kit, so its cell stays empty in the GDS

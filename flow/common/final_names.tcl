@@ -1,5 +1,5 @@
 # ============================================================================
-# port_nets.tcl  Names each port's own net after the port
+# final_names.tcl  Net and instance names for the final netlist
 # ============================================================================
 #
 # write_verilog names a net after itself, so a port left on a net named
@@ -31,8 +31,25 @@ foreach bterm [$block getBTerms] {
 foreach entry $renamed {
   lassign $entry net name
   if {[$block findNet $name] ne "NULL"} {
-    error "port_nets: net $name is taken by another net"
+    error "final_names: net $name is taken by another net"
   }
   $net rename $name
 }
-puts "Port nets: $clashes inner nets renamed, [llength $renamed] renamed after their ports"
+puts "Final names: $clashes inner nets renamed, [llength $renamed] renamed after their ports"
+
+# An instance named like an array element, as the scan output buffers take
+# their port's name, reads as an element of an instance array in the
+# netlist, and the SPEF's escaped name then misses it. Its brackets become
+# an underscore.
+set instances 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^[A-Za-z_][A-Za-z0-9_]*\[[0-9]+\]$} $name]} continue
+  set plain [string map {[ _ ] {}} $name]
+  if {[$block findInst $plain] ne "NULL"} {
+    error "final_names: instance $plain exists already"
+  }
+  $inst rename $plain
+  incr instances
+}
+puts "Final names: $instances instances renamed from array element names"
