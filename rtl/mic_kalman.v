@@ -417,27 +417,41 @@ module mic_kalman (
   wire [15:0] mean           = {divide4_negative_q, mean_magnitude};
   wire [16:0] innovation     = {mean[15], mean} - {divide4_predict_q[15], divide4_predict_q};
 
-  reg [16:0] innovate_innovation_q;
+  reg [16:0] innovate_value_innovation_q;
+  reg [16:0] innovate_rate_innovation_q;
   reg [15:0] innovate_predict_q;
   reg        innovate_empty_q;
 
+  // One innovation copy per product, to halve the fan-out into the
+  // multipliers. Each copy is a process of its own with keep, since
+  // synthesis would otherwise merge the equal registers.
+  (* keep *)
   always @(posedge innovate_clk) begin
-    innovate_innovation_q <= innovation;
-    innovate_predict_q    <= divide4_predict_q;
-    innovate_empty_q      <= divide4_empty_q;
+    innovate_value_innovation_q <= innovation;
+  end
+
+  (* keep *)
+  always @(posedge innovate_clk) begin
+    innovate_rate_innovation_q <= innovation;
+  end
+
+  always @(posedge innovate_clk) begin
+    innovate_predict_q <= divide4_predict_q;
+    innovate_empty_q   <= divide4_empty_q;
   end
 
   // ==========================================================================
   // Gain products
   // ==========================================================================
 
-  wire signed [16:0] innovation_signed = innovate_innovation_q;
-  wire signed [12:0] gain_value_signed = {1'b0, active_gain_value_q};
-  wire signed [12:0] gain_rate_signed  = {1'b0, active_gain_rate_q};
+  wire signed [16:0] value_innovation_signed = innovate_value_innovation_q;
+  wire signed [16:0] rate_innovation_signed  = innovate_rate_innovation_q;
+  wire signed [12:0] gain_value_signed       = {1'b0, active_gain_value_q};
+  wire signed [12:0] gain_rate_signed        = {1'b0, active_gain_rate_q};
 
   // Both products fit 29 bits
-  wire signed [28:0] product_value = gain_value_signed * innovation_signed;
-  wire signed [28:0] product_rate  = gain_rate_signed * innovation_signed;
+  wire signed [28:0] product_value = gain_value_signed * value_innovation_signed;
+  wire signed [28:0] product_rate  = gain_rate_signed * rate_innovation_signed;
 
   reg [27:11] product_value_q;
   reg [28:7]  product_rate_q;
