@@ -60,16 +60,39 @@ signoff-tile: tile-views
 signoff-top: top-views-final signoff-tile
 	nice -n 5 signoff run signoff/tucana_mic.toml -j $(SIGNOFF_THREADS)
 
+CHECK_OPENROAD = taskset -c $(CHECK_CPUS) nice openroad -exit -no_init -no_splash -threads 2
+CHECK_STA      = taskset -c $(CHECK_CPUS) nice sta -no_splash -threads 2 -exit
+TILE_SIGNOFF   = build/signoff/mic_tile
+TOP_SIGNOFF    = build/signoff/tucana_mic
+
 checks-tile: tile-views
+	mkdir -p build/checks
 	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/scan_shift.py --top mic_tile \
 	  --netlist $(TILE_FINAL_NETLIST) --clock clk --reset-low rst_n --out build/checks/scan_tile
 	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/reset_xcheck.py --out build/checks/reset_rtl
+	CHECK_DB=$(TILE_FINAL).odb $(CHECK_OPENROAD) scripts/check_slvt.tcl
+	CHECK_DB=$(TILE_FINAL).odb CHECK_SLICE_MAP=$(TILE_FLOW)/slice_map.tsv \
+	  $(CHECK_OPENROAD) scripts/check_slices.tcl
 
-checks-top: top-views-final
+# The tile's feed check takes the tile's power from its own sign-off run
+checks-top: top-views-final signoff-top
+	mkdir -p build/checks
 	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/scan_shift.py --top tucana_mic \
 	  --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
 	  --model tb/fakeram7_64x256.v --clock clk --clock pclk --reset-low rst_n --reset-low presetn \
 	  --block mic_tile --out build/checks/scan_top
+	CHECK_DB=$(TOP_FINAL).odb $(CHECK_OPENROAD) scripts/check_slvt.tcl
+	CHECK_DB=$(TOP_FINAL).odb $(CHECK_OPENROAD) scripts/check_channels.tcl
+	CHECK_TILE_DB=$(TILE_FINAL).odb CHECK_TOP_DB=$(TOP_FINAL).odb CHECK_IR_DIR=build/checks/ir \
+	  CHECK_TILE_MW=$$($(PYTHON_EXE) -c "import json; print(json.load(open('$(TILE_SIGNOFF)/report.json'))['figures']['power_mw'])") \
+	  $(CHECK_OPENROAD) scripts/check_ir.tcl
+	for mode in func shift; do for corner in SS FF; do \
+	  FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+	  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=build/checks/flat_$${mode}_$$corner.rpt \
+	    $(CHECK_STA) scripts/flat_timing.tcl > build/checks/flat_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 build/checks/flat_$${mode}_$$corner.log; exit 1; }; \
+	  tail -1 build/checks/flat_$${mode}_$$corner.log; done; done
 
 # ============================================================================
 # Hand-off views

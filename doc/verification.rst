@@ -112,7 +112,8 @@ pattern            50-of-64 valid pattern, APB programming and readback of
 commit             Commits in mid-traffic, two commits back to back, enable
                    off and on, thresholds that change the decisions, odd
                    thresholds inside the sample clusters with the canceller
-                   off and then on
+                   off and then on, and the same thresholds with bits 0 to 9
+                   inverted, again off and then on
 levels             One level absent for many windows then full traffic,
                    full-scale samples, saturating estimates
 core_reset         rst_n alone in mid-traffic at its minimum length, an
@@ -143,12 +144,12 @@ present runs are listed below.
 =========  ================  ==================
 Level      Lines             Branches
 =========  ================  ==================
-top        609 of 609, 100%  191 of 191, 100%
+top        612 of 612, 100%  191 of 191, 100%
 tile       182 of 182, 100%  56 of 56, 100%
 =========  ================  ==================
 
-4.2 Mutants
------------
+4.2 Mutants of the top
+----------------------
 
 The mutants check of the top catches 27 of the 30 mutants of its draw over
 all modules and 18 of the 20 in control logic. The five survivors below
@@ -185,6 +186,90 @@ by reset                            first window after the reset reloads
 6, level 2 offset load in every     cycle. They are formed from the held
 cycle                               difference and the tied tile index, so
                                     each extra load gives the same value.
+==================================  =========================================
+
+4.3 Mutants of the tile
+-----------------------
+
+The tile is tested where it stands in the top's bench, with the mutant in
+every copy. Its mutants check catches 28 of the 30 mutants of its draw over
+all modules and 13 of the 20 in control logic, one short of the bar of 14.
+The inverted thresholds of the commit run catch the survivor at bit 7 of
+threshold t0. The nine survivors below change no port of the top in any
+input sequence that the specification allows. Each was run against the whole
+bench and survived. The check's own proof leaves the tile's inputs free, so
+it finds each of them in an input sequence that the top never drives.
+
+The survivors and the reason that no port of the top shows each are listed
+below.
+
+==================================  =========================================
+Mutant                              Why no port of the top shows it
+==================================  =========================================
+``mic_tile_interpolate``, level 3   The pending value reaches the current
+pending estimate reset to 1         estimate only at a window start. After
+                                    a reset the estimate of window 0
+                                    reloads all four pending registers in
+                                    cycles 22 to 25 of the estimator path,
+                                    before its first word reaches the
+                                    delayed-sample register in cycle 26.
+``mic_tile_interpolate``, level 3   The reset also loads this value into
+difference reset to 4096            the slope, which steps the beat until
+                                    the first window start. That start
+                                    reloads the beat and the slope from the
+                                    estimate of window 0. No valid word
+                                    reaches the tile before it, so only
+                                    outputs held at zero see the wrong
+                                    beat.
+``mic_tile_window``,                The register copies ``decide_last_q``,
+``half_last_q`` not reset           which the reset clears, so it is clear
+                                    from the second reset cycle on. The
+                                    tile's reset lasts at least two cycles
+                                    for any rst_n pulse, since the reset
+                                    synchronizer holds its output low until
+                                    the second edge after the rise.
+``mic_tile_interpolate``, level 3   Estimates arrive every window in bursts
+loaded by the estimate of every     of four consecutive cycles, level 0
+level                               first and level 3 last. The last load
+                                    of each burst is the level 3 estimate,
+                                    which sets the same pending value,
+                                    difference and offsets before the
+                                    window start. A reset cuts a burst at
+                                    the top and in the tiles at the same
+                                    edge and clears what it loaded.
+``mic_tile_interpolate``, level 2   The offsets of level 2 load in every
+offset load inverted                cycle except the one after the level 2
+                                    estimate. The new offsets are formed in
+                                    cycle 26 instead of 25, still in time
+                                    for the window start in cycle 26. The
+                                    other loads take the held difference
+                                    and the tied tile index and give the
+                                    same value.
+``mic_tile_window``,                The tile sends one ``acc_valid`` cycle
+``bus_hold_valid_q`` reset to       with zero sum and count in the third
+``3'b100``                          cycle after a reset. The estimator
+                                    takes it as a level 0 window with no
+                                    sample and leaves level 0 at the zero
+                                    value and rate of the reset, which the
+                                    tiles load as the zero estimate they
+                                    already hold. The first real burst
+                                    comes about 20 cycles later and
+                                    restarts the level count.
+``mic_tile_interpolate``, level 0   The extra loads take the held
+offset clock gate enabled in        difference and the tied tile index and
+every cycle                         give the same value. The load after a
+                                    new difference falls on the same edge
+                                    as in the design.
+``mic_tile_interpolate``, level 1   As for level 2, the new offsets of
+offset load inverted                level 1 are formed one cycle later, in
+                                    cycle 25, before the window start. The
+                                    other loads give the same value.
+``mic_tile``, front-end set         The top changes the set on the
+loaded in every cycle               ``cfg_*`` ports only at an apply edge,
+                                    with ``cfg_change`` high in the next
+                                    cycle, and in reset. Every other load
+                                    copies the set that the front end
+                                    already holds.
 ==================================  =========================================
 
 5 Scan shift and reset simulations

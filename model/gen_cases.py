@@ -25,6 +25,7 @@ RESET_PCLK  = 3
 RELEASE     = 50
 INTERP_POINTS = None
 ODD_THRESHOLDS = {THRESHOLD0: 0xA07, THRESHOLD1: 0xE0B, THRESHOLD2: 0x611}
+FLIPPED_THRESHOLDS = {offset: value ^ 0x3FF for offset, value in ODD_THRESHOLDS.items()}
 RUNS        = ["workload", "pattern", "commit", "levels", "core_reset", "apb_reset", "both_reset"]
 
 
@@ -253,6 +254,14 @@ def run_commit(stimulus, rng):
     # that is a multiple of 2^(b+1) hides a stuck bit b of the compared
     # sample, since no sample just below or above it differs in that bit.
     settle(sim, commit_items(sim, {**ODD_THRESHOLDS, ENABLE: 0}))
+    sim.run_clk(sim.clk_next + 150)
+    settle(sim, commit_items(sim, {ENABLE: 1}))
+    sim.run_clk(sim.clk_next + 250)
+    settle(sim, snapshot_readback(sim))
+
+    # The same thresholds with bits 0 to 9 inverted, still inside the same
+    # clusters, so that each of these bits is once set and once clear
+    settle(sim, commit_items(sim, {**FLIPPED_THRESHOLDS, ENABLE: 0}))
     sim.run_clk(sim.clk_next + 150)
     settle(sim, commit_items(sim, {ENABLE: 1}))
     sim.run_clk(sim.clk_next + 250)
