@@ -21,4 +21,6 @@ T2   mic_tile    753f8e0  placement  +8.0      0.0       n/a   0         n/a  3,
 T3   mic_tile    e73cb5e  placement  +52.9     0.0       n/a   0         n/a  2,910 of 5,021        tile_place_paths.rst
 P1   tucana_mic  8c6e4ce  placement  -71.1     -118.7    +19   n/a       n/a  3,730 of 16,632 rows  top_place.rst
 P2   tucana_mic  cbb5444  placement  -12.6     -38.2     +19   n/a       n/a  3,693 of 16,632 rows  top_place.rst
+P3   tucana_mic  54fcf33  placement  -35.3     -94.5     n/a   n/a       n/a  n/a                   top_place.rst
+T4   mic_tile    d08f083  sign-off   +19.1     0.0       +2.0  0         0    3,044 of 5,021        tile_route.rst
 ===  ==========  =======  =========  ========  ========  ====  ========  ===  ====================  =========================

@@ -1,0 +1,15 @@
+name,figure,value
+mic_tile,bench_latency_cycles,46
+mic_tile,bench_symbols_per_cycle,64
+mic_tile,cell_area_um2,3043.56
+mic_tile,core_area_um2,5020.71
+mic_tile,die_area_um2,5187.74
+mic_tile,excepted_endpoints,0
+mic_tile,exceptions,2
+mic_tile,hold_slack_ns,0.001991
+mic_tile,period_ns,0.941176
+mic_tile,power_mw,8.58184
+mic_tile,setup_slack_ns,0.01905
+mic_tile,synth_cells,20776
+mic_tile,timed_endpoints,10126
+mic_tile,wire_length_um,94421

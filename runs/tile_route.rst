@@ -1,0 +1,65 @@
+.. ===========================================================================
+.. tile_route.rst  Run T4, first clock tree, route and sign-off of the tile
+.. ===========================================================================
+
+=====================================================
+Run T4: clock tree, routing and sign-off of the tile
+=====================================================
+
+1 Run
+=====
+
+Run T4 took the placed tile of run T3 through the new stages of commit
+d08f083 (``make tile-views``, 6 threads): clock tree, routing, the port
+buffer swap, fill, GDS and the three timing views. The stage times were
+107 s for the tree, 2,236 s for routing (detailed routing took 27 minutes),
+35 s for the swap and 35 s for fill and extraction.
+
+The table below gives the tile's figures by stage. Setup is at SS and hold
+at FF, in func, with 5% derates, 28 ps of setup and 8 ps of hold
+uncertainty.
+
+==========================  ==============  =============  ==================
+Stage                       Setup WNS (ps)  Hold WNS (ps)  Parasitics
+==========================  ==============  =============  ==================
+Clock tree and repair       +18.7           +10.0          placement
+Routed, before the swap     +95.1           -20.7          OpenRCX
+Routed, after the swap      +95.1           -18.3          OpenRCX
+Sign-off, after the swap    +19.1           +2.0           sign-off's own
+==========================  ==============  =============  ==================
+
+The router left 0 violations and the antenna check 0. Cell area is
+3,072 um2 (61% of the core with taps). The tree's latency spreads from
+100 ps at the clock gates' fan-out to 231 ps at the accumulator bus, and
+the 470 port registers lie within 12.7 ps of their mean of 194.5 ps at SS.
+
+2 Hold at the output ports
+==========================
+
+Repair on global-route parasitics left the out_data ports with +10 ps of
+hold, and extraction of the routed tile read -20.7 ps at FF::
+
+   g_lane[6].out_sample_q[10]/QN (SDFHx1_ASAP7_75t_L)   27.1   98.8
+   _20095_/Y (INVx1_ASAP7_75t_R)                         6.0  104.9
+   output417/Y (BUFx4_ASAP7_75t_L)                      16.1  120.9
+   output external delay                                60.0  141.6
+   slack (VIOLATED)                                          -20.7
+
+The same path reads +16.7 ps on global-route and +18.2 ps on placement
+parasitics, since both estimates put about 5 fF on short nets that extract
+at about 1 fF. The first whole sign-off run read the path at -0.7 ps on two
+ports. An ECO with repair_timing on the routed database did not help, since
+the resizer estimated the nets again and found nothing to repair, and its
+incremental detailed route stopped with a segmentation fault. The ECO stage
+now swaps the LVT buffers of the out_* and acc_* ports to RVT, which share
+their layout and need no routing, and sign-off then passed hold.
+
+3 Sign-off
+==========
+
+The whole sign-off run of the swapped tile passed every check but mutants.
+Control-logic mutants are caught 13 of 20 against 14, because the tile is
+tested where it stands in the top and nine survivors cannot reach the top's
+ports (verification plan, section 4.3). Before the swap, the run also found
+the scan output buffers named like array elements, whose SPEF names the
+power check could not match; the final names stage renames them.
