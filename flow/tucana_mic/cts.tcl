@@ -47,16 +47,39 @@ clock_tree_synthesis \
   -buf_list $::env(TOP_CLOCK_BUFFERS) \
   -root_buf $::env(TOP_CLOCK_ROOT_BUFFER) \
   -sink_clustering_enable \
+  -balance_levels \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-# Each SRAM joins the leaf net of the register tree whose driver is nearest
+# Each SRAM joins the nearest leaf net of the register tree that no clock
+# gate drives
+proc ungated_clock_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set output [$inst findITerm Y]
   set net [$output getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || ![ungated_clock_net $net]} continue
   set registers 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
@@ -89,23 +112,32 @@ set ::clock_tree_built 1
 read_sdc constraints/tucana_mic_func.sdc
 set_propagated_clock [all_clocks]
 
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $reports/6_cts_latency.txt
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Scan enable is left free for hold repair, so that shift paths are repaired
-# too. Setup is repaired in the functional mode as written, since the APB
-# clock's delay on scan enable would read as a crossing into clk.
+# Each mode is repaired as written. With scan enable free, its APB clock
+# input delay would read as a crossing into every clk register.
 
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+
+# Chain hold in the shift mode, which holds scan enable high
+read_sdc constraints/tucana_mic_shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+read_sdc constraints/tucana_mic_func.sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 
 write_db $build/6_cts.odb
+report_clock_latency -digits 1 > $reports/6_cts_latency_repaired.txt
 
 # ----------------------------------------------------------------------------
 # Reports

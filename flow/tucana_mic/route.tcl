@@ -26,13 +26,18 @@ pin_access
 global_route -resistance_aware -congestion_iterations 50 \
   -congestion_report_file $reports/7_route_congestion.rpt
 
-# Repair on global-route parasitics, with scan enable free for hold
+# Repair on global-route parasitics, each mode as written
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+
+# Chain hold in the shift mode, which holds scan enable high
+read_sdc constraints/tucana_mic_shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+read_sdc constraints/tucana_mic_func.sdc
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware \

@@ -108,19 +108,19 @@ top-early: top-place
 # ----------------------------------------------------------------------------
 TOP_MACRO_VIEWS = $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LEF)
 TOP_CTS_VARIABLES = TOP_DONT_USE_PLACED TOP_MIN_CLOCK_LAYER TOP_CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS \
-  SRAM_NAME TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+  SRAM_NAME TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT
 TOP_FINAL = $(TOP_ORFS_RESULTS)/6_final
 
 top-cts: top-place
 	$(TOP_STAGE) 6_cts 5_place "$(TOP_BUILD)/6_cts.odb" \
-	  "$(TOP_FLOW)/cts.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc $(TOP_MACRO_VIEWS)" \
+	  "$(TOP_FLOW)/cts.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc $(TOP_MACRO_VIEWS)" \
 	  "$(TOP_CTS_VARIABLES)" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
 
 top-route: top-cts
 	$(TOP_STAGE) 7_route 6_cts "$(TOP_BUILD)/7_route.odb" \
-	  "$(TOP_FLOW)/route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
-	  "TOP_ROUTING_ADJUSTMENT" -- \
+	  "$(TOP_FLOW)/route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
+	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
 
 top-finish: top-route

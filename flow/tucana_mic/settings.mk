@@ -70,6 +70,9 @@ export SRAM_NAME             = fakeram7_64x256
 export TOP_SETUP_MARGIN = 10
 export TOP_HOLD_MARGIN  = 10
 
+# Hold buffers that repair may add, in percent of the cells
+export TOP_HOLD_BUFFER_PERCENT = 40
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
