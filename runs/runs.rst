@@ -12,15 +12,16 @@ ideal; "n/a" marks a figure that the run did not reach. Overflow is that of
 the global route that placement runs for its congestion estimate. Area is the
 placed cell area without taps, against the core.
 
-===  ==========  =======  =========  ========  ========  ====  ========  ===  ====================  =========================
-Run  Level       Commit   Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)            Record
-===  ==========  =======  =========  ========  ========  ====  ========  ===  ====================  =========================
-S1   mic_tile    bb8c5f3  synthesis  n/a       n/a       n/a   n/a       n/a  2,698 at P = 5        tile_synthesis_points.rst
-T1   mic_tile    bb8c5f3  placement  -48.3     -4,273.0  n/a   0         n/a  3,649 of 6,034        tile_place_paths.rst
-T2   mic_tile    753f8e0  placement  +8.0      0.0       n/a   0         n/a  3,602 of 6,034        tile_place_paths.rst
-T3   mic_tile    e73cb5e  placement  +52.9     0.0       n/a   0         n/a  2,910 of 5,021        tile_place_paths.rst
-P1   tucana_mic  8c6e4ce  placement  -71.1     -118.7    +19   n/a       n/a  3,730 of 16,632 rows  top_place.rst
-P2   tucana_mic  cbb5444  placement  -12.6     -38.2     +19   n/a       n/a  3,693 of 16,632 rows  top_place.rst
-P3   tucana_mic  54fcf33  placement  -35.3     -94.5     n/a   n/a       n/a  n/a                   top_place.rst
-T4   mic_tile    d08f083  sign-off   +19.1     0.0       +2.0  0         0    3,044 of 5,021        tile_route.rst
-===  ==========  =======  =========  ========  ========  ====  ========  ===  ====================  =========================
+===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================
+Run  Level       Commit   Stage       WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)            Record
+===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================
+S1   mic_tile    bb8c5f3  synthesis   n/a       n/a       n/a   n/a       n/a  2,698 at P = 5        tile_synthesis_points.rst
+T1   mic_tile    bb8c5f3  placement   -48.3     -4,273.0  n/a   0         n/a  3,649 of 6,034        tile_place_paths.rst
+T2   mic_tile    753f8e0  placement   +8.0      0.0       n/a   0         n/a  3,602 of 6,034        tile_place_paths.rst
+T3   mic_tile    e73cb5e  placement   +52.9     0.0       n/a   0         n/a  2,910 of 5,021        tile_place_paths.rst
+P1   tucana_mic  8c6e4ce  placement   -71.1     -118.7    +19   n/a       n/a  3,730 of 16,632 rows  top_place.rst
+P2   tucana_mic  cbb5444  placement   -12.6     -38.2     +19   n/a       n/a  3,693 of 16,632 rows  top_place.rst
+P3   tucana_mic  54fcf33  placement   -35.3     -94.5     n/a   n/a       n/a  n/a                   top_place.rst
+P3   tucana_mic  a8b661a  clock tree  -419.4    -3,090.8  +2.3  n/a       n/a  55,857 with macros    top_place.rst
+T4   mic_tile    d08f083  sign-off    +19.1     0.0       +2.0  0         0    3,044 of 5,021        tile_route.rst
+===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================

@@ -83,16 +83,16 @@ three bank selects apart (11 flip-flops in place of 2).
 
 The table below compares the two runs at SS in func.
 
-==================================  ============  ============
-Paths                               P1 (ps)       P2 (ps)
-==================================  ============  ============
-Worst, placement parasitics         -145.5        -68.0
-Worst, after repair on global route -71.1         -12.6
-TNS, after repair on global route   -118.7        -38.2
-Tile to reduction pair              +72           +44.6
-Reduction to estimator              +17           +5.8
-Hold, worst                         +19           +19.2
-==================================  ============  ============
+=====================================  ============  ============
+Paths                                  P1 (ps)       P2 (ps)
+=====================================  ============  ============
+Worst, placement parasitics            -145.5        -68.0
+Worst, after repair on global route    -71.1         -12.6
+TNS, after repair on global route      -118.7        -38.2
+Tile to reduction pair                 +72           +44.6
+Reduction to estimator                 +17           +5.8
+Hold, worst                            +19           +19.2
+=====================================  ============  ============
 
 The worst paths are now the estimator's product stage (-12.6 ps, from
 ``u_kalman.active_gain_value_q[6]`` to ``u_kalman.product_value_q[27]``) and
@@ -100,3 +100,31 @@ chain 32 of the top's own flops, which ends on ``u_egress.fec_data[0]`` at
 the west end of the die (-4.2 ps to ``scan_out[32]``). The next commit
 retimes every clk chain at the ports, the top's own included. The target
 of -47 ps at placement is met, on provisional tile views.
+
+5 Run P3
+========
+
+Run P3 took the top of commit 54fcf33 through placement against the tile's
+own views of run T4 (8 threads), with every clk chain retimed at the ports
+and the estimator's innovation register copied per product. Placement
+reads -76.2 ps on placement parasitics and -35.3 ps (TNS -94.5 ps) after
+repair on global-route parasitics, within the target of -47 ps. The worst
+paths are the gain products, from ``u_kalman.active_gain_value_q[8]`` to
+``u_kalman.product_value_q[27]``. Tile to reduction is +12.1 ps and
+reduction to estimator +28.4 ps.
+
+6 Clock tree of run P3
+======================
+
+The first tree, at commit a8b661a, is recorded here, since it
+decides the next work. The tree balanced the tiles by the insertion that
+their views give (about 195 ps inside the tile), and the top's registers
+came out between 246.7 and 590.8 ps, a spread of 344 ps. Hold repair then
+needed 10,106 buffers, which met hold (+2.3 ps) at 79% utilization. Setup
+after the tree is -419.4 ps (TNS -3,091 ps), on the scan_in ports into
+``u_tile0``: the port takes half the period, and the path then crosses the
+die to the tile's west edge in the rest, with the tile's clock pin reached
+about 250 ps ahead of the top's registers. The next runs retime the scan
+inputs beside the ports as the outputs are, and build the top's tree as a
+trunk along the band, so that the register spread comes down before hold
+is repaired.
