@@ -8,24 +8,25 @@ the final slicer. It is hardened on ASAP7 as one macro of two levels: the top
 `tucana_mic` with six 64 x 256 SRAMs, the estimator and every port, and eight
 copies of the tile `mic_tile`, hardened once.
 
-![Placed top, run P1](doc/images/tucana_mic_place.png)
+![Placed top, run P3](doc/images/tucana_mic_place.png)
 
-The picture shows the placed top of run P1: eight tiles (grey), the three
+The picture shows the placed top of run P3: eight tiles (grey), the three
 SRAM columns (blue) facing east, the estimator in the centre channel and the
 port registers in the strips. The placed tile of run T3 is in
 doc/images/mic_tile_place.png.
 
-The design is **not signed off**. Both levels are placed; the top misses its
-placement timing target on scan port paths. Clock trees, routing, GDS and the
-whole sign-off run are still to come.
+The design is **not signed off**. The tile `mic_tile` is routed and its
+whole sign-off run ends SIGNOFF OPEN: every check passes but the
+control-logic mutants, which stand in signoff/pending. The top is placed
+within its placement target and has a first clock tree; its routing, GDS
+and whole sign-off run are still open.
 
 ## Targets and results
 
-The figures below come from commit 8c6e4ce, whose RTL and flows the later
-commits leave unchanged. Each names the run that
-made it: bench figures come from `make ci` at that commit, flow figures from
-the runs in runs/runs.rst. Placement figures are at SS in func with ideal
-clocks, so they are not sign-off figures.
+Each figure names the run that made it (runs/runs.rst). Tile figures come
+from run T4 at commit d08f083 and its sign-off run at commit a7d2b3f; top
+figures from run P3 at commits 54fcf33 (placement) and a8b661a (clock tree).
+Top figures rest on the SRAM's typical-only view, so they are estimates.
 
 The table below holds the specification's targets against what has been
 measured so far.
@@ -35,52 +36,62 @@ measured so far.
 | Throughput | at least 64 symbols a cycle | 64 | bench, workload |
 | Latency, eq_data to fec_dec | at most 52 cycles | 46 | bench, workload |
 | Estimate in use after the window's last cycle | at most 28 cycles | 26, by the latency table; the bench checks every output bit-exactly | bench, all runs |
-| Tile setup at placement, SS func | WNS no worse than -47 ps | +52.9 ps, TNS 0 | T3 |
-| Top setup at placement, SS func | WNS no worse than -47 ps | -71.1 ps, TNS -118.7 ps, on scan ports only; estimate, provisional tile views | P1 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, control mutants 13 of 20 against 14 | T4 |
+| Tile setup and hold, routed, SS and FF | no negative slack | setup +19.1 ps, hold +2.0 ps (sign-off's extraction) | T4 |
+| Tile static IR drop | at most 1% | passes sign-off's `ir`; 0.65% fed only at the top's vias, on an estimated power | T4 |
 | Tile utilization at the floorplan | 58% | 57.96% (core 47.2 x 106.4 um) | T3 |
-| SLVT share, tile | at most 32% of cells | 21.3% at placement | T3 |
-| SLVT share, top | at most 32% of cells | 9.2% at placement | P1 |
-| Tile to tile channels | at most 12 um | 8.29 um | P1 |
-| Outline | 5:1 | 595.35 x 119.07 um | P1 |
-| Tile cells | about 22,000 | 20,776 at synthesis, INTERP_POINTS 5 | S1, T3 |
-| Sign-off at every level | SIGNOFF PASS | not run | none |
-| Setup and hold at SS and FF, routed | no negative slack | not run | none |
-| Static IR drop | 1% tile, 2% top | not run | none |
+| SLVT share, tile | at most 32% of cells | 19.7% | T4 |
+| Top setup at placement, SS func | WNS no worse than -47 ps | -35.3 ps, TNS -94.5 ps | P3 |
+| Top setup after the clock tree, SS func | no negative slack | -419.4 ps on scan_in into u_tile0 | P3 |
+| Top hold after the clock tree, FF | no negative slack | +2.3 ps, with 10,106 hold buffers | P3 |
+| SLVT share, top | at most 32% of cells | 9.0% at placement | P3 |
+| Tile to tile channels | at most 12 um | 7.45 um | P3 |
+| Outline | 5:1 | 595.35 x 119.07 um | P3 |
+| Tile cells | about 22,000 | 20,776 at synthesis, INTERP_POINTS 5 | S1, T4 |
+| Top sign-off | SIGNOFF PASS | not run | none |
+| Top static IR drop | at most 2% | not run | none |
+| Flat timing across the levels | no negative slack | script runs on placed data only | none |
 
 ## Closed and open
 
 Closed:
 
 - The design specification, the port and register specification, the
-  verification plan and the review table, with every plan finding and the
-  two cases of the second review (doc/).
+  verification plan and the review table (doc/).
 - The bit-exact, cycle-exact reference model and its vectors (model/,
   tests/cases/).
-- The whole RTL at full size, with `INTERP_POINTS` set to 5 from the first
-  synthesis (run S1).
-- The testbench: seven runs pass at both levels, and mutants pass at the top.
-- The tile flow through placement with its own checks; the tile meets the
-  placement target (run T3).
+- The whole RTL at full size. Its last changes (kept per-tile reset copies
+  and bank selects, commit cbb5444; one innovation register per gain
+  product, commit 54fcf33) came from runs P1 and P3.
+- The testbench: seven runs pass at both levels, with 100% of lines and
+  branches covered at both; mutants pass at the top (27 of 30, control 18 of
+  20). CI runs bench, coverage and mutants.
+- The tile from RTL to GDS and its views for the top (LEF, and Liberty one
+  corner a session), with the whole sign-off run open only on mutants.
+- The top through placement, within the placement target (run P3).
+- The project's own checks, each seen to fail on a bad input: scan shift
+  simulation through every chain, four-state reset simulation, SLVT share,
+  slice registers, channels, the tile's drop fed at the top's vias, and
+  flat timing. On the tile they pass.
 
 Open:
 
-- Top placement timing: -71.1 ps against -47 ps (run P1), on scan port
-  paths in func mode; the next run places the port buffers at the ports and
-  retimes each tile chain beside the scan ports.
-- The top is placed against a provisional tile abstract and estimated tile
-  arcs, not views of the placed tile.
-- Synthesis merged the per-tile reset copies and the per-column bank
-  selects.
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run at
-  both levels; no `signoff run` without `--only` or `--early` has been made.
-- Coverage, gate-level simulation, scan shift simulation, the four-state
-  reset simulation and flat timing are not run yet.
-- The mutants check passes, but six mutants survive the top's draw. Two sit
-  on clock-gate enables and reset values that no port shows, one on the
-  slicer needs a threshold that is not a multiple of 64 on that lane, and
-  three need a test that sees a tile's ports; none has a better test yet.
-- signoff/pending lists each open item with its figure, including the locked
-  planned cell counts, which are twice the statement of work's.
+- The top's clock tree spreads its registers over 344 ps and needed 10,106
+  hold buffers, and setup after the tree is -419.4 ps on the scan inputs
+  into the far tiles. The scan inputs need retiming flops beside the ports,
+  as the outputs have, and the tree a trunk along the band (runs/
+  top_place.rst, section 6).
+- The top's routing, GDS, whole sign-off run, flat timing on final data and
+  its own checks on final data.
+- Tile control mutants: 13 of 20 against 14; the nine survivors cannot be
+  seen from the top's ports (verification plan, section 4.3).
+- `make signoff` has not yet run from a clean checkout; each of its parts has
+  run on its own.
+- The RTL is not yet declared frozen.
+- signoff/pending lists each open sign-off item with its figure, including
+  the locked planned cell counts, which are twice the statement of work's.
+- The port register clock check is left to the sign-off command's `clocks`
+  check, which measures it; the project writes no copy of it.
 
 ## Layout of the repository
 
@@ -107,9 +118,11 @@ Verilog, KLayout and Python 3 with NumPy.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: bench and mutants at both levels, the tile flow through global placement with its checks, and the early sign-off runs |
-| `make tile-place` | Tile from RTL to a placed database under build/mic_tile/ |
-| `make top-place` | Top from RTL to a placed database under build/tucana_mic/ |
+| `make ci` | The test command: bench, coverage and mutants, the tile flow through placement with its checks, and the early sign-off runs |
+| `make tile-views` | Tile from RTL to GDS and its views under build/mic_tile/ |
+| `make top-views-final` | Top from RTL to GDS and its views under build/tucana_mic/ |
+| `make signoff` | Both levels to GDS, the sign-off command on each, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff/ |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
 `make ci` passed from a clean clone with an empty HOME at commit 8298f73 in
