@@ -21,6 +21,14 @@ include flow/tucana_mic/rules.mk
 CI_OUT     = build/ci
 CI_THREADS = 6
 
+# The top's early run takes the provisional tile views. Each view is named on
+# the command line, since this make exports the tile flow's own.
+CI_TILE_VIEWS = TILE_VIEWS=$(PROVISIONAL_TILE_VIEWS) \
+  TILE_LEF=$(PROVISIONAL_TILE_VIEWS)/mic_tile.lef \
+  TILE_LIB_SLOW=$(PROVISIONAL_TILE_VIEWS)/mic_tile_slow.lib \
+  TILE_LIB_TYPICAL=$(PROVISIONAL_TILE_VIEWS)/mic_tile_typical.lib \
+  TILE_LIB_FAST=$(PROVISIONAL_TILE_VIEWS)/mic_tile_fast.lib
+
 .PHONY: ci ci-function ci-flow
 
 ci:
@@ -35,9 +43,9 @@ ci-function:
 ci-flow: ci-tile
 	nice -n 5 signoff run signoff/mic_tile.toml --early $(TILE_BUILD)/5_place.odb \
 	  --out $(CI_OUT)/mic_tile_early
-	$(MAKE) --no-print-directory top-synth TILE_VIEWS=$(TOP_BUILD)/tile_views
+	$(MAKE) --no-print-directory top-synth $(CI_TILE_VIEWS)
 	nice -n 5 signoff run signoff/tucana_mic.toml --early $(TOP_BUILD)/1_synth.v \
-	  -D tile_views=$(TOP_BUILD)/tile_views --out $(CI_OUT)/tucana_mic_early
+	  -D tile_views=$(PROVISIONAL_TILE_VIEWS) --out $(CI_OUT)/tucana_mic_early
 
 # ============================================================================
 # Sign-off
