@@ -23,6 +23,11 @@ export TILE_LIB_SLOW    ?= $(TILE_VIEWS)/mic_tile_slow.lib
 export TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/mic_tile_typical.lib
 export TILE_LIB_FAST    ?= $(TILE_VIEWS)/mic_tile_fast.lib
 
+# Provisional tile views, an abstract of the planned size written from the
+# tile's ports, for runs that start before the tile flow (as in CI)
+export TILE_PORTS ?= rtl/mic_tile.v
+export TILE_SIZE  ?= 47 106
+
 # SRAM views
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
