@@ -38,7 +38,7 @@ measured so far.
 | Estimate in use after the window's last cycle | at most 28 cycles | 26, by the latency table; the bench checks every output bit-exactly | bench, all runs |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, control mutants 13 of 20 against 14 | T4 |
 | Tile setup and hold, routed, SS and FF | no negative slack | setup +19.1 ps, hold +2.0 ps (sign-off's extraction) | T4 |
-| Tile static IR drop | at most 1% | passes sign-off's `ir`; 0.65% fed only at the top's vias, on an estimated power | T4 |
+| Tile static IR drop | at most 1% | passes sign-off's `ir`; 0.16% fed only at the top's M6 vias (placed top), at the sign-off power of 8.58 mW | T4, P3 |
 | Tile utilization at the floorplan | 58% | 57.96% (core 47.2 x 106.4 um) | T3 |
 | SLVT share, tile | at most 32% of cells | 19.7% | T4 |
 | Top setup at placement, SS func | WNS no worse than -47 ps | -35.3 ps, TNS -94.5 ps | P3 |
@@ -71,7 +71,7 @@ Closed:
 - The top through placement, within the placement target (run P3).
 - The project's own checks, each seen to fail on a bad input: scan shift
   simulation through every chain, four-state reset simulation, SLVT share,
-  slice registers, channels, the tile's drop fed at the top's vias, and
+  slice registers, channels, the tile's drop fed at the top's vias (0.16%), and
   flat timing. On the tile they pass.
 
 Open:
@@ -125,7 +125,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff/ |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit 8298f73 in
-10.5 minutes on this machine. Build output goes to build/, which is never
-committed. Every result is rebuilt
-from the committed files.
+`make ci` passed from a clean clone with an empty HOME at commit ee0834a in
+12.0 minutes on this machine, with the top's routing running beside it.
+Build output goes to build/, which is never committed. Every result is
+rebuilt from the committed files.
