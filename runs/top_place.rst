@@ -128,3 +128,17 @@ about 250 ps ahead of the top's registers. The next runs retime the scan
 inputs beside the ports as the outputs are, and build the top's tree as a
 trunk along the band, so that the register spread comes down before hold
 is repaired.
+
+7 Routing attempt of run P3
+===========================
+
+The route stage of commit a8b661a started on the database after the tree,
+whose hold buffers had raised the top from 25,077 placed cells to about
+35,000 and its utilization to 79%. Its global route ran for 47 minutes
+without ending, with 50 congestion iterations allowed, and was stopped. A
+global route of the same database with congestion allowed and 5 iterations
+a round (build only, not part of the flow) was still removing overflow
+after more than 20 minutes. Placement's own global route of the same
+design, before the hold buffers, had ended without overflow. The hold
+buffers, which follow from the tree's 344 ps spread, are the cause, so the
+tree comes before any routing work. No GDS of the top exists yet.

@@ -48,7 +48,7 @@ measured so far.
 | Tile to tile channels | at most 12 um | 7.45 um | P3 |
 | Outline | 5:1 | 595.35 x 119.07 um | P3 |
 | Tile cells | about 22,000 | 20,776 at synthesis, INTERP_POINTS 5 | S1, T4 |
-| Top sign-off | SIGNOFF PASS | not run | none |
+| Top routing and sign-off | SIGNOFF PASS | global route did not end; no GDS | P3 |
 | Top static IR drop | at most 2% | not run | none |
 | Flat timing across the levels | no negative slack | script runs on placed data only | none |
 
@@ -81,13 +81,18 @@ Open:
   into the far tiles. The scan inputs need retiming flops beside the ports,
   as the outputs have, and the tree a trunk along the band (runs/
   top_place.rst, section 6).
-- The top's routing, GDS, whole sign-off run, flat timing on final data and
-  its own checks on final data.
+- The top's routing: its global route did not end in 47 minutes on the
+  database after the tree, whose 10,106 hold buffers raised utilization to
+  79% (runs/top_place.rst, section 7). The top's GDS, whole sign-off run,
+  flat timing on final data and its own checks on final data follow it.
 - Tile control mutants: 13 of 20 against 14; the nine survivors cannot be
   seen from the top's ports (verification plan, section 4.3).
 - `make signoff` has not yet run from a clean checkout; each of its parts has
   run on its own.
-- The RTL is not yet declared frozen.
+- The RTL is not yet declared frozen: the top's timing after its tree
+  (reduction pairs -234 ps, estimator state -96 ps) is dominated by the
+  tree's spread, and whether the estimator needs another RTL change can be
+  judged only on a balanced tree.
 - signoff/pending lists each open sign-off item with its figure, including
   the locked planned cell counts, which are twice the statement of work's.
 - The port register clock check is left to the sign-off command's `clocks`
