@@ -46,9 +46,9 @@ scan_out            out    40    east     Scan chain outputs
 Scan chain 4T+c of the top runs through chain c of tile ``u_tileT``. Chains
 32 to 38 are the top's own ``clk`` chains and chain 39 its ``pclk`` chain. In
 the RTL the top's own scan outputs are tied low; chains are stitched after
-synthesis. Every ``clk`` chain (0 to 38) ends on a retiming flip-flop beside
-its ``scan_out`` port, which adds one shift cycle and one inversion to the
-chain. Each scan flip-flop inverts as well (SDFH has only QN), so the
+synthesis. Every ``clk`` chain (0 to 38) starts on a retiming flip-flop
+beside its ``scan_in`` port and ends on one beside its ``scan_out`` port,
+which add two shift cycles and two inversions to the chain. Each scan flip-flop inverts as well (SDFH has only QN), so the
 polarity of a chain is the parity of its length. The scan shift simulation
 traces each chain's length and polarity from the netlist.
 

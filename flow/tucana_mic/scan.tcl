@@ -137,6 +137,30 @@ foreach bterm [$block getBTerms] {
   puts "Scan: chain $chain retimed by [$flop getName] after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
 
+# Each clk chain starts on a flop beside its scan_in port as well, since the
+# port also leaves half the period and the chain's first flop may sit at
+# the far end of the die.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+  if {$chain == $::env(TOP_PCLK_CHAIN)} continue
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} continue
+
+  set flop [odb::dbInst_create $block $retime_master "scan_retime_in_flop_$chain"]
+  set chain_net [odb::dbNet_create $block "scan_retime_in_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$flop findITerm D] connect $port_net
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm QN] connect $chain_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $flop setLocation [expr {[$box xMin] - round($::env(TOP_SCAN_WIDTH) * $dbu)}] [$box yMin]
+  $flop setPlacementStatus PLACED
+  puts "Scan: chain $chain starts on [$flop getName]"
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
