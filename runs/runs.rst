@@ -24,4 +24,5 @@ P2   tucana_mic  cbb5444  placement   -12.6     -38.2     +19   n/a       n/a  3
 P3   tucana_mic  54fcf33  placement   -35.3     -94.5     n/a   n/a       n/a  n/a                   top_place.rst
 P3   tucana_mic  a8b661a  clock tree  -419.4    -3,090.8  +2.3  n/a       n/a  55,857 with macros    top_place.rst
 T4   mic_tile    d08f083  sign-off    +19.1     0.0       +2.0  0         0    3,044 of 5,021        tile_route.rst
+P4   tucana_mic  004830b  placement   -93.9     -509.0    n/a   n/a       n/a  n/a                   top_place.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================

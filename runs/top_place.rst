@@ -142,3 +142,29 @@ after more than 20 minutes. Placement's own global route of the same
 design, before the hold buffers, had ended without overflow. The hold
 buffers, which follow from the tree's 344 ps spread, are the cause, so the
 tree comes before any routing work. No GDS of the top exists yet.
+
+8 Run P4
+========
+
+Run P4 took the top of commit 004830b through placement (8 threads), with a
+retiming flip-flop beside every clk chain's scan_in port as well. The scan
+inputs left the list of failing paths. The worst path is again the gain
+product, now at -120.2 ps on placement parasitics and -93.9 ps (TNS
+-509.0 ps) after repair on global-route parasitics, from
+``u_kalman.active_gain_value_q[2]`` to ``u_kalman.product_value_q[27]``.
+
+The table below gives the same stage in the three placements of the real
+design.
+
+====  =======  ==============================  ================
+Run   Commit   Worst product path (ps)         Threads
+====  =======  ==============================  ================
+P2    cbb5444  -12.6                           4
+P3    54fcf33  -35.3                           8
+P4    004830b  -93.9                           8
+====  =======  ==============================  ================
+
+The 17 x 13 signed products take about 30 cells in one cycle, and small
+changes elsewhere move them by 80 ps, so the placement target of -47 ps is
+not met robustly. The product needs a pipeline stage in the RTL, with the
+estimator's latency and the specification's tables moved by one cycle.

@@ -25,7 +25,8 @@ and whole sign-off run are still open.
 
 Each figure names the run that made it (runs/runs.rst). Tile figures come
 from run T4 at commit d08f083 and its sign-off run at commit a7d2b3f; top
-figures from run P3 at commits 54fcf33 (placement) and a8b661a (clock tree).
+figures from run P3 at commits 54fcf33 (placement) and a8b661a (clock tree),
+and from run P4 at commit 004830b (placement).
 Top figures rest on the SRAM's typical-only view, so they are estimates.
 
 The table below holds the specification's targets against what has been
@@ -41,8 +42,8 @@ measured so far.
 | Tile static IR drop | at most 1% | passes sign-off's `ir`; 0.16% fed only at the top's M6 vias (placed top), at the sign-off power of 8.58 mW | T4, P3 |
 | Tile utilization at the floorplan | 58% | 57.96% (core 47.2 x 106.4 um) | T3 |
 | SLVT share, tile | at most 32% of cells | 19.7% | T4 |
-| Top setup at placement, SS func | WNS no worse than -47 ps | -35.3 ps, TNS -94.5 ps | P3 |
-| Top setup after the clock tree, SS func | no negative slack | -419.4 ps on scan_in into u_tile0 | P3 |
+| Top setup at placement, SS func | WNS no worse than -47 ps | -35.3 ps (P3), -93.9 ps (P4), both on the estimator's gain product | P3, P4 |
+| Top setup after the clock tree, SS func | no negative slack | -419.4 ps on scan_in into u_tile0, now retimed (P4) | P3 |
 | Top hold after the clock tree, FF | no negative slack | +2.3 ps, with 10,106 hold buffers | P3 |
 | SLVT share, top | at most 32% of cells | 9.0% at placement | P3 |
 | Tile to tile channels | at most 12 um | 7.45 um | P3 |
@@ -68,7 +69,8 @@ Closed:
   20). CI runs bench, coverage and mutants.
 - The tile from RTL to GDS and its views for the top (LEF, and Liberty one
   corner a session), with the whole sign-off run open only on mutants.
-- The top through placement, within the placement target (run P3).
+- The top through placement, with every clk scan chain retimed beside its
+  ports (runs P2 to P4).
 - The project's own checks, each seen to fail on a bad input: scan shift
   simulation through every chain, four-state reset simulation, SLVT share,
   slice registers, channels, the tile's drop fed at the top's vias (0.16%), and
@@ -76,11 +78,14 @@ Closed:
 
 Open:
 
+- The estimator's gain product: three placements read -12.6, -35.3 and
+  -93.9 ps (runs P2 to P4) against the placement target of -47 ps. The
+  17 x 13 products need a pipeline stage in the RTL (runs/top_place.rst,
+  section 8).
 - The top's clock tree spreads its registers over 344 ps and needed 10,106
-  hold buffers, and setup after the tree is -419.4 ps on the scan inputs
-  into the far tiles. The scan inputs need retiming flops beside the ports,
-  as the outputs have, and the tree a trunk along the band (runs/
-  top_place.rst, section 6).
+  hold buffers, and setup after the tree was -419.4 ps on the scan inputs
+  into the far tiles, which are now retimed beside the ports (run P4). The
+  tree needs a trunk along the band (runs/top_place.rst, section 6).
 - The top's routing: its global route did not end in 47 minutes on the
   database after the tree, whose 10,106 hold buffers raised utilization to
   79% (runs/top_place.rst, section 7). The top's GDS, whole sign-off run,
