@@ -18,8 +18,9 @@ doc/images/mic_tile_place.png.
 The design is **not signed off**. The tile `mic_tile` is routed and its
 whole sign-off run ends SIGNOFF OPEN: every check passes but the
 control-logic mutants, which stand in signoff/pending. The top is placed
-within its placement target and has a first clock tree; its routing, GDS
-and whole sign-off run are still open.
+and has a first clock tree, but its placement timing is not met robustly
+(the estimator's gain product), and its routing, GDS and whole sign-off run
+are still open.
 
 ## Targets and results
 
