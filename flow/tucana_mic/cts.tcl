@@ -144,7 +144,6 @@ report_clock_latency -digits 1 > $reports/6_cts_latency_repaired.txt
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_clock_skew -digits 1
-report_clock_latency -digits 1 > $reports/6_cts_latency.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/6_cts_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/6_cts_hold.txt
 report_worst_slack -max -digits 1
