@@ -136,7 +136,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff/ |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit ee0834a in
-12.0 minutes on this machine, with the top's routing running beside it.
+`make ci` passed from a clean clone with an empty HOME at commit 63e29ec in
+10.2 minutes on this machine.
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
