@@ -38,8 +38,8 @@ R4     A snapshot taken while levels 0 to 3 are      serious   The snapshot is t
        being written mixes two windows.                        cycle after a level 3 update.     readback at all 16 request
                                                                                                  phases, bit-exact.
 R5     The sample path left out the SRAM read        minor     Tables recounted: three           Bench figure latency_cycles
-       cycle and the estimator the tile's raw                  registers between SRAM and        (46); the latency tables of
-       register, leaving one spare cycle.                      tile, L = 35, use at cycle 26.    the design specification.
+       cycle and the estimator the tile's raw                  registers between SRAM and        (48); the latency tables of
+       register, leaving one spare cycle.                      tile, L = 37, use at cycle 28.    the design specification.
 R6     An even L puts a read and a write in one      minor     L is odd by construction; the     RTL assertion in every
        single-port bank; a late estimate would                 tile has a fresh bit per level,   bench run.
        correct a window with the wrong pair.                   checked at each swap.

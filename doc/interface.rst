@@ -27,7 +27,7 @@ eq_data             in     768   north    Equalized samples, 64 lanes
 eq_valid            in     1     north    Word valid
 fec_data            out    768   south    Corrected samples
 fec_dec             out    128   south    Decisions, 2 bits a lane
-fec_valid           out    1     south    Word valid, eq_valid delayed 46
+fec_valid           out    1     south    Word valid, eq_valid delayed 48
 pclk                in     1     west     APB clock, 10 ns
 presetn             in     1     west     APB reset, low, asynchronous assert
 psel                in     1     west     APB select

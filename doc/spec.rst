@@ -37,7 +37,7 @@ the eight tiles' sums and counts, forms the mean error of each level and runs
 a steady-state Kalman update of the beat value and rate, one level a cycle.
 The new estimate of each level is broadcast to every tile.
 
-The delay buffer holds each word for L = 35 cycles, so that the symbols of
+The delay buffer holds each word for L = 37 cycles, so that the symbols of
 window k reach the tiles once the estimate E(k) of that window is known. For
 each delayed sample the tile interpolates the beat of all four levels between
 E(k-1) and E(k), slices the sample with a preliminary decision, subtracts the
@@ -180,26 +180,29 @@ Accumulator bus register, level 0                       7        tile
 Reduction, pairs of tiles                               8        reduce
 Reduction, fours                                        9        reduce
 Reduction, all eight                                    10       reduce
-Estimator stages 1 to 7                                 11-17    kalman
-Estimate register E(k), level 0                         18       kalman
-Broadcast register 1                                    19       top
-Broadcast register 2                                    20       top
-Tile estimate register, level 0                         21       tile
-Tile estimate register, level 3                         24       tile
-Pending estimate and difference, level 3                25       tile
-Interpolation offsets, level 3                          26       tile
-E(k) in use for the first symbol of window k            26       tile
+Estimator stages 1 to 8                                 11-18    kalman
+Estimate register E(k), level 0                         19       kalman
+Broadcast register 1                                    20       top
+Broadcast register 2                                    21       top
+Tile estimate register, level 0                         22       tile
+Tile estimate register, level 3                         25       tile
+Pending estimate and difference, level 3                26       tile
+Interpolation offsets, level 3                          27       tile
+E(k) in use for the first symbol of window k            28       tile
 ======================================================  =======  ===========
 
 Each window's accumulators pass the bus in four consecutive cycles, level 0
-first. A window's estimate is in use 26 cycles after its last cycle, against
-the limit of 28.
+first. The estimator's eight stages are the mean set-up, four division
+stages, the innovation, the gain partial products (each gain in three 4-bit
+digits) and their sum. A window's estimate is in use 28 cycles after its
+last cycle, at the limit of 28; its level 3 offsets are ready one cycle
+earlier.
 
 2.3 Sample path
 ---------------
 
 A word that the input register holds in cycle u is written to the delay
-buffer at the edge that ends cycle u and read L = 35 cycles later. The
+buffer at the edge that ends cycle u and read L = 37 cycles later. The
 registers after the read are as follows.
 
 ======================================================  =================
@@ -219,14 +222,14 @@ Output port register (``fec_*``)                        u + L + 10
 ======================================================  =================
 
 With eq_data sampled at edge t the input register holds the word in cycle
-u = t + 1, so the word leaves at ``fec_*`` in cycle t + L + 11 = t + 46. The
-latency from a symbol at eq_data to its decision at fec_dec is 46 cycles,
+u = t + 1, so the word leaves at ``fec_*`` in cycle t + L + 11 = t + 48. The
+latency from a symbol at eq_data to its decision at fec_dec is 48 cycles,
 against the limit of 52, for every symbol. ``fec_valid`` is ``eq_valid``
-delayed by the same 46 cycles.
+delayed by the same 48 cycles.
 
 The first symbol of window k is at eq_data 15 cycles before the window's last
 cycle and reaches the tile's delayed-sample register in cycle
--15 + L + 6 = 26, the cycle at which E(k) is in use. L is odd, so each SRAM
+-15 + L + 6 = 28, the cycle at which E(k) is in use. L is odd, so each SRAM
 is written or read in a cycle, never both.
 
 2.4 Estimate hand-over in the tile
@@ -293,7 +296,7 @@ ends. The estimator's gains and enable for the update of window k are the
 ones that sliced window k.
 
 The core toggles its acknowledge at the edge 48 cycles after the apply edge,
-once the change flag has passed the delayed-sample register of every tile (40
+once the change flag has passed the delayed-sample register of every tile (42
 cycles after the apply). Until then no other set can be applied, so a second
 commit can never overtake the first in the delay buffer. The APB block's
 synchronizer loads the acknowledge at the second ``pclk`` edge after it. At

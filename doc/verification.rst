@@ -210,9 +210,9 @@ Mutant                              Why no port of the top shows it
 pending estimate reset to 1         estimate only at a window start. After
                                     a reset the estimate of window 0
                                     reloads all four pending registers in
-                                    cycles 22 to 25 of the estimator path,
+                                    cycles 23 to 26 of the estimator path,
                                     before its first word reaches the
-                                    delayed-sample register in cycle 26.
+                                    delayed-sample register in cycle 28.
 ``mic_tile_interpolate``, level 3   The reset also loads this value into
 difference reset to 4096            the slope, which steps the beat until
                                     the first window start. That start
@@ -240,8 +240,8 @@ level                               first and level 3 last. The last load
 ``mic_tile_interpolate``, level 2   The offsets of level 2 load in every
 offset load inverted                cycle except the one after the level 2
                                     estimate. The new offsets are formed in
-                                    cycle 26 instead of 25, still in time
-                                    for the window start in cycle 26. The
+                                    cycle 27 instead of 26, still in time
+                                    for the window start in cycle 28. The
                                     other loads take the held difference
                                     and the tied tile index and give the
                                     same value.
@@ -262,7 +262,7 @@ every cycle                         give the same value. The load after a
                                     as in the design.
 ``mic_tile_interpolate``, level 1   As for level 2, the new offsets of
 offset load inverted                level 1 are formed one cycle later, in
-                                    cycle 25, before the window start. The
+                                    cycle 26, before the window start. The
                                     other loads give the same value.
 ``mic_tile``, front-end set         The top changes the set on the
 loaded in every cycle               ``cfg_*`` ports only at an apply edge,

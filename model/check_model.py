@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases
 import tucana_mic as mic
 
-LATENCY = 46
+LATENCY = 48
 
 failures = []
 
@@ -149,7 +149,7 @@ def reference_outputs(sim, stimulus, points):
                                                               counts[level], config.gain_value,
                                                               config.gain_rate, config.enable)
                 current.append(value[level])
-            estimates[start + 15 + 21] = tuple(current)
+            estimates[start + 15 + 22] = tuple(current)
             for position in range(16):
                 edge = start + position
                 if not lines[edge][0] or edge + LATENCY > min(reset_edge, len(lines) - 1):
@@ -190,7 +190,7 @@ def check_handshakes(name, sim):
             acknowledge = act + 48
         else:
             acknowledge = seen + 1
-            while (acknowledge - first - 36) % 16:
+            while (acknowledge - first - 37) % 16:
                 acknowledge += 1
         ack_time  = mic.TucanaMic.clk_edge_time(acknowledge)
         ack_sync2 = (ack_time - mic.PCLK_FIRST) // mic.PCLK_PERIOD + 2

@@ -19,15 +19,15 @@ LANES         = 64
 TILES         = 8
 LANES_PER_TILE = 8
 WINDOW        = 16
-BUFFER_DELAY  = 35
+BUFFER_DELAY  = 37
 STIMULUS_WORDS = 2048
 
 # Pipeline depths in clk edges, counted from the input register load
 RAW_STAGE     = 1
 DELAYED_STAGE = BUFFER_DELAY + 5
 OUTPUT_STAGE  = BUFFER_DELAY + 10
-ESTIMATE_LOAD = 15
-PENDING_LOAD  = 19
+ESTIMATE_LOAD = 16
+PENDING_LOAD  = 20
 ACK_DELAY     = 48
 
 # APB register offsets

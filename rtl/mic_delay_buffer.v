@@ -1,5 +1,5 @@
 // ============================================================================
-// mic_delay_buffer.v  Two-bank SRAM delay line of 35 cycles
+// mic_delay_buffer.v  Two-bank SRAM delay line of 37 cycles
 // ============================================================================
 
 module mic_delay_buffer (
@@ -16,7 +16,7 @@ module mic_delay_buffer (
   output reg          dly_change
 );
 
-  localparam [6:0] DELAY = 7'd35;
+  localparam [6:0] DELAY = 7'd37;
 
   wire [6:0]   read_index;
   wire         bank0_write;
@@ -29,9 +29,9 @@ module mic_delay_buffer (
   wire [767:0] bank0_data;
   wire [767:0] bank1_data;
 
-  reg  [36:1]  valid_line;
-  reg  [36:1]  first_line;
-  reg  [36:1]  change_line;
+  reg  [38:1]  valid_line;
+  reg  [38:1]  first_line;
+  reg  [38:1]  change_line;
   reg  [2:0]   read_bank;
   reg  [767:0] selected_data;
   reg          selected_valid;
@@ -45,21 +45,21 @@ module mic_delay_buffer (
   // Flag line, stage k holding the flags of the word k cycles after ingress
   always @(posedge clk) begin
     if (!reset_n) begin
-      valid_line  <= 36'd0;
-      first_line  <= 36'd0;
-      change_line <= 36'd0;
+      valid_line  <= 38'd0;
+      first_line  <= 38'd0;
+      change_line <= 38'd0;
     end else begin
-      valid_line  <= {valid_line[35:1], word_valid};
-      first_line  <= {first_line[35:1], word_first};
-      change_line <= {change_line[35:1], word_change};
+      valid_line  <= {valid_line[37:1], word_valid};
+      first_line  <= {first_line[37:1], word_first};
+      change_line <= {change_line[37:1], word_change};
     end
   end
 
   // Bank control
   // Word index w goes to bank w[0], row w[6:1]. The other bank reads index
-  // w - 35 in the same cycle, which is always of the opposite parity.
+  // w - 37 in the same cycle, which is always of the opposite parity.
   assign read_index    = word_index - DELAY;
-  assign read_valid    = valid_line[35];
+  assign read_valid    = valid_line[37];
   assign bank0_write   = ~word_index[0];
   assign bank1_write   = word_index[0];
   assign bank0_enable  = bank0_write ? word_valid : read_valid;
@@ -166,9 +166,9 @@ module mic_delay_buffer (
       dly_first          <= 1'b0;
       dly_change         <= 1'b0;
     end else begin
-      selected_valid     <= valid_line[36];
-      selected_first     <= first_line[36];
-      selected_change    <= change_line[36];
+      selected_valid     <= valid_line[38];
+      selected_first     <= first_line[38];
+      selected_change    <= change_line[38];
       distributed_valid  <= selected_valid;
       distributed_first  <= selected_first;
       distributed_change <= selected_change;

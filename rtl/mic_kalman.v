@@ -78,6 +78,7 @@ module mic_kalman (
   reg       divide3_valid_q;
   reg       divide4_valid_q;
   reg       innovate_valid_q;
+  reg       partial_valid_q;
   reg       product_valid_q;
   reg       est_valid_q;
   reg       level3_loaded_q;
@@ -87,6 +88,7 @@ module mic_kalman (
   reg [1:0] divide3_level_q;
   reg [1:0] divide4_level_q;
   reg [1:0] innovate_level_q;
+  reg [1:0] partial_level_q;
   reg [1:0] product_level_q;
 
   always @(posedge clk) begin
@@ -97,6 +99,7 @@ module mic_kalman (
       divide3_valid_q  <= 1'b0;
       divide4_valid_q  <= 1'b0;
       innovate_valid_q <= 1'b0;
+      partial_valid_q  <= 1'b0;
       product_valid_q  <= 1'b0;
       est_valid_q      <= 1'b0;
       level3_loaded_q  <= 1'b0;
@@ -107,7 +110,8 @@ module mic_kalman (
       divide3_valid_q  <= divide2_valid_q;
       divide4_valid_q  <= divide3_valid_q;
       innovate_valid_q <= divide4_valid_q;
-      product_valid_q  <= innovate_valid_q;
+      partial_valid_q  <= innovate_valid_q;
+      product_valid_q  <= partial_valid_q;
       est_valid_q      <= product_valid_q;
       level3_loaded_q  <= product_valid_q & (product_level_q == 2'd3);
     end
@@ -120,7 +124,8 @@ module mic_kalman (
     divide3_level_q  <= divide2_level_q;
     divide4_level_q  <= divide3_level_q;
     innovate_level_q <= divide4_level_q;
-    product_level_q  <= innovate_level_q;
+    partial_level_q  <= innovate_level_q;
+    product_level_q  <= partial_level_q;
   end
 
   // ==========================================================================
@@ -133,6 +138,7 @@ module mic_kalman (
   wire divide3_clk;
   wire divide4_clk;
   wire innovate_clk;
+  wire partial_clk;
   wire product_clk;
   wire est_clk;
 
@@ -178,9 +184,16 @@ module mic_kalman (
     .gated_clk (innovate_clk)
   );
 
-  mic_clock_gate u_product_gate (
+  mic_clock_gate u_partial_gate (
     .clk       (clk),
     .enable    (innovate_valid_q | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  mic_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (partial_valid_q | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
@@ -444,14 +457,44 @@ module mic_kalman (
   // Gain products
   // ==========================================================================
 
+  // Each gain splits into three 4-bit digits. The partial stage multiplies
+  // the innovation by each digit, and the product stage adds the three.
   wire signed [16:0] value_innovation_signed = innovate_value_innovation_q;
   wire signed [16:0] rate_innovation_signed  = innovate_rate_innovation_q;
-  wire signed [12:0] gain_value_signed       = {1'b0, active_gain_value_q};
-  wire signed [12:0] gain_rate_signed        = {1'b0, active_gain_rate_q};
+  wire signed [4:0]  gain_value_digit0       = {1'b0, active_gain_value_q[3:0]};
+  wire signed [4:0]  gain_value_digit1       = {1'b0, active_gain_value_q[7:4]};
+  wire signed [4:0]  gain_value_digit2       = {1'b0, active_gain_value_q[11:8]};
+  wire signed [4:0]  gain_rate_digit0        = {1'b0, active_gain_rate_q[3:0]};
+  wire signed [4:0]  gain_rate_digit1        = {1'b0, active_gain_rate_q[7:4]};
+  wire signed [4:0]  gain_rate_digit2        = {1'b0, active_gain_rate_q[11:8]};
+
+  reg signed [20:0] partial_value0_q;
+  reg signed [20:0] partial_value1_q;
+  reg signed [20:0] partial_value2_q;
+  reg signed [20:0] partial_rate0_q;
+  reg signed [20:0] partial_rate1_q;
+  reg signed [20:0] partial_rate2_q;
+  reg        [15:0] partial_predict_q;
+  reg               partial_empty_q;
+
+  always @(posedge partial_clk) begin
+    partial_value0_q  <= gain_value_digit0 * value_innovation_signed;
+    partial_value1_q  <= gain_value_digit1 * value_innovation_signed;
+    partial_value2_q  <= gain_value_digit2 * value_innovation_signed;
+    partial_rate0_q   <= gain_rate_digit0 * rate_innovation_signed;
+    partial_rate1_q   <= gain_rate_digit1 * rate_innovation_signed;
+    partial_rate2_q   <= gain_rate_digit2 * rate_innovation_signed;
+    partial_predict_q <= innovate_predict_q;
+    partial_empty_q   <= innovate_empty_q;
+  end
 
   // Both products fit 29 bits
-  wire signed [28:0] product_value = gain_value_signed * value_innovation_signed;
-  wire signed [28:0] product_rate  = gain_rate_signed * rate_innovation_signed;
+  wire signed [28:0] product_value = {{8{partial_value0_q[20]}}, partial_value0_q}
+                                   + {{4{partial_value1_q[20]}}, partial_value1_q, 4'd0}
+                                   + {partial_value2_q, 8'd0};
+  wire signed [28:0] product_rate  = {{8{partial_rate0_q[20]}}, partial_rate0_q}
+                                   + {{4{partial_rate1_q[20]}}, partial_rate1_q, 4'd0}
+                                   + {partial_rate2_q, 8'd0};
 
   reg [27:11] product_value_q;
   reg [28:7]  product_rate_q;
@@ -461,8 +504,8 @@ module mic_kalman (
   always @(posedge product_clk) begin
     product_value_q   <= product_value[27:11];
     product_rate_q    <= product_rate[28:7];
-    product_predict_q <= innovate_predict_q;
-    product_empty_q   <= innovate_empty_q;
+    product_predict_q <= partial_predict_q;
+    product_empty_q   <= partial_empty_q;
   end
 
   // ==========================================================================
