@@ -41,7 +41,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # The tiles are macro sinks, balanced by the insertion that their timing
 # views give. The dummy loads that balance a tree are inverters without a
-# layout in this database, so the trees are balanced by buffers alone.
+# layout in this database, so the trees are balanced by buffers alone. The
+# tree may place its buffers over a tile's outline, since the band leaves
+# only the channels and strips free, and avoiding the tiles unbalanced the
+# west end by 80 ps. Detailed placement then moves those buffers into the
+# nearest rows.
 
 clock_tree_synthesis \
   -buf_list $::env(TOP_CLOCK_BUFFERS) \
@@ -49,10 +53,24 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -balance_levels \
   -dont_use_dummy_load \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$::env(TOP_CTS_ARGS)
+detailed_placement
 
-# Each SRAM joins the nearest leaf net of the register tree that no clock
-# gate drives
+# Port budgets follow the tree once it is built
+set ::clock_tree_built 1
+read_sdc constraints/tucana_mic_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins ahead of the registers
+# ----------------------------------------------------------------------------
+# Each SRAM takes its clock from the register tree that no clock gate
+# drives, at the first buffer upstream of its nearest leaf that leads the
+# leaf by TOP_SRAM_CLOCK_LEAD. The SRAM's 50 ps hold on its write inputs is
+# then met without delay cells, and its read gains the same time.
+
 proc ungated_clock_net {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -60,18 +78,26 @@ proc ungated_clock_net {net} {
         return 1
       }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
   }
   return 0
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc driver_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
 }
 
 set leaves {}
@@ -102,15 +128,19 @@ foreach entry $srams {
       set best_distance $distance
     }
   }
-  [$sram findITerm clk] connect $best
-  puts "CTS: [$sram getName] clocked from [$best getName], [expr {$best_distance / 1000.0}] um from its pin"
+  set leaf_arrival [driver_arrival [net_driver $best]]
+  set net $best
+  while {1} {
+    set driver [net_driver $net]
+    if {[driver_arrival $driver] <= $leaf_arrival - $::env(TOP_SRAM_CLOCK_LEAD)} break
+    set upstream [net_driver [[$driver findITerm A] getNet]]
+    if {$upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  [$sram findITerm clk] connect $net
+  puts [format "CTS: %s clocked from %s, %.1f ps ahead of leaf %s" [$sram getName] [$net getName] \
+    [expr {$leaf_arrival - [driver_arrival [net_driver $net]]}] [$best getName]]
 }
-detailed_placement
-
-# Port budgets follow the tree once it is built
-set ::clock_tree_built 1
-read_sdc constraints/tucana_mic_func.sdc
-set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 report_clock_skew -digits 1

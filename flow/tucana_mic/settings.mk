@@ -71,6 +71,15 @@ export TOP_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_BUFFERS     = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SRAM_NAME             = fakeram7_64x256
 
+# Leaf clusters of at most 12 registers within 20 um, and tiles in pairs.
+# The builder's own choice (30 within 50 um) spread the registers from 423
+# to 546 ps and the tile pins by 100 ps.
+export TOP_CTS_ARGS = -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 60 -no_obstruction_aware
+
+# SRAM clock lead over the registers, in ps, toward the SRAM's 50 ps hold
+export TOP_SRAM_CLOCK_LEAD = 80
+
 # Flat timing read hold inside a block a few ps worse than the block alone
 export TOP_SETUP_MARGIN = 10
 export TOP_HOLD_MARGIN  = 10
