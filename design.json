@@ -10,6 +10,7 @@
     "rtl/mic_ingress.v",
     "rtl/mic_kalman.v",
     "rtl/mic_kalman_divide.v",
+    "rtl/mic_prefix_adder.v",
     "rtl/mic_reduce.v",
     "rtl/mic_reset_pipe.v",
     "rtl/mic_reset_sync.v",

@@ -50,11 +50,41 @@ module mic_reduce (
   reg        pair2_valid_q;
   reg        pair3_valid_q;
 
+  wire [20:0] pair0_sum;
+  wire [20:0] pair1_sum;
+  wire [20:0] pair2_sum;
+  wire [20:0] pair3_sum;
+
+  mic_prefix_adder #(.WIDTH(21)) u_pair0_adder (
+    .a   (tile0_sum),
+    .b   (tile1_sum),
+    .sum (pair0_sum)
+  );
+
+  mic_prefix_adder #(.WIDTH(21)) u_pair1_adder (
+    .a   (tile2_sum),
+    .b   (tile3_sum),
+    .sum (pair1_sum)
+  );
+
+  mic_prefix_adder #(.WIDTH(21)) u_pair2_adder (
+    .a   (tile4_sum),
+    .b   (tile5_sum),
+    .sum (pair2_sum)
+  );
+
+  mic_prefix_adder #(.WIDTH(21)) u_pair3_adder (
+    .a   (tile6_sum),
+    .b   (tile7_sum),
+    .sum (pair3_sum)
+  );
+
+
   always @(posedge clk) begin
-    pair0_sum_q   <= tile0_sum + tile1_sum;
-    pair1_sum_q   <= tile2_sum + tile3_sum;
-    pair2_sum_q   <= tile4_sum + tile5_sum;
-    pair3_sum_q   <= tile6_sum + tile7_sum;
+    pair0_sum_q   <= pair0_sum;
+    pair1_sum_q   <= pair1_sum;
+    pair2_sum_q   <= pair2_sum;
+    pair3_sum_q   <= pair3_sum;
     pair0_count_q <= tile0_count + tile1_count;
     pair1_count_q <= tile2_count + tile3_count;
     pair2_count_q <= tile4_count + tile5_count;
@@ -86,9 +116,24 @@ module mic_reduce (
   reg        four0_valid_q;
   reg        four1_valid_q;
 
+  wire [21:0] four0_sum;
+  wire [21:0] four1_sum;
+
+  mic_prefix_adder #(.WIDTH(22)) u_four0_adder (
+    .a   ({pair0_sum_q[20], pair0_sum_q}),
+    .b   ({pair1_sum_q[20], pair1_sum_q}),
+    .sum (four0_sum)
+  );
+
+  mic_prefix_adder #(.WIDTH(22)) u_four1_adder (
+    .a   ({pair2_sum_q[20], pair2_sum_q}),
+    .b   ({pair3_sum_q[20], pair3_sum_q}),
+    .sum (four1_sum)
+  );
+
   always @(posedge clk) begin
-    four0_sum_q   <= {pair0_sum_q[20], pair0_sum_q} + {pair1_sum_q[20], pair1_sum_q};
-    four1_sum_q   <= {pair2_sum_q[20], pair2_sum_q} + {pair3_sum_q[20], pair3_sum_q};
+    four0_sum_q   <= four0_sum;
+    four1_sum_q   <= four1_sum;
     four0_count_q <= {1'b0, pair0_count_q} + {1'b0, pair1_count_q};
     four1_count_q <= {1'b0, pair2_count_q} + {1'b0, pair3_count_q};
   end
@@ -114,8 +159,16 @@ module mic_reduce (
 
   wire four_valid = four0_valid_q | four1_valid_q;
 
+  wire [22:0] total_sum_next;
+
+  mic_prefix_adder #(.WIDTH(23)) u_total_adder (
+    .a   ({four0_sum_q[21], four0_sum_q}),
+    .b   ({four1_sum_q[21], four1_sum_q}),
+    .sum (total_sum_next)
+  );
+
   always @(posedge clk) begin
-    total_sum_q   <= {four0_sum_q[21], four0_sum_q} + {four1_sum_q[21], four1_sum_q};
+    total_sum_q   <= total_sum_next;
     total_count_q <= {1'b0, four0_count_q} + {1'b0, four1_count_q};
   end
 
