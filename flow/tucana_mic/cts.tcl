@@ -17,6 +17,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set_dont_use $::env(TOP_DONT_USE_PLACED)
+
+# Hold repair may use the delay cells, which give three times a small
+# buffer's delay for 1.4 times its area
+unset_dont_use $::env(TOP_HOLD_DELAY_CELLS)
 set layers $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 
@@ -66,10 +70,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # SRAM clock pins ahead of the registers
 # ----------------------------------------------------------------------------
-# Each SRAM takes its clock from the register tree that no clock gate
-# drives, at the first buffer upstream of its nearest leaf that leads the
-# leaf by TOP_SRAM_CLOCK_LEAD. The SRAM's 50 ps hold on its write inputs is
-# then met without delay cells, and its read gains the same time.
+# Each SRAM takes its clock through a buffer of its own beside its clock
+# pin, driven from the first tree net upstream of the SRAM's nearest
+# ungated leaf at which the SRAM leads that leaf by TOP_SRAM_CLOCK_LEAD.
+# The SRAM's 50 ps hold on its write inputs then needs fewer delay cells,
+# and its read gains the same time. The buffer keeps the SRAM's 25 fF pin
+# off the tree net.
 
 proc ungated_clock_net {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -115,6 +121,9 @@ foreach inst [$block getInsts] {
   if {$registers == 0} continue
   lappend leaves [list $net {*}[$inst getLocation]]
 }
+
+set sram_buffer_master [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_BUFFER)]
+set index 0
 foreach entry $srams {
   lassign $entry sram original_net
   set box [[$sram findITerm clk] getBBox]
@@ -128,19 +137,32 @@ foreach entry $srams {
       set best_distance $distance
     }
   }
-  set leaf_arrival [driver_arrival [net_driver $best]]
-  set net $best
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+  set buffer_net [odb::dbNet_create $block sram_clock_net_$index]
+  $buffer_net setSigType CLOCK
+  $buffer setLocation [expr {[$box xMax] + 1000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $buffer_net
+  [$sram findITerm clk] connect $buffer_net
+  set sram_pin [get_pins [$sram getName]/clk]
+  set leaf_driver [net_driver $best]
+  set net [[$leaf_driver findITerm A] getNet]
   while {1} {
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set lead [expr {[driver_arrival $leaf_driver] - [get_property $sram_pin arrival_max_rise]}]
+    if {$lead >= $::env(TOP_SRAM_CLOCK_LEAD)} break
     set driver [net_driver $net]
-    if {[driver_arrival $driver] <= $leaf_arrival - $::env(TOP_SRAM_CLOCK_LEAD)} break
     set upstream [net_driver [[$driver findITerm A] getNet]]
     if {$upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]]} break
+    [$buffer findITerm A] disconnect
     set net [[$driver findITerm A] getNet]
   }
-  [$sram findITerm clk] connect $net
-  puts [format "CTS: %s clocked from %s, %.1f ps ahead of leaf %s" [$sram getName] [$net getName] \
-    [expr {$leaf_arrival - [driver_arrival [net_driver $net]]}] [$best getName]]
+  puts [format "CTS: %s clocked from %s, %.1f ps ahead of leaf %s" [$sram getName] [$net getName] $lead [$best getName]]
+  incr index
 }
+global_connect
+detailed_placement
 
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -1,10 +1,10 @@
 # ============================================================================
-# route.tcl  Global and detailed routing of the top
+# route.tcl  Detailed routing of the top
 # ============================================================================
 
 set build   $::env(TOP_BUILD)
 set reports $build/reports
-read_db $build/6_cts.odb
+read_db $build/7_1_global_route.odb
 
 set macro_liberty_slow [list $::env(TILE_LIB_SLOW) $::env(SRAM_LIB)]
 set macro_liberty_fast [list $::env(TILE_LIB_FAST) $::env(SRAM_LIB)]
@@ -14,37 +14,8 @@ read_sdc constraints/tucana_mic_func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set_dont_use $::env(TOP_DONT_USE_PLACED)
 set layers $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-set_global_routing_layer_adjustment $layers $::env(TOP_ROUTING_ADJUSTMENT)
-pin_access
-global_route -resistance_aware -congestion_iterations 50 \
-  -congestion_report_file $reports/7_route_congestion.rpt
-
-# Repair on global-route parasitics, each mode as written
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
-
-# Chain hold in the shift mode, which holds scan enable high
-read_sdc constraints/tucana_mic_shift.sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
-read_sdc constraints/tucana_mic_func.sdc
-set_propagated_clock [all_clocks]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $reports/7_route_congestion_repair.rpt
-
-# Antennas
-repair_antennas -iterations 5 -ratio_margin 20
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -108,7 +108,7 @@ top-early: top-place
 # ----------------------------------------------------------------------------
 TOP_MACRO_VIEWS = $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LEF)
 TOP_CTS_VARIABLES = TOP_DONT_USE_PLACED TOP_MIN_CLOCK_LAYER TOP_CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS \
-  SRAM_NAME TOP_CTS_ARGS TOP_SRAM_CLOCK_LEAD TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT
+  SRAM_NAME TOP_CTS_ARGS TOP_SRAM_CLOCK_LEAD TOP_SRAM_CLOCK_BUFFER TOP_HOLD_DELAY_CELLS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT
 TOP_FINAL = $(TOP_ORFS_RESULTS)/6_final
 
 top-cts: top-place
@@ -117,10 +117,15 @@ top-cts: top-place
 	  "$(TOP_CTS_VARIABLES)" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
 
-top-route: top-cts
-	$(TOP_STAGE) 7_route 6_cts "$(TOP_BUILD)/7_route.odb" \
-	  "$(TOP_FLOW)/route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
-	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT" -- \
+top-global-route: top-cts
+	$(TOP_STAGE) 7_1_global_route 6_cts "$(TOP_BUILD)/7_1_global_route.odb" \
+	  "$(TOP_FLOW)/global_route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
+	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_DELAY_CELLS" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl
+
+top-route: top-global-route
+	$(TOP_STAGE) 7_route 7_1_global_route "$(TOP_BUILD)/7_route.odb" \
+	  "$(TOP_FLOW)/route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" "" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
 
 top-finish: top-route
@@ -139,7 +144,7 @@ top-orfs-gds:
 	  do-klayout_tech do-klayout do-gds-merged
 	cp $(TOP_ORFS_RESULTS)/6_1_merged.gds $(TOP_FINAL).gds
 
-.PHONY: top-cts top-route top-finish top-gds top-orfs-gds
+.PHONY: top-cts top-global-route top-route top-finish top-gds top-orfs-gds
 
 # ----------------------------------------------------------------------------
 # Views for chip integration

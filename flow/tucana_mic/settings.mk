@@ -77,8 +77,13 @@ export SRAM_NAME             = fakeram7_64x256
 export TOP_CTS_ARGS = -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -macro_clustering_size 2 -macro_clustering_max_diameter 60 -no_obstruction_aware
 
-# SRAM clock lead over the registers, in ps, toward the SRAM's 50 ps hold
-export TOP_SRAM_CLOCK_LEAD = 80
+# SRAM clock lead over the registers, in ps, toward the SRAM's 50 ps hold,
+# and the buffer that drives each SRAM's clock pin
+export TOP_SRAM_CLOCK_LEAD   = 80
+export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+
+# Delay cells that hold repair may use
+export TOP_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Flat timing read hold inside a block a few ps worse than the block alone
 export TOP_SETUP_MARGIN = 10
@@ -90,4 +95,8 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export TOP_ROUTING_ADJUSTMENT = 0.3
+# Capacity held back from global routing, by layer. Over the tiles M6 is
+# the only horizontal layer, and the delayed bus crosses T1, T2, T5 and T6
+# from its SRAM column. A flat 0.3 left 27,292 gcell overflows, all on
+# horizontal layers, after the tree of run P5.
+export TOP_ROUTING_ADJUSTMENT = M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.0 M7 0.1
