@@ -107,3 +107,40 @@ M9 straps, with supply pins on M9. Each SRAM column gets six M5 straps with
 M4 to M5 and M5 to M6 connections, 3 um clear of both side edges. The tiles'
 M5 supply pins join the M6 straps. Cut pitches are 0.078 um between M6, M7
 and M8, and 0.114 um between M8 and M9.
+
+2.3 Clock tree
+--------------
+
+The clock enters at the middle of the south edge. The tree builder puts
+the tiles and the clock gates on one macro tree and the registers on a
+register tree, and delays the register tree's root by the tiles' own
+insertion (141 to 176 ps at SS, 88 to 111 ps at FF, from the tile's
+Liberty). The settings below differ from the builder's defaults. Each is
+there for the reason given.
+
+==============================  ==============================================
+Setting                         Reason
+==============================  ==============================================
+Leaf clusters of at most 12     The default clusters (30 within 50 um) gave
+registers within 20 um          leaf nets of up to 120 ps, and registers from
+                                515 to 605 ps (5th to 95th percentile)
+Tiles clustered in pairs        Groups of four over 215 um left the tile pins
+within 60 um                    100 ps apart
+Buffers may sit over a tile     The tiles and SRAMs leave only the channels
+                                and strips free; avoiding them left the west
+                                end 80 ps late. Detailed placement then moves
+                                each buffer into the nearest row.
+SRAM clock 80 ps ahead of its   The SRAM needs 50 ps of hold on its write
+nearest register leaf           inputs. Each SRAM has a buffer of its own
+                                beside its pin, fed from the first tree net
+                                upstream that gives the lead.
+Delay cells for hold            The eq_data inputs have 0 ps of minimum input
+                                delay against the mean register arrival, so
+                                every input register needs about 40 ps of
+                                delay at FF. HB4xp67 gives three times a small
+                                buffer's delay.
+==============================  ==============================================
+
+The study that chose these settings ran the builder on the placed top of run
+P4 without repair and read each register's arrival at SS; its figures are in
+runs/top_place.rst, section 10.

@@ -152,7 +152,7 @@ tile       182 of 182, 100%  56 of 56, 100%
 ----------------------
 
 The mutants check of the top catches 27 of the 30 mutants of its draw over
-all modules and 18 of the 20 in control logic. The five survivors below
+all modules and 17 of the 20 in control logic. The six survivors below
 change no port in any input sequence that the specification allows, so no
 bench run can catch them. Each was also run against the whole bench,
 including the core resets in every window phase of the core_reset run, and
@@ -166,6 +166,12 @@ clock gate enabled in every cycle   one cycle after each valid level. Its
                                     extra loads copy the same stage 0
                                     registers again, and stage 2 loads it
                                     only in the cycle after a valid load.
+``mic_kalman``, innovation stage     The stage loads every cycle instead of
+clock gate enabled in every cycle   one cycle after each valid division
+                                    result. The partial-product stage loads
+                                    only in the cycle after a valid load,
+                                    when the innovation holds the same value
+                                    as in the design.
 ``mic_broadcast``, ``out_valid``    A tile reloads the level that the
 set at reset                        broadcast holds with the value it holds.
                                     Every swap at a window start follows a

@@ -25,4 +25,7 @@ P3   tucana_mic  54fcf33  placement   -35.3     -94.5     n/a   n/a       n/a  n
 P3   tucana_mic  a8b661a  clock tree  -419.4    -3,090.8  +2.3  n/a       n/a  55,857 with macros    top_place.rst
 T4   mic_tile    d08f083  sign-off    +19.1     0.0       +2.0  0         0    3,044 of 5,021        tile_route.rst
 P4   tucana_mic  004830b  placement   -93.9     -509.0    n/a   n/a       n/a  n/a                   top_place.rst
+P5   tucana_mic  a87cf42  placement   -5.7      -5.7      +8.5  n/a       n/a  4,024 std. cells      top_place.rst
+P6   tucana_mic  b9a74da  placement   -1.8      -1.8      n/a   n/a       n/a  n/a                   top_place.rst
+P6   tucana_mic  e236264  clock tree  -18.6     -170.0    +9.1  n/a       n/a  55,697 with macros    top_place.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================

@@ -168,3 +168,83 @@ The 17 x 13 signed products take about 30 cells in one cycle, and small
 changes elsewhere move them by 80 ps, so the placement target of -47 ps is
 not met robustly. The product needs a pipeline stage in the RTL, with the
 estimator's latency and the specification's tables moved by one cycle.
+
+9 Run P5
+========
+
+Run P5 took the top of commit a87cf42 through placement (8 threads, tile
+views of run T4). That commit splits each gain product over two stages:
+a partial stage multiplies the innovation by the gain's three 4-bit digits,
+and the product stage adds the three partial products. The estimator takes
+eight stages, E(k) is in use at cycle 28, and the delay line grows from 35 to
+37 cycles (design specification, section 2).
+
+The table below compares the placed top with run P4 at SS in func.
+
+=====================================  ============  ============
+Paths                                  P4 (ps)       P5 (ps)
+=====================================  ============  ============
+Worst, placement parasitics            -120.2        -24.0
+Worst, after repair on global route    -93.9         -5.7
+TNS, after repair on global route      -509.0        -5.7
+Tile to reduction pair                 n/a           +18.6
+Reduction to estimator                 n/a           +69.7
+Hold, worst (ideal clocks)             n/a           +8.5
+=====================================  ============  ============
+
+The one failing path runs from ``u_kalman.innovate_value_innovation_q[0]``
+to ``u_kalman.partial_value2_q[17]``, through the 5 x 17 partial product.
+The placement target of -47 ps is met. The top holds 25,921 standard cells
+without taps (4,024 um2), 6.4% of them SLVT.
+
+10 Clock tree study and run P6
+==============================
+
+The clock tree builder ran on the placed top of run P4 with the tree
+settings below, without timing repair, and each register's arrival was read
+at SS on placement parasitics (clock wires on M5). Hold endpoints count
+those under 10 ps at FF before repair.
+
+=====================================  ==================  ===========  =============
+Tree settings                          Registers, 5th to   Tile pins    Hold endpoints
+                                       95th pct (ps)       (ps)         under 10 ps
+=====================================  ==================  ===========  =============
+Builder's own (30 within 50 um)        515 to 605          345 to 404   3,041
+Clusters 12 within 20 um, tile pairs   423 to 519          260 to 280   3,235
+Same, buffer spacing 60 um             448 to 553          292 to 311   3,745
+Same, clusters 8 within 15 um          426 to 514          260 to 280   3,188
+Clusters 12 within 20 um, over tiles   432 to 493          255 to 273   2,605
+=====================================  ==================  ===========  =============
+
+The last row is the flow's setting. The hold endpoints come mostly from the
+eq_data inputs (768 endpoints, -27 to -105 ps): the minimum input delay of
+0 ps counts from the mean register arrival, and the 5% derates on about
+300 ps of insertion at FF take 28 ps of that on their own. Hold repair with
+buffers alone needed 7,725 buffers on the database of run P5; with the HB
+delay cells allowed it needs 3,211 HB4xp67 cells in run P6.
+
+After the tree of run P5, the worst setup path ran from ``u_tile0/acc_sum[0]``
+to ``u_reduce.pair0_sum_q[19]`` at -62.3 ps: flat synthesis had mapped the
+21-bit pair sum as a ripple of 18 MAJx2 cells, since the tile's outputs
+arrive 360 ps into the cycle and synthesis cannot see it. Commit b9a74da
+writes the reduction's sums as Kogge-Stone adders with kept prefix levels
+(10 cells, 498 ps from the clock against 774 ps, SS, ideal clocks).
+
+Run P6 took commit b9a74da with the flow of commit e236264 through the clock
+tree (8 threads).
+
+=====================================  ============  ============
+Figure                                 P5 (ps)       P6 (ps)
+=====================================  ============  ============
+Placement, after repair on global      -5.7          -1.8
+route, worst setup
+Tile to reduction pair, placement      +18.6         +100.8
+After the tree and repair, setup       -62.3         -18.6
+After the tree and repair, TNS         -789.3        -170.0
+After the tree and repair, hold        +9.6          +9.1
+=====================================  ============  ============
+
+A global route of the P5 tree with 0.3 of every layer held back left
+27,292 overflows after one iteration, all horizontal, over tiles T1 to T3
+where M6 is the only horizontal layer; with 0.15 on M2 and M3, 0.1 on M4,
+M5 and M7 and none on M6 it ended without overflow in 7 minutes.

@@ -8,9 +8,9 @@ the final slicer. It is hardened on ASAP7 as one macro of two levels: the top
 `tucana_mic` with six 64 x 256 SRAMs, the estimator and every port, and eight
 copies of the tile `mic_tile`, hardened once.
 
-![Placed top, run P3](doc/images/tucana_mic_place.png)
+![Placed top, run P5](doc/images/tucana_mic_place.png)
 
-The picture shows the placed top of run P3: eight tiles (grey), the three
+The picture shows the placed top of run P5: eight tiles (grey), the three
 SRAM columns (blue) facing east, the estimator in the centre channel and the
 port registers in the strips. The placed tile of run T3 is in
 doc/images/mic_tile_place.png.
@@ -36,14 +36,14 @@ measured so far.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 64 symbols a cycle | 64 | bench, workload |
-| Latency, eq_data to fec_dec | at most 52 cycles | 46 | bench, workload |
-| Estimate in use after the window's last cycle | at most 28 cycles | 26, by the latency table; the bench checks every output bit-exactly | bench, all runs |
+| Latency, eq_data to fec_dec | at most 52 cycles | 48 | bench, workload |
+| Estimate in use after the window's last cycle | at most 28 cycles | 28, by the latency table; the bench checks every output bit-exactly | bench, all runs |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, control mutants 13 of 20 against 14 | T4 |
 | Tile setup and hold, routed, SS and FF | no negative slack | setup +19.1 ps, hold +2.0 ps (sign-off's extraction) | T4 |
 | Tile static IR drop | at most 1% | passes sign-off's `ir`; 0.16% fed only at the top's M6 vias (placed top), at the sign-off power of 8.58 mW | T4, P3 |
 | Tile utilization at the floorplan | 58% | 57.96% (core 47.2 x 106.4 um) | T3 |
 | SLVT share, tile | at most 32% of cells | 19.7% | T4 |
-| Top setup at placement, SS func | WNS no worse than -47 ps | -35.3 ps (P3), -93.9 ps (P4), both on the estimator's gain product | P3, P4 |
+| Top setup at placement, SS func | WNS no worse than -47 ps | -5.7 ps after repair on global-route parasitics, with the gain products over two stages | P5 |
 | Top setup after the clock tree, SS func | no negative slack | -419.4 ps on scan_in into u_tile0, now retimed (P4) | P3 |
 | Top hold after the clock tree, FF | no negative slack | +2.3 ps, with 10,106 hold buffers | P3 |
 | SLVT share, top | at most 32% of cells | 9.0% at placement | P3 |
@@ -64,14 +64,15 @@ Closed:
   tests/cases/).
 - The whole RTL at full size. Its last changes (kept per-tile reset copies
   and bank selects, commit cbb5444; one innovation register per gain
-  product, commit 54fcf33) came from runs P1 and P3.
+  product, commit 54fcf33; the gain products over two stages with a delay
+  line of 37 cycles, commit a87cf42) came from runs P1 to P4.
 - The testbench: seven runs pass at both levels, with 100% of lines and
-  branches covered at both; mutants pass at the top (27 of 30, control 18 of
+  branches covered at both; mutants pass at the top (27 of 30, control 17 of
   20). CI runs bench, coverage and mutants.
 - The tile from RTL to GDS and its views for the top (LEF, and Liberty one
   corner a session), with the whole sign-off run open only on mutants.
 - The top through placement, with every clk scan chain retimed beside its
-  ports (runs P2 to P4).
+  ports, placed at -5.7 ps against the target of -47 ps (run P5).
 - The project's own checks, each seen to fail on a bad input: scan shift
   simulation through every chain, four-state reset simulation, SLVT share,
   slice registers, channels, the tile's drop fed at the top's vias (0.16%), and
@@ -79,10 +80,6 @@ Closed:
 
 Open:
 
-- The estimator's gain product: three placements read -12.6, -35.3 and
-  -93.9 ps (runs P2 to P4) against the placement target of -47 ps. The
-  17 x 13 products need a pipeline stage in the RTL (runs/top_place.rst,
-  section 8).
 - The top's clock tree spreads its registers over 344 ps and needed 10,106
   hold buffers, and setup after the tree was -419.4 ps on the scan inputs
   into the far tiles, which are now retimed beside the ports (run P4). The
