@@ -8,9 +8,9 @@ the final slicer. It is hardened on ASAP7 as one macro of two levels: the top
 `tucana_mic` with six 64 x 256 SRAMs, the estimator and every port, and eight
 copies of the tile `mic_tile`, hardened once.
 
-![Placed top, run P5](doc/images/tucana_mic_place.png)
+![Placed top, run P6](doc/images/tucana_mic_place.png)
 
-The picture shows the placed top of run P5: eight tiles (grey), the three
+The picture shows the placed top of run P6: eight tiles (grey), the three
 SRAM columns (blue) facing east, the estimator in the centre channel and the
 port registers in the strips. The placed tile of run T3 is in
 doc/images/mic_tile_place.png.
