@@ -6,7 +6,7 @@ set build   $::env(TOP_BUILD)
 set reports $build/reports
 set results $build/results/asap7/tucana_mic/base
 file mkdir $results
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -22,13 +22,15 @@ set_routing_layers -signal $layers -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP
 # ----------------------------------------------------------------------------
 detailed_route \
   -output_drc $reports/7_route_drc.rpt \
+  -droute_end_iter $::env(TOP_DROUTE_END_ITERATION) \
   -verbose 1
 
 set antenna_round 0
-while {[check_antennas] && $antenna_round < 3} {
+while {[check_antennas] && $antenna_round < $::env(TOP_ANTENNA_ROUNDS)} {
   repair_antennas
   detailed_route \
     -output_drc $reports/7_route_drc.rpt \
+    -droute_end_iter $::env(TOP_DROUTE_END_ITERATION) \
     -verbose 1
   incr antenna_round
 }

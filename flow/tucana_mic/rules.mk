@@ -125,11 +125,18 @@ top-global-route: top-cts
 
 top-route: top-global-route
 	$(TOP_STAGE) 7_route 7_1_global_route "$(TOP_BUILD)/7_route.odb" \
-	  "$(TOP_FLOW)/route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" "" -- \
+	  "$(TOP_FLOW)/route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
+	  "TOP_DROUTE_END_ITERATION TOP_ANTENNA_ROUNDS" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
 
-top-finish: top-route
-	$(TOP_STAGE) 8_finish 7_route "$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef" \
+top-eco: top-route
+	$(TOP_STAGE) 7_eco 7_route "$(TOP_BUILD)/7_eco.odb" \
+	  "$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_apply.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
+	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE" -- \
+	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco_apply.tcl'
+
+top-finish: top-eco
+	$(TOP_STAGE) 8_finish 7_eco "$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef" \
 	  "$(TOP_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/final_names.tcl constraints/tucana_mic_func.sdc" "" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
 
@@ -144,7 +151,7 @@ top-orfs-gds:
 	  do-klayout_tech do-klayout do-gds-merged
 	cp $(TOP_ORFS_RESULTS)/6_1_merged.gds $(TOP_FINAL).gds
 
-.PHONY: top-cts top-global-route top-route top-finish top-gds top-orfs-gds
+.PHONY: top-cts top-global-route top-route top-eco top-finish top-gds top-orfs-gds
 
 # ----------------------------------------------------------------------------
 # Views for chip integration

@@ -100,3 +100,19 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 # from its SRAM column. A flat 0.3 left 27,292 gcell overflows, all on
 # horizontal layers, after the tree of run P5.
 export TOP_ROUTING_ADJUSTMENT = M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.0 M7 0.1
+
+# Detailed routing passes and antenna repair rounds. The router's first
+# pass of the top takes about 30 minutes on 8 threads and leaves 18,659
+# violations (run P6), and each later pass about as long, so the first full
+# pass stops after two.
+export TOP_DROUTE_END_ITERATION = 2
+export TOP_ANTENNA_ROUNDS       = 0
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Rounds of flavour swaps on the routed top, the setup slack in ps that a
+# cell must keep to be slowed for hold, and the hold slack to be sped up
+export TOP_ECO_ROUNDS        = 5
+export TOP_ECO_SETUP_RESERVE = 30
+export TOP_ECO_HOLD_RESERVE  = 15

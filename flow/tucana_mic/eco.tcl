@@ -1,0 +1,108 @@
+# ============================================================================
+# eco.tcl  Flavour swaps on the routed top, chosen on extracted timing
+# ============================================================================
+
+set build   $::env(TOP_BUILD)
+set reports $build/reports
+read_db $build/7_route.odb
+
+set macro_liberty_slow [list $::env(TILE_LIB_SLOW) $::env(SRAM_LIB)]
+set macro_liberty_fast [list $::env(TILE_LIB_FAST) $::env(SRAM_LIB)]
+source flow/common/read_corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/tucana_mic_func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+# The LVT, RVT and SLVT copies of a cell share one layout, so a swap needs
+# no routing. Setup paths take SLVT, hold paths RVT, each only where the
+# other check keeps its reserve. Clock tree cells, registers and macros
+# keep their masters.
+
+proc flavour_twin {inst flavour} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem current]} {
+    return ""
+  }
+  if {$current eq $flavour} {
+    return ""
+  }
+  if {[regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master]} {
+    return ""
+  }
+  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer)} [$inst getName]]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster $stem$flavour]
+}
+
+proc path_instances {path_end} {
+  set instances {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [lsearch -exact -index 1 $instances $inst] < 0} {
+      lappend instances [list $cell $inst]
+    }
+  }
+  return $instances
+}
+
+set swaps [dict create]
+
+# Each round collects the cells of every failing path first, since a swap
+# invalidates the paths that the timer returned
+for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
+  set setup_cells {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend setup_cells {*}[path_instances $path_end]
+  }
+  set hold_cells {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_cells {*}[path_instances $path_end]
+  }
+
+  set changed 0
+  foreach entry $setup_cells {
+    lassign $entry cell inst
+    set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    if {$output eq "" || [get_property $output slack_min] < $::env(TOP_ECO_HOLD_RESERVE)} continue
+    set twin [flavour_twin $inst SL]
+    if {$twin eq "" || $twin eq "NULL"} continue
+    $inst swapMaster $twin
+    dict set swaps [$inst getName] [$twin getName]
+    incr changed
+  }
+  foreach entry $hold_cells {
+    lassign $entry cell inst
+    set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    if {$output eq "" || [get_property $output slack_max] < $::env(TOP_ECO_SETUP_RESERVE)} continue
+    set twin [flavour_twin $inst R]
+    if {$twin eq "" || $twin eq "NULL"} continue
+    $inst swapMaster $twin
+    dict set swaps [$inst getName] [$twin getName]
+    incr changed
+  }
+  puts "ECO: round $round, $changed swaps"
+  if {$changed == 0} break
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set file [open $build/7_eco_swaps.txt w]
+dict for {name master} $swaps {
+  puts $file "$name $master"
+}
+close $file
+puts "ECO: [dict size $swaps] cells swapped"
