@@ -199,9 +199,9 @@ cycle                               difference and the tied tile index, so
 
 The tile is tested where it stands in the top's bench, with the mutant in
 every copy. Its mutants check catches 28 of the 30 mutants of its draw over
-all modules and 13 of the 20 in control logic, one short of the bar of 14.
+all modules and 12 of the 20 in control logic, two short of the bar of 14.
 The inverted thresholds of the commit run catch the survivor at bit 7 of
-threshold t0. The nine survivors below change no port of the top in any
+threshold t0. The ten survivors below change no port of the top in any
 input sequence that the specification allows. Each was run against the whole
 bench and survived. The check's own proof leaves the tile's inputs free, so
 it finds each of them in an input sequence that the top never drives.
@@ -266,6 +266,12 @@ offset clock gate enabled in        difference and the tied tile index and
 every cycle                         give the same value. The load after a
                                     new difference falls on the same edge
                                     as in the design.
+``mic_tile_interpolate``, level 3   The new offsets of level 3 are formed
+offset load inverted                in cycle 28 instead of 27. The delay
+                                    line of 37 cycles leaves the tile one
+                                    spare cycle, so they are still in place
+                                    at the window start. The other loads
+                                    give the same value.
 ``mic_tile_interpolate``, level 1   As for level 2, the new offsets of
 offset load inverted                level 1 are formed one cycle later, in
                                     cycle 26, before the window start. The

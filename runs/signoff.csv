@@ -1,5 +1,5 @@
 name,figure,value
-mic_tile,bench_latency_cycles,46
+mic_tile,bench_latency_cycles,48
 mic_tile,bench_symbols_per_cycle,64
 mic_tile,cell_area_um2,3043.56
 mic_tile,core_area_um2,5020.71
