@@ -101,12 +101,11 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 # horizontal layers, after the tree of run P5.
 export TOP_ROUTING_ADJUSTMENT = M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.0 M7 0.1
 
-# Detailed routing passes and antenna repair rounds. The router's first
-# pass of the top takes about 30 minutes on 8 threads and leaves 18,659
-# violations (run P6), and each later pass about as long, so the first full
-# pass stops after two.
-export TOP_DROUTE_END_ITERATION = 2
-export TOP_ANTENNA_ROUNDS       = 0
+# Detailed routing passes (the router's default of 64) and antenna repair
+# rounds. Run P6 took 27 minutes for the first pass (18,659 violations), 32
+# for the second (2,926) and then fell to 47 by the eighth.
+export TOP_DROUTE_END_ITERATION = 64
+export TOP_ANTENNA_ROUNDS       = 3
 
 # ----------------------------------------------------------------------------
 # ECO
