@@ -63,3 +63,16 @@ tested where it stands in the top and nine survivors cannot reach the top's
 ports (verification plan, section 4.3). Before the swap, the run also found
 the scan output buffers named like array elements, whose SPEF names the
 power check could not match; the final names stage renames them.
+
+4 Sign-off runs at commits 33bfea5 and 5cb5710
+==============================================
+
+``make signoff`` from a clean checkout of commit 33bfea5 rebuilt the tile
+from its RTL to GDS and its views, and its sign-off run gave run T4's
+figures to the last digit (setup +19.05 ps, hold +1.99 ps, 8.58 mW, 20,776
+cells at synthesis). It failed ``record`` only on the bench's latency of 48
+cycles against the recorded 46, from the delay line of 37 cycles of commit
+a87cf42, and ended there, before the top. With the record updated, the
+sign-off run of the tile at commit 5cb5710 ended SIGNOFF OPEN: 26 checks
+pass, and the control mutants, 12 of 20 against 14, stand in
+signoff/pending.
