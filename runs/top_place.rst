@@ -248,3 +248,49 @@ A global route of the P5 tree with 0.3 of every layer held back left
 27,292 overflows after one iteration, all horizontal, over tiles T1 to T3
 where M6 is the only horizontal layer; with 0.15 on M2 and M3, 0.1 on M4,
 M5 and M7 and none on M6 it ended without overflow in 7 minutes.
+
+11 Routing, GDS and the first sign-off run of run P6
+====================================================
+
+Run P6 went on from its tree through global routing with repair (no
+overflow; setup +10.1 ps and hold met with 93 more hold buffers on
+global-route parasitics), detailed routing, the ECO stage, fill, GDS and
+views (8 threads). Detailed routing took 2 hours 32 minutes: 18,659
+violations after the first pass, 2,926 after the second, 47 after the
+eighth and 3 from the seventeenth on, through pass 64. The routed database
+holds 34,351 routed nets and no unrouted one. The routing stage ran with
+route.tcl of commit e236264, and was keyed afterwards for commit 889365b,
+whose route.tcl passes the router's default of 64 passes and three antenna
+rounds explicitly. An edit of route.tcl during the run broke the script's
+last lines after write_db, which is why the stage was not keyed by the run.
+
+On OpenRCX parasitics the routed top reads setup +38.9 ps and hold -9.8 ps;
+the ECO stage swapped 3 cells and left both. The first whole sign-off run
+(commit 889365b, with the layout of this run) read the following.
+
+==================  ===========================================================
+Check               Result
+==================  ===========================================================
+slack               setup -10.7 ps at SS (2 endpoints, active gain to partial
+                    product), hold -2.8 ps at FF (3 scan inputs)
+electrical          2.1 ns of slew at the APB reset synchronizer, from one
+                    TIEHIx1 at x = 516 um that ties 19 pins across the die;
+                    144 more pins up to 0.43 ns against 0.32 ns
+ir                  VDD 2.03%, VSS 6.2% at (182.8, 115.0 um) against 2%
+clocks              60.7 ps of clock slew at one register at TT against 60 ps
+routing             3 M4 spacing markers at the SRAM pairs
+equiv, rtl          32 tile scan inputs behind the scan stage's retiming flops
+gatesim             synthesized netlist, fresh-bit assertion from a random
+                    start before the reset pipeline is flushed
+structure           APB bits unused by the registers, now listed
+crossings           183 unlisted crossings, now listed
+lvs, grid, power,   pass
+bench, coverage,
+sdc, constrained
+==================  ===========================================================
+
+Flat timing of both levels' final netlists with each SPEF at its instance
+path read setup -10.7 ps (func SS, 2 endpoints), hold -16.0 ps (func FF,
+287 endpoints, eq_data into the ingress registers) and passed in shift. The
+project's checks read SLVT 7.9% of 30,910 cells, channels 7.45 um, and the
+tile's drop fed at the top's vias 0.16%.
