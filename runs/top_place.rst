@@ -282,11 +282,18 @@ routing             3 M4 spacing markers at the SRAM pairs
 equiv, rtl          32 tile scan inputs behind the scan stage's retiming flops
 gatesim             synthesized netlist, fresh-bit assertion from a random
                     start before the reset pipeline is flushed
-structure           APB bits unused by the registers, now listed
-crossings           183 unlisted crossings, now listed
+structure           APB bits unused by the registers, listed since; passes
+                    7 of 7 in a run with --only on the same layout
+crossings           183 unlisted crossings, listed since; passes 8 of 8 in
+                    that run
+record              no row for tucana_mic; rows written since from this
+                    run's figures
+levels              open, since the tile's own run is open on its mutants
+drc                 pass, 0 markers in the judged rules (159 of 793 windows)
 lvs, grid, power,   pass
 bench, coverage,
-sdc, constrained
+mutants, sdc,
+constrained
 ==================  ===========================================================
 
 Flat timing of both levels' final netlists with each SPEF at its instance
