@@ -28,5 +28,5 @@ P4   tucana_mic  004830b  placement   -93.9     -509.0    n/a   n/a       n/a  n
 P5   tucana_mic  a87cf42  placement   -5.7      -5.7      +8.5  n/a       n/a  4,024 std. cells      top_place.rst
 P6   tucana_mic  b9a74da  placement   -1.8      -1.8      n/a   n/a       n/a  n/a                   top_place.rst
 P6   tucana_mic  e236264  clock tree  -18.6     -170.0    +9.1  n/a       n/a  55,697 with macros    top_place.rst
-P6   tucana_mic  889365b  sign-off    -10.7     -13.7     -2.8  0         0    55,749 with macros    top_place.rst
+P6   tucana_mic  cbc9139  sign-off    -10.7     -13.7     -2.8  0         0    55,749 with macros    top_place.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================

@@ -266,7 +266,7 @@ last lines after write_db, which is why the stage was not keyed by the run.
 
 On OpenRCX parasitics the routed top reads setup +38.9 ps and hold -9.8 ps;
 the ECO stage swapped 3 cells and left both. The first whole sign-off run
-(commit 889365b, with the layout of this run) read the following.
+(commit cbc9139, with the layout of this run) read the following.
 
 ==================  ===========================================================
 Check               Result

@@ -26,8 +26,9 @@ with its figure and is listed under Open below.
 Each figure names the run that made it (runs/runs.rst). Tile figures come
 from run T4 at commit d08f083, reproduced by the sign-off runs at commits
 33bfea5 (from a clean checkout) and 5cb5710. Top figures come from run P6:
-placement at commit b9a74da, clock tree at e236264, routing and the first
-whole sign-off run at 889365b with the layout of that run. Top figures rest
+placement at commit b9a74da, clock tree and routing with the flow of
+e236264 (the routing stage keyed for 889365b), and the first whole sign-off
+run at cbc9139 on that layout. Top figures rest
 on the SRAM's typical-only view, so they are estimates.
 
 The table below holds the specification's targets against what has been
