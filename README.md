@@ -152,7 +152,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff/ |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit 33bfea5 in
-12.9 minutes on this machine.
+`make ci` passed from a clean clone with an empty HOME at commit 0f88ac3 in
+11.3 minutes on this machine.
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
