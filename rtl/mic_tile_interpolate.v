@@ -142,18 +142,27 @@ module mic_tile_interpolate #(
     end
   endgenerate
 
-  // Every level must have its new estimate when the window starts. The check
-  // is armed by the first reset, since a simulation may start from random
-  // register contents. The arming flag feeds only the assertion, so synthesis
-  // removes it together with the assertion.
-  reg check_armed_q;
+  // Every level must have its new estimate when the window starts. A
+  // simulation may start from random register contents, and the five
+  // registers from rst_n to this reset can then give a short false reset.
+  // The check arms once reset has held for eight cycles, which only a real
+  // reset of the specification's minimum length gives. The arming logic
+  // feeds only the assertion, so synthesis removes it with the assertion.
+  reg [3:0] check_reset_count_q;
+  reg       check_armed_q;
 
   initial begin
-    check_armed_q = 1'b0;
+    check_reset_count_q = 4'd0;
+    check_armed_q       = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      check_reset_count_q <= 4'd0;
+    end else if (check_reset_count_q != 4'd8) begin
+      check_reset_count_q <= check_reset_count_q + 4'd1;
+    end
+    if (check_reset_count_q == 4'd8) begin
       check_armed_q <= 1'b1;
     end
   end
