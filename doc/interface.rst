@@ -48,9 +48,12 @@ Scan chain 4T+c of the top runs through chain c of tile ``u_tileT``. Chains
 the RTL the top's own scan outputs are tied low; chains are stitched after
 synthesis. Every ``clk`` chain (0 to 38) starts on a retiming flip-flop
 beside its ``scan_in`` port and ends on one beside its ``scan_out`` port,
-which add two shift cycles and two inversions to the chain. Each scan flip-flop inverts as well (SDFH has only QN), so the
-polarity of a chain is the parity of its length. The scan shift simulation
-traces each chain's length and polarity from the netlist.
+which add two shift cycles to the chain. For the tile chains (0 to 31) the
+first is the RTL's register ``tile_scan_in_q``, so that the tiles' scan
+inputs match between RTL and layout; the scan stage adds the others. Scan
+flip-flops invert (SDFH has only QN), so the polarity of a chain follows
+from its cells. The scan shift simulation traces each chain's length and
+polarity from the netlist.
 
 ``fec_data`` and ``fec_dec`` are zero in every cycle in which ``fec_valid``
 is low.

@@ -121,6 +121,17 @@ module tucana_mic (
     .dly_change  (dly_change)
   );
 
+  // Tile scan inputs
+  // Each tile chain starts on a register beside its scan_in port, since the
+  // port leaves half the period and a chain's first flop may sit at the far
+  // end of the die. The layout keeps these registers out of the top's own
+  // chains.
+  reg [31:0] tile_scan_in_q;
+
+  always @(posedge clk) begin
+    tile_scan_in_q <= scan_in[31:0];
+  end
+
   // Tile 0, lanes 0 to 7
   mic_tile u_tile0 (
     .clk           (clk),
@@ -147,7 +158,7 @@ module tucana_mic (
     .out_dec       (tile_dec[15:0]),
     .out_valid     (tile_out_valid),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
+    .scan_in       (tile_scan_in_q[3:0]),
     .scan_out      (scan_out[3:0])
   );
 
@@ -177,7 +188,7 @@ module tucana_mic (
     .out_dec       (tile_dec[31:16]),
     .out_valid     (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
+    .scan_in       (tile_scan_in_q[7:4]),
     .scan_out      (scan_out[7:4])
   );
 
@@ -207,7 +218,7 @@ module tucana_mic (
     .out_dec       (tile_dec[47:32]),
     .out_valid     (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:8]),
+    .scan_in       (tile_scan_in_q[11:8]),
     .scan_out      (scan_out[11:8])
   );
 
@@ -237,7 +248,7 @@ module tucana_mic (
     .out_dec       (tile_dec[63:48]),
     .out_valid     (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:12]),
+    .scan_in       (tile_scan_in_q[15:12]),
     .scan_out      (scan_out[15:12])
   );
 
@@ -267,7 +278,7 @@ module tucana_mic (
     .out_dec       (tile_dec[79:64]),
     .out_valid     (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[19:16]),
+    .scan_in       (tile_scan_in_q[19:16]),
     .scan_out      (scan_out[19:16])
   );
 
@@ -297,7 +308,7 @@ module tucana_mic (
     .out_dec       (tile_dec[95:80]),
     .out_valid     (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[23:20]),
+    .scan_in       (tile_scan_in_q[23:20]),
     .scan_out      (scan_out[23:20])
   );
 
@@ -327,7 +338,7 @@ module tucana_mic (
     .out_dec       (tile_dec[111:96]),
     .out_valid     (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[27:24]),
+    .scan_in       (tile_scan_in_q[27:24]),
     .scan_out      (scan_out[27:24])
   );
 
@@ -357,7 +368,7 @@ module tucana_mic (
     .out_dec       (tile_dec[127:112]),
     .out_valid     (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[31:28]),
+    .scan_in       (tile_scan_in_q[31:28]),
     .scan_out      (scan_out[31:28])
   );
 

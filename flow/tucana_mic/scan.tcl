@@ -16,9 +16,38 @@ set block [ord::get_db_block]
 set scan_enable_port scan_en
 source flow/common/scan_replace.tcl
 
+# The RTL registers each tile chain's input beside its scan_in port. Those
+# registers are the chains' first stage, outside the top's own chains, and
+# stay plain flops.
+set tile_scan_inputs [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^tile_scan_in_q\\?\[([0-9]+)\\?\]} [$inst getName] -> chain]} continue
+  if {![regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+    error "scan: tile chain input [$inst getName] is no scan flop after replacement"
+  }
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$flavour] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  dict set tile_scan_inputs $chain $flop
+}
+puts "Scan: [dict size $tile_scan_inputs] tile chain inputs kept plain"
+if {[dict size $tile_scan_inputs] != 32} {
+  error "scan: expected 32 tile chain input registers"
+}
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFF} $master]} continue
+  if {[string match {tile_scan_in_q*} [$inst getName]]} continue
   if {[regexp {^DFFASRHQN} $master] && [string match {*u_reset_sync.stage*} [$inst getName]]} continue
   error "scan: flop [$inst getName] ($master) has no scan twin"
 }
@@ -139,12 +168,21 @@ foreach bterm [$block getBTerms] {
 
 # Each clk chain starts on a flop beside its scan_in port as well, since the
 # port also leaves half the period and the chain's first flop may sit at
-# the far end of the die.
+# the far end of the die. The tile chains start on the RTL's registers,
+# which only move beside their ports; the top's own chains get a new flop.
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
   if {$chain == $::env(TOP_PCLK_CHAIN)} continue
   set port_net [$bterm getNet]
   if {$port_net eq "NULL"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[dict exists $tile_scan_inputs $chain]} {
+    set flop [dict get $tile_scan_inputs $chain]
+    $flop setLocation [expr {[$box xMin] - round($::env(TOP_SCAN_WIDTH) * $dbu)}] [$box yMin]
+    $flop setPlacementStatus PLACED
+    puts "Scan: chain $chain starts on [$flop getName]"
+    continue
+  }
 
   set flop [odb::dbInst_create $block $retime_master "scan_retime_in_flop_$chain"]
   set chain_net [odb::dbNet_create $block "scan_retime_in_$chain"]
@@ -155,7 +193,6 @@ foreach bterm [$block getBTerms] {
   [$flop findITerm D] connect $port_net
   [$flop findITerm CLK] connect $clock_net
   [$flop findITerm QN] connect $chain_net
-  set box [[lindex [$bterm getBPins] 0] getBBox]
   $flop setLocation [expr {[$box xMin] - round($::env(TOP_SCAN_WIDTH) * $dbu)}] [$box yMin]
   $flop setPlacementStatus PLACED
   puts "Scan: chain $chain starts on [$flop getName]"
