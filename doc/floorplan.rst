@@ -96,8 +96,12 @@ Macros                              49,263 um2
 The band runs, west to east: APB 12 um, T0, C0 with its 12 um pin channel,
 T1, T2, T3, C1 with the estimator channel of 36 um, T4, T5, T6, C2 with its
 12 um pin channel, T7, and 5.5 um for the scan ports. Each SRAM column stacks
-bank 0 under bank 1 and turns its pins east. The band starts on a 2.16 um
-grid, where rows and M4 tracks coincide, so that the SRAM pins sit on tracks.
+bank 0 under bank 1, 0.432 um (nine M4 tracks) apart, and turns its pins
+east. Abutted, as up to run P6, the upper SRAM's first read-data wire broke
+M4 spacing to the lower SRAM's obstruction. The gap lies within both SRAMs'
+1 um halos, so no rail or strap piece falls into it. The band starts on a
+2.16 um grid, where rows and M4 tracks coincide, so that the SRAM pins sit
+on tracks.
 
 2.2 Power grid
 --------------
@@ -106,7 +110,27 @@ The top grid has M1 and M2 rails, M5 straps every 5.4 um, and M6, M7, M8 and
 M9 straps, with supply pins on M9. Each SRAM column gets six M5 straps with
 M4 to M5 and M5 to M6 connections, 3 um clear of both side edges. The tiles'
 M5 supply pins join the M6 straps. Cut pitches are 0.078 um between M6, M7
-and M8, and 0.114 um between M8 and M9.
+and M8, and 0.114 um between M8 and M9. The straps and the changes after
+the first sign-off run (run P6) are listed below.
+
+=====  ========  =========  ===========================================
+Layer  Width     Pitch      Change after run P6
+=====  ========  =========  ===========================================
+M5     0.120 um  5.40 um    Ends 0.5 um from the tiles' north and south
+                            edges, in place of 1.0 um, which left the
+                            strips' first VSS rail 16 nm short of every
+                            strap over a tile (VSS drop 6.2%)
+M6     0.288 um  5.40 um    None
+M7     0.544 um  10.80 um   None
+M8     1.600 um  13.50 um   Pitch halved from 27.0 um
+M9     1.600 um  21.60 um   Pitch halved from 43.2 um; run P6's tiles
+                            dropped 2.03% of VDD between its straps
+=====  ========  =========  ===========================================
+
+Synthesis gives each constant one tie cell for the whole die. Placement
+gives every tied pin a tie cell of its own, 0.5 um away: in run P6 one
+TIEHI cell drove 19 pins, the reset synchronizers' among them, at 2.1 ns of
+slew.
 
 2.3 Clock tree
 --------------

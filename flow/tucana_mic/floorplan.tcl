@@ -87,7 +87,9 @@ set sequence [list \
 # ----------------------------------------------------------------------------
 # The delay buffer names its SRAMs by bank and column. Bank 0 lies under
 # bank 1, and both turn the same way, so both pin rows stay on the M4
-# tracks.
+# tracks. The banks stand TOP_SRAM_GAP apart, a whole number of M4 tracks:
+# abutted, the upper SRAM's first read-data wire broke M4 spacing to the
+# lower SRAM's obstruction.
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -102,7 +104,8 @@ if {[dict size $srams] != 3} {
 }
 
 set x [expr {$core_margin + $::env(TOP_APB_WIDTH)}]
-set sram_y [snap_near [expr {$band_y + ($tile_height - 2 * $sram_height) / 2}] $row_step]
+set sram_gap $::env(TOP_SRAM_GAP)
+set sram_y [snap_near [expr {$band_y + ($tile_height - 2 * $sram_height - $sram_gap) / 2}] $row_step]
 foreach {kind value} $sequence {
   switch $kind {
     gap {
@@ -118,7 +121,7 @@ foreach {kind value} $sequence {
       set x [snap_near $x $macro_step]
       foreach bank {0 1} {
         set inst [dict get $srams $value $bank]
-        set y [expr {$sram_y + $bank * $sram_height}]
+        set y [expr {$sram_y + $bank * ($sram_height + $sram_gap)}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
       }
       set column_x($value) $x

@@ -19,7 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails rise to M5 straps and M6, which crosses the tiles. M7 joins M6 to
 # the supply straps on M8 and M9, which carry no signal. The via pitches
-# keep the cut spacing of the deck above M6.
+# keep the cut spacing of the deck above M6. M8 and M9 stand at half the
+# pitch of run P6, whose tiles dropped 2.03% on VDD between M9 straps
+# 43.2 um apart.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -28,8 +30,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 27.00 -offset 6.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 43.20 -offset 10.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 13.50 -offset 6.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 10.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,10 +59,14 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # Tiles
 # ----------------------------------------------------------------------------
-# The tile's supply pins are M5 straps. The core's M6 crosses them.
+# The tile's supply pins are M5 straps. The core's M6 crosses them. The
+# core's M5 straps stop 0.5 um from the tile's north and south edges: at
+# 1.0 um they began 16 nm above the strips' first VSS rail, which then
+# reached a strap only in the channels (6.2% drop in run P6). The halo
+# is left, bottom, right, top.
 
 define_pdn_grid -name tile -macro -cells mic_tile -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {1.0 0.5 1.0 0.5}
 
 add_pdn_connect -grid tile -layers {M5 M6}
 

@@ -87,6 +87,34 @@ foreach inst [$block getInsts] {
 puts "Place: $pin_buffers buffers at tile outputs"
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis gives each constant one tie cell for the whole die. Each tied
+# pin gets one of its own beside it: in run P6 a single TIEHI drove 19 pins
+# across the die, the reset synchronizers' among them, at 2.1 ns of slew.
+
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      lappend tie_ports [$master getName]/[$mterm getName]
+    }
+  }
+}
+foreach port [lsort -unique $tie_ports] {
+  repair_tie_fanout -separation $::env(TOP_TIE_SEPARATION) $port
+}
+set tie_count 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    incr tie_count
+  }
+}
+puts "Place: $tie_count tie cells"
+
+# ----------------------------------------------------------------------------
 # Repair on placement parasitics
 # ----------------------------------------------------------------------------
 # Scan enable is left free while the design is repaired, so that its tree

@@ -18,9 +18,9 @@ TOP_ORFS_RESULTS = $(TOP_BUILD)/results/asap7/tucana_mic/base
 TOP_SYNTH_INPUTS = $(filter-out rtl/mic_tile%.v,$(sort $(wildcard rtl/*.v))) \
   constraints/tucana_mic_func.sdc $(TOP_FLOW)/config.mk $(TILE_LEF) $(TILE_LIB_SLOW)
 TOP_FLOORPLAN_VARIABLES = TOP_CHANNEL_WIDTH TOP_STRIP_HEIGHT TOP_APB_WIDTH TOP_SCAN_WIDTH \
-  TOP_ESTIMATOR_WIDTH TOP_MACRO_HALO TOP_TAP_DISTANCE
+  TOP_ESTIMATOR_WIDTH TOP_MACRO_HALO TOP_TAP_DISTANCE TOP_SRAM_GAP
 TOP_PLACE_VARIABLES = TOP_DONT_USE TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_PLACE_DENSITY \
-  TILE_LIB_SLOW
+  TOP_TIE_SEPARATION TILE_LIB_SLOW
 
 .PHONY: top-views top-synth top-orfs-synth top-floorplan top-pdn top-scan top-global-place top-place \
   top-image top-early
@@ -120,7 +120,7 @@ top-cts: top-place
 top-global-route: top-cts
 	$(TOP_STAGE) 7_1_global_route 6_cts "$(TOP_BUILD)/7_1_global_route.odb" \
 	  "$(TOP_FLOW)/global_route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
-	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_DELAY_CELLS" -- \
+	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_HOLD_DELAY_CELLS" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl
 
 top-route: top-global-route

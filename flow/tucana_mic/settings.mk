@@ -43,6 +43,10 @@ export TOP_APB_WIDTH       = 12
 export TOP_SCAN_WIDTH      = 6
 export TOP_ESTIMATOR_WIDTH = 24
 export TOP_MACRO_HALO      = 1
+
+# Gap between the two SRAMs of a column, nine M4 tracks, within both
+# SRAMs' halos so that no rail or strap piece falls into it
+export TOP_SRAM_GAP = 0.432
 export TOP_TAP_DISTANCE    = 25
 
 # ----------------------------------------------------------------------------
@@ -61,6 +65,9 @@ export TOP_SCAN_RETIME_CELL = DFFHQNx2_ASAP7_75t_L
 export TOP_MIN_ROUTING_LAYER = M2
 export TOP_MAX_ROUTING_LAYER = M7
 export TOP_PLACE_DENSITY     = 0.55
+
+# Distance of each new tie cell from its load, in um
+export TOP_TIE_SEPARATION    = 0.5
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -85,9 +92,14 @@ export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # Delay cells that hold repair may use
 export TOP_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-# Flat timing read hold inside a block a few ps worse than the block alone
-export TOP_SETUP_MARGIN = 10
-export TOP_HOLD_MARGIN  = 10
+# Margins of repair on global-route parasitics. Extraction after routing
+# read setup 10.7 ps worse and hold at the estimator's scan inputs 2.8 ps
+# worse than these margins of 10 ps left in run P6. Slew and capacitance
+# are repaired to within 20% of their limits, since 144 pins of run P6 were
+# up to 0.11 ns over the 0.32 ns limit once extracted.
+export TOP_SETUP_MARGIN = 20
+export TOP_HOLD_MARGIN  = 15
+export TOP_SLEW_MARGIN  = 20
 
 # Hold buffers that repair may add, in percent of the cells
 export TOP_HOLD_BUFFER_PERCENT = 40
@@ -101,10 +113,11 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 # horizontal layers, after the tree of run P5.
 export TOP_ROUTING_ADJUSTMENT = M2 0.15 M3 0.15 M4 0.1 M5 0.1 M6 0.0 M7 0.1
 
-# Detailed routing passes (the router's default of 64) and antenna repair
-# rounds. Run P6 took 27 minutes for the first pass (18,659 violations), 32
-# for the second (2,926) and then fell to 47 by the eighth.
-export TOP_DROUTE_END_ITERATION = 64
+# Detailed routing passes and antenna repair rounds. Run P6 took 27
+# minutes for the first pass (18,659 violations), 32 for the second (2,926)
+# and fell to 47 by the eighth; its last three markers, at the abutted
+# SRAMs, stood from pass 17 to the router's default end at 64.
+export TOP_DROUTE_END_ITERATION = 40
 export TOP_ANTENNA_ROUNDS       = 3
 
 # ----------------------------------------------------------------------------
