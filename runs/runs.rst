@@ -29,4 +29,5 @@ P5   tucana_mic  a87cf42  placement   -5.7      -5.7      +8.5  n/a       n/a  4
 P6   tucana_mic  b9a74da  placement   -1.8      -1.8      n/a   n/a       n/a  n/a                   top_place.rst
 P6   tucana_mic  e236264  clock tree  -18.6     -170.0    +9.1  n/a       n/a  55,697 with macros    top_place.rst
 P6   tucana_mic  cbc9139  sign-off    -10.7     -13.7     -2.8  0         0    55,749 with macros    top_place.rst
+T5   mic_tile    8b74a85  sign-off    +16.8     0.0       +4.6  0         0    2,959 of 4,859        tile_route.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================

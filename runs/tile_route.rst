@@ -76,3 +76,31 @@ a87cf42, and ended there, before the top. With the record updated, the
 sign-off run of the tile at commit 5cb5710 ended SIGNOFF OPEN: 26 checks
 pass, and the control mutants, 12 of 20 against 14, stand in
 signoff/pending.
+
+5 Run T5 at commit 8b74a85
+==========================
+
+Run T5 rebuilt the tile from synthesis at commit 8b74a85, whose only RTL
+change arms the fresh-bit assertion after eight reset cycles (``make
+tile-views``, 6 threads, 44 minutes). The assertion feeds no logic, yet ABC
+mapped the whole tile anew: 19,821 cells after synthesis against 20,776, a
+core of 47.466 x 105.840 um against 47.196 x 106.380 um. The table below
+compares the two runs.
+
+==========================  =========  =========
+Figure                      Run T4     Run T5
+==========================  =========  =========
+Clock tree, setup (ps)      +18.7      +10.3
+Clock tree, hold (ps)       +10.0      +10.1
+Detailed routing (min)      27         26
+Router violations           0          0
+Routed, hold on OpenRCX     -18.3      -21.7
+Sign-off setup (ps)         +19.1      +16.8
+Sign-off hold (ps)          +2.0       +4.6
+Power (mW, TT)              8.58       8.49
+==========================  =========  =========
+
+The whole sign-off run of run T5's tile (commit 8b74a85, with --record)
+ended SIGNOFF OPEN with 25 checks passed; only the control mutants are
+open, 12 of 20 caught against 14.
+
