@@ -6,6 +6,7 @@
     "rtl/mic_clock_gate.v",
     "rtl/mic_config.v",
     "rtl/mic_delay_buffer.v",
+    "rtl/mic_digit_multiplier.v",
     "rtl/mic_egress.v",
     "rtl/mic_ingress.v",
     "rtl/mic_kalman.v",

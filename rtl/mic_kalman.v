@@ -459,14 +459,48 @@ module mic_kalman (
 
   // Each gain splits into three 4-bit digits. The partial stage multiplies
   // the innovation by each digit, and the product stage adds the three.
-  wire signed [16:0] value_innovation_signed = innovate_value_innovation_q;
-  wire signed [16:0] rate_innovation_signed  = innovate_rate_innovation_q;
-  wire signed [4:0]  gain_value_digit0       = {1'b0, active_gain_value_q[3:0]};
-  wire signed [4:0]  gain_value_digit1       = {1'b0, active_gain_value_q[7:4]};
-  wire signed [4:0]  gain_value_digit2       = {1'b0, active_gain_value_q[11:8]};
-  wire signed [4:0]  gain_rate_digit0        = {1'b0, active_gain_rate_q[3:0]};
-  wire signed [4:0]  gain_rate_digit1        = {1'b0, active_gain_rate_q[7:4]};
-  wire signed [4:0]  gain_rate_digit2        = {1'b0, active_gain_rate_q[11:8]};
+  wire signed [20:0] digit_value0;
+  wire signed [20:0] digit_value1;
+  wire signed [20:0] digit_value2;
+  wire signed [20:0] digit_rate0;
+  wire signed [20:0] digit_rate1;
+  wire signed [20:0] digit_rate2;
+
+  mic_digit_multiplier u_value_digit0 (
+    .digit      (active_gain_value_q[3:0]),
+    .innovation (innovate_value_innovation_q),
+    .product    (digit_value0)
+  );
+
+  mic_digit_multiplier u_value_digit1 (
+    .digit      (active_gain_value_q[7:4]),
+    .innovation (innovate_value_innovation_q),
+    .product    (digit_value1)
+  );
+
+  mic_digit_multiplier u_value_digit2 (
+    .digit      (active_gain_value_q[11:8]),
+    .innovation (innovate_value_innovation_q),
+    .product    (digit_value2)
+  );
+
+  mic_digit_multiplier u_rate_digit0 (
+    .digit      (active_gain_rate_q[3:0]),
+    .innovation (innovate_rate_innovation_q),
+    .product    (digit_rate0)
+  );
+
+  mic_digit_multiplier u_rate_digit1 (
+    .digit      (active_gain_rate_q[7:4]),
+    .innovation (innovate_rate_innovation_q),
+    .product    (digit_rate1)
+  );
+
+  mic_digit_multiplier u_rate_digit2 (
+    .digit      (active_gain_rate_q[11:8]),
+    .innovation (innovate_rate_innovation_q),
+    .product    (digit_rate2)
+  );
 
   reg signed [20:0] partial_value0_q;
   reg signed [20:0] partial_value1_q;
@@ -478,12 +512,12 @@ module mic_kalman (
   reg               partial_empty_q;
 
   always @(posedge partial_clk) begin
-    partial_value0_q  <= gain_value_digit0 * value_innovation_signed;
-    partial_value1_q  <= gain_value_digit1 * value_innovation_signed;
-    partial_value2_q  <= gain_value_digit2 * value_innovation_signed;
-    partial_rate0_q   <= gain_rate_digit0 * rate_innovation_signed;
-    partial_rate1_q   <= gain_rate_digit1 * rate_innovation_signed;
-    partial_rate2_q   <= gain_rate_digit2 * rate_innovation_signed;
+    partial_value0_q  <= digit_value0;
+    partial_value1_q  <= digit_value1;
+    partial_value2_q  <= digit_value2;
+    partial_rate0_q   <= digit_rate0;
+    partial_rate1_q   <= digit_rate1;
+    partial_rate2_q   <= digit_rate2;
     partial_predict_q <= innovate_predict_q;
     partial_empty_q   <= innovate_empty_q;
   end
