@@ -13,7 +13,15 @@ set ::clock_tree_built 1
 read_sdc constraints/tucana_mic_func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Each corner reads the extracted parasitics from SPEF. Annotated in the
+# session with both corners defined, run P6's routed top read setup +38.9
+# ps and hold -9.8 ps, where sign-off read -10.7 ps and -2.8 ps; read per
+# corner, it reads the same as sign-off.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/7_eco.spef
+read_spef -corner slow $build/7_eco.spef
+read_spef -corner fast $build/7_eco.spef
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
