@@ -301,3 +301,34 @@ path read setup -10.7 ps (func SS, 2 endpoints), hold -16.0 ps (func FF,
 287 endpoints, eq_data into the ingress registers) and passed in shift. The
 project's checks read SLVT 7.9% of 30,910 cells, channels 7.45 um, and the
 tile's drop fed at the top's vias 0.16%.
+
+12 Run P7
+=========
+
+Run P7 took the top of commit 8fe74d9 with the views of the tile's run T5
+(8 threads) from synthesis. It carried the fixes that run P6's sign-off
+called for, which the table below lists with the check that each answers.
+
+==============================================  ===================
+Change                                          Check of run P6
+==============================================  ===================
+RTL register tile_scan_in_q for the tile chains equiv, rtl
+Fresh-bit assertion armed after eight resets    gatesim (tile RTL)
+SRAM banks 0.432 um apart                       routing
+Core M5 straps 0.5 um from the tiles' edges     ir (VSS)
+M8 and M9 at half the pitch                     ir (VDD)
+One tie cell beside each tied pin               electrical
+Repair margins 20 ps setup, 15 ps hold, slew    slack, electrical
+==============================================  ===================
+
+The new tile (47.466 x 105.840 um) gave a die of 594.000 x 118.800 um and
+tile to tile channels of 7.09 um. The scan stage kept the 32 tile chain
+inputs plain and moved them beside their ports, and placement made 46 tie
+cells. Top synthesis mapped the estimator's digit products anew: after
+repair on global-route parasitics the worst setup slack was -125.5 ps, and
+after the tree and its repair -75.2 ps on 12 endpoints, every one from
+u_kalman.innovate_value_innovation_q to a partial_value register through
+28 cells. Hold repair at the tree added 4,343 buffers, the worst before it
+-117.7 ps at tile_scan_in_q[5]. The run was stopped in global routing, and
+the products were rebuilt in the RTL (run P8).
+

@@ -190,11 +190,31 @@ proc keep_worst {table key slack path_end} {
   }
 }
 
+# A path from or to a port is listed but not judged here. Its budget is
+# set from the clock's mean arrival at the registers (at_mean_arrival in
+# the SDC), which the flat design takes over the tiles' registers as well,
+# so it differs from the budget of the top as a block; the top's own
+# sign-off run judges those paths.
+proc is_port {pin} {
+  return [expr {[get_ports -quiet [get_full_name $pin]] ne ""}]
+}
+
 set path_ends [find_timing_paths -path_delay $path_delay -group_path_count 10000000 -endpoint_path_count 1]
 set negative 0
+set port_paths 0
+set port_negative 0
 foreach path_end $path_ends {
   set slack [expr {[$path_end slack] * 1e12}]
-  set from  [level_of [[[$path_end path] start_path] pin]]
+  set start [[[$path_end path] start_path] pin]
+  if {[is_port $start] || [is_port [$path_end pin]]} {
+    incr port_paths
+    keep_worst by_port port $slack $path_end
+    if {$slack < 0} {
+      incr port_negative
+    }
+    continue
+  }
+  set from  [level_of $start]
   set to    [level_of [$path_end pin]]
   if {$from eq "top" && $to eq "top"} {
     set across "top to top"
@@ -221,7 +241,12 @@ foreach table {by_group by_across} title {group levels} {
       $title $key $check $slack [expr {$slack < 0 ? "negative" : "met"}] $start $end]
   }
 }
-puts "flat: [llength $path_ends] endpoints, $negative with negative $check slack"
+if {$port_paths > 0} {
+  lassign $by_port(port) slack start end
+  puts [format "flat: ports  %-14s worst %s slack %9.2f ps  from %s to %s, not judged here" \
+    "to or from" $check $slack $start $end]
+}
+puts "flat: [llength $path_ends] endpoints, $port_paths at ports ($port_negative negative, not judged), [expr {[llength $path_ends] - $port_paths}] judged, $negative with negative $check slack"
 
 if {[info exists ::env(FLAT_REPORT)] && $::env(FLAT_REPORT) ne ""} {
   report_checks -path_delay $path_delay -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(FLAT_REPORT)
@@ -230,7 +255,7 @@ if {[info exists ::env(FLAT_REPORT)] && $::env(FLAT_REPORT) ne ""} {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-if {[llength $path_ends] == 0} {
-  verdict 0 "no constrained path found"
+if {[llength $path_ends] - $port_paths == 0} {
+  verdict 0 "no constrained path between registers or macros found"
 }
 verdict [expr {!$failed && $negative == 0}] ""
