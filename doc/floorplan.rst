@@ -19,19 +19,20 @@ run of runs/runs.rst that made them.
 The floorplan stage (flow/mic_tile/floorplan.tcl) sizes the core from the
 synthesized cells, the growth of every flip-flop into its scan twin, and the
 taps, at 58% utilization, with the height over width of the plan's first
-tile (106 by 47 um). The figures of run T3, at ``INTERP_POINTS`` 5, are
-listed below.
+tile (106 by 47 um). The figures of runs T3 and T5, at ``INTERP_POINTS`` 5,
+are listed below. Run T5 synthesized the RTL of commit 8b74a85, whose
+assertion change made ABC map the tile anew.
 
-==================================  ===============
-Quantity                            Run T3
-==================================  ===============
-Synthesized cells                   20,776
-Cell area after synthesis           2,703 um2
-Core                                47.196 x 106.380 um
-Utilization at the floorplan        57.96%
-Die, with 0.54 um margins           48.276 x 107.460 um
-Utilization after placement         58%
-==================================  ===============
+==================================  =====================  =====================
+Quantity                            Run T3                 Run T5
+==================================  =====================  =====================
+Synthesized cells                   20,776                 19,821
+Cell area after synthesis           2,703 um2              2,607 um2
+Core                                47.196 x 106.380 um    46.386 x 104.760 um
+Utilization at the floorplan        57.96%                 57.91%
+Die, with 0.54 um margins           48.276 x 107.460 um    47.466 x 105.840 um
+Utilization after placement         58%                    58%
+==================================  =====================  =====================
 
 The tile thus keeps the plan's 47 by 106 um. At ``INTERP_POINTS`` 8 the same
 derivation gave a core of 51.732 x 116.640 um (run T1), which would have
@@ -78,19 +79,20 @@ scan_*                      half the   0          Scan ports of the top
 -----------
 
 The outline follows the tiles, since the top's own cells need far less room
-than the band between the strips. Its derivation in run P1 is listed below.
+than the band between the strips. Its derivation in run P8, with the tile
+of run T5, is listed below; run P1 had derived 595.35 x 119.07 um from the
+provisional tile abstract.
 
 ==================================  ===========================================
 Quantity                            Value
 ==================================  ===========================================
-Tile height                         106.11 um (provisional abstract)
+Tile                                47.466 x 105.840 um (run T5)
 Core margin, strip height           1.08 um, 5.40 um, north and south
-Height                              106.11 + 2 x (1.08 + 5.40) = 119.07 um
-Width, 5:1                          595.35 um
-Band, fixed items                   562.18 um
-Tile to tile channel                8.29 um (limit 12 um)
-Top cell area                       2,766 um2 after synthesis, 3,730 placed
-Macros                              49,263 um2
+Height                              105.84 + 2 x (1.08 + 5.40) = 118.80 um
+Width, 5:1                          594.00 um
+Tile to tile channel                7.09 um (limit 12 um)
+Top cell area after synthesis       3,015 um2, 18.8% of the rows
+Macros                              49,527 um2
 ==================================  ===========================================
 
 The band runs, west to east: APB 12 um, T0, C0 with its 12 um pin channel,
