@@ -245,7 +245,8 @@ level, clears the fresh bits and starts the interpolation of the new window
 from these values. The tile therefore needs level 3 of E(k) at its ``est_*``
 ports at least two cycles before ``dly_first`` of window k is at its
 ``dly_*`` ports. An RTL assertion checks at every swap that all four fresh
-bits are set.
+bits are set, once the tile's reset has held for eight cycles; a random
+start of a gate-level simulation can give a shorter false reset.
 
 3 Configuration
 ===============
