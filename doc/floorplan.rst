@@ -44,7 +44,9 @@ grown the band and the outline.
 Raw and delayed samples enter on the north edge and corrected samples leave
 on the south edge, on M5, each lane in its eighth of the width with its bits
 in order from west to east and clear of the M5 supply straps. Clock, reset
-and the word flags sit at the centre of the north edge. Configuration,
+and the word flags take the free tracks nearest the centre of the north
+edge once the lanes' pins are placed; placed first, as up to run T5, they
+pushed lane 3's last delayed-sample pin 0.56 um into lane 4. Configuration,
 accumulator, estimate, position and scan ports are on the west edge, on M4.
 The slice script (flow/mic_tile/mic_tile_slices.tcl) places and fixes the
 input, interpolation, subtract and re-slice registers of each lane in the

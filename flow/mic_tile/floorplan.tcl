@@ -173,19 +173,11 @@ proc place_edge_pins {wanted tracks spacing keepouts layer edge fixed {ordered 0
   set taken_tracks($edge) $taken
 }
 
-# North edge: raw then delayed samples of each lane, word flags, clock
-# and reset at the centre
+# North edge: raw then delayed samples of each lane, then the word flags,
+# clock and reset at the centre, which is also the boundary of lanes 3 and
+# 4. Placed first, the centre pins pushed lane 3's last pin 0.56 um into
+# lane 4 on the core of run T5.
 set north_tracks [edge_tracks $lane_layer x [expr {$core_left + 0.5}] [expr {$core_left + $core_width - 0.5}]]
-set wanted {}
-set centre [expr {$core_left + $core_width / 2.0}]
-set centre_pins {clk rst_n raw_valid raw_last dly_valid dly_first dly_change}
-set step [expr {$spacing * $lane_pitch}]
-for {set index 0} {$index < [llength $centre_pins]} {incr index} {
-  set offset [expr {($index + 1) / 2 * ($index % 2 ? -1 : 1) * $step}]
-  lappend wanted [lindex $centre_pins $index] [expr {$centre + $offset}]
-}
-place_edge_pins $wanted $north_tracks $spacing $keepouts $lane_layer north $die_height
-
 set wanted {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set names {}
@@ -201,6 +193,16 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 place_edge_pins $wanted $north_tracks $spacing $keepouts $lane_layer north $die_height 1
+
+set wanted {}
+set centre [expr {$core_left + $core_width / 2.0}]
+set centre_pins {clk rst_n raw_valid raw_last dly_valid dly_first dly_change}
+set step [expr {$spacing * $lane_pitch}]
+for {set index 0} {$index < [llength $centre_pins]} {incr index} {
+  set offset [expr {($index + 1) / 2 * ($index % 2 ? -1 : 1) * $step}]
+  lappend wanted [lindex $centre_pins $index] [expr {$centre + $offset}]
+}
+place_edge_pins $wanted $north_tracks $spacing $keepouts $lane_layer north $die_height
 
 # South edge: corrected samples and decisions of each lane, valid at the
 # centre
