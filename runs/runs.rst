@@ -30,4 +30,8 @@ P6   tucana_mic  b9a74da  placement   -1.8      -1.8      n/a   n/a       n/a  n
 P6   tucana_mic  e236264  clock tree  -18.6     -170.0    +9.1  n/a       n/a  55,697 with macros    top_place.rst
 P6   tucana_mic  cbc9139  sign-off    -10.7     -13.7     -2.8  0         0    55,749 with macros    top_place.rst
 T5   mic_tile    8b74a85  sign-off    +16.8     0.0       +4.6  0         0    2,959 of 4,859        tile_route.rst
+P7   tucana_mic  8fe74d9  placement   -125.5    -657.8    n/a   n/a       n/a  n/a                   top_place.rst
+P7   tucana_mic  8fe74d9  clock tree  -75.2     n/a       n/a   n/a       n/a  n/a                   top_place.rst
+P8   tucana_mic  a65b67d  placement   +16.1     0.0       n/a   n/a       n/a  53,776 with macros    top_place.rst
+P8   tucana_mic  a65b67d  clock tree  -3.7      -4.9      +7.1  n/a       n/a  54,432 with macros    top_place.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================

@@ -332,3 +332,27 @@ u_kalman.innovate_value_innovation_q to a partial_value register through
 -117.7 ps at tile_scan_in_q[5]. The run was stopped in global routing, and
 the products were rebuilt in the RTL (run P8).
 
+13 Run P8
+=========
+
+Run P8 took the top of commit a65b67d, run P7's inputs with the digit
+products of mic_digit_multiplier, from synthesis (8 threads; ECO stage of
+commit 6d6c965). The table below follows it by stage.
+
+=====================================  ==================================
+Stage                                  Figure
+=====================================  ==================================
+Placement, placement parasitics        setup +3.2 ps
+Placement, after repair on             setup +16.1 ps, TNS 0
+global-route parasitics
+Clock tree and repair                  setup -3.7 ps (TNS -4.9 ps), hold
+                                       +7.1 ps; 2,744 hold cells, 327 more
+                                       for shift
+Global route and repair                no overflow; setup +20.0 ps and
+                                       hold met within the margins, with
+                                       101 more hold buffers (31 minutes)
+Detailed routing                       13,072 violations after the first
+                                       pass (32 minutes), 2,451 after the
+                                       second (35), 28 after the tenth
+=====================================  ==================================
+
