@@ -8,28 +8,30 @@ the final slicer. It is hardened on ASAP7 as one macro of two levels: the top
 `tucana_mic` with six 64 x 256 SRAMs, the estimator and every port, and eight
 copies of the tile `mic_tile`, hardened once.
 
-![Placed top, run P6](doc/images/tucana_mic_place.png)
+![Placed top, run P8](doc/images/tucana_mic_place.png)
 
-The picture shows the placed top of run P6: eight tiles (grey), the three
-SRAM columns (blue) facing east, the estimator in the centre channel and the
-port registers in the strips. The placed tile of run T3 is in
-doc/images/mic_tile_place.png.
+The picture shows the placed top of run P8: eight tiles (grey), the three
+SRAM columns (blue) facing east, each pair 0.432 um apart, the estimator in
+the centre channel and the port registers in the strips. The placed tile of
+run T3 is in doc/images/mic_tile_place.png.
 
 The design is **not signed off**. Both levels are routed and have a GDS and
-a whole sign-off run. The tile's run ends SIGNOFF OPEN: every check passes
-but the control-logic mutants, which stand in signoff/pending. The top's
-first run ends SIGNOFF FAIL; each failing item is a row of signoff/pending
-with its figure and is listed under Open below.
+a whole sign-off run. The tile's run (run T5) ends SIGNOFF OPEN: every check
+passes but the control-logic mutants, which stand in signoff/pending.
+The top's last whole sign-off run (run P6, commit cbc9139) ends SIGNOFF
+FAIL; each failing item is a row of signoff/pending with its figure and is
+listed under Open below. Run P8 carries a fix for each of them and was in
+detailed routing at 2 markers after its thirteenth pass when these figures
+were written; it has no GDS or sign-off run yet.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.rst). Tile figures come
-from run T4 at commit d08f083, reproduced by the sign-off runs at commits
-33bfea5 (from a clean checkout) and 5cb5710. Top figures come from run P6:
-placement at commit b9a74da, clock tree and routing with the flow of
-e236264 (the routing stage keyed for 889365b), and the first whole sign-off
-run at cbc9139 on that layout. Top figures rest
-on the SRAM's typical-only view, so they are estimates.
+from run T5, built and signed off at commit 8b74a85 (sign-off with
+--record). Top figures come from run P8 (commit a65b67d, ECO stage of
+6d6c965) where it has reached them, and otherwise from run P6 and its
+whole sign-off run at cbc9139, the last top layout signed off as a whole.
+Top figures rest on the SRAM's typical-only view, so they are estimates.
 
 The table below holds the specification's targets against what has been
 measured.
@@ -39,21 +41,23 @@ measured.
 | Throughput | at least 64 symbols a cycle | 64 | bench, workload |
 | Latency, eq_data to fec_dec | at most 52 cycles | 48 | bench, workload |
 | Estimate in use after the window's last cycle | at most 28 cycles | 28, by the latency table; the bench checks every output bit-exactly | bench, all runs |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, control mutants 12 of 20 against 14 | T4, 5cb5710 |
-| Tile setup and hold, routed, SS and FF | no negative slack | setup +19.1 ps, hold +2.0 ps (sign-off's extraction) | T4 |
-| Tile static IR drop | at most 1% | passes sign-off's `ir`; 0.16% fed only at the top's M6 vias of the routed top, at 8.58 mW | T4, P6 |
-| Tile utilization at the floorplan | 58% | 57.96% (core 47.2 x 106.4 um) | T3 |
-| SLVT share | at most 32% of cells | tile 19.7%, top 7.9% | T4, P6 |
-| Top setup at placement, SS func | WNS no worse than -47 ps | -1.8 ps after repair on global-route parasitics | P6 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass, control mutants 12 of 20 against 14 | T5 |
+| Tile setup and hold, routed, SS and FF | no negative slack | setup +16.8 ps, hold +4.6 ps (sign-off's extraction) | T5 |
+| Tile static IR drop | at most 1% | passes sign-off's `ir` | T5 |
+| Tile utilization at the floorplan | 58% | 57.91% (core 46.4 x 104.8 um) | T5 |
+| SLVT share | at most 32% of cells | tile 17.1%, top 7.9% | T5, P6 |
+| Top setup at placement, SS func | WNS no worse than -47 ps | +16.1 ps after repair on global-route parasitics | P8 |
+| Top setup after the tree, SS func | no negative slack | -3.7 ps (TNS -4.9 ps); +20.0 ps within the 20 ps margin after repair at global route | P8 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, see Open | P6 |
 | Top setup, routed, SS | no negative slack | -10.7 ps, 2 of 15,304 endpoints (estimator partial products) | P6 |
 | Top hold, routed, FF | no negative slack | -2.8 ps, 3 endpoints (scan inputs of estimator registers) | P6 |
-| Top detailed routing | no violation | 3 M4 spacing markers, one at each SRAM pair | P6 |
+| Top global routing | no overflow | none | P8 |
+| Top detailed routing | no violation | P6: 3 M4 spacing markers, one at each SRAM pair; P8: 2 markers after pass 13, still routing | P6, P8 |
 | Top static IR drop | at most 2% | VDD 2.03%, VSS 6.2% at one strip cell | P6 |
-| Flat timing across the levels | no negative slack | func SS -10.7 ps (2 endpoints), func FF -16.0 ps (287 eq_data inputs), shift passes | P6 |
-| Tile to tile channels | at most 12 um | 7.45 um | P6 |
-| Outline | 5:1 | 595.35 x 119.07 um | P6 |
-| Tile cells | about 22,000 | 20,776 at synthesis, INTERP_POINTS 5 | S1, T4 |
+| Flat timing across the levels | no negative slack | func SS -10.65 ps, func FF -2.83 ps on register paths (P6 top with the T5 tile); port paths listed apart | P6, T5 |
+| Tile to tile channels | at most 12 um | 7.09 um | P8 |
+| Outline | 5:1 | 594.00 x 118.80 um | P8 |
+| Tile cells | about 22,000 | 19,821 at synthesis, INTERP_POINTS 5 | T5 |
 
 ## Closed and open
 
@@ -63,58 +67,76 @@ Closed:
   verification plan and the review table (doc/).
 - The bit-exact, cycle-exact reference model and its vectors (model/,
   tests/cases/).
-- The whole RTL at full size, frozen at commit b9a74da (below).
+- The whole RTL at full size, frozen at commit b9a74da, with three later
+  changes from reports (below).
 - The testbench: seven runs pass at both levels, with 100% of lines and
   branches covered at both; mutants pass at the top (27 of 30, control 17 of
   20). CI runs bench, coverage and mutants.
 - The tile from RTL to GDS and its views for the top (LEF, and Liberty one
-  corner a session), with the whole sign-off run open only on mutants, and
-  reproduced by `make signoff` from a clean checkout of 33bfea5.
-- The top from RTL to GDS (run P6): placed at -1.8 ps against -47 ps, a
-  clock tree of small leaf clusters with the SRAMs clocked 83 to 103 ps
-  ahead of their leaves, hold met with 3,211 delay cells after the tree and
-  93 buffers after global routing, global routing
-  without overflow, detailed routing to 3 markers, an ECO stage of flavour
-  swaps, fill, GDS and views.
+  corner a session), rebuilt as run T5 at 8b74a85, with the whole sign-off
+  run open only on mutants (setup +16.8 ps, hold +4.6 ps, 8.49 mW).
+- The top from RTL to GDS once (run P6) with a whole sign-off run, and run
+  P8 with the fixes that run called for: the tile scan inputs registered in
+  the RTL, the digit products from carry-save rows and a kept prefix adder,
+  the SRAM pairs 0.432 um apart, the core M5 straps 0.5 um from the tiles,
+  M8 and M9 at half the pitch, one tie cell beside each tied pin, repair
+  margins of 20 ps setup, 15 ps hold and 20% slew, and an ECO stage that
+  reads its parasitics per corner. Run P8 placed at +16.1 ps, met setup and
+  hold at global route without overflow, and was routing at 2 markers.
 - The project's own checks, each seen to fail on a bad input: scan shift
   simulation through every chain (passes on the final netlists of both
   levels together), four-state reset simulation, SLVT share, slice
   registers, channels, the tile's drop fed at the top's vias, and flat
   timing, now run on the final data of both levels.
 
-RTL freeze: the RTL is frozen at commit b9a74da. Its last changes came from
-reports: the gain products over two stages with a delay line of 37 cycles
-(a87cf42, the placement misses of runs P2 to P4) and the reduction's
-Kogge-Stone adders (b9a74da, -62.3 ps from u_tile0 to the pair sum after
-the tree of run P5). Later RTL changes need a reason from a report, a
-review or a failing test.
+RTL freeze: the RTL was frozen at commit b9a74da. Its last changes before
+the freeze came from reports: the gain products over two stages with a
+delay line of 37 cycles (a87cf42, the placement misses of runs P2 to P4)
+and the reduction's Kogge-Stone adders (b9a74da, -62.3 ps from u_tile0 to
+the pair sum after the tree of run P5). Later RTL changes need a reason
+from a report, a review or a failing test. Those made since, each with its
+reason, are listed below.
 
-Open (each is a row of signoff/pending):
+| Commit | Change | Reason |
+|---|---|---|
+| 8b74a85 | The tile's fresh-bit assertion arms after eight reset cycles | Sign-off gatesim of run P6's synthesized top failed from seed3 at 2.35 ns on a one-cycle false reset from a random start |
+| d7afb8c | The top registers the 32 tile scan inputs (tile_scan_in_q) | Sign-off equiv and rtl of run P6 failed on 32 tile scan inputs fed by layout-added flops |
+| a65b67d | The estimator's digit products are built from carry-save rows and a kept prefix adder (mic_digit_multiplier) | Run P7 after the tree: -75.2 ps on 12 partial-product endpoints, 28 cells deep; run P6's sign-off -10.7 ps on the same products |
 
+Open (each is a row of signoff/pending, except where said):
+
+- The top's whole sign-off is that of run P6 (cbc9139). Its failures below
+  each have a fix in run P8, which has not reached sign-off.
 - Top setup -10.7 ps on two paths into the estimator's partial products,
-  and hold -2.8 ps on three scan inputs; the ECO stage's flavour swaps left
-  them, and flat timing reads hold -16.0 ps on the eq_data inputs.
-- Top electrical: one TIEHIx1 cell at x = 516 um ties 19 pins across the die,
-  the reset synchronizers' set and data pins among them, which see a slew of
-  2.1 ns against 0.32 ns; tie cells need to be placed beside their loads
-  (repair_tie_fanout), and 144 more pins exceed the slew limit by up to
-  0.11 ns. One clock pin has 60.7 ps of slew at TT against 60 ps.
-- Top IR drop: VDD 2.03% and VSS 6.2% against 2%, the VSS peak at a cell of
-  the north strip (182.8, 115.0 um).
-- Top routing: three M4 spacing markers between each SRAM pair's lower
-  SRAM and the first read-data wire of the upper one.
-- Top equivalence and RTL: the 32 tile scan inputs come from the retiming
-  flip-flops that the scan stage adds, which the RTL lacks.
+  and hold -2.8 ps on three scan inputs (P6). The flow's ECO had read them
+  on OpenRCX annotated with both corners in one session, at +38.9 and
+  -9.8 ps; read per corner from SPEF it reads sign-off's figures.
+- Top electrical: one TIEHIx1 cell tied 19 pins across the die at 2.1 ns
+  of slew, and 144 pins in its fan-out cone exceeded 0.32 ns by up to
+  0.11 ns (P6). Run P8 has a tie cell beside each tied pin.
+- Top clocks: one register clock pin at 60.7 ps of slew at TT against 60
+  ps (P6); OpenRCX in the flow reads the same pin at 23.4 ps, so the flow
+  cannot aim at it.
+- Top IR drop: VDD 2.03% and VSS 6.2% against 2% (P6); the VSS peak was a
+  strip rail that no strap reached over the tiles.
+- Top routing: three M4 spacing markers at the abutted SRAM pairs (P6).
+- Top equivalence and RTL: 32 tile scan inputs behind layout-added flops
+  (P6); the RTL registers them since d7afb8c.
 - Top gate-level simulation of the synthesized netlist: the tile's
-  fresh-bit assertion fires from a random start at 2.35 ns, before the
-  bench's reset has flushed the random state of the reset pipeline; the
-  assertion arms on the first reset cycle and needs to arm after the
-  pipeline's depth. The final netlist passes all seven runs.
+  fresh-bit assertion fired from a random start (P6); it arms after eight
+  reset cycles since 8b74a85.
 - Tile control mutants: 12 of 20 against 14; the ten survivors cannot be
   seen from the top's ports (verification plan, section 4.3).
-- `make signoff` from a clean checkout of 33bfea5 rebuilt the tile and ran
-  its sign-off, which failed only on the recorded latency (since updated),
-  and stopped there; the top's part has not run from a clean checkout.
+- Tile pins (the project's floorplan check, not a sign-off row): the routed
+  tile of run T5 has dly_data[47] 0.56 um inside lane 4. The flow places
+  the lane pins first since a669ebe, and CI's floorplan check passes on
+  it; the tile has not been rebuilt with it, so run P8 uses the earlier
+  pins, and the next tile run moves the tile's pins and so the top's.
+- `make signoff` from a clean checkout has rebuilt and signed off only the
+  tile (at 33bfea5); the top's part has not run from a clean checkout.
+- Flat timing lists port paths apart from its verdict, since the SDC's
+  budgets follow the mean clock arrival, which the flat design takes over
+  the tiles' registers too; the top's own sign-off judges those paths.
 - The locked planned cell counts are twice the statement of work's.
 - The port register clock check is left to the sign-off command's `clocks`
   check, which measures it; the project writes no copy of it. No SDC limits
@@ -152,7 +174,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff/ |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit 0f88ac3 in
-11.3 minutes on this machine.
+`make ci` passed from a clean clone with an empty HOME at commit fc4fd21
+with the change of a669ebe applied, in 18 minutes beside a running route.
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
