@@ -45,6 +45,11 @@ proc flavour_twin {inst flavour} {
   if {[regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $master]} {
     return ""
   }
+  # Run P8's first ECO swapped eight HB4 delay cells to SLVT and read setup
+  # -1183.5 ps after it; delay cells keep their flavour
+  if {[regexp {^HB} $master]} {
+    return ""
+  }
   if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer)} [$inst getName]]} {
     return ""
   }
@@ -108,42 +113,9 @@ for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
 # ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
-# The driver of each net over its slew limit takes SLVT, where its hold
-# slack keeps the reserve.
+# Slew misses are reported only; their drivers keep their flavour.
 
-proc slew_violators {file} {
-  report_check_types -max_slew -violators > $file
-  set pins {}
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $stream
-  return [lsort -unique $pins]
-}
-
-set slew_pins [slew_violators $reports/7_eco_slew_before.txt]
-set slew_swaps 0
-foreach name $slew_pins {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    set cell [get_cells -of_objects $driver]
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [get_property $driver slack_min] < $::env(TOP_ECO_HOLD_RESERVE)} continue
-    set twin [flavour_twin $inst SL]
-    if {$twin eq "" || $twin eq "NULL"} continue
-    $inst swapMaster $twin
-    dict set swaps [$inst getName] [$twin getName]
-    incr slew_swaps
-  }
-}
-puts "ECO: [llength $slew_pins] pins over their slew limit, $slew_swaps drivers swapped"
-puts "ECO: [llength [slew_violators $reports/7_eco_slew_after.txt]] pins over their slew limit after the swaps"
+report_check_types -max_slew -violators > $reports/7_eco_slew.txt
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
