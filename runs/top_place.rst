@@ -353,6 +353,47 @@ Global route and repair                no overflow; setup +20.0 ps and
                                        101 more hold buffers (31 minutes)
 Detailed routing                       13,072 violations after the first
                                        pass (32 minutes), 2,451 after the
-                                       second (35), 28 after the tenth
+                                       second (35), 28 after the tenth and
+                                       0 after the fourteenth (2 h 44 min)
+ECO on OpenRCX, read per corner        setup -12.2 ps to -5.1 ps with two
+                                       swaps, hold +1.3 ps; 8 INVx1 drivers
+                                       up to 381 ps of slew against 320
 =====================================  ==================================
+
+The first ECO of this run also swapped eight HB4 delay cells on setup
+paths, and the drivers of the slew misses, to SLVT, and read setup -1183.5
+ps after it; delay cells and slew-miss drivers keep their flavour since
+commit 6782399, with which the ECO, fill, GDS (83 MB) and views were
+made again. A sign-off run of this layout without drc, bench, coverage
+and mutants (build/signoff_p8, commit 6782399) is recorded below.
+
+The partial sign-off run (commit 6782399, 14 threads, 12.5 minutes) read
+the following.
+
+==================  ===========================================================
+Check               Result
+==================  ===========================================================
+slack               pass: setup +3.4 ps at SS, hold +1.3 ps at FF
+equiv, rtl          pass; the tile scan inputs now come from tile_scan_in_q
+gatesim             pass, synthesized and final netlists
+routing             pass
+clocks              pass
+electrical          8 INVx1 outputs over 0.32 ns at SS, worst 0.381 ns
+ir                  VDD pass; VSS 9.8% at wire11450 (266.3, 108.0 um), above
+                    the upper SRAM of column C1
+levels              the tile's run predates a65b67d, a change of a top file
+lvs, grid, power,   pass (power 131.5 mW)
+placement, design,
+structure,
+crossings, sdc,
+constrained,
+exceptions,
+corners, macros,
+parasitics, size
+not run             drc, bench, coverage, mutants (bench, coverage and mutants
+                    passed at a65b67d in separate runs)
+==================  ===========================================================
+
+Each failing item except levels' stale input and the two open rows was a
+pending row from run P6 whose failure is gone; those rows are removed.
 

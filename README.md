@@ -18,19 +18,20 @@ run T3 is in doc/images/mic_tile_place.png.
 The design is **not signed off**. Both levels are routed and have a GDS and
 a whole sign-off run. The tile's run (run T5) ends SIGNOFF OPEN: every check
 passes but the control-logic mutants, which stand in signoff/pending.
-The top's last whole sign-off run (run P6, commit cbc9139) ends SIGNOFF
-FAIL; each failing item is a row of signoff/pending with its figure and is
-listed under Open below. Run P8 carries a fix for each of them and was in
-detailed routing at 2 markers after its thirteenth pass when these figures
-were written; it has no GDS or sign-off run yet.
+The top's last whole sign-off run (run P6, commit cbc9139) ended SIGNOFF
+FAIL. Run P8, which carries a fix for each of its failures, is routed
+with no router violation and has a GDS; its sign-off run at commit 6782399
+left out drc, bench, coverage and mutants for time, so it is partial. In
+it slack, equiv, rtl, gatesim, routing and the VDD drop pass, and the
+items still failing are rows of signoff/pending, listed under Open below.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.rst). Tile figures come
 from run T5, built and signed off at commit 8b74a85 (sign-off with
 --record). Top figures come from run P8 (commit a65b67d, ECO stage of
-6d6c965) where it has reached them, and otherwise from run P6 and its
-whole sign-off run at cbc9139, the last top layout signed off as a whole.
+6782399) and its partial sign-off run at 6782399 (build/signoff_p8),
+and otherwise from run P6 and its whole sign-off run at cbc9139.
 Top figures rest on the SRAM's typical-only view, so they are estimates.
 
 The table below holds the specification's targets against what has been
@@ -45,17 +46,18 @@ measured.
 | Tile setup and hold, routed, SS and FF | no negative slack | setup +16.8 ps, hold +4.6 ps (sign-off's extraction) | T5 |
 | Tile static IR drop | at most 1% | passes sign-off's `ir` | T5 |
 | Tile utilization at the floorplan | 58% | 57.91% (core 46.4 x 104.8 um) | T5 |
-| SLVT share | at most 32% of cells | tile 17.1%, top 7.9% | T5, P6 |
+| SLVT share, tile | at most 32% of cells | 17.1% | T5 |
 | Top setup at placement, SS func | WNS no worse than -47 ps | +16.1 ps after repair on global-route parasitics | P8 |
 | Top setup after the tree, SS func | no negative slack | -3.7 ps (TNS -4.9 ps); +20.0 ps within the 20 ps margin after repair at global route | P8 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, see Open | P6 |
-| Top setup, routed, SS | no negative slack | -10.7 ps, 2 of 15,304 endpoints (estimator partial products) | P6 |
-| Top hold, routed, FF | no negative slack | -2.8 ps, 3 endpoints (scan inputs of estimator registers) | P6 |
+| Top sign-off | SIGNOFF PASS | P6 whole run SIGNOFF FAIL; P8 partial run fails electrical and ir, and levels on the tile's stale run | P6, P8 |
+| Top setup and hold, routed, SS and FF | no negative slack | setup +3.4 ps, hold +1.3 ps (sign-off's slack check) | P8 |
 | Top global routing | no overflow | none | P8 |
-| Top detailed routing | no violation | P6: 3 M4 spacing markers, one at each SRAM pair; P8: 2 markers after pass 13, still routing | P6, P8 |
-| Top static IR drop | at most 2% | VDD 2.03%, VSS 6.2% at one strip cell | P6 |
-| Flat timing across the levels | no negative slack | func SS -10.65 ps, func FF -2.83 ps on register paths (P6 top with the T5 tile); port paths listed apart | P6, T5 |
-| Tile to tile channels | at most 12 um | 7.09 um | P8 |
+| Top detailed routing | no violation | 0 router violations after 14 passes; sign-off's routing rules pass | P8 |
+| Top static IR drop | at most 2% | VDD passes; VSS 9.8% at a wire above SRAM column C1 | P8 |
+| Top slew | 0.32 ns at SS | 8 INVx1 outputs up to 0.381 ns | P8 |
+| Flat timing across the levels | no negative slack | func SS -10.65 ps, func FF -2.83 ps on register paths (P6 top with the T5 tile); port paths listed apart; not yet run on P8 | P6, T5 |
+| SLVT share, top | at most 32% of cells | 6.09% of 31,655 cells | P8 |
+| Tile to tile channels | at most 12 um | 6.97 um (widest, routed) | P8 |
 | Outline | 5:1 | 594.00 x 118.80 um | P8 |
 | Tile cells | about 22,000 | 19,821 at synthesis, INTERP_POINTS 5 | T5 |
 
@@ -105,26 +107,22 @@ reason, are listed below.
 
 Open (each is a row of signoff/pending, except where said):
 
-- The top's whole sign-off is that of run P6 (cbc9139). Its failures below
-  each have a fix in run P8, which has not reached sign-off.
-- Top setup -10.7 ps on two paths into the estimator's partial products,
-  and hold -2.8 ps on three scan inputs (P6). The flow's ECO had read them
-  on OpenRCX annotated with both corners in one session, at +38.9 and
-  -9.8 ps; read per corner from SPEF it reads sign-off's figures.
-- Top electrical: one TIEHIx1 cell tied 19 pins across the die at 2.1 ns
-  of slew, and 144 pins in its fan-out cone exceeded 0.32 ns by up to
-  0.11 ns (P6). Run P8 has a tie cell beside each tied pin.
-- Top clocks: one register clock pin at 60.7 ps of slew at TT against 60
-  ps (P6); OpenRCX in the flow reads the same pin at 23.4 ps, so the flow
-  cannot aim at it.
-- Top IR drop: VDD 2.03% and VSS 6.2% against 2% (P6); the VSS peak was a
-  strip rail that no strap reached over the tiles.
-- Top routing: three M4 spacing markers at the abutted SRAM pairs (P6).
-- Top equivalence and RTL: 32 tile scan inputs behind layout-added flops
-  (P6); the RTL registers them since d7afb8c.
-- Top gate-level simulation of the synthesized netlist: the tile's
-  fresh-bit assertion fired from a random start (P6); it arms after eight
-  reset cycles since 8b74a85.
+- Top electrical: eight INVx1 outputs exceed the 0.32 ns slew limit at SS,
+  worst 0.381 ns (P8). The tie cells beside their loads cleared run P6's
+  2.1 ns and its 144 other pins. An SLVT swap of the eight drivers broke
+  setup in the ECO; they need a larger drive before routing.
+- Top IR drop: VSS 9.8% against 2% at a wire above the upper SRAM of column
+  C1 (P8); VDD passes. Run P6 had VSS 6.2% at a strip rail, since fixed.
+- Top levels: the tile's sign-off run (T5) predates a65b67d, which changed
+  a top file (rtl/mic_kalman.v); the tile's run must be made again.
+- The P8 run also passed clocks (run P6's 60.7 ps pin is gone), lvs, grid,
+  power (131.5 mW), structure, crossings and the SDC checks.
+- Top sign-off at P8 left out drc, bench, coverage and mutants (bench,
+  coverage and mutants passed at a65b67d in separate runs; drc passed on
+  run P6), and has no --record run yet, so runs/signoff.csv holds run P6's
+  top figures.
+- Own checks on P8: @@SCAN@@, SLVT 6.09%, channels 6.97 um; flat timing and
+  the tile feed drop not yet run on it.
 - Tile control mutants: 12 of 20 against 14; the ten survivors cannot be
   seen from the top's ports (verification plan, section 4.3).
 - Tile pins (the project's floorplan check, not a sign-off row): the routed
