@@ -381,7 +381,8 @@ clocks              pass
 electrical          8 INVx1 outputs over 0.32 ns at SS, worst 0.381 ns
 ir                  VDD pass; VSS 9.8% at wire11450 (266.3, 108.0 um), above
                     the upper SRAM of column C1
-levels              the tile's run predates a65b67d, a change of a top file
+levels              the tile's run predated a65b67d, a change of a top file;
+                    open on the tile's mutants after the tile's run at f347e91
 lvs, grid, power,   pass (power 131.5 mW)
 placement, design,
 structure,

@@ -49,7 +49,7 @@ measured.
 | SLVT share, tile | at most 32% of cells | 17.1% | T5 |
 | Top setup at placement, SS func | WNS no worse than -47 ps | +16.1 ps after repair on global-route parasitics | P8 |
 | Top setup after the tree, SS func | no negative slack | -3.7 ps (TNS -4.9 ps); +20.0 ps within the 20 ps margin after repair at global route | P8 |
-| Top sign-off | SIGNOFF PASS | P6 whole run SIGNOFF FAIL; P8 partial run fails electrical and ir, and levels on the tile's stale run | P6, P8 |
+| Top sign-off | SIGNOFF PASS | P6 whole run SIGNOFF FAIL; P8 partial run fails electrical and ir; levels is open on the tile's mutants | P6, P8 |
 | Top setup and hold, routed, SS and FF | no negative slack | setup +3.4 ps, hold +1.3 ps (sign-off's slack check) | P8 |
 | Top global routing | no overflow | none | P8 |
 | Top detailed routing | no violation | 0 router violations after 14 passes; sign-off's routing rules pass | P8 |
@@ -113,15 +113,17 @@ Open (each is a row of signoff/pending, except where said):
   setup in the ECO; they need a larger drive before routing.
 - Top IR drop: VSS 9.8% against 2% at a wire above the upper SRAM of column
   C1 (P8); VDD passes. Run P6 had VSS 6.2% at a strip rail, since fixed.
-- Top levels: the tile's sign-off run (T5) predates a65b67d, which changed
-  a top file (rtl/mic_kalman.v); the tile's run must be made again.
+- Top levels: the partial run failed levels, since the tile's run predated
+  a65b67d (a change of rtl/mic_kalman.v); the tile's whole run made again
+  at f347e91 ends SIGNOFF OPEN with 26 checks passed, and levels then reads
+  open on the tile's mutants (build/signoff_p8_levels).
 - The P8 run also passed clocks (run P6's 60.7 ps pin is gone), lvs, grid,
   power (131.5 mW), structure, crossings and the SDC checks.
 - Top sign-off at P8 left out drc, bench, coverage and mutants (bench,
   coverage and mutants passed at a65b67d in separate runs; drc passed on
   run P6), and has no --record run yet, so runs/signoff.csv holds run P6's
   top figures.
-- Own checks on P8: @@SCAN@@, SLVT 6.09%, channels 6.97 um; flat timing and
+- Own checks on P8: scan shift simulation PASS through every chain of the P8 and T5 final netlists together, SLVT 6.09%, channels 6.97 um; flat timing and
   the tile feed drop not yet run on it.
 - Tile control mutants: 12 of 20 against 14; the ten survivors cannot be
   seen from the top's ports (verification plan, section 4.3).
