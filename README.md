@@ -42,7 +42,7 @@ measured.
 | Throughput | at least 64 symbols a cycle | 64 | bench, workload |
 | Latency, eq_data to fec_dec | at most 52 cycles | 48 | bench, workload |
 | Estimate in use after the window's last cycle | at most 28 cycles | 28, by the latency table; the bench checks every output bit-exactly | bench, all runs |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass, control mutants 12 of 20 against 14 | T5 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, control mutants 12 of 20 against 14 | T5, f347e91 |
 | Tile setup and hold, routed, SS and FF | no negative slack | setup +16.8 ps, hold +4.6 ps (sign-off's extraction) | T5 |
 | Tile static IR drop | at most 1% | passes sign-off's `ir` | T5 |
 | Tile utilization at the floorplan | 58% | 57.91% (core 46.4 x 104.8 um) | T5 |
