@@ -52,8 +52,10 @@ ci-flow: ci-tile
 # ============================================================================
 # Each level to GDS and its views, the installed sign-off of the tile and
 # then the top, and the project's own checks. The tile's run must pass
-# before the top's check 'levels' can.
+# before the top's check 'levels' can. SIGNOFF_FLAGS=--record adds each
+# run's figures to runs/signoff.csv.
 SIGNOFF_THREADS = 6
+SIGNOFF_FLAGS  ?=
 CHECK_CPUS      = 0-6
 TILE_FINAL_NETLIST = $(TILE_ORFS_RESULTS)/6_final.v
 TOP_FINAL_NETLIST  = $(TOP_ORFS_RESULTS)/6_final.v
@@ -63,10 +65,10 @@ TOP_FINAL_NETLIST  = $(TOP_ORFS_RESULTS)/6_final.v
 signoff: signoff-tile signoff-top checks-tile checks-top
 
 signoff-tile: tile-views
-	nice -n 5 signoff run signoff/mic_tile.toml -j $(SIGNOFF_THREADS)
+	nice -n 5 signoff run signoff/mic_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-views-final signoff-tile
-	nice -n 5 signoff run signoff/tucana_mic.toml -j $(SIGNOFF_THREADS)
+	nice -n 5 signoff run signoff/tucana_mic.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 CHECK_OPENROAD = taskset -c $(CHECK_CPUS) nice openroad -exit -no_init -no_splash -threads 2
 CHECK_STA      = taskset -c $(CHECK_CPUS) nice sta -no_splash -threads 2 -exit

@@ -45,10 +45,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The SRAM supplies are M4 stripes under its obstruction. M5 straps cross
 # them and reach the core's M6. The straps keep 3 um from both side edges,
-# so the pin edge stays clear in either orientation.
+# so the pin edge stays clear in either orientation. Above and below a
+# column the core's M5 straps stop 0.3 um from the SRAM: at 1.0 um they
+# began 0.5 um above the first VSS rail over column C1, which reached a
+# strap only in the channel (9.8% drop in run P8). The halo is left,
+# bottom, right, top.
 
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+  -halo {1.0 0.3 1.0 0.3} -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 3.000 \
   -number_of_straps 6

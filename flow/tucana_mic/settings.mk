@@ -95,11 +95,13 @@ export TOP_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_AS
 # Margins of repair on global-route parasitics. Extraction after routing
 # read setup 10.7 ps worse and hold at the estimator's scan inputs 2.8 ps
 # worse than these margins of 10 ps left in run P6. Slew and capacitance
-# are repaired to within 20% of their limits, since 144 pins of run P6 were
-# up to 0.11 ns over the 0.32 ns limit once extracted.
+# are repaired to within 40% of their limits. Extraction read up to 1.45
+# times the global-route slew on long nets: 144 pins of run P6 were up to
+# 0.11 ns over the 0.32 ns limit, and at a margin of 20% run P8's
+# _20241_/Y read 0.263 ns on global route and 0.381 ns once extracted.
 export TOP_SETUP_MARGIN = 20
 export TOP_HOLD_MARGIN  = 15
-export TOP_SLEW_MARGIN  = 20
+export TOP_SLEW_MARGIN  = 40
 
 # Hold buffers that repair may add, in percent of the cells
 export TOP_HOLD_BUFFER_PERCENT = 40
