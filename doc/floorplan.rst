@@ -112,7 +112,10 @@ on tracks.
 
 The top grid has M1 and M2 rails, M5 straps every 5.4 um, and M6, M7, M8 and
 M9 straps, with supply pins on M9. Each SRAM column gets six M5 straps with
-M4 to M5 and M5 to M6 connections, 3 um clear of both side edges. The tiles'
+M4 to M5 and M5 to M6 connections, 3 um clear of both side edges. The core's M5 straps
+stop 0.3 um above and below each SRAM column, since at 1.0 um the first VSS
+rail above column C1 reached a strap only in the channel (VSS drop 9.8% in
+run P8). The tiles'
 M5 supply pins join the M6 straps. Cut pitches are 0.078 um between M6, M7
 and M8, and 0.114 um between M8 and M9. The straps and the changes after
 the first sign-off run (run P6) are listed below.
