@@ -43,7 +43,9 @@
       "+test=levels",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=tile_inputs",
+      "+test=tile_resets"
     ]
   },
   "spec": "doc/spec.rst",

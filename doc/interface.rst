@@ -103,6 +103,13 @@ cycles with ``acc_valid`` high, level 0 in cycle 7 of the estimator path.
 ``acc_sum`` and ``acc_count`` are zero while ``acc_valid`` is low.
 ``out_data`` and ``out_dec`` are zero while ``out_valid`` is low.
 
+A tile reset holds ``rst_n`` low for at least three ``clk`` cycles. A reset
+of one or two cycles that falls within two cycles after ``raw_last`` leaves
+part of the cut window in the next window's ``acc_sum`` (bench run
+tile_resets, reset lengths 1 to 8 at eight offsets). The top's core reset
+lasts at least 43 cycles. A window's estimates arrive after the previous
+window's ``dly_first`` and no later than two cycles before its own.
+
 3 APB protocol
 ==============
 

@@ -10,7 +10,8 @@ The top-level testbench ``tb/tucana_mic_tb.sv`` replays vectors written by
 the reference model and compares every output, cycle by cycle, with the
 model's. The model ``model/tucana_mic.py`` is bit-exact and cycle-exact in
 both clock domains. ``model/gen_cases.py`` writes the vectors into
-tests/cases/. The tile is tested where it stands, inside the top.
+tests/cases/. The tile is tested where it stands, inside the top, and at its
+own ports by two runs that drive two tiles of the bench's own.
 
 1 Time base
 ===========
@@ -98,7 +99,8 @@ edges M + 1 to M + WAITS and high at M + 1 + WAITS, and there checks
 ======
 
 The bench selects its vectors with ``+test=TEST``. Each run has a watchdog.
-The runs and what each covers are listed below.
+The runs and what each covers are listed below. The last two need no vector
+file.
 
 =================  ==========================================================
 Run                Covers
@@ -127,7 +129,27 @@ apb_reset          presetn alone in mid-traffic at its minimum length, an
                    falling in each pclk cycle of a commit and of a snapshot
 both_reset         Both resets together at their minimum lengths, from a
                    random start state, at several offsets between the clocks
+tile_inputs        Two tiles of the bench's own take one port sequence of 100
+                   windows with four set changes. The varied tile also takes
+                   ``cfg_*`` values while ``cfg_change`` is low, ``raw_data``
+                   and ``dly_data`` while their valid is low, and ``est_*``
+                   values while ``est_valid`` is low. It gets the estimates
+                   of a window in other orders, spread over 12 cycles, and
+                   one level two cycles before ``dly_first``, the latest
+                   that the design specification allows. The outputs of the
+                   two tiles must match
+tile_resets        The same two tiles, reset for 12 cycles and for 8 or 10
+                   cycles at each of eight offsets from the last word of a
+                   window. The outputs of the two tiles must match
 =================  ==========================================================
+
+In both tile runs each tile is also held to the interface specification and
+to the cycle tables of the design specification. Away from a reset, its
+``acc_valid`` is high exactly in the four cycles from six cycles after
+``raw_last``, and its ``out_valid`` follows ``dly_valid`` by five cycles.
+Its ``acc_*`` and ``out_*`` are zero while their valid is low. A run also
+fails when its tiles produced fewer than 300 output words, 150 accumulator
+words or 1,000 corrected lanes.
 
 4 Coverage and mutants
 ======================
@@ -135,17 +157,17 @@ both_reset         Both resets together at their minimum lengths, from a
 4.1 Code coverage
 -----------------
 
-The sign-off coverage check builds the bench with line coverage and runs all
-seven runs. It counts the lines of the RTL and both arms of every branch,
-with the instances of a module counted once, and asks for 90% of each. No
-exclusion is used. The figures of ``signoff run --only coverage`` on the
-present runs are listed below.
+The sign-off coverage check builds the bench with line coverage and runs
+every run of the level. It counts the lines of the RTL and both arms of
+every branch, with the instances of a module counted once, and asks for 90%
+of each. No exclusion is used. The figures of ``signoff run --only
+coverage`` on the present runs are listed below.
 
 =========  ================  ==================
 Level      Lines             Branches
 =========  ================  ==================
-top        612 of 612, 100%  191 of 191, 100%
-tile       182 of 182, 100%  56 of 56, 100%
+top        635 of 635, 100%  202 of 202, 100%
+tile       187 of 187, 100%  59 of 59, 100%
 =========  ================  ==================
 
 4.2 Mutants of the top
@@ -197,91 +219,64 @@ cycle                               difference and the tied tile index, so
 4.3 Mutants of the tile
 -----------------------
 
-The tile is tested where it stands in the top's bench, with the mutant in
-every copy. Its mutants check catches 28 of the 30 mutants of its draw over
-all modules and 12 of the 20 in control logic, two short of the bar of 14.
-The inverted thresholds of the commit run catch the survivor at bit 7 of
-threshold t0. The ten survivors below change no port of the top in any
-input sequence that the specification allows. Each was run against the whole
-bench and survived. The check's own proof leaves the tile's inputs free, so
-it finds each of them in an input sequence that the top never drives.
+The tile is tested where it stands in the top's bench and at its own ports
+by the runs tile_inputs and tile_resets, with the mutant in every copy. Its
+mutants check catches 28 of the 30 mutants of its draw over all modules and
+18 of the 20 in control logic, against the bar of 14. The inverted
+thresholds of the commit run catch the mutant at bit 7 of threshold t0.
 
-The survivors and the reason that no port of the top shows each are listed
-below.
+The tile runs catch six control mutants that no port of the top shows. The
+run tile_inputs catches the front-end set loaded in every cycle, the level 3
+pending estimate loaded by the estimate of every level, and the offset loads
+of levels 1, 2 and 3 inverted. An inverted offset load forms the offsets one
+cycle late, which is too late for an estimate that arrives two cycles before
+``dly_first``. The run tile_resets catches ``bus_hold_valid_q`` reset to
+``3'b100``, whose single ``acc_valid`` cycle moves with the end of the reset.
+
+Each of the four survivors below was run against the whole bench, both tile
+runs included, and survived. Each needs a tile input sequence that the top
+never drives and that the specifications exclude or leave open. The
+survivors and their reasons are listed below.
 
 ==================================  =========================================
-Mutant                              Why no port of the top shows it
+Mutant                              Why no run shows it
 ==================================  =========================================
 ``mic_tile_interpolate``, level 3   The pending value reaches the current
-pending estimate reset to 1         estimate only at a window start. After
-                                    a reset the estimate of window 0
-                                    reloads all four pending registers in
-                                    cycles 23 to 26 of the estimator path,
-                                    before its first word reaches the
-                                    delayed-sample register in cycle 28.
+pending estimate reset to 1         estimate only at a window start. The
+                                    design specification requires the
+                                    estimates of all four levels before
+                                    every window start, and the fresh-bit
+                                    assertion checks it, so an estimate of
+                                    level 3 always replaces the reset value
+                                    first.
 ``mic_tile_interpolate``, level 3   The reset also loads this value into
 difference reset to 4096            the slope, which steps the beat until
-                                    the first window start. That start
-                                    reloads the beat and the slope from the
-                                    estimate of window 0. No valid word
-                                    reaches the tile before it, so only
-                                    outputs held at zero see the wrong
-                                    beat.
+                                    the first window start, and that start
+                                    reloads the beat and the slope. A reset
+                                    leaves the back end disabled, and only
+                                    ``dly_change``, which comes with the
+                                    first word of a window, enables it, so
+                                    no output uses the wrong beat.
 ``mic_tile_window``,                The register copies ``decide_last_q``,
-``half_last_q`` not reset           which the reset clears, so it is clear
-                                    from the second reset cycle on. The
-                                    tile's reset lasts at least two cycles
-                                    for any rst_n pulse, since the reset
-                                    synchronizer holds its output low until
-                                    the second edge after the rise.
-``mic_tile_interpolate``, level 3   Estimates arrive every window in bursts
-loaded by the estimate of every     of four consecutive cycles, level 0
-level                               first and level 3 last. The last load
-                                    of each burst is the level 3 estimate,
-                                    which sets the same pending value,
-                                    difference and offsets before the
-                                    window start. A reset cuts a burst at
-                                    the top and in the tiles at the same
-                                    edge and clears what it loaded.
-``mic_tile_interpolate``, level 2   The offsets of level 2 load in every
-offset load inverted                cycle except the one after the level 2
-                                    estimate. The new offsets are formed in
-                                    cycle 27 instead of 26, still in time
-                                    for the window start in cycle 28. The
-                                    other loads take the held difference
-                                    and the tied tile index and give the
-                                    same value.
-``mic_tile_window``,                The tile sends one ``acc_valid`` cycle
-``bus_hold_valid_q`` reset to       with zero sum and count in the third
-``3'b100``                          cycle after a reset. The estimator
-                                    takes it as a level 0 window with no
-                                    sample and leaves level 0 at the zero
-                                    value and rate of the reset, which the
-                                    tiles load as the zero estimate they
-                                    already hold. The first real burst
-                                    comes about 20 cycles later and
-                                    restarts the level count.
+``half_last_q`` not reset           which the reset clears, so any tile
+                                    reset of two cycles or more clears it.
+                                    The top's ``rst_n`` lasts at least 43
+                                    cycles (design specification, section
+                                    4.3), and the tile's ``rst_n`` follows
+                                    it through registers. A tile reset of
+                                    one or two cycles in the cycle of
+                                    ``raw_last`` or just after it also
+                                    leaves part of the cut window in the
+                                    next window's sums of the design, so
+                                    tile_resets uses resets of 8 to 12
+                                    cycles.
 ``mic_tile_interpolate``, level 0   The extra loads take the held
-offset clock gate enabled in        difference and the tied tile index and
-every cycle                         give the same value. The load after a
-                                    new difference falls on the same edge
-                                    as in the design.
-``mic_tile_interpolate``, level 3   The new offsets of level 3 are formed
-offset load inverted                in cycle 28 instead of 27. The delay
-                                    line of 37 cycles leaves the tile one
-                                    spare cycle, so they are still in place
-                                    at the window start. The other loads
-                                    give the same value.
-``mic_tile_interpolate``, level 1   As for level 2, the new offsets of
-offset load inverted                level 1 are formed one cycle later, in
-                                    cycle 26, before the window start. The
-                                    other loads give the same value.
-``mic_tile``, front-end set         The top changes the set on the
-loaded in every cycle               ``cfg_*`` ports only at an apply edge,
-                                    with ``cfg_change`` high in the next
-                                    cycle, and in reset. Every other load
-                                    copies the set that the front end
-                                    already holds.
+offset clock gate enabled in        difference and the registered tile
+every cycle                         index and give the same value. The load
+                                    after a new difference falls on the
+                                    same edge as in the design. Only a
+                                    change of ``tile_index``, which the top
+                                    ties, would show it.
 ==================================  =========================================
 
 5 Scan shift and reset simulations

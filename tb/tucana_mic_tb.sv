@@ -115,6 +115,7 @@ module tucana_mic_tb;
   integer     apb_errors;
   integer     protocol_errors;
   integer     setup_errors;
+  integer     port_errors;
   integer     checked_cycles;
   integer     checked_transfers;
   reg         outputs_armed;
@@ -224,7 +225,7 @@ module tucana_mic_tb;
   // ==========================================================================
 
   function automatic integer error_count();
-    return crc_errors + apb_errors + protocol_errors + setup_errors;
+    return crc_errors + apb_errors + protocol_errors + setup_errors + port_errors;
   endfunction
 
   // The calling process, and others at the same instant, go on after $finish,
@@ -238,8 +239,8 @@ module tucana_mic_tb;
     if (error_count() == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL crc_errors=%0d apb_errors=%0d protocol_errors=%0d setup_errors=%0d",
-               crc_errors, apb_errors, protocol_errors, setup_errors);
+      $display("BENCH FAIL crc_errors=%0d apb_errors=%0d protocol_errors=%0d setup_errors=%0d port_errors=%0d",
+               crc_errors, apb_errors, protocol_errors, setup_errors, port_errors);
     end
     $finish;
     wait (1'b0);
@@ -747,6 +748,512 @@ module tucana_mic_tb;
   endtask
 
   // ==========================================================================
+  // Tile port runs
+  // ==========================================================================
+
+  // Two tiles of the bench's own, outside the design, take one port sequence.
+  // The varied tile also takes activity that the interface specification makes
+  // a tile ignore, or another timing or reset length that it allows, so the
+  // two tiles must show the same outputs in every cycle.
+  localparam integer STEADY         = 0;
+  localparam integer VARIED         = 1;
+  localparam integer TILE_INDEX     = 7;
+  localparam integer WINDOW         = 16;
+  localparam integer TILE_HISTORY   = 64;
+
+  // Port to port delays of the design specification, section 2
+  localparam integer DLY_DELAY      = 41;
+  localparam integer OUT_DELAY      = 5;
+  localparam integer ACC_DELAY      = 6;
+
+  // Run lengths
+  localparam integer FIRST_ORIGIN   = 16;
+  localparam integer INITIAL_RESET  = 12;
+  localparam integer INPUT_WINDOWS  = 100;
+  localparam integer RESET_EVENTS   = 16;
+  localparam integer RESET_IDLE     = 32;
+  localparam integer STEADY_RESET   = 12;
+  localparam integer VARIED_RESET   = 8;
+  localparam integer ESTIMATE_SPAN  = 6000;
+  localparam integer NEVER          = -1000;
+
+  // Default set of the design specification, section 3.1
+  localparam [35:0]  DEFAULT_THRESHOLD = {12'sd1024, 12'sd0, -12'sd1024};
+  localparam [47:0]  DEFAULT_LEVEL     = {12'sd1536, 12'sd512, -12'sd512, -12'sd1536};
+
+  typedef struct packed {
+    logic        rst_n;
+    logic [95:0] raw_data;
+    logic        raw_valid;
+    logic        raw_last;
+    logic [95:0] dly_data;
+    logic        dly_valid;
+    logic        dly_first;
+    logic        dly_change;
+    logic [35:0] cfg_threshold;
+    logic [47:0] cfg_level;
+    logic        cfg_enable;
+    logic        cfg_change;
+    logic [15:0] est_value;
+    logic [1:0]  est_level;
+    logic        est_valid;
+  } tile_input_t;
+
+  tile_input_t tile_input [0:1];
+  tile_input_t tile_next  [0:1];
+  event        tile_drive;
+
+  wire [19:0]  port_acc_sum   [0:1];
+  wire [7:0]   port_acc_count [0:1];
+  wire         port_acc_valid [0:1];
+  wire [95:0]  port_out_data  [0:1];
+  wire [15:0]  port_out_dec   [0:1];
+  wire         port_out_valid [0:1];
+  wire [3:0]   port_scan_out  [0:1];
+
+  always @(tile_drive) begin
+    tile_input[STEADY] <= tile_next[STEADY];
+    tile_input[VARIED] <= tile_next[VARIED];
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_port_tile
+    mic_tile u_tile (
+      .clk           (clk),
+      .rst_n         (tile_input[t].rst_n),
+      .tile_index    (TILE_INDEX[2:0]),
+      .raw_data      (tile_input[t].raw_data),
+      .raw_valid     (tile_input[t].raw_valid),
+      .raw_last      (tile_input[t].raw_last),
+      .dly_data      (tile_input[t].dly_data),
+      .dly_valid     (tile_input[t].dly_valid),
+      .dly_first     (tile_input[t].dly_first),
+      .dly_change    (tile_input[t].dly_change),
+      .cfg_threshold (tile_input[t].cfg_threshold),
+      .cfg_level     (tile_input[t].cfg_level),
+      .cfg_enable    (tile_input[t].cfg_enable),
+      .cfg_change    (tile_input[t].cfg_change),
+      .acc_sum       (port_acc_sum[t]),
+      .acc_count     (port_acc_count[t]),
+      .acc_valid     (port_acc_valid[t]),
+      .est_value     (tile_input[t].est_value),
+      .est_level     (tile_input[t].est_level),
+      .est_valid     (tile_input[t].est_valid),
+      .out_data      (port_out_data[t]),
+      .out_dec       (port_out_dec[t]),
+      .out_valid     (port_out_valid[t]),
+      .scan_en       (1'b0),
+      .scan_in       (4'b0000),
+      .scan_out      (port_scan_out[t])
+    );
+  end
+
+  // Stream state
+  reg [31:0]   random_state;
+  integer      stream_origin;
+  integer      stream_end;
+  integer      stream_cut;
+  reg          reset_low      [0:1];
+  reg          vary_inputs;
+  reg [35:0]   set_threshold;
+  reg [47:0]   set_level;
+  reg          set_enable;
+  integer      estimate_cycle [0:1][0:3];
+  reg [15:0]   estimate_value [0:3];
+
+  // Per-cycle history, indexed by cycle modulo TILE_HISTORY
+  reg [95:0]   history_raw_data   [0:TILE_HISTORY-1];
+  reg          history_raw_valid  [0:TILE_HISTORY-1];
+  reg          history_raw_first  [0:TILE_HISTORY-1];
+  reg          history_raw_change [0:TILE_HISTORY-1];
+  reg          history_raw_last   [0:TILE_HISTORY-1];
+  reg          history_dly_valid  [0:TILE_HISTORY-1];
+  reg [95:0]   history_dly_data   [0:TILE_HISTORY-1];
+  reg          history_rst_n      [0:1][0:TILE_HISTORY-1];
+
+  // Activity counts that show the run was not idle
+  integer      varied_cycles;
+  integer      output_words;
+  integer      accumulator_words;
+  integer      corrected_lanes;
+
+  function automatic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // PAM4 symbols at the default levels with noise
+  function automatic [95:0] random_word();
+    reg [95:0] word;
+    reg [31:0] draw;
+    integer    value;
+    for (int lane = 0; lane < 8; lane++) begin
+      draw  = next_random();
+      value = 1024 * int'(draw[1:0]) - 1536 + int'(draw[10:2]) - 256;
+      word[12 * lane +: 12] = value[11:0];
+    end
+    return word;
+  endfunction
+
+  function automatic [11:0] near(input integer value, input integer spread);
+    integer result;
+    result = value + int'(next_random() % (2 * spread + 1)) - spread;
+    return result[11:0];
+  endfunction
+
+  // A new set near the default, enabled or not
+  task automatic choose_set(input reg enable);
+    set_threshold = {near(1024, 200), near(0, 200), near(-1024, 200)};
+    set_level     = {near(1536, 150), near(512, 150), near(-512, 150), near(-1536, 150)};
+    set_enable    = enable;
+  endtask
+
+  task automatic tile_error(input string message);
+    if (run_finished) begin
+      return;
+    end
+    $display("ERROR tile ports at %0t ps: %s", $time, message);
+    port_errors = port_errors + 1;
+    check_error_limit();
+  endtask
+
+  // Estimates of one delayed window. The steady tile gets them at the top's
+  // cycles, level 0 six cycles before dly_first and level 3 three cycles before.
+  task automatic schedule_estimates(input integer first, input integer window);
+    integer variant;
+    integer value;
+    for (int l = 0; l < 4; l++) begin
+      value = int'(next_random() % (2 * ESTIMATE_SPAN + 1)) - ESTIMATE_SPAN;
+      estimate_value[l]         = value[15:0];
+      estimate_cycle[STEADY][l] = first - 6 + l;
+      estimate_cycle[VARIED][l] = first - 6 + l;
+    end
+    if (!vary_inputs) begin
+      return;
+    end
+
+    // Other orders, and one level at the latest cycle allowed
+    variant = window % 8;
+    case (variant)
+      1: begin
+        for (int l = 0; l < 4; l++) begin
+          estimate_cycle[VARIED][l] = first - 3 - l;
+        end
+      end
+      // Level 3, 2, 1 or 0 two cycles before dly_first
+      2, 3, 4, 5: begin
+        integer late;
+        integer slot;
+        late = 5 - variant;
+        slot = 0;
+        for (int l = 0; l < 4; l++) begin
+          if (l == late) begin
+            estimate_cycle[VARIED][l] = first - 2;
+          end else begin
+            estimate_cycle[VARIED][l] = first - 6 + slot;
+            slot = slot + 1;
+          end
+        end
+      end
+      // Spread over 12 cycles
+      6: begin
+        estimate_cycle[VARIED][2] = first - 12;
+        estimate_cycle[VARIED][0] = first - 10;
+        estimate_cycle[VARIED][3] = first - 8;
+        estimate_cycle[VARIED][1] = first - 3;
+      end
+      7: begin
+        estimate_cycle[VARIED][2] = first - 6;
+        estimate_cycle[VARIED][0] = first - 5;
+        estimate_cycle[VARIED][3] = first - 4;
+        estimate_cycle[VARIED][1] = first - 3;
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // Inputs of both tiles for edge n
+  task automatic tile_cycle(input integer n, input integer change_window);
+    tile_input_t steady;
+    tile_input_t varied;
+    integer      slot;
+    integer      source;
+    integer      position;
+    integer      window;
+    reg [31:0]   draw;
+
+    slot   = n % TILE_HISTORY;
+    steady = '0;
+
+    // Raw stream and set changes at its window starts
+    if (n >= stream_origin && n < stream_end) begin
+      position         = (n - stream_origin) % WINDOW;
+      window           = (n - stream_origin) / WINDOW;
+      steady.raw_valid = (next_random() % WINDOW) < 13;
+      steady.raw_data  = steady.raw_valid ? random_word() : 96'b0;
+      steady.raw_last  = (position == WINDOW - 1);
+      if (position == 0 && window == change_window) begin
+        choose_set(window != 40);
+        steady.cfg_change = 1'b1;
+      end
+    end else begin
+      position = -1;
+      window   = -1;
+    end
+    history_raw_data[slot]   = steady.raw_data;
+    history_raw_valid[slot]  = steady.raw_valid;
+    history_raw_first[slot]  = (position == 0);
+    history_raw_change[slot] = steady.cfg_change;
+    history_raw_last[slot]   = steady.raw_last;
+    steady.cfg_threshold     = set_threshold;
+    steady.cfg_level         = set_level;
+    steady.cfg_enable        = set_enable;
+
+    // Delayed stream, the raw stream of this segment 41 cycles later
+    source = n - DLY_DELAY;
+    if (source >= stream_origin && source < stream_end && n < stream_cut) begin
+      steady.dly_data   = history_raw_data[source % TILE_HISTORY];
+      steady.dly_valid  = history_raw_valid[source % TILE_HISTORY];
+      steady.dly_first  = history_raw_first[source % TILE_HISTORY];
+      steady.dly_change = history_raw_change[source % TILE_HISTORY];
+    end
+    history_dly_valid[slot] = steady.dly_valid;
+    history_dly_data[slot]  = steady.dly_data;
+
+    // Estimates for the delayed window that starts 12 cycles on
+    source = n + 12 - DLY_DELAY;
+    if (source >= stream_origin && source < stream_end && (source - stream_origin) % WINDOW == 0) begin
+      schedule_estimates(n + 12, (source - stream_origin) / WINDOW);
+    end
+
+    varied = steady;
+    for (int t = 0; t < 2; t++) begin
+      tile_input_t tile;
+      tile = (t == STEADY) ? steady : varied;
+      tile.rst_n = !reset_low[t];
+      for (int l = 0; l < 4; l++) begin
+        if (estimate_cycle[t][l] == n && n < stream_cut) begin
+          tile.est_valid = 1'b1;
+          tile.est_level = l[1:0];
+          tile.est_value = estimate_value[l];
+        end
+      end
+      if (t == STEADY) begin
+        steady = tile;
+      end else begin
+        varied = tile;
+      end
+      history_rst_n[t][slot] = tile.rst_n;
+    end
+
+    // Activity that the varied tile must ignore
+    if (vary_inputs) begin
+      if (!varied.raw_valid) begin
+        varied.raw_data = random_word();
+      end
+      if (!varied.dly_valid) begin
+        varied.dly_data = random_word();
+      end
+      if (!varied.est_valid) begin
+        draw = next_random();
+        varied.est_value = draw[15:0];
+        varied.est_level = draw[17:16];
+      end
+      if (!varied.cfg_change && n >= stream_origin) begin
+        varied.cfg_threshold = {next_random(), next_random()};
+        varied.cfg_level     = {next_random(), next_random()};
+        draw = next_random();
+        varied.cfg_enable    = draw[0];
+      end
+    end
+    if (steady != varied) begin
+      varied_cycles = varied_cycles + 1;
+    end
+
+    tile_next[STEADY] = steady;
+    tile_next[VARIED] = varied;
+    -> tile_drive;
+  endtask
+
+  function automatic bit reset_free(input integer t, input integer from, input integer to);
+    for (int c = from; c <= to; c++) begin
+      if (c < 0 || !history_rst_n[t][c % TILE_HISTORY]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Outputs of both tiles just before edge n
+  task automatic tile_check(input integer n);
+    reg expected;
+    if (n < INITIAL_RESET) begin
+      return;
+    end
+    checked_cycles = checked_cycles + 1;
+
+    for (int t = 0; t < 2; t++) begin
+      string name;
+      name = (t == STEADY) ? "steady" : "varied";
+
+      // Interface specification: outputs are zero while their valid is low
+      if (port_out_valid[t] !== 1'b1 && (port_out_data[t] !== 96'b0 || port_out_dec[t] !== 16'b0)) begin
+        tile_error($sformatf("cycle %0d: %s tile out_data or out_dec not zero while out_valid is low", n, name));
+      end
+      if (port_acc_valid[t] !== 1'b1 && (port_acc_sum[t] !== 20'b0 || port_acc_count[t] !== 8'b0)) begin
+        tile_error($sformatf("cycle %0d: %s tile acc_sum or acc_count not zero while acc_valid is low", n, name));
+      end
+
+      // Design specification, section 2: acc_valid in the four cycles from
+      // six after raw_last, out_valid five cycles after dly_valid
+      if (reset_free(t, n - ACC_DELAY - 5, n)) begin
+        expected = 1'b0;
+        for (int k = ACC_DELAY; k < ACC_DELAY + 4; k++) begin
+          expected = expected | history_raw_last[(n - k) % TILE_HISTORY];
+        end
+        if (port_acc_valid[t] !== expected) begin
+          tile_error($sformatf("cycle %0d: %s tile acc_valid %b, expected %b", n, name, port_acc_valid[t], expected));
+        end
+      end
+      if (reset_free(t, n - OUT_DELAY - 2, n)) begin
+        expected = history_dly_valid[(n - OUT_DELAY) % TILE_HISTORY];
+        if (port_out_valid[t] !== expected) begin
+          tile_error($sformatf("cycle %0d: %s tile out_valid %b, expected %b", n, name, port_out_valid[t], expected));
+        end
+      end
+    end
+
+    // Both tiles must show the same outputs
+    if ({port_acc_sum[STEADY], port_acc_count[STEADY], port_acc_valid[STEADY]} !==
+        {port_acc_sum[VARIED], port_acc_count[VARIED], port_acc_valid[VARIED]}) begin
+      tile_error($sformatf("cycle %0d: acc_* differ, steady %0h %0h %b, varied %0h %0h %b", n,
+                           port_acc_sum[STEADY], port_acc_count[STEADY], port_acc_valid[STEADY],
+                           port_acc_sum[VARIED], port_acc_count[VARIED], port_acc_valid[VARIED]));
+    end
+    if ({port_out_data[STEADY], port_out_dec[STEADY], port_out_valid[STEADY]} !==
+        {port_out_data[VARIED], port_out_dec[VARIED], port_out_valid[VARIED]}) begin
+      tile_error($sformatf("cycle %0d: out_* differ, steady %b %024h, varied %b %024h", n,
+                           port_out_valid[STEADY], port_out_data[STEADY],
+                           port_out_valid[VARIED], port_out_data[VARIED]));
+    end
+
+    // Activity
+    if (port_out_valid[STEADY] === 1'b1 && n >= OUT_DELAY) begin
+      output_words = output_words + 1;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (port_out_data[STEADY][12 * lane +: 12] !== history_dly_data[(n - OUT_DELAY) % TILE_HISTORY][12 * lane +: 12]) begin
+          corrected_lanes = corrected_lanes + 1;
+        end
+      end
+    end
+    if (port_acc_valid[STEADY] === 1'b1) begin
+      accumulator_words = accumulator_words + 1;
+    end
+  endtask
+
+  task automatic tile_step(input integer n, input integer change_window);
+    wait_until(clk_drive_time(n));
+    tile_cycle(n, change_window);
+    wait_until(clk_sample_time(n));
+    tile_check(n);
+  endtask
+
+  // Set changes at raw windows 1, 20, 40, 45 and 70
+  function automatic integer input_change(input integer n);
+    integer window;
+    window = (n - stream_origin) / WINDOW;
+    if (window == 1 || window == 20 || window == 40 || window == 45 || window == 70) begin
+      return window;
+    end
+    return -1;
+  endfunction
+
+  // Ignored inputs, other estimate orders and the latest estimate timing
+  task automatic run_tile_inputs;
+    integer last_cycle;
+    vary_inputs   = 1'b1;
+    stream_origin = FIRST_ORIGIN;
+    stream_end    = FIRST_ORIGIN + INPUT_WINDOWS * WINDOW;
+    stream_cut    = stream_end + DLY_DELAY + WINDOW;
+    last_cycle    = stream_end + DLY_DELAY + WINDOW;
+    for (int n = 0; n < last_cycle; n++) begin
+      reset_low[STEADY] = (n < INITIAL_RESET);
+      reset_low[VARIED] = (n < INITIAL_RESET);
+      tile_step(n, input_change(n));
+    end
+  endtask
+
+  // The steady tile's reset lasts twelve cycles and the varied tile's eight or
+  // ten, from each of eight offsets to the last word of a window
+  task automatic run_tile_resets;
+    integer n;
+    integer start;
+    integer length;
+    vary_inputs   = 1'b0;
+    stream_origin = FIRST_ORIGIN;
+    n = 0;
+    for (int event_number = 0; event_number < RESET_EVENTS; event_number++) begin
+      stream_end = stream_origin + 5 * WINDOW;
+      start      = stream_end - 1 + event_number % 8;
+
+      // The reset ends the delayed stream, as the top's reset clears the delay-buffer flags
+      stream_cut = start;
+      length     = VARIED_RESET + 2 * (event_number / 8);
+      while (n < start + RESET_IDLE) begin
+        reset_low[STEADY] = (n < INITIAL_RESET) || (n >= start && n < start + STEADY_RESET);
+        reset_low[VARIED] = (n < INITIAL_RESET) || (n >= start && n < start + length);
+        if (n == start) begin
+          set_threshold = DEFAULT_THRESHOLD;
+          set_level     = DEFAULT_LEVEL;
+          set_enable    = 1'b0;
+        end
+        tile_step(n, (n >= stream_origin && n < stream_origin + WINDOW) ? 0 : -1);
+        n = n + 1;
+      end
+      stream_origin = n;
+    end
+  endtask
+
+  task automatic run_tile_test;
+    random_state      = 32'h2545F491;
+    varied_cycles     = 0;
+    output_words      = 0;
+    accumulator_words = 0;
+    corrected_lanes   = 0;
+    set_threshold     = DEFAULT_THRESHOLD;
+    set_level         = DEFAULT_LEVEL;
+    set_enable        = 1'b0;
+    for (int t = 0; t < 2; t++) begin
+      for (int l = 0; l < 4; l++) begin
+        estimate_cycle[t][l] = NEVER;
+      end
+      for (int c = 0; c < TILE_HISTORY; c++) begin
+        history_rst_n[t][c] = 1'b0;
+      end
+    end
+    for (int c = 0; c < TILE_HISTORY; c++) begin
+      history_raw_last[c]  = 1'b0;
+      history_dly_valid[c] = 1'b0;
+      history_dly_data[c]  = 96'b0;
+    end
+
+    if (test_name == "tile_inputs") begin
+      run_tile_inputs();
+    end else begin
+      run_tile_resets();
+    end
+
+    // A run in which the tiles stayed idle or got the same inputs shows nothing
+    $display("tile ports: %0d varied input cycles, %0d output words, %0d accumulator words, %0d corrected lanes",
+             varied_cycles, output_words, accumulator_words, corrected_lanes);
+    if (output_words < 300 || accumulator_words < 150 || corrected_lanes < 1000 || varied_cycles < 30) begin
+      tile_error("the tiles were not exercised");
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -772,6 +1279,10 @@ module tucana_mic_tb;
     next_pwrite       = 1'b0;
     next_paddr        = 12'h000;
     next_pwdata       = 32'h0;
+    tile_input[STEADY] = '0;
+    tile_input[VARIED] = '0;
+    tile_next[STEADY]  = '0;
+    tile_next[VARIED]  = '0;
 
     // Run state
     core_edges        = 0;
@@ -781,6 +1292,7 @@ module tucana_mic_tb;
     apb_errors        = 0;
     protocol_errors   = 0;
     setup_errors      = 0;
+    port_errors       = 0;
     checked_cycles    = 0;
     checked_transfers = 0;
     outputs_armed     = 1'b0;
@@ -808,6 +1320,24 @@ module tucana_mic_tb;
       case_dir = "tests/cases";
     end
     if (error_count() != 0) begin
+      finish_run();
+    end
+
+    // Tile port runs drive only the bench's own tiles and hold the design in reset
+    if (test_name == "tile_inputs" || test_name == "tile_resets") begin
+      $display("test %s: tiles driven at their ports", test_name);
+      fork
+        begin
+          run_tile_test();
+          drivers_done = drivers_done + 1;
+        end
+        begin
+          wait_until(clk_drive_time(8192) + WATCHDOG_SLACK);
+          protocol_error("watchdog: the run did not end in time");
+          finish_run();
+        end
+      join_none
+      wait (drivers_done == 1);
       finish_run();
     end
 
