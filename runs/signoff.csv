@@ -1,18 +1,18 @@
 name,figure,value
 mic_tile,bench_latency_cycles,48
 mic_tile,bench_symbols_per_cycle,64
-mic_tile,cell_area_um2,2958.81
+mic_tile,cell_area_um2,2963.69
 mic_tile,core_area_um2,4859.4
 mic_tile,die_area_um2,5023.8
 mic_tile,excepted_endpoints,0
 mic_tile,exceptions,2
-mic_tile,hold_slack_ns,0.004614
+mic_tile,hold_slack_ns,0.006487
 mic_tile,period_ns,0.941176
-mic_tile,power_mw,8.48955
-mic_tile,setup_slack_ns,0.016777
+mic_tile,power_mw,8.50377
+mic_tile,setup_slack_ns,0.025353
 mic_tile,synth_cells,19821
 mic_tile,timed_endpoints,10126
-mic_tile,wire_length_um,91521.6
+mic_tile,wire_length_um,91725.5
 tucana_mic,bench_latency_cycles,48
 tucana_mic,bench_symbols_per_cycle,64
 tucana_mic,cell_area_um2,4674.99

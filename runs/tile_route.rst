@@ -104,3 +104,34 @@ The whole sign-off run of run T5's tile (commit 8b74a85, with --record)
 ended SIGNOFF OPEN with 25 checks passed; only the control mutants are
 open, 12 of 20 caught against 14.
 
+6 Run T6 at commit 8d8e908
+==========================
+
+Run T6 rebuilt the tile from a clean checkout with the lane pins placed
+before the centre pins (commit a669ebe), so that no pin of a lane falls
+into the next lane (``make signoff`` in a fresh clone, 6 threads). The RTL
+is that of run T5, and synthesis gave the same 19,821 cells. The stage
+times were 134 s for synthesis, 84 s and 49 s for placement, 97 s for the
+tree, 2,094 s for routing, 35 s for the swap, 42 s for fill and extraction
+and 74 s for the views. The table below compares runs T5 and T6.
+
+==========================  =========  =========
+Figure                      Run T5     Run T6
+==========================  =========  =========
+Placement, setup (ps)       n/a        +23.4
+Clock tree, setup (ps)      +10.3      +11.4
+Clock tree, hold (ps)       +10.1      +9.9
+Detailed routing (min)      26         35
+Router violations           0          0
+Sign-off setup (ps)         +16.8      +25.4
+Sign-off hold (ps)          +4.6       +6.5
+Power (mW, TT)              8.49       8.50
+==========================  =========  =========
+
+The whole sign-off run of run T6's tile at commit e6e4f04 ended SIGNOFF
+OPEN on the control mutants alone (12 of 20). With the bench's two tile
+port runs of commit 8d8e908 the whole run ended SIGNOFF PASS with 25
+checks passed (``signoff run signoff/mic_tile.toml -j 6 --record`` in the
+clean clone, where lock does not apply since the clone has no locked
+files beside it; lock passes on its own in the project).
+
