@@ -151,7 +151,13 @@ top-orfs-gds:
 	  do-klayout_tech do-klayout do-gds-merged
 	cp $(TOP_ORFS_RESULTS)/6_1_merged.gds $(TOP_FINAL).gds
 
-.PHONY: top-cts top-global-route top-route top-eco top-finish top-gds top-orfs-gds
+# Picture of the routed layers, M2 to M7
+top-route-image: top-gds
+	$(TOP_STAGE) 9_gds_image 9_gds "$(TOP_BUILD)/reports/9_route.png" \
+	  "$(TOP_FLOW)/route_image.py" "" -- \
+	  $(PYTHON_EXE) $(TOP_FLOW)/route_image.py $(TOP_FINAL).gds $(TOP_BUILD)/reports/9_route.png 2000 420
+
+.PHONY: top-cts top-global-route top-route top-eco top-finish top-gds top-orfs-gds top-route-image
 
 # ----------------------------------------------------------------------------
 # Views for chip integration
