@@ -132,7 +132,7 @@ top-route: top-global-route
 top-eco: top-route
 	$(TOP_STAGE) 7_eco 7_route "$(TOP_BUILD)/7_eco.odb" \
 	  "$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_apply.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
-	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE" -- \
+	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE TOP_ECO_PORT_SKEW_LIMIT TOP_ECO_PORT_SKEW_RESERVE TOP_ECO_PORT_SKEW_LEVELS" -- \
 	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco_apply.tcl'
 
 top-finish: top-eco

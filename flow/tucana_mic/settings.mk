@@ -130,3 +130,10 @@ export TOP_ANTENNA_ROUNDS       = 3
 export TOP_ECO_ROUNDS        = 5
 export TOP_ECO_SETUP_RESERVE = 30
 export TOP_ECO_HOLD_RESERVE  = 15
+
+# Port registers later than the reserve after the reference register, in
+# ps, get SLVT tree buffers from the leaf up the given number of levels.
+# The limit is the specification's, 5% of the clock period.
+export TOP_ECO_PORT_SKEW_LIMIT   = 47.059
+export TOP_ECO_PORT_SKEW_RESERVE = 30
+export TOP_ECO_PORT_SKEW_LEVELS  = 4
