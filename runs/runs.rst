@@ -36,4 +36,8 @@ P8   tucana_mic  a65b67d  placement   +16.1     0.0       n/a   n/a       n/a  5
 P8   tucana_mic  a65b67d  clock tree  -3.7      -4.9      +7.1  n/a       n/a  54,432 with macros    top_place.rst
 P8   tucana_mic  6782399  sign-off    +3.4      0.0       +1.3  0         0    4,772 std. cells      top_place.rst
 T6   mic_tile    8d8e908  sign-off    +25.4     0.0       +6.5  0         0    2,964 of 4,859        tile_route.rst
+P9   tucana_mic  e6e4f04  placement   +5.2      0.0       n/a   n/a       n/a  n/a                   top_place.rst
+P9   tucana_mic  e6e4f04  clock tree  +3.4      0.0       +7.4  n/a       n/a  n/a                   top_place.rst
+P9   tucana_mic  c449d88  sign-off    +17.9     0.0       +2.3  0         0    4,853 std. cells      top_place.rst
+P9   tucana_mic  b76abbc  sign-off    +17.9     0.0       +2.3  0         0    4,853 std. cells      top_place.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================

@@ -15,16 +15,16 @@ mic_tile,timed_endpoints,10126
 mic_tile,wire_length_um,91725.5
 tucana_mic,bench_latency_cycles,48
 tucana_mic,bench_symbols_per_cycle,64
-tucana_mic,cell_area_um2,4674.99
-tucana_mic,core_area_um2,70948.9
-tucana_mic,die_area_um2,72504.9
+tucana_mic,cell_area_um2,4853.04
+tucana_mic,core_area_um2,69032.2
+tucana_mic,die_area_um2,70567.2
 tucana_mic,excepted_endpoints,732
 tucana_mic,exceptions,26
-tucana_mic,hold_slack_ns,-0.002827
+tucana_mic,hold_slack_ns,0.002268
 tucana_mic,max_delays_ns,0.941176
 tucana_mic,period_ns,0.941176
-tucana_mic,power_mw,132.021
-tucana_mic,setup_slack_ns,-0.010653
-tucana_mic,synth_cells,21642
+tucana_mic,power_mw,132.244
+tucana_mic,setup_slack_ns,0.0179
+tucana_mic,synth_cells,21895
 tucana_mic,timed_endpoints,32526
-tucana_mic,wire_length_um,612271
+tucana_mic,wire_length_um,603511

@@ -398,3 +398,97 @@ not run             drc, bench, coverage, mutants (bench, coverage and mutants
 Each failing item except levels' stale input and the two open rows was a
 pending row from run P6 whose failure is gone; those rows are removed.
 
+
+14 Run P9
+=========
+
+Run P9 took the top of commit e6e4f04 with the views of the tile's run T6
+from synthesis, in a clean clone by ``make -j3 signoff SIGNOFF_FLAGS=--record``
+(8 threads for the flow). Commits pulled into the clone during the run
+changed only the bench, the documents and the pending list. It carried two fixes from run P8's sign-off. The
+core's M5 straps stop 0.3 um from each SRAM column in place of 1.0 um, so
+that the first VSS rail above column C1 reaches seven via stacks over the
+column (pdngen on run P8's floorplan). Repair on global-route parasitics
+aims 40% under the slew limit in place of 20%, since extraction read up to
+1.45 times the global-route slew on long nets. The table below follows the
+run by stage.
+
+=====================================  ==================================
+Stage                                  Figure
+=====================================  ==================================
+Placement, placement parasitics        setup +8.4 ps
+Placement, after repair on             setup +5.2 ps, TNS 0
+global-route parasitics
+Clock tree and repair                  setup +3.4 ps, hold +7.4 ps;
+                                       3,985 hold cells, 247 more for
+                                       shift (382 s)
+Global route and repair                no overflow; 811 buffers in 459
+                                       nets for slew, setup +20.3 ps and
+                                       hold met within the margins, with
+                                       362 more hold buffers (38 minutes)
+Detailed routing                       12,730 violations after the first
+                                       pass (28 minutes), 2,540 after the
+                                       second (32), 100 after the sixth
+                                       and 0 after the twelfth (1 h 53
+                                       min)
+ECO on OpenRCX, read per corner        setup -9.8 ps to +17.9 ps with six
+                                       swaps, hold +2.3 ps
+=====================================  ==================================
+
+Before the whole sign-off run, ``signoff run --only electrical,ir`` on the
+routed top read the worst slew at 0.3199 ns (_20172_/Y, SS) against 0.32
+ns, and a drop of 1.68% on VDD and 1.57% on VSS against 2%. The pending
+rows for both were then removed.
+
+The whole sign-off run of this layout (``make signoff`` in the clean clone
+at commit c449d88, 6 threads, 46 minutes of drc among 52) ended SIGNOFF FAIL
+with 27 checks passed and one failed. The table below lists its results.
+
+==================  ===========================================================
+Check               Result
+==================  ===========================================================
+slack               pass: setup +17.9 ps at SS, hold +2.3 ps at FF
+electrical          pass: worst slew 0.3199 ns at SS (limit 0.32 ns)
+ir                  pass: VDD 1.68%, VSS 1.57% (limit 2%)
+power               pass: 131.9 mW
+drc                 pass, 144 of 720 windows
+mutants             pass (two items)
+levels              pass, on the tile's run T6 (SIGNOFF PASS)
+clocks              fail: port skew 60.1 ps at SS and 51.3 ps at TT against
+                    47.1 ps, on 98 and 70 of 1,744 port registers; all are
+                    equalizer input registers (u_ingress.word_data) at the
+                    north-west end, worst word_data[4] at (15.5, 115.3) um
+bench, coverage,    pass
+equiv, rtl,
+gatesim, routing,
+lvs, grid, others
+==================  ===========================================================
+
+The late registers hang on the leaves of one branch at the west end of the
+register tree, whose buffer drives 20 leaves over long wires (0.126 ns of
+slew at a leaf input). Since clocks failed, ``make signoff`` stopped before
+the project's own checks on this layout.
+
+15 Run P9 with the skew ECO
+===========================
+
+Commit b76abbc gives the ECO stage a port skew step. Each port register
+later than 30 ps after the reference register gets SLVT tree buffers from
+its leaf up four levels, which share the layout of the LVT buffers and need
+no routing. On run P9's routed top, read on OpenRCX per corner, the step
+swapped 63 buffers and moved the worst port register from 66.3 ps to 40.9
+ps after the reference, with hold unchanged at +2.3 ps and setup at +14.5
+ps after the swap rounds. Two levels left 52.5 ps and three 46.9 ps. The
+ECO, fill, GDS and views were made again from run P9's routed database in
+a second clean clone at b76abbc (``make top-views-final``, 5 minutes).
+
+The whole sign-off run of this layout (commit b76abbc, ``signoff run
+signoff/tucana_mic.toml -j 10 --record``, 28 minutes) ended SIGNOFF PASS
+with 28 checks passed: setup +17.9 ps at SS, hold +2.3 ps at FF, port skew
+39.4 ps at SS, 38.6 ps at TT and 40.0 ps at FF, worst slew within 0.32 ns,
+132.2 mW. The project's own checks then passed on it (``make -o
+signoff-top -o signoff-tile -o top-views-final -o tile-views checks-top``):
+scan shift through all 40 chains, SLVT 6.24% of 31,993 cells, channels
+6.97 um, the tile feed 0.167%, and flat timing (func SS setup +17.9 ps,
+func FF hold +2.27 ps on register paths).
+
