@@ -8,30 +8,35 @@ the final slicer. It is hardened on ASAP7 as one macro of two levels: the top
 `tucana_mic` with six 64 x 256 SRAMs, the estimator and every port, and eight
 copies of the tile `mic_tile`, hardened once.
 
-![Placed top, run P8](doc/images/tucana_mic_place.png)
+![Routed top, run P9](doc/images/tucana_mic_route.png)
 
-The picture shows the placed top of run P8: eight tiles (grey), the three
-SRAM columns (blue) facing east, each pair 0.432 um apart, the estimator in
-the centre channel and the port registers in the strips. The placed tile of
-run T3 is in doc/images/mic_tile_place.png.
+The picture shows the routed top of run P9, layers M2 to M7, drawn from
+its GDS by flow/tucana_mic/route_image.py: eight tiles, the three SRAM
+columns with their pin channels, and the estimator in the centre channel.
+The placed top of run P8 is in doc/images/tucana_mic_place.png and the
+placed tile of run T3 in doc/images/mic_tile_place.png.
 
-The design is **not signed off**. Both levels are routed and have a GDS and
-a whole sign-off run. The tile's run (run T5) ends SIGNOFF OPEN: every check
-passes but the control-logic mutants, which stand in signoff/pending.
-The top's last whole sign-off run (run P6, commit cbc9139) ended SIGNOFF
-FAIL. Run P8, which carries a fix for each of its failures, is routed
-with no router violation and has a GDS; its sign-off run at commit 6782399
-left out drc, bench, coverage and mutants for time, so it is partial. In
-it slack, equiv, rtl, gatesim, routing and the VDD drop pass, and the
-items still failing are rows of signoff/pending, listed under Open below.
+Both levels end their last whole sign-off run SIGNOFF PASS. The tile's
+run (run T6) passes 25 checks. The top (run P9) is routed with no router
+violation and has a GDS. Its first whole run ended SIGNOFF FAIL on one
+check, clocks, whose port skew at SS was 60.1 ps against 47.1 ps. The ECO
+stage of commit b76abbc gives the port registers' late tree branch SLVT
+buffers (63 swaps, no new routing), and with it the top's whole run ends
+SIGNOFF PASS with 28 checks passed (port skew 39.4 ps at SS). Both runs
+were made in clean clones, where the lock check does not apply since no
+locked files lie beside them; lock passes on its own in the project at
+both levels.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.rst). Tile figures come
-from run T5, built and signed off at commit 8b74a85 (sign-off with
---record). Top figures come from run P8 (commit a65b67d, ECO stage of
-6782399) and its partial sign-off run at 6782399 (build/signoff_p8),
-and otherwise from run P6 and its whole sign-off run at cbc9139.
+from run T6, built from a clean checkout by `make signoff` at commit
+e6e4f04 and signed off at 8d8e908 (with --record). Top figures come from
+run P9, built by the same `make signoff` (its flow inputs are those of
+e6e4f04; later commits pulled into that clone changed only the bench, the
+documents and the pending list). The ECO of commit b76abbc was then
+applied to P9's routed database in a second clean clone, and that layout's
+whole sign-off run is the one signed off (SIGNOFF PASS, with --record).
 Top figures rest on the SRAM's typical-only view, so they are estimates.
 
 The table below holds the specification's targets against what has been
@@ -42,24 +47,27 @@ measured.
 | Throughput | at least 64 symbols a cycle | 64 | bench, workload |
 | Latency, eq_data to fec_dec | at most 52 cycles | 48 | bench, workload |
 | Estimate in use after the window's last cycle | at most 28 cycles | 28, by the latency table; the bench checks every output bit-exactly | bench, all runs |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, control mutants 12 of 20 against 14 | T5, f347e91 |
-| Tile setup and hold, routed, SS and FF | no negative slack | setup +16.8 ps, hold +4.6 ps (sign-off's extraction) | T5 |
-| Tile static IR drop | at most 1% | passes sign-off's `ir` | T5 |
-| Tile utilization at the floorplan | 58% | 57.91% (core 46.4 x 104.8 um) | T5 |
-| SLVT share, tile | at most 32% of cells | 17.1% | T5 |
-| Top setup at placement, SS func | WNS no worse than -47 ps | +16.1 ps after repair on global-route parasitics | P8 |
-| Top setup after the tree, SS func | no negative slack | -3.7 ps (TNS -4.9 ps); +20.0 ps within the 20 ps margin after repair at global route | P8 |
-| Top sign-off | SIGNOFF PASS | P6 whole run SIGNOFF FAIL; P8 partial run fails electrical and ir; levels is open on the tile's mutants | P6, P8 |
-| Top setup and hold, routed, SS and FF | no negative slack | setup +3.4 ps, hold +1.3 ps (sign-off's slack check) | P8 |
-| Top global routing | no overflow | none | P8 |
-| Top detailed routing | no violation | 0 router violations after 14 passes; sign-off's routing rules pass | P8 |
-| Top static IR drop | at most 2% | VDD passes; VSS 9.8% at a wire above SRAM column C1 | P8 |
-| Top slew | 0.32 ns at SS | 8 INVx1 outputs up to 0.381 ns | P8 |
-| Flat timing across the levels | no negative slack | func SS -10.65 ps, func FF -2.83 ps on register paths (P6 top with the T5 tile); port paths listed apart; not yet run on P8 | P6, T5 |
-| SLVT share, top | at most 32% of cells | 6.09% of 31,655 cells | P8 |
-| Tile to tile channels | at most 12 um | 6.97 um (widest, routed) | P8 |
-| Outline | 5:1 | 594.00 x 118.80 um | P8 |
-| Tile cells | about 22,000 | 19,821 at synthesis, INTERP_POINTS 5 | T5 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks pass | T6, 8d8e908 |
+| Tile setup and hold, routed, SS and FF | no negative slack | setup +25.4 ps, hold +6.5 ps (sign-off's extraction) | T6 |
+| Tile static IR drop | at most 1% | passes sign-off's `ir` | T6 |
+| Tile utilization at the floorplan | 58% | 57.91% (core 46.4 x 104.8 um) | T6 |
+| SLVT share, tile | at most 32% of cells | 17.20% | T6 |
+| Tile control mutants | at least 70% | 18 of 20 (90%) | T6 |
+| Top setup at placement, SS func | WNS no worse than -47 ps | +5.2 ps after repair on global-route parasitics | P9 |
+| Top setup after the tree, SS func | no negative slack | +3.4 ps | P9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (ECO of b76abbc); SIGNOFF FAIL on clocks before it | P9 |
+| Top setup and hold, routed, SS and FF | no negative slack | setup +17.9 ps, hold +2.3 ps (sign-off's slack check) | P9 |
+| Top global routing | no overflow | none | P9 |
+| Top detailed routing | no violation | 0 router violations after 12 passes; sign-off's routing and drc pass | P9 |
+| Top static IR drop | at most 2% | VDD 1.68%, VSS 1.57% | P9 |
+| Top slew | 0.32 ns at SS | 0.3199 ns worst | P9 |
+| Top port register skew | 47.1 ps | 39.4 ps at SS, 38.6 ps at TT, 40.0 ps at FF (60.1 ps at SS before the ECO) | P9 |
+| Top power | | 132.2 mW at TT on the workload run | P9 |
+| Flat timing across the levels | no negative slack | func SS setup +17.9 ps, func FF hold +2.27 ps on register paths (top with eight copies of the tile); port paths listed apart | P9, T6 |
+| SLVT share, top | at most 32% of cells | 6.24% of 31,993 cells | P9 |
+| Tile to tile channels | at most 12 um | 6.97 um (widest, routed) | P9 |
+| Outline | 5:1 | 594.00 x 118.80 um | P9 |
+| Tile cells | about 22,000 | 19,821 at synthesis, INTERP_POINTS 5 | T6 |
 
 ## Closed and open
 
@@ -71,25 +79,29 @@ Closed:
   tests/cases/).
 - The whole RTL at full size, frozen at commit b9a74da, with three later
   changes from reports (below).
-- The testbench: seven runs pass at both levels, with 100% of lines and
-  branches covered at both; mutants pass at the top (27 of 30, control 17 of
-  20). CI runs bench, coverage and mutants.
+- The testbench: seven runs at the top and nine at the tile pass, with 100%
+  of lines and branches covered at both. The tile's two runs tile_inputs
+  and tile_resets drive two tiles of the bench's own at their ports, and
+  catch 18 of the tile's 20 control mutants (the bar is 14). Mutants pass at
+  both levels. CI runs bench, coverage and mutants.
 - The tile from RTL to GDS and its views for the top (LEF, and Liberty one
-  corner a session), rebuilt as run T5 at 8b74a85, with the whole sign-off
-  run open only on mutants (setup +16.8 ps, hold +4.6 ps, 8.49 mW).
-- The top from RTL to GDS once (run P6) with a whole sign-off run, and run
-  P8 with the fixes that run called for: the tile scan inputs registered in
-  the RTL, the digit products from carry-save rows and a kept prefix adder,
-  the SRAM pairs 0.432 um apart, the core M5 straps 0.5 um from the tiles,
-  M8 and M9 at half the pitch, one tie cell beside each tied pin, repair
-  margins of 20 ps setup, 15 ps hold and 20% slew, and an ECO stage that
-  reads its parasitics per corner. Run P8 placed at +16.1 ps, met setup and
-  hold at global route without overflow, and was routing at 2 markers.
+  corner a session), rebuilt from a clean checkout as run T6 with the lane
+  pins placed first, and signed off (SIGNOFF PASS).
+- The top from RTL to GDS from a clean checkout (run P9) with the fixes
+  that run P8's sign-off called for: the core's M5 straps 0.3 um from each
+  SRAM column (VSS drop 9.8% to 1.57%) and repair 40% under the slew limit
+  (0.381 ns to 0.3199 ns). Its whole sign-off run passes every check but
+  clocks.
+- `make signoff` rebuilt both levels from a clean checkout to GDS and
+  views, and ran the tile's sign-off and checks and the top's sign-off; it
+  stopped at the top's failed sign-off, before the top's own checks.
 - The project's own checks, each seen to fail on a bad input: scan shift
-  simulation through every chain (passes on the final netlists of both
-  levels together), four-state reset simulation, SLVT share, slice
-  registers, channels, the tile's drop fed at the top's vias, and flat
-  timing, now run on the final data of both levels.
+  simulation through every chain, four-state reset simulation, SLVT share,
+  slice registers, channels, the tile's drop fed at the top's vias, and
+  flat timing. On run P9 with the ECO of b76abbc all pass: scan shift
+  through all 40 chains with the tile's netlist in every copy, SLVT 6.24%,
+  channels 6.97 um, the tile feed 0.167% (with the top's 2.0%, 2.167% of
+  3%), and flat timing in both modes at SS and FF (`make checks-top`).
 
 RTL freeze: the RTL was frozen at commit b9a74da. Its last changes before
 the freeze came from reports: the gain products over two stages with a
@@ -107,33 +119,17 @@ reason, are listed below.
 
 Open (each is a row of signoff/pending, except where said):
 
-- Top electrical: eight INVx1 outputs exceed the 0.32 ns slew limit at SS,
-  worst 0.381 ns (P8). The tie cells beside their loads cleared run P6's
-  2.1 ns and its 144 other pins. An SLVT swap of the eight drivers broke
-  setup in the ECO; they need a larger drive before routing.
-- Top IR drop: VSS 9.8% against 2% at a wire above the upper SRAM of column
-  C1 (P8); VDD passes. Run P6 had VSS 6.2% at a strip rail, since fixed.
-- Top levels: the partial run failed levels, since the tile's run predated
-  a65b67d (a change of rtl/mic_kalman.v); the tile's whole run made again
-  at f347e91 ends SIGNOFF OPEN with 26 checks passed, and levels then reads
-  open on the tile's mutants (build/signoff_p8_levels).
-- The P8 run also passed clocks (run P6's 60.7 ps pin is gone), lvs, grid,
-  power (131.5 mW), structure, crossings and the SDC checks.
-- Top sign-off at P8 left out drc, bench, coverage and mutants (bench,
-  coverage and mutants passed at a65b67d in separate runs; drc passed on
-  run P6), and has no --record run yet, so runs/signoff.csv holds run P6's
-  top figures.
-- Own checks on P8: scan shift simulation PASS through every chain of the P8 and T5 final netlists together, SLVT 6.09%, channels 6.97 um; flat timing and
-  the tile feed drop not yet run on it.
-- Tile control mutants: 12 of 20 against 14; the ten survivors cannot be
-  seen from the top's ports (verification plan, section 4.3).
-- Tile pins (the project's floorplan check, not a sign-off row): the routed
-  tile of run T5 has dly_data[47] 0.56 um inside lane 4. The flow places
-  the lane pins first since a669ebe, and CI's floorplan check passes on
-  it; the tile has not been rebuilt with it, so run P8 uses the earlier
-  pins, and the next tile run moves the tile's pins and so the top's.
-- `make signoff` from a clean checkout has rebuilt and signed off only the
-  tile (at 33bfea5); the top's part has not run from a clean checkout.
+- Nothing fails in the last whole sign-off run of either level. The top's
+  run rests on the SRAM's typical-only timing view (derated 10% each way in
+  the SDC), so its SRAM paths are estimates.
+- The top's run with the skew ECO came from `make top-views-final` and the
+  sign-off command run by hand in a second clean clone, since `make
+  signoff` in the first clone stopped at the failed clocks check; `make
+  signoff` has not yet run both levels through to a pass in one go.
+- The tile's reset must last three cycles (interface specification,
+  section 2), found by the bench run tile_resets; two tile control mutants
+  and two others survive for the reasons in the verification plan,
+  section 4.3. These are not pending rows, since the checks pass.
 - Flat timing lists port paths apart from its verdict, since the SDC's
   budgets follow the mean clock arrival, which the flat design takes over
   the tiles' registers too; the top's own sign-off judges those paths.
@@ -170,11 +166,12 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | The test command: bench, coverage and mutants, the tile flow through placement with its checks, and the early sign-off runs |
 | `make tile-views` | Tile from RTL to GDS and its views under build/mic_tile/ |
 | `make top-views-final` | Top from RTL to GDS and its views under build/tucana_mic/ |
-| `make signoff` | Both levels to GDS, the sign-off command on each, and the project's own checks |
+| `make top-route-image` | Picture of the routed top's layers from its GDS |
+| `make signoff` | Both levels to GDS, the sign-off command on each, and the project's own checks; SIGNOFF_FLAGS=--record records the figures |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff/ |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit fc4fd21
-with the change of a669ebe applied, in 18 minutes beside a running route.
+`make ci` passed from a clean clone with an empty HOME at commit 8d8e908,
+in 21 minutes beside a running route.
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
