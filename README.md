@@ -117,7 +117,7 @@ reason, are listed below.
 | d7afb8c | The top registers the 32 tile scan inputs (tile_scan_in_q) | Sign-off equiv and rtl of run P6 failed on 32 tile scan inputs fed by layout-added flops |
 | a65b67d | The estimator's digit products are built from carry-save rows and a kept prefix adder (mic_digit_multiplier) | Run P7 after the tree: -75.2 ps on 12 partial-product endpoints, 28 cells deep; run P6's sign-off -10.7 ps on the same products |
 
-Open (each is a row of signoff/pending, except where said):
+Open (only the planned cell counts are a row of signoff/pending):
 
 - Nothing fails in the last whole sign-off run of either level. The top's
   run rests on the SRAM's typical-only timing view (derated 10% each way in
@@ -132,7 +132,11 @@ Open (each is a row of signoff/pending, except where said):
   section 4.3. These are not pending rows, since the checks pass.
 - Flat timing lists port paths apart from its verdict, since the SDC's
   budgets follow the mean clock arrival, which the flat design takes over
-  the tiles' registers too; the top's own sign-off judges those paths.
+  the tiles' registers too; the top's own sign-off judges those paths. On
+  P9 with the ECO, 111 port paths in func and 181 in shift read negative
+  hold at FF there, against the flat design's mean arrival.
+- Margins are thin: the worst slew is 0.3199 ns against 0.32 ns, and hold
+  +2.3 ps at the top.
 - The locked planned cell counts are twice the statement of work's.
 - The port register clock check is left to the sign-off command's `clocks`
   check, which measures it; the project writes no copy of it. No SDC limits
