@@ -65,3 +65,11 @@ min = 64
 [[goal]]
 figure = "bench_latency_cycles"
 max = 52
+
+[[goal]]
+figure = "bench_estimate_latency_cycles"
+max = 28
+
+[[goal]]
+figure = "die_area_um2"
+max = 70600
