@@ -54,55 +54,117 @@ ci-flow: ci-tile
 # then the top, and the project's own checks. The tile's run must pass
 # before the top's check 'levels' can. SIGNOFF_FLAGS=--record adds each
 # run's figures to runs/signoff.csv.
+#
+# 'make signoff' runs every sign-off run and every own check even when one
+# of them fails, so that one run lists every miss, and then exits non-zero
+# if any of them failed. Each sign-off run's exit code is kept in
+# build/signoff/status; a missing report counts as a failure.
 SIGNOFF_THREADS = 6
 SIGNOFF_FLAGS  ?=
+SIGNOFF_STATUS  = build/signoff/status
 CHECK_CPUS      = 0-6
 TILE_FINAL_NETLIST = $(TILE_ORFS_RESULTS)/6_final.v
 TOP_FINAL_NETLIST  = $(TOP_ORFS_RESULTS)/6_final.v
 
-.PHONY: signoff signoff-tile signoff-top checks-tile checks-top handoff
+.PHONY: signoff signoff-runs signoff-tile signoff-top signoff-tile-status signoff-top-status \
+  checks-tile checks-top checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices \
+  checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat handoff
 
-signoff: signoff-tile signoff-top checks-tile checks-top
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -k signoff-runs; echo $$? > $(SIGNOFF_STATUS)/make.rc
+	@failed=0; for file in $(SIGNOFF_STATUS)/*.rc; do \
+	  code=$$(cat $$file); name=$$(basename $$file .rc); \
+	  if [ "$$code" = 0 ]; then echo "signoff: $$name passed"; \
+	  else echo "signoff: $$name failed ($$code)"; failed=1; fi; done; \
+	  for level in mic_tile tucana_mic; do [ -f $(SIGNOFF_STATUS)/$$level.rc ] || \
+	  { echo "signoff: $$level has no sign-off result"; failed=1; }; done; \
+	  exit $$failed
 
+signoff-runs: signoff-tile-status signoff-top-status checks-tile checks-top
+
+# Direct runs, which exit with the sign-off verdict
 signoff-tile: tile-views
 	nice -n 5 signoff run signoff/mic_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-views-final signoff-tile
 	nice -n 5 signoff run signoff/tucana_mic.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
+# Runs inside 'make signoff', which keep the verdict and go on
+signoff-tile-status: tile-views
+	mkdir -p $(SIGNOFF_STATUS)
+	nice -n 5 signoff run signoff/mic_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); \
+	  echo $$? > $(SIGNOFF_STATUS)/mic_tile.rc
+	test -f $(TILE_SIGNOFF)/report.json
+
+signoff-top-status: top-views-final signoff-tile-status
+	mkdir -p $(SIGNOFF_STATUS)
+	nice -n 5 signoff run signoff/tucana_mic.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); \
+	  echo $$? > $(SIGNOFF_STATUS)/tucana_mic.rc
+	test -f $(TOP_SIGNOFF)/report.json
+
 CHECK_OPENROAD = taskset -c $(CHECK_CPUS) nice openroad -exit -no_init -no_splash -threads 2
 CHECK_STA      = taskset -c $(CHECK_CPUS) nice sta -no_splash -threads 2 -exit
 TILE_SIGNOFF   = build/signoff/mic_tile
 TOP_SIGNOFF    = build/signoff/tucana_mic
 
-checks-tile: tile-views
+# ----------------------------------------------------------------------------
+# Own checks of the tile
+# ----------------------------------------------------------------------------
+checks-tile: checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices
+
+checks-tile-scan: tile-views
 	mkdir -p build/checks
 	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/scan_shift.py --top mic_tile \
 	  --netlist $(TILE_FINAL_NETLIST) --clock clk --reset-low rst_n --out build/checks/scan_tile
+
+checks-tile-reset:
+	mkdir -p build/checks
 	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/reset_xcheck.py --out build/checks/reset_rtl
+
+checks-tile-slvt: tile-views
 	CHECK_DB=$(TILE_FINAL).odb $(CHECK_OPENROAD) scripts/check_slvt.tcl
+
+checks-tile-slices: tile-views
 	CHECK_DB=$(TILE_FINAL).odb CHECK_SLICE_MAP=$(TILE_FLOW)/slice_map.tsv \
 	  $(CHECK_OPENROAD) scripts/check_slices.tcl
 
-# The tile's feed check takes the tile's power from its own sign-off run
-checks-top: top-views-final signoff-top
+# ----------------------------------------------------------------------------
+# Own checks of the top
+# ----------------------------------------------------------------------------
+# The feed check takes the tile's power from the tile's sign-off run, and
+# flat timing reads both runs' netlists and parasitics.
+checks-top: checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat
+
+checks-top-scan: top-views-final tile-views
 	mkdir -p build/checks
 	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/scan_shift.py --top tucana_mic \
 	  --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
 	  --model tb/fakeram7_64x256.v --clock clk --clock pclk --reset-low rst_n --reset-low presetn \
 	  --block mic_tile --out build/checks/scan_top
+
+checks-top-slvt: top-views-final
 	CHECK_DB=$(TOP_FINAL).odb $(CHECK_OPENROAD) scripts/check_slvt.tcl
+
+checks-top-channels: top-views-final
 	CHECK_DB=$(TOP_FINAL).odb $(CHECK_OPENROAD) scripts/check_channels.tcl
+
+checks-top-feed: top-views-final signoff-tile-status
+	mkdir -p build/checks
 	CHECK_TILE_DB=$(TILE_FINAL).odb CHECK_TOP_DB=$(TOP_FINAL).odb CHECK_IR_DIR=build/checks/ir \
 	  CHECK_TILE_MW=$$($(PYTHON_EXE) -c "import json; print(json.load(open('$(TILE_SIGNOFF)/report.json'))['figures']['power_mw'])") \
 	  $(CHECK_OPENROAD) scripts/check_ir.tcl
-	for mode in func shift; do for corner in SS FF; do \
+
+checks-top-flat: signoff-top-status
+	mkdir -p build/checks
+	status=0; for mode in func shift; do for corner in SS FF; do \
 	  FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
 	  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=build/checks/flat_$${mode}_$$corner.rpt \
 	    $(CHECK_STA) scripts/flat_timing.tcl > build/checks/flat_$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 build/checks/flat_$${mode}_$$corner.log; exit 1; }; \
-	  tail -1 build/checks/flat_$${mode}_$$corner.log; done; done
+	    || { tail -5 build/checks/flat_$${mode}_$$corner.log; status=1; }; \
+	  tail -1 build/checks/flat_$${mode}_$$corner.log; done; done; exit $$status
 
 # ============================================================================
 # Hand-off views
