@@ -151,11 +151,12 @@ top-orfs-gds:
 	  do-klayout_tech do-klayout do-gds-merged
 	cp $(TOP_ORFS_RESULTS)/6_1_merged.gds $(TOP_FINAL).gds
 
-# Picture of the routed layers, M2 to M7
-top-route-image: top-gds
-	$(TOP_STAGE) 9_gds_image 9_gds "$(TOP_BUILD)/reports/9_route.png" \
-	  "$(TOP_FLOW)/route_image.py" "" -- \
-	  $(PYTHON_EXE) $(TOP_FLOW)/route_image.py $(TOP_FINAL).gds $(TOP_BUILD)/reports/9_route.png 2000 420
+# Picture of the routed top with its tiles, SRAMs and cells by unit
+top-route-image: top-finish
+	$(TOP_STAGE) 8_finish_image 8_finish "$(TOP_BUILD)/reports/8_finish.png" \
+	  "$(TOP_FLOW)/route_image.tcl $(TOP_FLOW)/route_image.py" "" -- \
+	  env TOP_IMAGE_ODB=$(TOP_FINAL).odb TOP_IMAGE_PNG=$(TOP_BUILD)/reports/8_finish.png \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/route_image.tcl
 
 .PHONY: top-cts top-global-route top-route top-eco top-finish top-gds top-orfs-gds top-route-image
 
