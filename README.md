@@ -8,13 +8,14 @@ the final slicer. It is hardened on ASAP7 as one macro of two levels: the top
 `tucana_mic` with six 64 x 256 SRAMs, the estimator and every port, and eight
 copies of the tile `mic_tile`, hardened once.
 
-![Routed top, run P9](doc/images/tucana_mic_route.png)
+![Routed top, run P9 with the ECO](doc/images/tucana_mic_route.png)
 
-The picture shows the routed top of run P9, layers M2 to M7, drawn from
-its GDS by flow/tucana_mic/route_image.py: eight tiles, the three SRAM
-columns with their pin channels, and the estimator in the centre channel.
-The placed top of run P8 is in doc/images/tucana_mic_place.png and the
-placed tile of run T3 in doc/images/mic_tile_place.png.
+The picture is drawn from run P9's routed layout with the ECO of b76abbc
+by flow/tucana_mic/route_image.py. The eight tiles (T0 to T7) and the six
+SRAMs in three columns are filled, and the top's cells are shown as a
+density coloured by unit, with the estimator in the centre channel. The
+placed top of run P8 is in doc/images/tucana_mic_place.png and the placed
+tile of run T3 in doc/images/mic_tile_place.png.
 
 Both levels end their last whole sign-off run SIGNOFF PASS. The tile's
 run (run T6) passes 25 checks. The top (run P9) is routed with no router
@@ -170,7 +171,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | The test command: bench, coverage and mutants, the tile flow through placement with its checks, and the early sign-off runs |
 | `make tile-views` | Tile from RTL to GDS and its views under build/mic_tile/ |
 | `make top-views-final` | Top from RTL to GDS and its views under build/tucana_mic/ |
-| `make top-route-image` | Picture of the routed top's layers from its GDS |
+| `make top-route-image` | Picture of the routed top from its final database, the top's cells coloured by unit |
 | `make signoff` | Both levels to GDS, the sign-off command on each, and the project's own checks; SIGNOFF_FLAGS=--record records the figures |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under build/handoff/ |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
