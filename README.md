@@ -146,7 +146,7 @@ Open (only the planned cell counts are a row of signoff/pending):
 
 | Folder | Contents |
 |---|---|
-| doc/ | Design specification, ports and registers, verification plan, review table |
+| doc/ | Design specification, ports and registers, verification plan, review table, integration notes (doc/integration.rst) |
 | rtl/ | Verilog RTL, one module per file |
 | model/ | Bit-exact, cycle-exact reference model and the vector generator |
 | tb/, tests/cases/ | Testbench and its generated vectors |
