@@ -35,6 +35,15 @@ module tucana_mic_tb;
   localparam integer LANE_TOLERANCE = 256;
   localparam integer MIN_WINDOW     = 256;
 
+  // Estimate in use, counted as in the design specification, section 2
+  localparam integer WINDOW_CYCLES   = 16;
+  localparam integer MAX_WINDOWS     = MAX_EDGES / WINDOW_CYCLES;
+  localparam integer TILES           = 8;
+  localparam integer FIRST_WORD_EDGE = 5;
+  localparam integer USE_TO_OUTPUT   = 5;
+  localparam integer OUTPUT_SEARCH   = 128;
+  localparam integer MIN_USE_WINDOWS = 64;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -142,6 +151,17 @@ module tucana_mic_tb;
   integer     latency_score [0:HISTORY-1];
   integer     release_edge;
   integer     tagged_words;
+  reg         measure_estimate;
+  integer     window_count;
+  integer     oldest_window;
+  integer     measure_end;
+  integer     first_output_edge [0:MAX_WINDOWS-1][0:TILES-1];
+  reg         first_corrected   [0:MAX_WINDOWS-1][0:TILES-1];
+  integer     tiles_unfound     [0:MAX_WINDOWS-1];
+  integer     sampled_edge;
+  event       outputs_sampled;
+  reg [767:0] previous_output;
+  reg         previous_valid;
 
   // ==========================================================================
   // Clocks
@@ -548,6 +568,8 @@ module tucana_mic_tb;
     end
 
     track_output(n);
+    sampled_edge = n;
+    -> outputs_sampled;
   endtask
 
   // ==========================================================================
@@ -675,6 +697,23 @@ module tucana_mic_tb;
       for (int d = 0; d < HISTORY; d++) begin
         latency_score[d] = 0;
       end
+      window_count  = 0;
+      oldest_window = 0;
+      measure_end   = core_edges;
+    end
+    if (!core_reset[n] && n > 0 && core_reset[n - 1] && measure_end > n) begin
+      measure_end = n;
+    end
+
+    // A window opens with the word at its position 0
+    if (core_reset[n] && n >= release_edge + FIRST_WORD_EDGE &&
+        (n - release_edge - FIRST_WORD_EDGE) % WINDOW_CYCLES == 0 && window_count < MAX_WINDOWS) begin
+      for (int t = 0; t < TILES; t++) begin
+        first_output_edge[window_count][t] = -1;
+        first_corrected[window_count][t]   = 1'b0;
+      end
+      tiles_unfound[window_count] = TILES;
+      window_count = window_count + 1;
     end
   endtask
 
@@ -702,6 +741,167 @@ module tucana_mic_tb;
       end
       tagged_words = tagged_words + 1;
     end
+  endtask
+
+  // ==========================================================================
+  // Estimate in use
+  // ==========================================================================
+
+  // The design specification, section 2, puts E(k) in use for the first
+  // symbol of window k in the cycle in which the tile's delayed-sample
+  // register holds that symbol, 28 cycles after the window's last symbol at
+  // eq_data, with the level 3 offsets ready one cycle before. The symbol
+  // leaves at fec_* USE_TO_OUTPUT registers later (interpolation, subtract,
+  // re-slice, tile output, output port), and its corrected value is the
+  // first output that needs E(k). Sign-off's design check fails a bench
+  // that reaches inside the design, so the tiles' est_* ports are not
+  // watched and the use is seen at fec_*. Each tile's lanes of the first two
+  // words of the window are found there, and the model's CRC of that cycle
+  // holds the word to the one formed with E(k). An estimate that reaches a
+  // tile later but still in time for that word gives the same outputs and
+  // is not seen. Windows are counted from the reset release as section 4.2
+  // states, the word of the sixth edge after the rise being position 0 of
+  // window 0.
+  function automatic integer window_first_edge(input integer window);
+    return release_edge + FIRST_WORD_EDGE + WINDOW_CYCLES * window;
+  endfunction
+
+  function automatic bit tile_lanes_match(input [95:0] output_lanes, input [95:0] input_lanes);
+    reg signed [12:0] difference;
+    for (int lane = 0; lane < 8; lane++) begin
+      difference = $signed(output_lanes[12 * lane +: 12]) - $signed(input_lanes[12 * lane +: 12]);
+      if (difference <= -LANE_TOLERANCE || difference >= LANE_TOLERANCE) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Outputs n-1 and n against the first two words of each open window, one
+  // tile's eight lanes at a time. Sixteen random PAM4 lanes match by chance
+  // with a probability near 4^-16.
+  function automatic void track_estimate_use(input integer n);
+    integer     first;
+    reg         current_valid;
+    reg [767:0] first_word;
+    reg [767:0] second_word;
+    current_valid = (fec_valid === 1'b1);
+    if (measure_estimate && previous_valid && current_valid && core_reset[n] && n - 1 < measure_end) begin
+      for (int k = oldest_window; k < window_count; k++) begin
+        first = window_first_edge(k);
+        if (first > n - 2) begin
+          break;
+        end
+        if (n - 1 - first > OUTPUT_SEARCH || tiles_unfound[k] == 0 ||
+            !core_valid[first] || !core_valid[first + 1]) begin
+          if (k == oldest_window) begin
+            oldest_window = oldest_window + 1;
+          end
+          continue;
+        end
+        first_word  = input_history[first % HISTORY];
+        second_word = input_history[(first + 1) % HISTORY];
+        for (int t = 0; t < TILES; t++) begin
+          if (first_output_edge[k][t] < 0 &&
+              tile_lanes_match(previous_output[96 * t +: 96], first_word[96 * t +: 96]) &&
+              tile_lanes_match(fec_data[96 * t +: 96], second_word[96 * t +: 96])) begin
+            first_output_edge[k][t] = n - 1;
+            first_corrected[k][t]   = (previous_output[96 * t +: 96] != first_word[96 * t +: 96]);
+            tiles_unfound[k]        = tiles_unfound[k] - 1;
+          end
+        end
+      end
+    end
+    previous_output = fec_data;
+    previous_valid  = current_valid;
+  endfunction
+
+  // Run from the drivers' processes, the search doubled the time of every run
+  always @(outputs_sampled) begin
+    track_estimate_use(sampled_edge);
+  end
+
+  // Worst over every window and tile from the first window whose first word
+  // shows a correction on any tile, the first that needs an estimate. Each
+  // tile must show one. A window whose first words could still be on their
+  // way at the end of the run is left out.
+  task automatic report_estimate_use;
+    integer first;
+    integer first_use;
+    integer last_use;
+    integer latency;
+    integer worst;
+    integer best;
+    integer counted;
+    integer missing;
+    integer corrected;
+    reg     tile_corrected [0:TILES-1];
+
+    first_use = -1;
+    last_use  = -1;
+    worst     = -1;
+    best      = -1;
+    counted   = 0;
+    corrected = 0;
+    missing   = 0;
+    for (int t = 0; t < TILES; t++) begin
+      tile_corrected[t] = 1'b0;
+    end
+    for (int k = 0; k < window_count; k++) begin
+      first = window_first_edge(k);
+      if (first + 1 + OUTPUT_SEARCH >= measure_end || !core_valid[first] || !core_valid[first + 1]) begin
+        continue;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        if (first_use < 0 && first_output_edge[k][t] >= 0 && first_corrected[k][t]) begin
+          first_use = k;
+        end
+      end
+      for (int t = 0; t < TILES; t++) begin
+        if (first_output_edge[k][t] < 0) begin
+          if (missing == 0) begin
+            protocol_error($sformatf("estimate in use not measured: first word of window %0d (edge %0d) not found on the lanes of tile %0d within %0d cycles",
+                                     k, first, t, OUTPUT_SEARCH));
+          end
+          missing = missing + 1;
+        end else if (first_use >= 0) begin
+          if (!core_check[first_output_edge[k][t]]) begin
+            protocol_error($sformatf("estimate in use not measured: edge %0d, first word of window %0d, is not checked against the model",
+                                     first_output_edge[k][t], k));
+          end
+          latency = first_output_edge[k][t] - USE_TO_OUTPUT - (first + WINDOW_CYCLES - 1);
+          if (latency > worst) begin
+            worst = latency;
+          end
+          if (best < 0 || latency < best) begin
+            best = latency;
+          end
+          tile_corrected[t] = tile_corrected[t] | first_corrected[k][t];
+          corrected = corrected + first_corrected[k][t];
+          counted   = counted + 1;
+          last_use  = k;
+        end
+      end
+    end
+
+    if (missing > 0) begin
+      protocol_error($sformatf("estimate in use not measured: %0d window and tile pairs not found", missing));
+      return;
+    end
+    if (first_use < 0 || counted < MIN_USE_WINDOWS * TILES) begin
+      protocol_error($sformatf("estimate in use not measured: %0d window and tile pairs with the canceller on, at least %0d needed",
+                               counted, MIN_USE_WINDOWS * TILES));
+      return;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if (!tile_corrected[t]) begin
+        protocol_error($sformatf("estimate in use not measured: tile %0d corrected no first word of a window", t));
+        return;
+      end
+    end
+    $display("estimate in use %0d to %0d cycles after the last symbol, windows %0d to %0d, %0d window and tile pairs, %0d with a corrected first word",
+             best, worst, first_use, last_use, counted, corrected);
+    $display("FIGURE estimate_latency_cycles %0d", worst);
   endtask
 
   task automatic report_figures;
@@ -745,6 +945,7 @@ module tucana_mic_tb;
     $display("steady window from edge %0d to %0d", first_output, n - 1);
     $display("FIGURE symbols_per_cycle %0.3f", 64.0 * window_words / window_cycles);
     $display("FIGURE latency_cycles %0d", latency);
+    report_estimate_use();
   endtask
 
   // ==========================================================================
@@ -1300,6 +1501,12 @@ module tucana_mic_tb;
     drivers_done      = 0;
     release_edge      = 0;
     tagged_words      = 0;
+    measure_estimate  = 1'b0;
+    window_count      = 0;
+    oldest_window     = 0;
+    measure_end       = 0;
+    previous_output   = 768'b0;
+    previous_valid    = 1'b0;
     for (int d = 0; d < HISTORY; d++) begin
       latency_score[d] = 0;
       input_history[d] = 768'b0;
@@ -1348,6 +1555,7 @@ module tucana_mic_tb;
       finish_run();
     end
     $display("test %s: %0d core edges, %0d APB lines", test_name, core_edges, apb_lines);
+    measure_estimate = (test_name == "workload");
 
     // Watchdog on simulated time
     end_time = clk_drive_time(core_edges);
