@@ -106,8 +106,9 @@ file.
 Run                Covers
 =================  ==========================================================
 workload           Valid on every cycle, commit of an enabled set, steady
-                   state. Prints ``FIGURE symbols_per_cycle`` and
-                   ``FIGURE latency_cycles``.
+                   state. Prints ``FIGURE symbols_per_cycle``,
+                   ``FIGURE latency_cycles`` and
+                   ``FIGURE estimate_latency_cycles`` (section 3.1).
 pattern            50-of-64 valid pattern, APB programming and readback of
                    every register, snapshot requests at all 16 window
                    phases, unmapped and read-only accesses
@@ -150,6 +151,111 @@ to the cycle tables of the design specification. Away from a reset, its
 Its ``acc_*`` and ``out_*`` are zero while their valid is low. A run also
 fails when its tiles produced fewer than 300 output words, 150 accumulator
 words or 1,000 corrected lanes.
+
+3.1 Estimate in use
+-------------------
+
+The statement of work asks that a window's estimate be in use by every tile
+within 28 cycles of the window's last symbol, and the locked goal
+``bench_estimate_latency_cycles`` holds the workload run's
+``FIGURE estimate_latency_cycles`` to at most 28.
+
+The figure follows the design specification's definition. Its latency table
+(section 2.2) ends with "E(k) in use for the first symbol of window k" in
+cycle 28, one cycle after the level 3 interpolation offsets, and section 2.3
+names that cycle as the one in which the first symbol of window k reaches the
+tile's delayed-sample register. In use therefore means the cycle in which the
+tile forms the beat of the window's first symbol from E(k), not the cycle in
+which E(k) reaches the tile. Cycle 0 is the cycle in which the window's last
+symbol is at ``eq_data`` (position 15), as in the table.
+
+The bench watches only the ports of the design. Sign-off's design check fails
+a bench that names a signal inside the design (item ``bench/inside``). A bench
+with one added line that read ``dut.u_tile0.est_valid`` was run once with
+``signoff run signoff/tucana_mic.toml --only design`` on commit ac87311, and
+the check failed with "1 places where the bench reaches inside the design".
+The tiles' ``est_*`` ports are therefore not watched, and the use is seen in
+the first output word that needs E(k), the corrected first symbol of the
+window. That word leaves at ``fec_*`` five registers after the delayed-sample
+register (interpolation, subtract, re-slice, tile output, output port,
+section 2.3).
+
+The measurement runs as follows.
+
+- Windows are counted from the release of ``rst_n``. The word sampled at the
+  sixth edge after the rise is position 0 of window 0 (design specification,
+  section 4.2).
+- For each window and each tile, the tile's eight lanes of the window's first
+  two input words are searched for in two consecutive ``fec_data`` words,
+  within 128 cycles. Each lane must lie within 255 of its input value.
+- The use cycle is the cycle of the first of the two output words less five.
+  The figure is the worst use cycle, less the cycle of the window's last
+  symbol, over every window and every tile.
+- Windows count from the first whose first word shows a correction on any
+  tile, the first that needs an estimate. Windows whose first words could
+  still be on their way when the run ends are left out.
+- The model's CRC of the same output cycle holds the word to the value formed
+  with E(k), as in every other cycle of the run.
+
+The run fails and prints no figure in the cases below. Each error text
+begins with ``estimate in use not measured``.
+
+- A window's first two words are not found on a tile's lanes within 128
+  cycles.
+- A counted output word is not checked against the model.
+- Fewer than 64 windows times 8 tiles are counted, or no first word shows a
+  correction.
+- A tile corrected the first word of no window.
+
+The workload run of ``signoff run signoff/tucana_mic.toml --only
+lock,design,bench`` at commit 1d5d718 counts windows 3 to 113, 888 window and
+tile pairs, 885 of them with a corrected first word. Every pair gives 28, and
+the tile's bench check (``signoff run signoff/mic_tile.toml --only
+design,bench``), which runs the same bench, prints the same figure.
+
+A port measure has one blind spot. An estimate that reaches a tile later but
+still in time for the first symbol gives the same outputs, so only the table
+of section 2.2 accounts for the cycle of slack between the level 3 offsets
+and their use. A register added after the delayed-sample register would be
+counted as a later use, and also raises ``bench_latency_cycles``.
+
+3.2 Figure seen to fail
+-----------------------
+
+``tb/estimate_variant.sh VARIANT DIR`` copies the tracked files into DIR and
+edits the copy, never the project's own files. Each copy was made and run
+from the project's root at commit 1d5d718 with the commands below.
+
+::
+
+   tb/estimate_variant.sh VARIANT build/variant_VARIANT
+   cd build/variant_VARIANT
+   signoff run signoff/tucana_mic.toml --only bench,goals --out ../variant_VARIANT_run
+
+The variants and their results are listed below. The goals check also reports
+``die_area_um2`` as not measured, since these runs have no layout.
+
+==========  ==========================================  ======  ================================
+Variant     Change in the copy                          Figure  Result
+==========  ==========================================  ======  ================================
+delay       One more register on the delay buffer's     29      All seven bench runs pass. The
+            ``dly_*`` outputs, and the same stage in            goals check fails with
+            the copy's model, whose vectors are                 "bench_estimate_latency_cycles
+            written again                                       29 (at most 28)"
+broadcast   One more register stage in                  28      All seven bench runs pass with
+            ``mic_broadcast``, vectors as committed             the committed vectors, and the
+                                                                goal is met
+short       Workload vectors cut to edges 0 to 899      none    The workload run ends BENCH
+                                                                FAIL with "336 window and tile
+                                                                pairs with the canceller on, at
+                                                                least 512 needed"
+==========  ==========================================  ======  ================================
+
+The broadcast variant puts level 3 of each estimate at the tiles' ports two
+cycles before ``dly_first``, the latest that section 2.4 of the design
+specification allows. Its offsets are ready in cycle 28, the cycle of use,
+and every output matches the model, so the figure stays at 28. It is the
+blind spot of section 3.1.
 
 4 Coverage and mutants
 ======================

@@ -46,7 +46,7 @@ measured.
 |---|---|---|---|
 | Throughput | at least 64 symbols a cycle | 64 | bench, workload |
 | Latency, eq_data to fec_dec | at most 52 cycles | 48 | bench, workload |
-| Estimate in use after the window's last cycle | at most 28 cycles | 28, by the latency table; the bench checks every output bit-exactly | bench, all runs |
+| Estimate in use after the window's last cycle | at most 28 cycles | 28, worst of 888 window and tile pairs at fec_* (`FIGURE estimate_latency_cycles`, verification plan, section 3.1) | bench, workload, at 1d5d718 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks pass | T6, 8d8e908 |
 | Tile setup and hold, routed, SS and FF | no negative slack | setup +25.4 ps, hold +6.5 ps (sign-off's extraction) | T6 |
 | Tile static IR drop | at most 1% | passes sign-off's `ir` | T6 |
