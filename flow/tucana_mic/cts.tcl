@@ -59,6 +59,41 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets \
   {*}$::env(TOP_CTS_ARGS)
+
+# ----------------------------------------------------------------------------
+# Tree drivers beside their loads
+# ----------------------------------------------------------------------------
+# The builder puts each branch buffer at its branch point. Where the tiles
+# leave a region's registers only in the strips and channels, that point can
+# lie far from every load: in run P9 one buffer at (83.6, 111.5) um drove 20
+# leaves from x = 17.5 um, 0.126 ns of slew at the far leaf. A driver whose
+# farthest load lies beyond the reach moves to the centre of its loads.
+
+set reach [expr {$::env(TOP_CLOCK_DRIVER_REACH) * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] driver_x driver_y
+  set xs {}
+  set ys {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $farthest} { set farthest $distance }
+  }
+  if {$farthest <= $reach || [llength $xs] < 2} continue
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $centre_x $centre_y
+  incr moved
+}
+puts "CTS: $moved tree drivers moved to the centre of their loads"
 detailed_placement
 
 # Port budgets follow the tree once it is built
@@ -66,6 +101,43 @@ set ::clock_tree_built 1
 read_sdc constraints/tucana_mic_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port register leaf drivers
+# ----------------------------------------------------------------------------
+# The specification holds every port register within 5% of the period of
+# the mean register arrival. The tree drivers of each port register later
+# than the reserve, from its leaf up the given number of levels, take the
+# SLVT flavour of the same buffer, before timing repair sees the tree.
+
+report_worst_slack -max -digits 1
+set reference [lindex [at_mean_arrival clk] end]
+
+source flow/tucana_mic/port_clocks.tcl
+set port_registers [port_register_clocks]
+report_port_skew "after the tree" $reference $port_registers
+set reference_arrival [clock_arrival $reference]
+set port_drivers [dict create]
+foreach pin $port_registers {
+  if {[clock_arrival $pin] - $reference_arrival < $::env(TOP_PORT_CLOCK_RESERVE)} continue
+  set buffer [driver_of $pin]
+  for {set level 0} {$level < $::env(TOP_PORT_CLOCK_LEVELS)} {incr level} {
+    if {![regexp {^clkbuf_} [get_full_name $buffer]]} break
+    dict set port_drivers [get_full_name $buffer] $buffer
+    set buffer [driver_of [get_pins -of_objects $buffer -filter "direction==input"]]
+  }
+}
+set swaps 0
+dict for {name cell} $port_drivers {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
+  $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+  incr swaps
+}
+puts "CTS: $swaps port register tree drivers take the SLVT flavour"
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_port_skew "with SLVT drivers" $reference $port_registers
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins ahead of the registers
@@ -175,7 +247,7 @@ report_clock_latency -digits 1 > $reports/6_cts_latency.txt
 # input delay would read as a crossing into every clk register.
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 

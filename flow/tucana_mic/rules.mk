@@ -108,19 +108,19 @@ top-early: top-place
 # ----------------------------------------------------------------------------
 TOP_MACRO_VIEWS = $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LEF)
 TOP_CTS_VARIABLES = TOP_DONT_USE_PLACED TOP_MIN_CLOCK_LAYER TOP_CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS \
-  SRAM_NAME TOP_CTS_ARGS TOP_SRAM_CLOCK_LEAD TOP_SRAM_CLOCK_BUFFER TOP_HOLD_DELAY_CELLS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT
+  SRAM_NAME TOP_CTS_ARGS TOP_CLOCK_DRIVER_REACH TOP_PORT_SKEW_LIMIT TOP_PORT_CLOCK_RESERVE TOP_PORT_CLOCK_LEVELS TOP_SRAM_CLOCK_LEAD TOP_SRAM_CLOCK_BUFFER TOP_HOLD_DELAY_CELLS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_MAX_WIRE_LENGTH
 TOP_FINAL = $(TOP_ORFS_RESULTS)/6_final
 
 top-cts: top-place
 	$(TOP_STAGE) 6_cts 5_place "$(TOP_BUILD)/6_cts.odb" \
-	  "$(TOP_FLOW)/cts.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc $(TOP_MACRO_VIEWS)" \
+	  "$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc $(TOP_MACRO_VIEWS)" \
 	  "$(TOP_CTS_VARIABLES)" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
 
 top-global-route: top-cts
 	$(TOP_STAGE) 7_1_global_route 6_cts "$(TOP_BUILD)/7_1_global_route.odb" \
 	  "$(TOP_FLOW)/global_route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
-	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_HOLD_DELAY_CELLS" -- \
+	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_MAX_WIRE_LENGTH TOP_HOLD_DELAY_CELLS" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl
 
 top-route: top-global-route
@@ -131,8 +131,8 @@ top-route: top-global-route
 
 top-eco: top-route
 	$(TOP_STAGE) 7_eco 7_route "$(TOP_BUILD)/7_eco.odb" \
-	  "$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_apply.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
-	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE TOP_ECO_PORT_SKEW_LIMIT TOP_ECO_PORT_SKEW_RESERVE TOP_ECO_PORT_SKEW_LEVELS" -- \
+	  "$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_apply.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
+	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE TOP_PORT_SKEW_LIMIT TOP_ECO_PORT_SKEW_RESERVE TOP_ECO_PORT_SKEW_LEVELS" -- \
 	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco_apply.tcl'
 
 top-finish: top-eco

@@ -78,11 +78,26 @@ export TOP_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_BUFFERS     = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SRAM_NAME             = fakeram7_64x256
 
-# Leaf clusters of at most 12 registers within 20 um, and tiles in pairs.
-# The builder's own choice (30 within 50 um) spread the registers from 423
-# to 546 ps and the tile pins by 100 ps.
-export TOP_CTS_ARGS = -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+# Leaf clusters of at most 8 registers within 20 um, buffers every 30 um
+# along the tree's wires, and tiles in pairs. The builder's own choice (30
+# within 50 um) spread the registers from 423 to 546 ps and the tile pins by
+# 100 ps. Clusters of 12 without the buffer distance left branch regions of
+# 80 um at the die's corners, whose port registers read up to 63.5 ps after
+# the mean on run P9's placement (tree study, runs/top_place.rst).
+export TOP_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 20 \
+  -distance_between_buffers 30 \
   -macro_clustering_size 2 -macro_clustering_max_diameter 60 -no_obstruction_aware
+
+# Tree drivers whose farthest load lies beyond this reach, in um, move to
+# the centre of their loads
+export TOP_CLOCK_DRIVER_REACH = 30
+
+# Port registers later than the reserve after the reference register, in
+# ps, get SLVT tree drivers from the leaf up the given number of levels.
+# The limit is the specification's, 5% of the clock period.
+export TOP_PORT_SKEW_LIMIT    = 47.059
+export TOP_PORT_CLOCK_RESERVE = 30
+export TOP_PORT_CLOCK_LEVELS  = 2
 
 # SRAM clock lead over the registers, in ps, toward the SRAM's 50 ps hold,
 # and the buffer that drives each SRAM's clock pin
@@ -102,6 +117,14 @@ export TOP_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_AS
 export TOP_SETUP_MARGIN = 20
 export TOP_HOLD_MARGIN  = 15
 export TOP_SLEW_MARGIN  = 40
+
+# Longest wire, in um, that repair leaves unbuffered after the tree. Run
+# P9's worst slew, 0.3199 ns at SS against 0.32 ns, was an INVx1 driving
+# dly_data[266] 76 um to tile T2's pin. Its slew read 0.225 ns on placement
+# parasitics, under the limit, and its wire 13.2 fF; routed, the wire took
+# 19.6 fF. A weak driver on a long wire follows the routed length, which
+# the estimate does not bound.
+export TOP_MAX_WIRE_LENGTH = 50
 
 # Hold buffers that repair may add, in percent of the cells
 export TOP_HOLD_BUFFER_PERCENT = 40
@@ -131,9 +154,8 @@ export TOP_ECO_ROUNDS        = 5
 export TOP_ECO_SETUP_RESERVE = 30
 export TOP_ECO_HOLD_RESERVE  = 15
 
-# Port registers later than the reserve after the reference register, in
-# ps, get SLVT tree buffers from the leaf up the given number of levels.
-# The limit is the specification's, 5% of the clock period.
-export TOP_ECO_PORT_SKEW_LIMIT   = 47.059
+# Port registers still later than the reserve after the reference register
+# once routed, in ps, get SLVT tree buffers from the leaf up the given
+# number of levels, as a last resort
 export TOP_ECO_PORT_SKEW_RESERVE = 30
 export TOP_ECO_PORT_SKEW_LEVELS  = 4
