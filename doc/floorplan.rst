@@ -142,19 +142,30 @@ slew.
 2.3 Clock tree
 --------------
 
-The clock enters at the middle of the south edge. The tree builder puts
-the tiles and the clock gates on one macro tree and the registers on a
-register tree, and delays the register tree's root by the tiles' own
-insertion (141 to 176 ps at SS, 88 to 111 ps at FF, from the tile's
-Liberty). The settings below differ from the builder's defaults. Each is
-there for the reason given.
+The clock enters at the centre of the north edge, beside rst_n and
+eq_valid. The tree builder puts the tiles and the clock gates on one macro
+tree and the registers on a register tree, and delays the register tree's
+root by the tiles' own insertion (141 to 176 ps at SS, 88 to 111 ps at FF,
+from the tile's Liberty). The settings below differ from the builder's
+defaults. Each is there for the reason given.
 
 ==============================  ==============================================
 Setting                         Reason
 ==============================  ==============================================
-Leaf clusters of at most 12     The default clusters (30 within 50 um) gave
-registers within 20 um          leaf nets of up to 120 ps, and registers from
-                                515 to 605 ps (5th to 95th percentile)
+Leaf clusters of at most 8      The default clusters (30 within 50 um) gave
+registers within 20 um,         leaf nets of up to 120 ps, and registers from
+buffers every 30 um along the   515 to 605 ps (5th to 95th percentile).
+tree's wires                    Clusters of 12 without the buffer distance
+                                left branch regions of 80 um at the die's
+                                corners, whose port registers read up to 63.5
+                                ps after the mean on run P9's placement
+Tree drivers beyond 30 um of    The builder puts each branch buffer at its
+their farthest load move to     branch point, which can lie at one end of a
+the centre of their loads       strip of leaves; run P9 had one buffer
+                                driving 20 leaves from 66 um away
+SLVT drivers, two levels up,    The specification holds port registers within
+for port registers over 30 ps   5% of the period of the mean; the SLVT twin
+after the mean                  shares the buffer's layout
 Tiles clustered in pairs        Groups of four over 215 um left the tile pins
 within 60 um                    100 ps apart
 Buffers may sit over a tile     The tiles and SRAMs leave only the channels
@@ -165,13 +176,43 @@ SRAM clock 80 ps ahead of its   The SRAM needs 50 ps of hold on its write
 nearest register leaf           inputs. Each SRAM has a buffer of its own
                                 beside its pin, fed from the first tree net
                                 upstream that gives the lead.
-Delay cells for hold            The eq_data inputs have 0 ps of minimum input
-                                delay against the mean register arrival, so
-                                every input register needs about 40 ps of
-                                delay at FF. HB4xp67 gives three times a small
-                                buffer's delay.
+Delay cells for hold            HB4xp67 gives three times a small buffer's
+                                delay for 1.4 times its area
 ==============================  ==============================================
 
-The study that chose these settings ran the builder on the placed top of run
-P4 without repair and read each register's arrival at SS; its figures are in
-runs/top_place.rst, section 10.
+The first study, which chose the clusters, the tile pairs and the SRAM
+lead, ran the builder on the placed top of run P4 without repair and read
+each register's arrival at SS; its figures are in runs/top_place.rst,
+section 10. The second, which chose the cluster size, buffer distance,
+driver reach and SLVT drivers, ran on run P9's placement and is in section
+16 of the same record.
+
+2.4 Hold cells
+--------------
+
+Run P9 placed 31,993 cells against 21,895 at synthesis, and 4,589 of them
+are HB delay cells added by hold repair (P9's final netlist, read by
+following each delay cell's chain to its source and its load). The table
+below lists where they sit.
+
+===========================================  ========  ====================
+Chain                                        Cells     Load
+===========================================  ========  ====================
+From the eq_data and eq_valid inputs          1,591     input registers' D
+From a top register's output                  2,622     1,817 on scan inputs
+                                                        (SI), the rest on D
+                                                        pins and gate inputs
+From a tile's output                          282       top registers
+From the scan inputs                          88        retiming registers
+Other                                         6
+===========================================  ========  ====================
+
+The eq_data inputs have 0 ps of minimum input delay against the mean
+register arrival (constraints/tucana_mic_func.sdc), so the data
+reaches each input register as soon as the clock's mean edge, and every
+input register later than the mean needs its own delay. The 768 inputs
+took two delay cells each on average. The scan inputs behind a register
+hold in shift mode, where QN drives the next register's SI directly and
+the two registers may hang on leaves some tens of picoseconds apart.
+Reducing the delay cells is area and power work that this layout leaves
+open.

@@ -492,3 +492,96 @@ scan shift through all 40 chains, SLVT 6.24% of 31,993 cells, channels
 6.97 um, the tile feed 0.167%, and flat timing (func SS setup +17.9 ps,
 func FF hold +2.27 ps on register paths).
 
+
+16 Tree study on run P9's placement
+===================================
+
+Run P9's late port registers hang on the bottom level of the register
+tree. The builder puts each branch buffer at its branch point, and where
+the tiles leave a region's registers only in the strips and channels, that
+point lies far from the loads. On run P9's placement after the tree, with
+clock wires on M5, the registers that read more than 40 ps from the mean
+hung on four such buffers. The table below lists them.
+
+=============================  =========  ====================  ==========
+Branch buffer, location (um)   Leaves     Leaves' box (um)      Registers
+=============================  =========  ====================  ==========
+clkbuf_5_0_0, (97, 32)         10         x 17 to 98, y 3 to 33  104
+clkbuf_5_21_0, (505, 11)       11         x 506 to 591, y 4 to   88
+                                          25
+clkbuf_5_22_0, (442, 40)       8          x 438 to 480, y 3 to   66
+                                          116
+clkbuf_5_10_0, (83, 111)       20         x 18 to 94, y 108 to   12
+                                          117
+=============================  =========  ====================  ==========
+
+Each variant below ran the builder and detailed placement on run P9's
+placed database (5_place.odb) with the SRAM clock pins off the tree, as the
+tree stage does, and read every top register's clock arrival at SS on
+placement parasitics. The port registers are the 1,666 that capture an
+eq_data or eq_valid input or launch a fec output. The table below gives the
+worst port register against the mean of all registers.
+
+=====================================================  ==========  =========
+Variant                                                Worst (ps)  Beyond
+                                                                   47.1 ps
+=====================================================  ==========  =========
+Run P9's settings, leaf clusters of 12                 63.5        170
+Clusters of 12, buffers every 40 um                    58.3        108
+Clusters of 12, buffers every 20 um (mean 110 ps       47.1        3
+later)
+Clusters of 6                                          60.6        52
+Clusters of 8, buffers every 40 um                     57.4        29
+Clusters of 12, each far group split to a copy of its  51.1        46
+driver
+Clusters of 8, buffers every 30 um, drivers beyond 35  46.8        0
+um moved to their loads' centre
+Same, drivers beyond 30 um moved                       41.5        0
+Same at 35 um, SLVT drivers two levels up for port     34.1        0
+registers over 30 ps
+=====================================================  ==========  =========
+
+Splitting a long branch net to copies of its driver moved the long wire up
+one level without making the far group earlier. Moving the driver to its
+loads' centre halves the longest leaf wire. Commit 20fbeaf takes clusters
+of 8 within 20 um, buffers every 30 um, a driver reach of 30 um and SLVT
+drivers two levels up from each port register later than 30 ps. The tree
+stage of that commit on run P9's placement (4 threads) moved 66 drivers and
+read the worst port register at 31.5 ps, and at 29.1 ps after 5 SLVT
+swaps. The register tree has 705 buffers in place of 445.
+
+17 Run P9's thin margins
+========================
+
+Run P9's sign-off read two margins under a picosecond or a few. Each is
+read here at its cause.
+
+The worst slew, 0.3199 ns at SS against 0.32 ns, is at _20172_/Y, an
+INVx1 (RVT) after the scan flop u_delay.dly_data[266] that drives the
+delayed bus bit dly_data[266] from (212.9, 47.7) um to tile T2's pin
+dly_data[74] at (201.4, 112.3) um, 76 um away. On placement parasitics the
+net has 13.2 fF of wire and 0.225 ns of slew. A global route of run P9's
+tree database (3 threads, the flow's layer adjustments) gives it 11.9 fF
+and 0.199 ns; once routed and extracted it has 19.6 fF and 0.320 ns, 1.61
+times the global-route slew. Repair at global route aims 40% under the
+limit, 0.192 ns, so a net just under that target on global route reaches
+the limit once routed when its wire grows by that much; the INVx1 follows
+its wire, and the detailed router took this one on lower layers. Run P6's
+worst ratio had been 1.45. From commit 20fbeaf's successor, repair at
+global route aims 50% under the limit, which holds a ratio of up to 2.0. A
+maximum wire length of 50 um in repair after the tree was tried first on
+run P9's tree database and rejected: it found 3,928 long wires and added
+5,101 buffers, and setup went from -0.8 to -23.2 ps on placement
+parasitics.
+
+The worst hold, +2.3 ps at FF, is the path from the estimator's
+u_kalman.est_value_q[9] to u_broadcast.relay_value_q[9]. The launching
+register sits behind the estimator's clock gate, which the builder hangs
+on the macro tree with the tiles, so its clock arrives at 224 ps while the
+capturing register's arrives at 291 ps on the register tree. Hold repair
+put an HB4 delay cell on the path with 15 ps of margin on global-route
+parasitics; extraction read 12.7 ps less. It is a top path, not inside a
+tile. Flat timing of the same layout, with every tile copy and its
+parasitics, read +2.27 ps at FF in func on register paths, the same top
+path, so the tiles' own paths inside the flat design read no less than
+that. The tile alone holds +6.5 ps (run T6).

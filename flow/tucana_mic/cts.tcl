@@ -247,7 +247,7 @@ report_clock_latency -digits 1 > $reports/6_cts_latency.txt
 # input delay would read as a crossing into every clk register.
 
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 

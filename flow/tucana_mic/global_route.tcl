@@ -34,8 +34,7 @@ global_route -resistance_aware -congestion_iterations 50 \
 
 # Repair on global-route parasitics, each mode as written
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN) \
-  -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 

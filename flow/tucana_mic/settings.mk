@@ -110,21 +110,14 @@ export TOP_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_AS
 # Margins of repair on global-route parasitics. Extraction after routing
 # read setup 10.7 ps worse and hold at the estimator's scan inputs 2.8 ps
 # worse than these margins of 10 ps left in run P6. Slew and capacitance
-# are repaired to within 40% of their limits. Extraction read up to 1.45
-# times the global-route slew on long nets: 144 pins of run P6 were up to
-# 0.11 ns over the 0.32 ns limit, and at a margin of 20% run P8's
-# _20241_/Y read 0.263 ns on global route and 0.381 ns once extracted.
+# are repaired to within 50% of their limits. Extraction read up to 1.45
+# times the global-route slew on long nets of run P6, and 1.61 times on run
+# P9's worst, an INVx1 driving dly_data[266] 76 um to tile T2 (0.199 ns on
+# global route, 0.3199 ns extracted, its wire from 11.9 to 19.6 fF), which
+# a margin of 40% leaves at the limit.
 export TOP_SETUP_MARGIN = 20
 export TOP_HOLD_MARGIN  = 15
-export TOP_SLEW_MARGIN  = 40
-
-# Longest wire, in um, that repair leaves unbuffered after the tree. Run
-# P9's worst slew, 0.3199 ns at SS against 0.32 ns, was an INVx1 driving
-# dly_data[266] 76 um to tile T2's pin. Its slew read 0.225 ns on placement
-# parasitics, under the limit, and its wire 13.2 fF; routed, the wire took
-# 19.6 fF. A weak driver on a long wire follows the routed length, which
-# the estimate does not bound.
-export TOP_MAX_WIRE_LENGTH = 50
+export TOP_SLEW_MARGIN  = 50
 
 # Hold buffers that repair may add, in percent of the cells
 export TOP_HOLD_BUFFER_PERCENT = 40
