@@ -107,11 +107,147 @@ checks-top: top-views-final signoff-top
 # ============================================================================
 # Hand-off views
 # ============================================================================
-HANDOFF = build/handoff
+# Each level's views for chip integration under $(HANDOFF)/NAME: GDS, the
+# abstract and the Liberty of each corner from the flow's views stage, the
+# netlist and the SPEF of each corner that its sign-off run timed (ASAP7 has
+# one extraction rule set, so the three SPEF are alike), the SDC of each
+# mode and corner from scripts/handoff_sdc.tcl, and the tile's slice
+# placement. The sign-off runs must have passed on these layouts. The check
+# reads every view back, fails on any warning, and compares each SDC with
+# the constraints and port slacks that the project SDC gives, which the
+# SDC sessions record in $(HANDOFF)/check.
+HANDOFF         ?= build/handoff
+HANDOFF_WORK     = $(HANDOFF)/check
+HANDOFF_CPUS    ?= 0-6
+HANDOFF_MODES    = func shift
+HANDOFF_CORNERS  = slow typical fast
+HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) nice openroad -exit -no_init -no_splash -threads 2
+HANDOFF_STA      = taskset -c $(HANDOFF_CPUS) nice sta -no_splash -threads 2 -exit
+HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-handoff: tile-views top-views-final
-	mkdir -p $(HANDOFF)/mic_tile $(HANDOFF)/tucana_mic
-	cp $(TILE_FINAL).gds $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_VIEWS_OUT) $(HANDOFF)/mic_tile/
-	cp constraints/mic_tile_func.sdc constraints/mic_tile_shift.sdc $(TILE_FLOW)/ports.tcl $(HANDOFF)/mic_tile/
-	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_VIEWS_OUT) $(HANDOFF)/tucana_mic/
-	cp constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc $(HANDOFF)/tucana_mic/
+# Sign-off's corner names, and the tile's Liberty, by corner
+HANDOFF_SIGNOFF_slow    = SS
+HANDOFF_SIGNOFF_typical = TT
+HANDOFF_SIGNOFF_fast    = FF
+HANDOFF_TILE_LIB_slow    = $(TILE_LIB_SLOW)
+HANDOFF_TILE_LIB_typical = $(TILE_LIB_TYPICAL)
+HANDOFF_TILE_LIB_fast    = $(TILE_LIB_FAST)
+
+# The kit has no SRAM layout, so the SRAM's cell is empty in the top's GDS
+HANDOFF_EMPTY_CELLS = $(SRAM_NAME)
+
+TILE_HANDOFF = $(HANDOFF)/mic_tile
+TOP_HANDOFF  = $(HANDOFF)/tucana_mic
+TILE_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(TILE_HANDOFF)/mic_tile_$(mode)_$(corner).sdc))
+TOP_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(TOP_HANDOFF)/tucana_mic_$(mode)_$(corner).sdc))
+HANDOFF_SDC_SCRIPT = scripts/handoff_sdc.tcl flow/common/read_liberty.tcl
+
+.PHONY: handoff handoff-tile handoff-top handoff-check handoff-check-tile handoff-check-top
+
+handoff: handoff-tile handoff-top
+	$(MAKE) --no-print-directory handoff-check
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+handoff-tile: tile-views $(TILE_HANDOFF_SDC)
+	mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_FINAL).gds $(TILE_HANDOFF)/mic_tile.gds
+	cp $(TILE_VIEWS_OUT) $(TILE_HANDOFF)/
+	cp $(TILE_SIGNOFF)/layout/final.v $(TILE_HANDOFF)/mic_tile.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(TILE_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef \
+	  $(TILE_HANDOFF)/mic_tile_$(corner).spef &&) true
+	cp $(TILE_FLOW)/mic_tile_slices.tcl $(TILE_FLOW)/slice_map.tsv $(TILE_HANDOFF)/
+
+handoff-top: top-views-final $(TOP_HANDOFF_SDC)
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_FINAL).gds $(TOP_HANDOFF)/tucana_mic.gds
+	cp $(TOP_VIEWS_OUT) $(TOP_HANDOFF)/
+	cp $(TOP_SIGNOFF)/layout/final.v $(TOP_HANDOFF)/tucana_mic.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(TOP_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef \
+	  $(TOP_HANDOFF)/tucana_mic_$(corner).spef &&) true
+
+# One SDC a session, from the sign-off run's database and parasitics; its
+# records of the constraints and port slacks go to the check
+HANDOFF_MODE_OF   = $(word 1,$(subst _, ,$*))
+HANDOFF_CORNER_OF = $(word 2,$(subst _, ,$*))
+HANDOFF_SDC_ENV = HANDOFF_MODE=$(HANDOFF_MODE_OF) HANDOFF_CORNER=$(HANDOFF_CORNER_OF) \
+  HANDOFF_DB=$(HANDOFF_SIGNOFF_DIR)/layout/final.odb \
+  HANDOFF_SPEF=$(HANDOFF_SIGNOFF_DIR)/parasitics/$(HANDOFF_SIGNOFF_$(HANDOFF_CORNER_OF)).spef \
+  HANDOFF_OUT=$@ HANDOFF_EXPECT=$(HANDOFF_WORK)/$(basename $(@F)).expect \
+  HANDOFF_SLACKS=$(HANDOFF_WORK)/$(basename $(@F)).slacks
+HANDOFF_SDC_LOG = > $(HANDOFF_WORK)/$(basename $(@F)).log 2>&1 \
+  || { tail -5 $(HANDOFF_WORK)/$(basename $(@F)).log; exit 1; }
+
+$(TILE_HANDOFF)/mic_tile_%.sdc: HANDOFF_SIGNOFF_DIR = $(TILE_SIGNOFF)
+$(TILE_HANDOFF)/mic_tile_%.sdc: $(HANDOFF_SDC_SCRIPT) $(TILE_CONSTRAINTS) \
+    $(TILE_SIGNOFF)/layout/final.odb $(TILE_SIGNOFF)/report.json
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(HANDOFF_SDC_ENV) HANDOFF_TOP=mic_tile HANDOFF_SDC=constraints/mic_tile_$(HANDOFF_MODE_OF).sdc \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl $(HANDOFF_SDC_LOG)
+	tail -1 $(HANDOFF_WORK)/$(basename $(@F)).log
+
+$(TOP_HANDOFF)/tucana_mic_%.sdc: HANDOFF_SIGNOFF_DIR = $(TOP_SIGNOFF)
+$(TOP_HANDOFF)/tucana_mic_%.sdc: $(HANDOFF_SDC_SCRIPT) constraints/tucana_mic_func.sdc \
+    constraints/tucana_mic_shift.sdc $(TOP_SIGNOFF)/layout/final.odb $(TOP_SIGNOFF)/report.json
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(HANDOFF_SDC_ENV) HANDOFF_TOP=tucana_mic HANDOFF_SDC=constraints/tucana_mic_$(HANDOFF_MODE_OF).sdc \
+	  HANDOFF_LIBERTY="$(HANDOFF_TILE_LIB_$(HANDOFF_CORNER_OF)) $(SRAM_LIB)" \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl $(HANDOFF_SDC_LOG)
+	tail -1 $(HANDOFF_WORK)/$(basename $(@F)).log
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+# Every part runs and logs to $(HANDOFF_WORK), and the target fails at the
+# end if any part failed. HANDOFF can name a copy of the hand-off with its
+# check folder, to see the check fail on a changed view.
+HANDOFF_CHECK_RUN = log=$(HANDOFF_WORK)/$$name.log; \
+  eval "$$command" > $$log 2>&1 || failed="$$failed $$name"; \
+  grep -E '^(FAIL|Hand-off check)' $$log || echo "$$name: no summary, see $$log"
+
+handoff-check: handoff-check-tile handoff-check-top
+
+handoff-check-tile:
+	@mkdir -p $(HANDOFF_WORK); failed=""; \
+	name=mic_tile_files command="taskset -c $(HANDOFF_CPUS) nice $(PYTHON_EXE) scripts/handoff_files.py \
+	  --top mic_tile --gds $(TILE_HANDOFF)/mic_tile.gds --lef $(TILE_HANDOFF)/mic_tile.lef \
+	  --report $(TILE_SIGNOFF)/report.json --input $(TILE_FINAL).gds=$(TILE_HANDOFF)/mic_tile.gds \
+	  $(TILE_FINAL).odb=$(TILE_FINAL).odb"; $(HANDOFF_CHECK_RUN); \
+	name=mic_tile_views command="HANDOFF_CHECK_PART=views HANDOFF_CHECK_TOP=mic_tile \
+	  HANDOFF_CHECK_DIR=$(TILE_HANDOFF) HANDOFF_CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_check.tcl"; $(HANDOFF_CHECK_RUN); \
+	slices=$(TILE_HANDOFF)/slice_map.tsv; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=mic_tile_$${mode}_$$corner command="HANDOFF_CHECK_PART=timing HANDOFF_CHECK_TOP=mic_tile \
+	    HANDOFF_CHECK_DIR=$(TILE_HANDOFF) HANDOFF_CHECK_MODE=$$mode HANDOFF_CHECK_CORNER=$$corner \
+	    HANDOFF_CHECK_SLICE_MAP=$$slices \
+	    HANDOFF_CHECK_EXPECT=$(HANDOFF_WORK)/$$name.expect HANDOFF_CHECK_SLACKS=$(HANDOFF_WORK)/$$name.slacks \
+	    $(HANDOFF_STA) scripts/handoff_check.tcl"; $(HANDOFF_CHECK_RUN); slices=""; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "Hand-off check of mic_tile FAILED:$$failed"; exit 1; fi; \
+	echo "Hand-off check of mic_tile passed"
+
+handoff-check-top:
+	@mkdir -p $(HANDOFF_WORK); failed=""; \
+	name=tucana_mic_files command="taskset -c $(HANDOFF_CPUS) nice $(PYTHON_EXE) scripts/handoff_files.py \
+	  --top tucana_mic --gds $(TOP_HANDOFF)/tucana_mic.gds --lef $(TOP_HANDOFF)/tucana_mic.lef \
+	  --empty $(HANDOFF_EMPTY_CELLS) --report $(TOP_SIGNOFF)/report.json \
+	  --input $(TOP_FINAL).gds=$(TOP_HANDOFF)/tucana_mic.gds $(TOP_FINAL).odb=$(TOP_FINAL).odb \
+	  $(TILE_FINAL).gds=$(TILE_HANDOFF)/mic_tile.gds $(TILE_LEF)=$(TILE_HANDOFF)/mic_tile.lef \
+	  $(TILE_LIB_SLOW)=$(TILE_HANDOFF)/mic_tile_slow.lib $(TILE_LIB_TYPICAL)=$(TILE_HANDOFF)/mic_tile_typical.lib \
+	  $(TILE_LIB_FAST)=$(TILE_HANDOFF)/mic_tile_fast.lib"; $(HANDOFF_CHECK_RUN); \
+	name=tucana_mic_views command="HANDOFF_CHECK_PART=views HANDOFF_CHECK_TOP=tucana_mic \
+	  HANDOFF_CHECK_DIR=$(TOP_HANDOFF) HANDOFF_CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_check.tcl"; $(HANDOFF_CHECK_RUN); \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=tucana_mic_$${mode}_$$corner command="HANDOFF_CHECK_PART=timing HANDOFF_CHECK_TOP=tucana_mic \
+	    HANDOFF_CHECK_DIR=$(TOP_HANDOFF) HANDOFF_CHECK_MODE=$$mode HANDOFF_CHECK_CORNER=$$corner \
+	    HANDOFF_CHECK_LIBERTY='$(TILE_HANDOFF)/mic_tile_$$corner.lib $(SRAM_LIB)' \
+	    HANDOFF_CHECK_EXPECT=$(HANDOFF_WORK)/$$name.expect HANDOFF_CHECK_SLACKS=$(HANDOFF_WORK)/$$name.slacks \
+	    $(HANDOFF_STA) scripts/handoff_check.tcl"; $(HANDOFF_CHECK_RUN); \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "Hand-off check of tucana_mic FAILED:$$failed"; exit 1; fi; \
+	echo "Hand-off check of tucana_mic passed"
