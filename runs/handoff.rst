@@ -1,0 +1,139 @@
+.. ===========================================================================
+.. handoff.rst  Hand-off views of top run P9 and tile run T6, and their check
+.. ===========================================================================
+
+===================================================
+Hand-off views of run P9 and tile run T6
+===================================================
+
+1 Run
+=====
+
+``make -j2 handoff TOP_CPUS=0-6`` ran at commit e15eaff on copies of the
+release build of top run P9 with the ECO of b76abbc and of tile run T6
+(8d8e908), with their sign-off runs' layout, parasitics and report, all
+placed under build/ of the work tree. The stage runner found every flow
+stage of both levels up to date, so only the hand-off ran, in 6 min 47 s
+with two sessions of two threads at a time on CPUs 0 to 6. The copies sit
+at the default paths because the top's stage keys hash the tile views' path
+names, and a TILE_BUILD elsewhere would make the top's synthesis and every
+later stage run again. TOP_CPUS=0-6 keeps the stage runner's key checks off the
+CPUs of the layout run.
+
+2 Views
+=======
+
+Each level's folder under build/handoff/ holds the files below.
+
+==============================  =============================================
+File                            Source
+==============================  =============================================
+NAME.gds                        the flow's merged GDS (6_final.gds)
+NAME.lef                        the views stage, written with the slow corner
+NAME_slow/typical/fast.lib      the views stage, one corner a session
+NAME.v                          the sign-off run's layout/final.v, the
+                                netlist that it timed
+NAME_slow/typical/fast.spef     the sign-off run's parasitics/SS, TT and
+                                FF.spef, copied, not extracted again
+NAME_func/shift_CORNER.sdc      scripts/handoff_sdc.tcl, six for each level
+mic_tile_slices.tcl,            flow/mic_tile, the tile only; the top has no
+slice_map.tsv                   slice placement
+==============================  =============================================
+
+ASAP7 has one extraction rule set, so the three SPEF files of each sign-off
+run are byte for byte alike (MD5 9981953... for the tile, 9e33c37... for
+the top). Each SDC is flat: no variable, loop, sourced file or procedure of
+the sign-off helper. A port delay against the helper's reference register
+is written as a number against the clock source, the budget plus (inputs)
+or less (outputs) that register's clock arrival at the SDC's corner, late
+for -max and early for -min, as OpenSTA times a reference pin. The header
+of each SDC names the register and both arrivals, and a comment above each
+delay gives its budget. The tile's raw and delayed samples at slow in func,
+for instance, have a budget of 150 ps after u_window.bus_hold_sum_q[42]
+reached at 164.518 ps early and 193.626 ps late, written as -max 343.626.
+
+3 Check
+=======
+
+scripts/handoff_files.py read each GDS with KLayout and matched it, and
+the tile's abstract and Liberty, with the SHA-256 that the sign-off
+reports list. scripts/handoff_check.tcl read each abstract in OpenROAD with
+the kit's technology LEF and each Liberty, then, in one OpenSTA session for
+each mode and corner, linked the netlist against the kit's Liberty of the
+three flavours (the top also against the tile's Liberty of that corner and
+the SRAM's), read the SPEF and the SDC, and compared write_sdc of the
+result and every port's setup and hold slack with what the project SDC gave
+in the SDC session. The log's summary lines, in the order the two levels
+ran side by side::
+
+  Hand-off check mic_tile files: 5 passed, 0 failed
+  FAIL supplies_slow: VDD, VSS are supply pins in the abstract and signal pins in the slow Liberty
+  FAIL supplies_typical: VDD, VSS are supply pins in the abstract and signal pins in the typical Liberty
+  FAIL supplies_fast: VDD, VSS are supply pins in the abstract and signal pins in the fast Liberty
+  Hand-off check mic_tile views: 4 passed, 3 failed
+  Hand-off check tucana_mic files: 10 passed, 0 failed
+  (the same three supplies lines for tucana_mic)
+  Hand-off check tucana_mic views: 4 passed, 3 failed
+  Hand-off check mic_tile timing func slow: 8 passed, 0 failed
+  Hand-off check tucana_mic timing func slow: 7 passed, 0 failed
+  (mic_tile and tucana_mic, func and shift at every corner: 7 passed, 0 failed)
+  Hand-off check of mic_tile FAILED: mic_tile_views
+  Hand-off check of tucana_mic FAILED: tucana_mic_views
+
+Everything loaded without a warning. The abstracts read as BLOCK macros of
+47.466 x 105.84 um with 458 signal pins and 594 x 118.8 um with 1,832, and
+each GDS has that extent and one top cell; the top's SRAM cell is empty, as
+the kit has no SRAM layout. The netlists linked (21,510 and 32,007
+instances) with the abstract's pins as ports, and the tile's slice map
+named 496 registers, each one instance. Every loaded driver of each SPEF
+is annotated; the top has 201 drivers without a load and so without
+parasitics (pwdata[31:12], paddr[1:0], out_valid of tiles 1 to 7, 172
+inner nets). Each SDC read with every object found, gave the same
+constraints as the project SDC (1,380 lines for the tile, 5,512 for the top)
+and the same slack at every port to within 0.0024 ps.
+
+The one failure is that the views stage's Liberty gives VDD and VSS as
+plain input pins, while the abstract has them as supply pins and the
+netlists have no such ports. The check counts this against every Liberty, so ``make
+handoff`` ends in error until the views stage writes them as supplies.
+
+4 Against the sign-off figures
+==============================
+
+In func the SDC sessions gave the sign-off runs' worst setup and hold at
+every corner (tile +25.353 and +14.288 ps at SS, top +17.9 and +23.346 ps).
+In shift they did not: the top's worst setup at SS was +476.973 ps against
+sign-off's +300.104 ps, and the reference registers in shift differ from
+those of func, by up to 12.6 ps of arrival (pclk at SS). The sign-off run's
+folder holds its own copies of the kit's SEQ Liberty, in which the ICG
+cells' clock arcs have no ``when`` condition. Read with those copies, the
+top's shift SDC session at SS chose the func reference registers and gave
++300.104 ps. The hand-off SDCs of shift are therefore those of the kit's
+own Liberty, which integration also reads; they are not sign-off's numbers.
+
+5 Failing on bad input
+======================
+
+A copy of the tile's hand-off and check folders got three faults, and
+``make handoff-check-tile HANDOFF=COPY`` ran on it: raw_valid renamed
+raw_valit in one line of mic_tile_func_slow.sdc, the first net (``*D_NET
+*1``) taken out of mic_tile_fast.spef, and one output budget moved by 10 ps
+in mic_tile_shift_typical.sdc. The check failed each of them and passed
+the untouched sessions::
+
+  FAIL sdc: 1 warnings or errors, first: Warning 366: mic_tile_func_slow.sdc line 52, port 'raw_valit' not found.
+  FAIL spef: 1 loaded drivers unannotated, 0 partially, first: _36130_/Y
+  FAIL slacks: 3 slacks differ from the project SDC's, first: worst 6.487 against 6.409331424559261
+  FAIL constraints: 113 lines differ from the project SDC's, first: set_output_delay -32.863 ... against set_output_delay -42.863 ...
+  FAIL slacks: 113 slacks differ from the project SDC's, first: out_data[0] 9732.133 against 9722.132812
+  Hand-off check of mic_tile FAILED: mic_tile_views mic_tile_func_slow mic_tile_func_fast mic_tile_shift_typical mic_tile_shift_fast
+
+6 Open items
+============
+
+- VDD and VSS as signal pins of both levels' Liberty, above.
+- Shift SDC numbers from the kit's ICG Liberty, not sign-off's, above.
+- mic_tile_slices.tcl opens flow/mic_tile/slice_map.tsv from the working
+  directory, so outside the repository it needs that path or an edit.
+- The netlist with supply connections (the sign-off run's final.pg.v) is
+  not handed off.
