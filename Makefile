@@ -178,6 +178,11 @@ checks-top-flat: signoff-top-status
 # reads every view back, fails on any warning, and compares each SDC with
 # the constraints and port slacks that the project SDC gives, which the
 # SDC sessions record in $(HANDOFF)/check.
+#
+# Two views are generated copies. scripts/handoff_liberty.py gives each
+# Liberty VDD and VSS as supply pins, which the views stage writes as plain
+# inputs, and scripts/handoff_slices.py makes the slice placement script
+# open the slice map beside itself rather than in the repository.
 HANDOFF         ?= build/handoff
 HANDOFF_WORK     = $(HANDOFF)/check
 HANDOFF_CPUS    ?= 0-6
@@ -205,6 +210,11 @@ TILE_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 TOP_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(TOP_HANDOFF)/tucana_mic_$(mode)_$(corner).sdc))
 HANDOFF_SDC_SCRIPT = scripts/handoff_sdc.tcl flow/common/read_liberty.tcl
+HANDOFF_PYTHON     = taskset -c $(HANDOFF_CPUS) nice $(PYTHON_EXE)
+
+# Liberty with supply pins, from each Liberty of a views stage's outputs
+HANDOFF_LIBERTY_COPIES = $(foreach lib,$(filter %.lib,$(1)),\
+  $(HANDOFF_PYTHON) scripts/handoff_liberty.py $(lib) $(2)/$(notdir $(lib)) &&) true
 
 .PHONY: handoff handoff-tile handoff-top handoff-check handoff-check-tile handoff-check-top
 
@@ -217,16 +227,19 @@ handoff: handoff-tile handoff-top
 handoff-tile: tile-views $(TILE_HANDOFF_SDC)
 	mkdir -p $(TILE_HANDOFF)
 	cp $(TILE_FINAL).gds $(TILE_HANDOFF)/mic_tile.gds
-	cp $(TILE_VIEWS_OUT) $(TILE_HANDOFF)/
+	cp $(filter %.lef,$(TILE_VIEWS_OUT)) $(TILE_HANDOFF)/
+	$(call HANDOFF_LIBERTY_COPIES,$(TILE_VIEWS_OUT),$(TILE_HANDOFF))
 	cp $(TILE_SIGNOFF)/layout/final.v $(TILE_HANDOFF)/mic_tile.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(TILE_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef \
 	  $(TILE_HANDOFF)/mic_tile_$(corner).spef &&) true
-	cp $(TILE_FLOW)/mic_tile_slices.tcl $(TILE_FLOW)/slice_map.tsv $(TILE_HANDOFF)/
+	$(HANDOFF_PYTHON) scripts/handoff_slices.py $(TILE_FLOW)/mic_tile_slices.tcl $(TILE_HANDOFF)/mic_tile_slices.tcl
+	cp $(TILE_FLOW)/slice_map.tsv $(TILE_HANDOFF)/
 
 handoff-top: top-views-final $(TOP_HANDOFF_SDC)
 	mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_FINAL).gds $(TOP_HANDOFF)/tucana_mic.gds
-	cp $(TOP_VIEWS_OUT) $(TOP_HANDOFF)/
+	cp $(filter %.lef,$(TOP_VIEWS_OUT)) $(TOP_HANDOFF)/
+	$(call HANDOFF_LIBERTY_COPIES,$(TOP_VIEWS_OUT),$(TOP_HANDOFF))
 	cp $(TOP_SIGNOFF)/layout/final.v $(TOP_HANDOFF)/tucana_mic.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(TOP_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_$(corner)).spef \
 	  $(TOP_HANDOFF)/tucana_mic_$(corner).spef &&) true
@@ -265,7 +278,10 @@ $(TOP_HANDOFF)/tucana_mic_%.sdc: $(HANDOFF_SDC_SCRIPT) constraints/tucana_mic_fu
 # ----------------------------------------------------------------------------
 # Every part runs and logs to $(HANDOFF_WORK), and the target fails at the
 # end if any part failed. HANDOFF can name a copy of the hand-off with its
-# check folder, to see the check fail on a changed view.
+# check folder, to see the check fail on a changed view. Each generated
+# Liberty must be what its source gives, and for the top the tile's sources
+# are the Liberty that the top's sign-off read; each source's SHA-256 stands
+# in the files check.
 HANDOFF_CHECK_RUN = log=$(HANDOFF_WORK)/$$name.log; \
   eval "$$command" > $$log 2>&1 || failed="$$failed $$name"; \
   grep -E '^(FAIL|Hand-off check)' $$log || echo "$$name: no summary, see $$log"
@@ -274,10 +290,14 @@ handoff-check: handoff-check-tile handoff-check-top
 
 handoff-check-tile:
 	@mkdir -p $(HANDOFF_WORK); failed=""; \
-	name=mic_tile_files command="taskset -c $(HANDOFF_CPUS) nice $(PYTHON_EXE) scripts/handoff_files.py \
+	name=mic_tile_files command="$(HANDOFF_PYTHON) scripts/handoff_files.py \
 	  --top mic_tile --gds $(TILE_HANDOFF)/mic_tile.gds --lef $(TILE_HANDOFF)/mic_tile.lef \
 	  --report $(TILE_SIGNOFF)/report.json --input $(TILE_FINAL).gds=$(TILE_HANDOFF)/mic_tile.gds \
 	  $(TILE_FINAL).odb=$(TILE_FINAL).odb"; $(HANDOFF_CHECK_RUN); \
+	name=mic_tile_liberty command="$(HANDOFF_PYTHON) scripts/handoff_liberty.py --check --top mic_tile \
+	  $(foreach lib,$(filter %.lib,$(TILE_VIEWS_OUT)),$(lib)=$(TILE_HANDOFF)/$(notdir $(lib)))"; $(HANDOFF_CHECK_RUN); \
+	name=mic_tile_slices_script command="$(HANDOFF_PYTHON) scripts/handoff_slices.py --check \
+	  $(TILE_FLOW)/mic_tile_slices.tcl $(TILE_HANDOFF)/mic_tile_slices.tcl"; $(HANDOFF_CHECK_RUN); \
 	name=mic_tile_views command="HANDOFF_CHECK_PART=views HANDOFF_CHECK_TOP=mic_tile \
 	  HANDOFF_CHECK_DIR=$(TILE_HANDOFF) HANDOFF_CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_check.tcl"; $(HANDOFF_CHECK_RUN); \
@@ -294,13 +314,17 @@ handoff-check-tile:
 
 handoff-check-top:
 	@mkdir -p $(HANDOFF_WORK); failed=""; \
-	name=tucana_mic_files command="taskset -c $(HANDOFF_CPUS) nice $(PYTHON_EXE) scripts/handoff_files.py \
+	name=tucana_mic_files command="$(HANDOFF_PYTHON) scripts/handoff_files.py \
 	  --top tucana_mic --gds $(TOP_HANDOFF)/tucana_mic.gds --lef $(TOP_HANDOFF)/tucana_mic.lef \
 	  --empty $(HANDOFF_EMPTY_CELLS) --report $(TOP_SIGNOFF)/report.json \
 	  --input $(TOP_FINAL).gds=$(TOP_HANDOFF)/tucana_mic.gds $(TOP_FINAL).odb=$(TOP_FINAL).odb \
 	  $(TILE_FINAL).gds=$(TILE_HANDOFF)/mic_tile.gds $(TILE_LEF)=$(TILE_HANDOFF)/mic_tile.lef \
-	  $(TILE_LIB_SLOW)=$(TILE_HANDOFF)/mic_tile_slow.lib $(TILE_LIB_TYPICAL)=$(TILE_HANDOFF)/mic_tile_typical.lib \
-	  $(TILE_LIB_FAST)=$(TILE_HANDOFF)/mic_tile_fast.lib"; $(HANDOFF_CHECK_RUN); \
+	  $(TILE_LIB_SLOW)=$(TILE_LIB_SLOW) $(TILE_LIB_TYPICAL)=$(TILE_LIB_TYPICAL) \
+	  $(TILE_LIB_FAST)=$(TILE_LIB_FAST)"; $(HANDOFF_CHECK_RUN); \
+	name=tucana_mic_liberty command="$(HANDOFF_PYTHON) scripts/handoff_liberty.py --check --top tucana_mic \
+	  $(foreach lib,$(filter %.lib,$(TOP_VIEWS_OUT)),$(lib)=$(TOP_HANDOFF)/$(notdir $(lib))) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_LIB_$(corner))=$(TILE_HANDOFF)/mic_tile_$(corner).lib)"; \
+	$(HANDOFF_CHECK_RUN); \
 	name=tucana_mic_views command="HANDOFF_CHECK_PART=views HANDOFF_CHECK_TOP=tucana_mic \
 	  HANDOFF_CHECK_DIR=$(TOP_HANDOFF) HANDOFF_CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_check.tcl"; $(HANDOFF_CHECK_RUN); \

@@ -8,7 +8,8 @@
 #
 #   views   (OpenROAD) the abstract with the kit's technology LEF, and the
 #           Liberty of every corner, whose cell must have the abstract's
-#           signal pins and none of its supply pins
+#           signal pins, and its supply pins as supply pins of the same
+#           kind
 #   timing  (OpenSTA, one session for each corner and mode) the netlist
 #           linked against the kit's and the macros' Liberty, with the
 #           abstract's pins as its ports and, for the tile, the slice map's
@@ -126,6 +127,7 @@ proc check::views {} {
   set lef $dir/$top.lef
   set lef_pins {}
   set supplies {}
+  set supply_kind {}
   if {[file_of lef $lef] && [quiet lef { read_lef [env HANDOFF_CHECK_TECH_LEF]; read_lef $lef }]} {
     set master [[ord::get_db] findMaster $top]
     if {$master eq "NULL"} {
@@ -134,7 +136,11 @@ proc check::views {} {
       fail lef "$top is of class [$master getType], not BLOCK"
     } else {
       foreach term [$master getMTerms] {
-        if {[$term getSigType] in {POWER GROUND}} { lappend supplies [$term getName]; continue }
+        if {[$term getSigType] in {POWER GROUND}} {
+          lappend supplies [$term getName]
+          dict set supply_kind [$term getName] [string tolower [$term getSigType]]
+          continue
+        }
         lappend lef_pins [list [$term getName] [string tolower [$term getIoType]]]
       }
       set lef_pins [lsort $lef_pins]
@@ -155,11 +161,30 @@ proc check::views {} {
     if {![llength $lef_pins]} { fail $item "no abstract to compare with"; continue }
     set pins [liberty_pins $cell]
 
-    # Supplies of the abstract must not be timing pins of the Liberty
+    # Supplies of the abstract are supply pins of the Liberty, power or
+    # ground as in the abstract, and not timing pins
     set as_signals [lmap pin $pins { if {[lindex $pin 0] ni $supplies} continue; lindex $pin 0 }]
     if {[llength $as_signals]} {
       fail supplies_$corner "[join $as_signals {, }] are supply pins in the abstract and signal pins\
                              in the $corner Liberty"
+    } elseif {![llength $supplies]} {
+      fail supplies_$corner "the abstract has no supply pin"
+    } else {
+      set wrong {}
+      dict for {name kind} $supply_kind {
+        set port [$cell find_liberty_port $name]
+        if {$port eq "NULL"} {
+          lappend wrong "$name missing"
+        } elseif {![$port is_pwr_gnd] || [sta::liberty_port_direction $port] ne $kind} {
+          lappend wrong "$name [sta::liberty_port_direction $port], not $kind"
+        }
+      }
+      if {[llength $wrong]} {
+        fail supplies_$corner "[join $wrong {, }] in the $corner Liberty"
+      } else {
+        pass supplies_$corner "[join [lmap {name kind} $supply_kind { list $name $kind }] {, }]\
+                               as in the abstract"
+      }
     }
     set pins [lmap pin $pins { if {[lindex $pin 0] in $supplies} continue; set pin }]
     compare_pins $item $lef_pins "the abstract" $pins "the $corner Liberty"
