@@ -279,9 +279,9 @@ $(TOP_HANDOFF)/tucana_mic_%.sdc: $(HANDOFF_SDC_SCRIPT) constraints/tucana_mic_fu
 # Every part runs and logs to $(HANDOFF_WORK), and the target fails at the
 # end if any part failed. HANDOFF can name a copy of the hand-off with its
 # check folder, to see the check fail on a changed view. Each generated
-# Liberty must be what its source gives, and for the top the tile's sources
-# are the Liberty that the top's sign-off read; each source's SHA-256 stands
-# in the files check.
+# Liberty must be what its source gives. For the top the tile's sources are
+# the files that the top's sign-off read, which the top's files check
+# matches by SHA-256.
 HANDOFF_CHECK_RUN = log=$(HANDOFF_WORK)/$$name.log; \
   eval "$$command" > $$log 2>&1 || failed="$$failed $$name"; \
   grep -E '^(FAIL|Hand-off check)' $$log || echo "$$name: no summary, see $$log"

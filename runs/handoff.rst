@@ -20,6 +20,16 @@ names, and a TILE_BUILD elsewhere would make the top's synthesis and every
 later stage run again. TOP_CPUS=0-6 keeps the stage runner's key checks off the
 CPUs of the layout run.
 
+``make -j2 -o tile-views -o top-views-final handoff TOP_CPUS=0-6`` ran again
+at commit 64c76bf, with the generated Liberty and slice placement copies, on
+a second copy of the same build. flow/tucana_mic/cts.tcl, an input of the
+top's clock tree stage, changed after e15eaff, so the stage runner would
+run the top's stages again from the clock tree on; ``-o`` keeps make from
+running the views stages and so every stage before them. A first run of
+the same command wrote the twelve SDC files in 8 min 1 s. The run recorded
+in section 3, after changes to the scripts' messages only, found them up
+to date and took 3 min 8 s.
+
 2 Views
 =======
 
@@ -30,15 +40,30 @@ File                            Source
 ==============================  =============================================
 NAME.gds                        the flow's merged GDS (6_final.gds)
 NAME.lef                        the views stage, written with the slow corner
-NAME_slow/typical/fast.lib      the views stage, one corner a session
+NAME_slow/typical/fast.lib      scripts/handoff_liberty.py from the views
+                                stage's Liberty, one corner a session
 NAME.v                          the sign-off run's layout/final.v, the
                                 netlist that it timed
 NAME_slow/typical/fast.spef     the sign-off run's parasitics/SS, TT and
                                 FF.spef, copied, not extracted again
 NAME_func/shift_CORNER.sdc      scripts/handoff_sdc.tcl, six for each level
-mic_tile_slices.tcl,            flow/mic_tile, the tile only; the top has no
-slice_map.tsv                   slice placement
+mic_tile_slices.tcl             scripts/handoff_slices.py from
+                                flow/mic_tile, the tile only
+slice_map.tsv                   flow/mic_tile, the tile only; the top has no
+                                slice placement
 ==============================  =============================================
+
+The views stage writes VDD and VSS as input pins of zero capacitance
+without timing. The hand-off Liberty gives them as ``pg_pin`` groups of
+``pg_type`` primary_power and primary_ground, a ``voltage_map`` of the
+library's nominal voltage and 0 in the header, and every signal pin
+``related_power_pin`` VDD and ``related_ground_pin`` VSS, as the kit's cell
+Liberty does. A header comment names the generator, the source and its
+SHA-256; every other line is the source's. The generator stops with an
+error on any other form of source. The hand-off slice placement script
+differs from the flow's in one line, which opens slice_map.tsv beside
+itself through ``[info script]``, in the map's name in its comments, and in
+its generated-by line.
 
 ASAP7 has one extraction rule set, so the three SPEF files of each sign-off
 run are byte for byte alike (MD5 9981953... for the tile, 9e33c37... for
@@ -92,10 +117,48 @@ inner nets). Each SDC read with every object found, gave the same
 constraints as the project SDC (1,380 lines for the tile, 5,512 for the top)
 and the same slack at every port to within 0.0024 ps.
 
-The one failure is that the views stage's Liberty gives VDD and VSS as
+The one failure was that the views stage's Liberty gives VDD and VSS as
 plain input pins, while the abstract has them as supply pins and the
-netlists have no such ports. The check counts this against every Liberty, so ``make
-handoff`` ends in error until the views stage writes them as supplies.
+netlists have no such ports.
+
+The run at 64c76bf passed. The check now also proves each hand-off Liberty
+(the top's, and the tile's against the files the top's sign-off read) and
+the slice placement script from their sources, and requires each supply
+pin of the abstract to be a supply pin of the same kind in each Liberty.
+Its summary lines::
+
+  Hand-off check mic_tile files: 5 passed, 0 failed
+  Hand-off check mic_tile liberty: 6 passed, 0 failed
+  Hand-off check mic_tile_slices.tcl: 1 passed, 0 failed
+  Hand-off check mic_tile views: 7 passed, 0 failed
+  Hand-off check tucana_mic files: 10 passed, 0 failed
+  Hand-off check tucana_mic liberty: 12 passed, 0 failed
+  Hand-off check tucana_mic views: 7 passed, 0 failed
+  (mic_tile and tucana_mic timing, func and shift at every corner, as before)
+  Hand-off check of mic_tile passed
+  Hand-off check of tucana_mic passed
+
+Each views log reads ``PASS supplies_slow: VSS ground, VDD power as in the
+abstract`` and the same at typical and fast. The liberty items give 11,192
+lines of each tile Liberty and 43,353 of each top Liberty outside the
+supply groups as in the source, and 919 and 3,667 lines added (header,
+two voltage maps, two lines for each of 458 and 1,832 signal pins). The
+top's timing sessions read the generated tile Liberty and gave the port
+slacks of the SDC sessions, which read the flow's.
+
+Timing arcs unchanged. OpenSTA 3.1.0 read each of the six source and
+hand-off Liberty files without a warning and wrote each back with
+``sta::write_liberty``. Each pair of written files differs in 12 lines, the
+VDD and VSS groups, and has the same area (2964.051 and 37664.785) and
+number of timing groups (770 and 2,635 at slow).
+
+Slice placement outside the repository. On the tile's scan-stage database
+of run T6, the flow's script sourced from the repository root and the
+hand-off script sourced from a folder outside the repository (by a
+relative path, and by its full path from ``/``) each fixed 496 registers,
+and the three dumps of instance, location and orientation are the same
+file. The flow's script sourced from outside stops with ``couldn't open
+"flow/mic_tile/slice_map.tsv"``.
 
 4 Against the sign-off figures
 ==============================
@@ -128,12 +191,54 @@ the untouched sessions::
   FAIL slacks: 113 slacks differ from the project SDC's, first: out_data[0] 9732.133 against 9722.132812
   Hand-off check of mic_tile FAILED: mic_tile_views mic_tile_func_slow mic_tile_func_fast mic_tile_shift_typical mic_tile_shift_fast
 
+The generators stop with an error and write nothing on bad sources.
+scripts/handoff_liberty.py on the tile's slow Liberty with, in turn, the
+VDD pin taken out, a timing group added to it, its capacitance set to 0.5,
+``nom_voltage`` taken out, a second VSS pin, and on its own output::
+
+  cell has no pin VDD
+  line 451: pin VDD has more than direction and capacitance: timing() {
+  line 450: pin VDD has capacitance 0.5000
+  0 nom_voltage lines in the library header, not one
+  line 448: second pin VSS
+  generated by this script already
+
+scripts/handoff_slices.py on the flow's script with its map opened through
+a variable, with a second open, with a ``source flow/common/...`` line
+added, and with the open taken out::
+
+  line 37 opens $map_file, not a path in the repository
+  2 lines open a file by path, not one
+  line 11 still names a path in the repository: source flow/common/final_names.tcl
+  0 lines open a file by path, not one
+
+A second copy of the tile's hand-off got four faults, and
+``make handoff-check-tile HANDOFF=COPY`` failed each: one arc value of
+mic_tile_slow.lib moved from 343.20416 to 343.30416, VDD of
+mic_tile_typical.lib made primary_ground, the flow's own mic_tile_fast.lib
+in place of the generated one, and the flow's mic_tile_slices.tcl in place
+of the generated one::
+
+  FAIL generated_mic_tile_slow.lib: mic_tile_slow.lib is not what build/mic_tile/.../mic_tile_slow.lib gives
+  FAIL unchanged_mic_tile_slow.lib: 11192 lines outside the supply groups against the source's 11192, first differing: values("343.30416,...
+  FAIL generated_mic_tile_typical.lib: mic_tile_typical.lib is not what .../mic_tile_typical.lib gives
+  FAIL generated_mic_tile_fast.lib: mic_tile_fast.lib is not what .../mic_tile_fast.lib gives
+  FAIL unchanged_mic_tile_fast.lib: 11200 lines outside the supply groups against the source's 11192, first differing: pin("VSS") {, 0 lines added (919 expected)
+  FAIL generated: .../mic_tile/mic_tile_slices.tcl is not what flow/mic_tile/mic_tile_slices.tcl gives
+  FAIL supplies_typical: VDD ground, not power in the typical Liberty
+  FAIL supplies_fast: VDD, VSS are supply pins in the abstract and signal pins in the fast Liberty
+  Hand-off check of mic_tile FAILED: mic_tile_liberty mic_tile_slices_script mic_tile_views
+
+With the VSS group also taken out of mic_tile_slow.lib, the views check
+gave ``FAIL supplies_slow: VSS missing in the slow Liberty``; OpenSTA then
+also flagged the typical and fast Liberty for a port VSS that the slow one
+lacks, which failed their reading before their supply check.
+
 6 Open items
 ============
 
-- VDD and VSS as signal pins of both levels' Liberty, above.
 - Shift SDC numbers from the kit's ICG Liberty, not sign-off's, above.
-- mic_tile_slices.tcl opens flow/mic_tile/slice_map.tsv from the working
-  directory, so outside the repository it needs that path or an edit.
+- The views stage itself still writes VDD and VSS as input pins; the
+  hand-off copies mend that, and flow/*/views.tcl is unchanged.
 - The netlist with supply connections (the sign-off run's final.pg.v) is
   not handed off.
