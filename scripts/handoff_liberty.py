@@ -9,13 +9,12 @@
 # zero capacitance without timing. The copy gives them as pg_pin groups of
 # the library's nominal voltage and ground (voltage_map in the header), and
 # each signal pin their related_power_pin and related_ground_pin, as the
-# kit's cell Liberty does. Every other line stays as it was. Any other
-# form of the source is an error, not a copy: no library header or
-# nom_voltage, a cell count other than one, a supply pin missing, twice or
-# with more than direction and zero capacitance, or supply groups already
-# there.
+# kit's cell Liberty does. Every other line stays as it was. A source with
+# no library header or nom_voltage, a cell count other than one, a supply
+# pin missing, twice or with more than direction and zero capacitance, or
+# supply groups already there is an error, not a copy.
 #
-# --check writes nothing: each COPY must be what its SOURCE gives, and with
+# --check writes nothing. Each COPY must be what its SOURCE gives, and with
 # the lines this script adds taken out and the supply groups of both taken
 # out, the two must be line for line alike. Prints PASS or FAIL lines and a
 # summary, and exits 1 on any failure.

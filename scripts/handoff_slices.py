@@ -12,7 +12,7 @@
 # was. A source with no such open, or with more than one, or with any other
 # path into the repository, is an error, not a copy.
 #
-# --check writes nothing: COPY must be what SOURCE gives. Prints PASS or
+# --check writes nothing. COPY must be what SOURCE gives. Prints PASS or
 # FAIL lines and a summary, and exits 1 on any failure.
 
 import argparse
