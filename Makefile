@@ -99,6 +99,7 @@ checks-top: top-views-final signoff-top
 	for mode in func shift; do for corner in SS FF; do \
 	  FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
 	  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
+	  FLAT_TOP_REPORT=$(TOP_SIGNOFF)/report.json \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=build/checks/flat_$${mode}_$$corner.rpt \
 	    $(CHECK_STA) scripts/flat_timing.tcl > build/checks/flat_$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 build/checks/flat_$${mode}_$$corner.log; exit 1; }; \
