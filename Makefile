@@ -105,6 +105,22 @@ checks-top: top-views-final signoff-top
 	    || { tail -5 build/checks/flat_$${mode}_$$corner.log; exit 1; }; \
 	  tail -1 build/checks/flat_$${mode}_$$corner.log; done; done
 
+# Clock insertion delay at every register of the flat design, in each mode
+# at each corner; every run reports before a failure stops the target
+.PHONY: checks-clocks
+
+checks-clocks: signoff-top
+	mkdir -p build/checks
+	failed=0; for mode in func shift; do for corner in SS TT FF; do \
+	  log=build/checks/clock_arrival_$${mode}_$$corner.log; \
+	  if FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+	     FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
+	     FLAT_TOP_REPORT=$(TOP_SIGNOFF)/report.json FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	     ARRIVAL_REPORT=build/checks/clock_arrival_$${mode}_$$corner.rpt \
+	     ARRIVAL_LIST=build/checks/clock_arrival_$${mode}_$$corner.tsv \
+	     $(CHECK_STA) scripts/clock_arrival.tcl > $$log 2>&1; \
+	  then tail -1 $$log; else tail -3 $$log; failed=1; fi; done; done; exit $$failed
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
