@@ -68,7 +68,8 @@ TOP_FINAL_NETLIST  = $(TOP_ORFS_RESULTS)/6_final.v
 
 .PHONY: signoff signoff-runs signoff-tile signoff-top signoff-tile-status signoff-top-status \
   checks-tile checks-top checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices \
-  checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat handoff
+  checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat \
+  checks-clocks handoff
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -135,7 +136,8 @@ checks-tile-slices: tile-views
 # ----------------------------------------------------------------------------
 # The feed check takes the tile's power from the tile's sign-off run, and
 # flat timing reads both runs' netlists and parasitics.
-checks-top: checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat
+checks-top: checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat \
+  checks-clocks
 
 checks-top-scan: top-views-final tile-views
 	mkdir -p build/checks
@@ -156,32 +158,38 @@ checks-top-feed: top-views-final signoff-tile-status
 	  CHECK_TILE_MW=$$($(PYTHON_EXE) -c "import json; print(json.load(open('$(TILE_SIGNOFF)/report.json'))['figures']['power_mw'])") \
 	  $(CHECK_OPENROAD) scripts/check_ir.tcl
 
-checks-top-flat: signoff-top-status
-	mkdir -p build/checks
-	status=0; for mode in func shift; do for corner in SS FF; do \
-	  FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
-	  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
-	  FLAT_TOP_REPORT=$(TOP_SIGNOFF)/report.json \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=build/checks/flat_$${mode}_$$corner.rpt \
-	    $(CHECK_STA) scripts/flat_timing.tcl > build/checks/flat_$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 build/checks/flat_$${mode}_$$corner.log; status=1; }; \
-	  tail -1 build/checks/flat_$${mode}_$$corner.log; done; done; exit $$status
+# Flat timing and clock arrival read the top with every tile copy and both
+# sign-off runs' netlists and parasitics, one mode and corner a session;
+# each session is a target of its own, so that they may run side by side.
+FLAT_RUNS    = func_SS func_FF shift_SS shift_FF
+ARRIVAL_RUNS = func_SS func_TT func_FF shift_SS shift_TT shift_FF
+flat_mode    = $(word 1,$(subst _, ,$*))
+flat_corner  = $(word 2,$(subst _, ,$*))
+FLAT_INPUTS  = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+  FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(flat_corner).spef \
+  FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(flat_corner).spef \
+  FLAT_TOP_REPORT=$(TOP_SIGNOFF)/report.json FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode)
 
-# Clock insertion delay at every register of the flat design, in each mode
-# at each corner; every run reports before a failure stops the target
-.PHONY: checks-clocks
+checks-top-flat: $(addprefix checks-flat-,$(FLAT_RUNS))
 
-checks-clocks: signoff-top
+checks-flat-%: signoff-top-status
 	mkdir -p build/checks
-	failed=0; for mode in func shift; do for corner in SS TT FF; do \
-	  log=build/checks/clock_arrival_$${mode}_$$corner.log; \
-	  if FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
-	     FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
-	     FLAT_TOP_REPORT=$(TOP_SIGNOFF)/report.json FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	     ARRIVAL_REPORT=build/checks/clock_arrival_$${mode}_$$corner.rpt \
-	     ARRIVAL_LIST=build/checks/clock_arrival_$${mode}_$$corner.tsv \
-	     $(CHECK_STA) scripts/clock_arrival.tcl > $$log 2>&1; \
-	  then tail -1 $$log; else tail -3 $$log; failed=1; fi; done; done; exit $$failed
+	$(FLAT_INPUTS) FLAT_REPORT=build/checks/flat_$*.rpt \
+	  $(CHECK_STA) scripts/flat_timing.tcl > build/checks/flat_$*.log 2>&1 \
+	  || { tail -5 build/checks/flat_$*.log; exit 1; }
+	tail -1 build/checks/flat_$*.log
+
+# Clock insertion delay at every register of the flat design
+checks-clocks: $(addprefix checks-clock-,$(ARRIVAL_RUNS))
+
+checks-clock-%: signoff-top-status
+	mkdir -p build/checks
+	$(FLAT_INPUTS) ARRIVAL_REPORT=build/checks/clock_arrival_$*.rpt \
+	  ARRIVAL_LIST=build/checks/clock_arrival_$*.tsv \
+	  $(CHECK_STA) scripts/clock_arrival.tcl > build/checks/clock_arrival_$*.log 2>&1 \
+	  || { tail -3 build/checks/clock_arrival_$*.log; exit 1; }
+	tail -1 build/checks/clock_arrival_$*.log
 
 # ============================================================================
 # Hand-off views

@@ -91,6 +91,14 @@ no check and their arrivals none: ``make checks-clocks`` wrote all six
 reports and failed on the three shift runs. The top's sign-off reports for
 shift the same 5,673 clock pins and the same means as for func.
 
+The sign-off run reads its own copy of each sequential Liberty, in which
+the clock gates' clock arc has no 'when' condition (liberty/ under the top's
+sign-off run). The flat session (scripts/flat_design.tcl) now reads those
+copies in place of the kit's, as the sign-off does. On the same data the
+flat shift runs then reach every register and pass: setup +300.10 ps at SS
+(top to top, the top's sign-off's shift figure), hold +2.27 ps at FF, 53,183
+and 53,000 endpoints judged, none negative.
+
 4 Flat timing
 =============
 
@@ -135,4 +143,6 @@ flat_timing.tcl    top report without pclk's figures     SDC stops at at_mean_ar
                                                          FAIL
 clock_arrival.tcl  tile SPEF with 100 of its 21,822      170,112 unannotated loaded drivers,
                    nets                                  FAIL
+flat_timing.tcl    top report in a folder without the    no Liberty copies, FAIL before the
+                   sign-off run's Liberty copies         design
 =================  ====================================  =====================================

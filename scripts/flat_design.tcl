@@ -99,8 +99,34 @@ if {[info commands suppress_message] eq ""} {
     suppress_msg $id
   }
 }
+# The sign-off run reads its own copy of each sequential Liberty, whose
+# clock gates have no 'when' condition on their clock arc, so that a gate
+# held open by scan enable in shift still passes the clock. With the kit's
+# copy, shift left 1,142 top registers and 762 in each tile unclocked. The
+# copies lie under the top's sign-off run, at the kit's path.
+set ::flat::signoff_liberty [file join [file dirname $::env(FLAT_TOP_REPORT)] liberty]
+if {![file isdirectory $::flat::signoff_liberty]} {
+  verdict 0 "the top's sign-off run has no Liberty copies in $::flat::signoff_liberty"
+}
+set ::flat::liberty_copies 0
+rename read_liberty ::flat::read_liberty
+proc read_liberty {path} {
+  set copy $::flat::signoff_liberty$path
+  if {[file exists $copy]} {
+    incr ::flat::liberty_copies
+    ::flat::read_liberty $copy
+  } else {
+    ::flat::read_liberty $path
+  }
+}
 set liberty_corner $corner
 source flow/common/read_liberty.tcl
+rename read_liberty {}
+rename ::flat::read_liberty read_liberty
+if {$::flat::liberty_copies != [llength $::env(ASAP7_USE_VT)]} {
+  verdict 0 "$::flat::liberty_copies sequential Liberty copies of the sign-off run read, not [llength $::env(ASAP7_USE_VT)]"
+}
+puts "flat: $::flat::liberty_copies sequential Liberty files read from $::flat::signoff_liberty"
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro_library.lib
 
 read_verilog $::env(FLAT_TOP_NETLIST)
