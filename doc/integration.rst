@@ -470,8 +470,6 @@ timing and the arcs of the Liberty views do not rest on the SRAM view.
 their views under build/handoff/mic_tile/ and build/handoff/tucana_mic/. The
 views are listed below.
 
-.. FILL handoff
-
 ================  ==========================================  ====  ====
 View              Contents                                    Tile  Top
 ================  ==========================================  ====  ====
@@ -480,14 +478,16 @@ LEF               Abstract with outline, pins and the         yes   yes
                   obstruction of every routing layer
 Liberty           slow (SS, 0.63 V, 100 C), typical (TT,      yes   yes
                   0.70 V, 25 C) and fast (FF, 0.77 V, 0 C),
-                  one corner a session
-Netlist           Final Verilog netlist, with the scan        yes   yes
-                  chains and the ECO
+                  one corner a session, VDD and VSS as
+                  supply pins
+Netlist           Final Verilog netlist that the sign-off     yes   yes
+                  run timed, with the scan chains and the
+                  ECO
 SPEF              SS with max RC, FF with min RC, and         yes   yes
-                  typical
-Slice placement   flow/mic_tile/mic_tile_slices.tcl and its   yes   no
-                  slice map flow/mic_tile/slice_map.tsv
-SDC               func and shift for each corner, as          yes   yes
+                  typical, from the sign-off run
+Slice placement   mic_tile_slices.tcl, which reads            yes   no
+                  slice_map.tsv beside itself
+SDC               func and shift at each corner, as           yes   yes
                   stand-alone numbers
 ================  ==========================================  ====  ====
 
@@ -498,7 +498,13 @@ left out for the chip to add. ASAP7 has one set of RC rules, and the SS, TT
 and FF extractions of the sign-off runs of P9 and T6 are the same file byte
 for byte. The hand-off SDC turns each budget against the mean register
 arrival into a plain delay against the clock pin at that corner, so that it
-reads without the sign-off command's Tcl procedures.
+reads without the sign-off command's Tcl procedures. The views stage writes
+VDD and VSS as signal pins; scripts/handoff_liberty.py writes the hand-off
+copy with them as supply pins and leaves every other line as it was.
+scripts/handoff_check.tcl reads every view back (the LEF with the kit's
+technology LEF, the Liberty, the netlist linked against them, each SPEF and
+each SDC on the netlist) and fails on any unmatched object; runs/handoff.rst
+holds its last log excerpt.
 
 The commands that rebuild the views are listed below.
 
