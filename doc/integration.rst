@@ -11,8 +11,10 @@ holds eight copies of the tile ``mic_tile``, six SRAMs and every port. It
 takes 64 equalized 12-bit samples a cycle from the lane's equalizer at
 1.0625 GHz and gives the FEC decoder the corrected samples and their
 decisions 48 cycles later (design specification, section 2.3). Figures come
-from the routed and signed-off top of run P9 with the ECO of commit b76abbc
-and from the tile of run T6 (runs/runs.rst), and each names its run.
+from the routed and signed-off top of run P10 and the tile of run T7, the
+closure run of release 1.0 (runs/release.rst), unless a figure names another
+run. The layout of run P10 places and pins the top as run P9 did, and run
+T7's tile is run T6's byte for byte.
 
 1 Placement in the slot
 =======================
@@ -179,27 +181,34 @@ The port budgets of section 3.3 count from the mean clock arrival at the
 macro's registers, so the chip balances its own launching and capturing
 registers against that arrival. The mean arrival after the clock pin, and
 the port register skew, the largest distance of a port register's arrival
-from the mean, are listed below for each corner and mode, from the final
-database of run P9 with the ECO of b76abbc.
+from the mean, are listed below for each corner and mode, from run P10 by scripts/clock_arrival.tcl (``make checks-clocks``), which
+reads the top with its eight tile copies and both sign-off runs' parasitics,
+one mode and corner a session. The column over all registers takes in the
+tiles' and the SRAMs' clock pins.
 
-.. FILL clock_arrival
+======  =====  ============  ==========  ===============  ============  ==========
+Corner  Mode   clk mean at   clk port    clk, all         pclk mean     pclk port
+               the top's     skew (ps)   registers, min   arrival (ps)  skew (ps)
+               registers                 to max (ps)
+               (ps)
+======  =====  ============  ==========  ===============  ============  ==========
+SS      func   432.6         29.5        336.8 to 466.4   182.8         9.7
+SS      shift  432.6         29.5        336.8 to 466.4   182.8         9.7
+TT      func   330.6         23.0        256.1 to 360.0   133.9         8.7
+TT      shift  330.6         23.0        256.1 to 360.0   133.9         8.7
+FF      func   273.8         24.0        210.7 to 300.7   106.9         8.7
+FF      shift  273.8         24.0        210.7 to 300.7   106.9         8.7
+======  =====  ============  ==========  ===============  ============  ==========
 
-======  =====  ============  ============  ============  ============
-Corner  Mode   clk mean      clk port      pclk mean     pclk port
-               arrival (ps)  skew (ps)     arrival (ps)  skew (ps)
-======  =====  ============  ============  ============  ============
-SS      func
-SS      shift
-TT      func
-TT      shift
-FF      func
-FF      shift
-======  =====  ============  ============  ============  ============
+Each tile copy's registers spread by 21.4 to 21.9 ps at SS and 16.8 to
+17.4 ps at FF, and the copies' means lie from 404.8 to 433.9 ps at SS. The
+six SRAM clock pins arrive from 336.8 to 379.1 ps at SS, ahead of the
+registers by the lead of the floorplan notes, section 2.3.
 
 The sign-off command holds the port register skew to 5% of the period, which
 is 47.1 ps for ``clk`` in func and 500 ps for ``clk`` in shift and for
-``pclk``. Its clocks check of run P9 passes at all three corners, with the
-widest ``clk`` port register skew 40.0 ps at FF.
+``pclk``. Its clocks check of run P10 passes at all three corners, with the
+widest ``clk`` port register skew 29.5 ps at SS, the same as above.
 
 3.3 Budgets at the ports
 ------------------------
@@ -377,15 +386,15 @@ workload's activity and each SRAM taken at 2.5 mW, are listed below.
 Level  Fed at                             Share  VDD                 VSS     Run
 =====  =================================  =====  ==================  ======  ===================
 Tile   Its M5 pins, whole length          1%     0.254%              0.245%  T6, sign-off
-Tile   The top's M5 to M6 vias            1%     0.167% on the                P9 and T6,
+Tile   The top's M5 to M6 vias            1%     0.167% on the                P10 and T7,
                                                  worse rail                   ``make checks-top``
-Top    The M9 pins                        2%     1.68%               1.57%   P9, sign-off
-Both   The M9 pins, tile at the vias      3%     1.85% at most                P9 and T6
+Top    The M9 pins                        2%     1.68%               1.57%   P10, sign-off
+Both   The M9 pins, tile at the vias      3%     1.85% at most                P10 and T7
 =====  =================================  =====  ==================  ======  ===================
 
 The measured drops thus leave 1.15% of the 3% unused at TT. The macro takes
-132.2 mW at TT on the workload run (run P9), in which each tile counts with
-the 8.50 mW of its own run (run T6).
+134.5 mW at TT on the workload run (run P10), in which each tile counts with
+the 8.50 mW of its own run (run T7).
 
 7 Scan
 ======
@@ -420,7 +429,8 @@ linked into every copy) by the chain trace of the scan shift check
 (verification plan, section 5.1). The trace follows each chain from its
 ``scan_in`` port through the SI pins of its flip-flops to its ``scan_out``
 port, and ``make checks-top`` prints the same table. The shift simulation
-of run P9 passed all 40 chains over 1,556 cycles.
+of run P9 passed all 40 chains over 1,556 cycles, and that of run P10
+passed all 40 chains.
 
 ``scan_en`` enters at the east edge beside the scan ports. It selects the
 scan input of every scan flip-flop and is the test enable of every clock
@@ -430,8 +440,8 @@ nothing. The chip's test timing must settle ``scan_en`` at every scan
 flip-flop and clock gate before the first clock edge after each change. The
 scan inputs and outputs are timed in both modes at half the period of their
 chain's clock, and the flip-flops beside the ports keep those paths short
-for chains 0 to 38. The shift mode of run P9 has +300.1 ps of setup slack at
-SS and +2.3 ps of hold slack at FF.
+for chains 0 to 38. The shift mode of run P10 has +335.6 ps of setup slack
+at SS and +7.5 ps of hold slack at FF.
 
 8 Estimates
 ===========
@@ -527,46 +537,28 @@ Command                Does
 
 The items that stay open are listed below with their figures and reasons.
 
-.. FILL open
-
 ==  ================================  ============================  =============================
 No  Item                              Figure                        Reason
 ==  ================================  ============================  =============================
-1   SRAM paths are estimates          Setup +81.9 ps at SS, hold    The SRAM has a typical view
-                                      +13.9 ps at FF (P9)           only, derated 10% each way
-                                                                    (section 8)
-2   ``make signoff`` has not run      The first clone stopped on    The signed-off layout came
-    both levels to a pass in one go   the clocks check, port        from ``make top-views-final``
-                                      register skew 60.1 ps         and the sign-off command run
-                                      against 47.1 ps at SS (P9     by hand in a second clean
-                                      before the ECO)               clone
-3   Tile reset of three cycles and    18 of 20 tile control         Two tile control mutants and
-    surviving mutants                 mutants caught (T6)           two others survive for the
-                                                                    reasons in the verification
-                                                                    plan, section 4.3
-4   Flat timing lists port paths      111 port paths in func and    The SDC's budgets follow the
-    apart from its verdict            181 in shift read negative    mean clock arrival, which the
-                                      hold at FF, worst -15.97 ps   flat design takes over the
-                                      from scan_in[14] (P9, T6)     tiles' registers too. The
-                                                                    top's own sign-off judges
-                                                                    these paths.
-5   Thin margins                      Slew 0.3199 ns against        Left as measured
-                                      0.32 ns at SS, hold +2.3 ps
-                                      at FF (P9)
-6   Locked planned cell counts        34,000 top and 44,000 tile,   The locked counts are the
-                                      twice the statement of        base of the sign-off's size
-                                      work's                        ceiling (20,005 top cells
-                                                                    against 51,000 in P9)
-7   Goals locked after the sign-off   Die areas 70,567.2 um2 (P9)   Neither sign-off run judged
-    runs of P9 and T6                 and 5,023.8 um2 (T6) against  these goals. The estimate is
-                                      70,600 and 5,030, estimate    in use 28 cycles after the
-                                      latency at most 28 cycles     window's last cycle by the
-                                                                    design specification's
-                                                                    latency table.
-8   Port register clock check         Clock slew 54.5 ps against    Left to the sign-off
-                                      60 ps at TT (P9)              command's clocks check, which
-                                                                    measures it. No SDC limits
-                                                                    clock slew, so the project's
-                                                                    clock slew check does not
-                                                                    apply.
+1   SRAM paths are estimates          Timing of the SRAM paths      The SRAM has a typical view
+                                      rests on a derated typical    only, derated 10% each way
+                                      view (P10)                    (section 8)
+2   Hold inside a tile, read flat     +2.47 ps at FF (P10 with      The tile alone holds +6.5 ps;
+                                      eight copies of T7)           read flat with the top's
+                                                                    clock it loses 4 ps, and
+                                                                    stays positive
+3   Hold cells at the top             2,332 delay cells added by    The eq_data inputs have 0 ps
+                                      repair (P10)                  of minimum input delay
+                                                                    (floorplan notes, section
+                                                                    2.4); area and power work
+4   Estimate latency seen at the      28 cycles, worst of 888       A broadcast one cycle later
+    ports                             window and tile pairs         uses the specification's
+                                                                    spare cycle and still reads
+                                                                    28 (verification plan,
+                                                                    section 3.2)
+5   Surviving mutants                 Tile control 18 of 20, top    Reasons in the verification
+                                      control 17 of 20              plan, section 4.3
+6   Liberty supply pins               VDD and VSS are signal pins   The hand-off copies carry
+                                      in the views stage's          them as supply pins
+                                      Liberty                       (section 9)
 ==  ================================  ============================  =============================

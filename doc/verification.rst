@@ -428,15 +428,17 @@ Top    ``scan_shift.py --top tucana_mic --netlist TOP.v --netlist TILE.v
        --reset-low presetn --block mic_tile --out DIR``
 =====  ==========================================================================
 
-The chain lengths and run times of the placed netlists are listed below. The
-top run takes about 21 minutes and 3.1 GB on one thread.
+The chain lengths and run times on the final netlists of runs T7 and P10
+(``make signoff`` of release 1.0) are listed below. The top's chains 0 to
+31 run through the tile copies and the retiming flip-flops beside the scan
+ports.
 
 =====  ======  ===================================  ============  ==========
 Level  Chains  Flip-flops per chain                 Shift cycles  Simulation
 =====  ======  ===================================  ============  ==========
-Tile   4       612, 613, 613, 613                   1,242         80 s
-Top    40      612 to 613 (0 to 31), 743 to 744     1,504         1,220 s
-               (32 to 38), 201 (39, ``pclk``)
+Tile   4       612, 613, 613, 613                   1,242         91 s
+Top    40      614 to 615 (0 to 31), 770 (32 to     1,556         1,777 s
+               38), 201 (39, ``pclk``)
 =====  ======  ===================================  ============  ==========
 
 5.2 Four-state reset simulation

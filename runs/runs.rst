@@ -40,4 +40,8 @@ P9   tucana_mic  e6e4f04  placement   +5.2      0.0       n/a   n/a       n/a  n
 P9   tucana_mic  e6e4f04  clock tree  +3.4      0.0       +7.4  n/a       n/a  n/a                   top_place.rst
 P9   tucana_mic  c449d88  sign-off    +17.9     0.0       +2.3  0         0    4,853 std. cells      top_place.rst
 P9   tucana_mic  b76abbc  sign-off    +17.9     0.0       +2.3  0         0    4,853 std. cells      top_place.rst
+P10  tucana_mic  ac87311  placement   +5.2      0.0       n/a   n/a       n/a  n/a                   top_place.rst
+P10  tucana_mic  dfc1490  clock tree  -7.8      -19.6     +14.8 n/a       n/a  54,484 with macros    top_place.rst
+T7   mic_tile    0ea6f4b  sign-off    +25.4     0.0       +6.5  0         0    2,964 of 4,859        tile_route.rst
+P10  tucana_mic  0ea6f4b  sign-off    +19.5     0.0       +7.5  0         0    4,981 std. cells      top_place.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================

@@ -1,4 +1,5 @@
 name,figure,value
+mic_tile,bench_estimate_latency_cycles,28
 mic_tile,bench_latency_cycles,48
 mic_tile,bench_symbols_per_cycle,64
 mic_tile,cell_area_um2,2963.69
@@ -13,18 +14,19 @@ mic_tile,setup_slack_ns,0.025353
 mic_tile,synth_cells,19821
 mic_tile,timed_endpoints,10126
 mic_tile,wire_length_um,91725.5
+tucana_mic,bench_estimate_latency_cycles,28
 tucana_mic,bench_latency_cycles,48
 tucana_mic,bench_symbols_per_cycle,64
-tucana_mic,cell_area_um2,4853.04
+tucana_mic,cell_area_um2,4980.56
 tucana_mic,core_area_um2,69032.2
 tucana_mic,die_area_um2,70567.2
 tucana_mic,excepted_endpoints,732
 tucana_mic,exceptions,26
-tucana_mic,hold_slack_ns,0.002268
+tucana_mic,hold_slack_ns,0.007537
 tucana_mic,max_delays_ns,0.941176
 tucana_mic,period_ns,0.941176
-tucana_mic,power_mw,132.244
-tucana_mic,setup_slack_ns,0.0179
+tucana_mic,power_mw,134.457
+tucana_mic,setup_slack_ns,0.019484
 tucana_mic,synth_cells,21895
 tucana_mic,timed_endpoints,32526
-tucana_mic,wire_length_um,603511
+tucana_mic,wire_length_um,603306

@@ -135,3 +135,22 @@ checks passed (``signoff run signoff/mic_tile.toml -j 6 --record`` in the
 clean clone, where lock does not apply since the clone has no locked
 files beside it; lock passes on its own in the project).
 
+
+7 Run T7
+========
+
+Run T7 is the tile of the closure run P10 (runs/top_place.rst, section 18):
+``make signoff`` in a clean clone of commit 0ea6f4b with an empty build
+folder. Its inputs are those of run T6, and it gave the same netlist, GDS
+and views byte for byte. The stage times were 119 s for synthesis, 73 s
+and 42 s for placement, 93 s for the tree, 2,511 s for routing, 39 s for
+the swap, 59 s for fill and GDS and 73 s for the views.
+
+Its whole sign-off run (``make signoff SIGNOFF_FLAGS=--record``, 10 cores)
+ended ``SIGNOFF PASS mic_tile: 27 passed; not applicable: frozen, macros,
+antenna, rebuilt, levels, faults, record``, with the figures of run T6:
+setup +25.4 ps, hold +6.5 ps, 8.50 mW, SLVT 17.20%, 496 of 496 slice
+registers, and the goal die_area_um2 met at 5,023.8 um2. Its release run
+(``signoff run signoff/mic_tile.toml --release``) ended SIGNOFF PASS with
+28 checks passed, the record included. Read flat with the top of run P10,
+the tile copies' worst hold is +2.47 ps at FF, 4 ps under the tile's own.

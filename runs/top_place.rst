@@ -585,3 +585,87 @@ tile. Flat timing of the same layout, with every tile copy and its
 parasitics, read +2.27 ps at FF in func on register paths, the same top
 path, so the tiles' own paths inside the flat design read no less than
 that. The tile alone holds +6.5 ps (run T6).
+
+18 Run P10
+==========
+
+Run P10 is the closure run: ``make signoff`` in a clean clone of commit
+0ea6f4b with an empty build folder, 8 threads for the top's flow. In that
+clone ``make -j2 top-place`` had first built the tile and the top through
+placement at commit ac87311 while the tree settings were studied; the
+later commits changed no input of those stages, whose keys held, and
+``make`` took every later stage from commit dfc1490 (no flow, constraint,
+RTL, bench or sign-off file changed between dfc1490 and 0ea6f4b). The tile
+is run T7, the same netlist and views as run T6 byte for byte, and the
+top's placement is run P9's byte for byte. The stage times were 93 s for
+synthesis, 83 s and 956 s for placement, 474 s for the tree, 3,537 s for
+global route and repair, 7,618 s for detailed routing, 101 s for the ECO,
+63 s for fill and 126 s for GDS and views. The table below follows the
+flow stages of run P10 against run P9.
+
+=====================================  ====================  ====================
+Stage                                  Run P9                Run P10
+=====================================  ====================  ====================
+Tree, worst port register from the     63.5 ps (study)       31.5 ps, 29.1 ps with
+mean, placement parasitics                                   5 SLVT drivers
+Tree and repair, setup and hold        +3.4 ps, +7.4 ps      -7.8 ps, +14.8 ps
+Hold cells after the tree              3,985 and 247 in      2,109 and none in
+                                       shift                 shift
+Global route, slew repair              563 misses, 811       990 misses, 1,285
+                                       buffers (40%)         buffers (50%)
+Global route, setup after repair       +20.3 ps              +20.1 ps
+Global route, hold cells               362                   223
+Global route overflow                  none                  none
+Detailed routing                       0 after 12 passes,    0 after 17 passes,
+                                       1 h 53 min            2 h 7 min
+ECO, port register skew before, on     66.3 ps               34.6 ps
+OpenRCX
+ECO, SLVT tree buffers of the skew     63                    5 (reserve 30 ps)
+step
+ECO, setup and hold on OpenRCX         +17.9 ps, +2.3 ps     +18.7 ps, +7.5 ps
+=====================================  ====================  ====================
+
+The tree of commit 20fbeaf holds every port register within 34.6 ps of the
+reference on the routed, extracted top before any ECO. The ECO's skew step
+stays as the last resort; with its reserve of 30 ps it still gave 5 tree
+buffers the SLVT flavour (29.7 ps after).
+
+The whole sign-off run of run P10 (``make signoff SIGNOFF_FLAGS=--record``,
+10 cores, 2,010 s of drc) ended with the lines below.
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 846 s
+   PASS  slack        30 of 30 items passed, 262 s
+   PASS  drc          3 of 3 items passed, 2010 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS tucana_mic: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table below compares the signed-off figures of runs P9 (with the ECO
+of b76abbc) and P10.
+
+=====================================  ====================  ====================
+Figure                                 Run P9                Run P10
+=====================================  ====================  ====================
+Verdict                                SIGNOFF PASS, 28      SIGNOFF PASS, 29
+                                                             (goals judged)
+Setup, SS                              +17.9 ps              +19.5 ps
+Hold, FF                               +2.3 ps               +7.5 ps
+Port register skew, SS / TT / FF       39.4 / 38.6 / 40.0    29.5 / 23.0 / 23.9
+                                       ps (after 63 swaps)   ps
+Clock slew, TT                         54.5 ps               34.8 ps
+Worst slew, SS                         0.3199 ns             0.2453 ns
+Static IR drop, VDD / VSS              1.68% / 1.57%         1.68% / 1.57%
+Power, TT, workload                    132.2 mW              134.5 mW
+Cells placed                           31,993                32,514
+Wire length                            603,511 um            603,306 um
+=====================================  ====================  ====================
+
+The project's checks of the same run all passed: scan shift through all 40
+chains (1,556 cycles), SLVT 6.28% of 32,514 cells, channels 6.966 um, the
+tile feed 0.167%, flat timing with every path judged (func SS setup +19.48
+ps, func FF hold +2.47 ps inside a tile copy and +7.54 ps at the top, shift
+SS setup +335.6 ps, shift FF hold +2.47 ps; 53,183 and 53,000 endpoints,
+none negative) and the clock arrival at every register at SS, TT and FF in
+both modes (runs/release.rst).
