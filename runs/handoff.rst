@@ -242,3 +242,27 @@ lacks, which failed their reading before their supply check.
   hand-off copies mend that, and flow/*/views.tcl is unchanged.
 - The netlist with supply connections (the sign-off run's final.pg.v) is
   not handed off.
+
+7 Hand-off of release 1.0
+=========================
+
+``make -j4 handoff`` ran in the clean clone of the release run (commit
+0ea6f4b, runs T7 and P10), after its ``make signoff``, on that build and its
+sign-off outputs, in about 12 minutes. Its summary lines are below.
+
+.. code-block:: text
+
+   Hand-off check mic_tile files: 5 passed, 0 failed
+   Hand-off check mic_tile liberty: 6 passed, 0 failed
+   Hand-off check mic_tile_slices.tcl: 1 passed, 0 failed
+   Hand-off check mic_tile views: 7 passed, 0 failed
+   Hand-off check tucana_mic files: 10 passed, 0 failed
+   Hand-off check tucana_mic liberty: 12 passed, 0 failed
+   Hand-off check tucana_mic views: 7 passed, 0 failed
+   Hand-off check mic_tile timing func slow: 8 passed, 0 failed
+   Hand-off check tucana_mic timing shift fast: 7 passed, 0 failed
+   Hand-off check of mic_tile passed
+   Hand-off check of tucana_mic passed
+
+Every one of the twelve timing sessions (two levels, two modes, three
+corners) passed; the lines above show the first and the last.

@@ -25,7 +25,9 @@ lists the commands.
 =======================================================  ==================
 Command                                                  Result
 =======================================================  ==================
-``make signoff SIGNOFF_FLAGS=--record``                  {{MAKE}}
+``make signoff SIGNOFF_FLAGS=--record``                  Both levels SIGNOFF
+                                                         PASS, every project
+                                                         check PASS, exit 0
 ``signoff run signoff/mic_tile.toml --release``          SIGNOFF PASS, 28
                                                          checks passed
 ``signoff run signoff/tucana_mic.toml --release``        {{TOPREL}}
@@ -74,14 +76,24 @@ Tile slices                            496 of 496 registers, PASS
 Channels                               6.966 um widest, PASS
 Tile feed at the top's vias            0.167% (2.167% of 3% with the top's 2%),
                                        PASS
-{{FLATROWS}}
+Flat timing, func SS setup             +19.48 ps, 53,183 endpoints, none negative
+Flat timing, func FF hold              +2.47 ps inside a tile copy, +7.54 ps at
+                                       the top, 53,000 endpoints
+Flat timing, shift SS setup            +335.6 ps, none negative
+Flat timing, shift FF hold             +2.47 ps, none negative
+Clock arrival, six sessions            every register reached; port registers
+                                       29.5 / 23.0 / 24.0 ps off the top's mean
+                                       at SS / TT / FF
 =====================================  ==========================================
 
 3 Time by stage
 ===============
 
 The stage times of the run, in seconds, are listed below (logs/*.seconds
-of each level's build).
+of each level's build; the sign-off runs from their start to their
+report). The project's checks ran beside the sign-off runs and took 10
+minutes after the top's report, and the whole ``make signoff`` 56 minutes
+with every stage up to date.
 
 ======================  ==========  ==========
 Stage                   mic_tile    tucana_mic
@@ -97,7 +109,7 @@ Detailed routing        2,511       7,618
 ECO                     39          101
 Fill and GDS            59          85
 Views                   73          104
-Sign-off run            {{TILESO}}  {{TOPSO}}
+Sign-off run            770         2,012
 ======================  ==========  ==========
 
 4 Not run
