@@ -30,7 +30,8 @@ Command                                                  Result
                                                          check PASS, exit 0
 ``signoff run signoff/mic_tile.toml --release``          SIGNOFF PASS, 28
                                                          checks passed
-``signoff run signoff/tucana_mic.toml --release``        {{TOPREL}}
+``signoff run signoff/tucana_mic.toml --release``        SIGNOFF PASS, 30
+                                                         checks passed
 =======================================================  ==================
 
 2 Figures by level
