@@ -362,3 +362,66 @@ handoff-check-top:
 	done; done; \
 	if [ -n "$$failed" ]; then echo "Hand-off check of tucana_mic FAILED:$$failed"; exit 1; fi; \
 	echo "Hand-off check of tucana_mic passed"
+
+# ============================================================================
+# Breakdown
+# ============================================================================
+# Where a built release spends its power and area, one target a table, read
+# from BREAKDOWN_BUILD's stage databases and sign-off runs without building
+# anything: power by unit and group (scripts/power_units.py), cells and area
+# by kind and by the stage that added them (scripts/instance_list.tcl on
+# each stage database, then scripts/cell_kinds.py), clock gates and ungated
+# registers (scripts/clock_gating.py), and the worst setup and hold paths
+# (scripts/worst_paths.py). Each writes BREAKDOWN_OUT/NAME_LEVEL.txt and
+# its .tsv files; BREAKDOWN_RUN names the run in the tables.
+BREAKDOWN_BUILD ?= build
+BREAKDOWN_OUT   ?= $(BREAKDOWN_BUILD)/breakdown
+BREAKDOWN_RUN   ?=
+BREAKDOWN_CPUS  ?= 0-6
+BREAKDOWN_LEVELS = mic_tile tucana_mic
+BREAKDOWN_STAGES_mic_tile   = 1_synth 2_floorplan 3_pdn 4_scan 5_1_global 5_place 6_cts 7_route 7_eco
+BREAKDOWN_STAGES_tucana_mic = 1_synth 2_floorplan 3_pdn 4_scan 5_1_global 5_place 6_cts 7_1_global_route \
+  7_route 7_eco
+BREAKDOWN_PYTHON   = taskset -c $(BREAKDOWN_CPUS) nice $(PYTHON_EXE)
+BREAKDOWN_OPENROAD = taskset -c $(BREAKDOWN_CPUS) nice openroad -exit -no_init -no_splash -threads 2
+BREAKDOWN_ARGS = --signoff $(BREAKDOWN_BUILD)/signoff/$$level --out $(BREAKDOWN_OUT) --run "$(BREAKDOWN_RUN)"
+
+# One table script over both levels; $(1) is the script, $(2) its extra arguments
+BREAKDOWN_TABLE = mkdir -p $(BREAKDOWN_OUT); \
+	for level in $(BREAKDOWN_LEVELS); do \
+	  out=$(BREAKDOWN_OUT)/$(1)_$$level.txt; \
+	  $(BREAKDOWN_PYTHON) scripts/$(1).py $(BREAKDOWN_ARGS) $(2) > $$out 2>&1 \
+	    || { tail -3 $$out; exit 1; }; \
+	  cat $$out; \
+	done
+
+.PHONY: breakdown breakdown-power breakdown-stages breakdown-cells breakdown-gating breakdown-paths
+
+breakdown: breakdown-power breakdown-cells breakdown-gating breakdown-paths
+
+breakdown-power:
+	@$(call BREAKDOWN_TABLE,power_units,)
+
+# Instance lists of every stage database and the final one. The pattern
+# targets stay off .PHONY, since make finds no pattern rule for a phony one.
+breakdown-stages: $(addprefix breakdown-stages-,$(BREAKDOWN_LEVELS))
+
+breakdown-stages-%:
+	@mkdir -p $(BREAKDOWN_OUT)/stages; \
+	for stage in $(BREAKDOWN_STAGES_$*) 6_final; do \
+	  database=$(BREAKDOWN_BUILD)/$*/$$stage.odb; \
+	  [ $$stage != 6_final ] || database=$(BREAKDOWN_BUILD)/$*/results/asap7/$*/base/6_final.odb; \
+	  log=$(BREAKDOWN_OUT)/stages/$*.$$stage.log; \
+	  LIST_DB=$$database LIST_OUT=$(BREAKDOWN_OUT)/stages/$*.$$stage.tsv \
+	    $(BREAKDOWN_OPENROAD) scripts/instance_list.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  grep '^instance_list' $$log; \
+	done
+
+breakdown-cells: breakdown-stages
+	@$(call BREAKDOWN_TABLE,cell_kinds,--stages $(BREAKDOWN_OUT)/stages)
+
+breakdown-gating:
+	@$(call BREAKDOWN_TABLE,clock_gating,)
+
+breakdown-paths:
+	@$(call BREAKDOWN_TABLE,worst_paths,)
