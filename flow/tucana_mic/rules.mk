@@ -86,10 +86,10 @@ top-global-place: top-scan
 
 top-place: top-global-place
 	$(TOP_STAGE) 5_place 5_1_global "$(TOP_BUILD)/5_place.odb" \
-	  "$(TOP_FLOW)/place.tcl flow/common/read_liberty.tcl constraints/tucana_mic_func.sdc \
-	   $(TILE_LIB_SLOW)" \
+	  "$(TOP_FLOW)/place.tcl $(TOP_FLOW)/place_finish.tcl flow/common/read_liberty.tcl \
+	   constraints/tucana_mic_func.sdc $(TILE_LIB_SLOW)" \
 	  "$(TOP_PLACE_VARIABLES)" -- \
-	  $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl
+	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/place_finish.tcl'
 
 # ----------------------------------------------------------------------------
 # Picture and early sign-off of the placed top
