@@ -1,0 +1,113 @@
+.. ===========================================================================
+.. repeatability.rst  Repeatability of the top flow between two builds
+.. ===========================================================================
+
+=====================================
+Repeatability of the top flow
+=====================================
+
+1 Question
+==========
+
+Release 1.0 (commit 0ea6f4b) was signed off on a build whose top stages
+through placement were made at commit ac87311 with the same inputs (run
+P10). A clean rebuild of commit 2d1184a, whose flow inputs are the same,
+repeated the tile's figures exactly but not the top's: setup +15.3 ps
+against +19.5 ps, hold +6.5 ps against +7.5 ps, wire length 603,551 um
+against 603,306 um, and 13 detailed routing passes against 17. This record
+finds the first top stage whose output differs between two builds at the
+same commit and thread count, and how the flow now makes it repeat.
+
+2 Method
+========
+
+A clean clone of commit 0ea6f4b (build r10b) took the tile's build from
+run P10's clone, whose tile repeats, and rebuilt the top stage by stage
+with ``make top-cts`` at the pinned 8 threads on cores 7 to 14. Each stage
+database was compared byte for byte (sha256) with run P10's. Where two
+databases differed, the stage's logs were compared line by line, and the
+stage was cut at the first differing step into scratch sessions that dump
+every instance's name, cell, orientation and location before and after
+that step.
+
+3 First differing stage
+=======================
+
+The table below compares each top stage database of the rebuild with run
+P10's.
+
+==================  =====================  =====================
+Stage               Rebuild                Run P10
+==================  =====================  =====================
+1_synth (netlist)   02b865391feeb2a2       02b865391feeb2a2
+2_floorplan         6d6d9b1b0dd3714d       6d6d9b1b0dd3714d
+3_pdn               4cb0995bb356cc15       4cb0995bb356cc15
+4_scan              f1f42e900b8917cb       f1f42e900b8917cb
+5_1_global          78d038203a98b2b8       78d038203a98b2b8
+5_place             8e5a2518a4dbf55e       b103491815bbbd4a
+==================  =====================  =====================
+
+Synthesis, floorplan, power grid, scan and global placement repeat byte
+for byte. Placement is the first stage that differs. Its two logs agree up
+to the mirroring step that follows legalization, which mirrored 10,896
+cells in run P10 and 10,895 in the rebuild (HPWL 494,857.3 against
+494,857.5 um); from there on each repair step took other moves, and the
+placed setup slack read +5.2 ps against +9.6 ps.
+
+4 Cause
+=======
+
+The step was run alone in scratch sessions on the same input. The table
+below gives the mirrored cell counts.
+
+==================================================  ========  ==========================
+Session                                             Sessions  Mirrored cells
+==================================================  ========  ==========================
+Placement script up to the mirroring, 8 threads     3         10,896, 10,895, 10,895
+Same, 1 thread for the mirroring only              3         10,895, 10,896, 10,895
+Same, 1 thread throughout                           4         10,895 in all four
+Fresh session on the database saved before the      8         10,896 in all eight, the
+mirroring, 8 threads (4 of them without address               same cells
+randomization)
+==================================================  ========  ==========================
+
+Three more whole placement stages at 8 threads, two of them without
+address randomization, mirrored 10,895, 10,895 and 10,896 cells.
+
+The placement before the mirroring was the same in every session, cell by
+cell. The mirroring's choice among flips of equal wire length therefore
+depends on the state that the session's earlier multi-threaded repair
+leaves behind, not on its input or on its own thread count; switching off
+address randomization does not remove it. In a fresh session it repeats.
+
+5 Change
+========
+
+The top's placement stage now runs in two sessions (commit a2edd5f).
+flow/tucana_mic/place.tcl repairs and legalizes and writes
+5_place_legal.odb; flow/tucana_mic/place_finish.tcl opens that database,
+mirrors first, and then repairs on global-route parasitics as before. Two
+such second sessions on the same legalized database wrote byte-identical
+placed databases (3c7367dc68fbf124) and identical logs, and two first
+sessions wrote the same legalized database (710b5f93dd1bdb0b). Its placed
+setup slack on global-route parasitics reads -1.3 ps (P10 +5.2 ps); the
+tree stage repairs it.
+
+The tile's placement runs the same mirroring after its repair. In four
+sessions on run T7's input it mirrored the same 1,583 cells, and the
+clean rebuild repeated the tile exactly, so the tile flow is unchanged.
+
+6 Later stages
+==============
+
+With placement repeated, each later stage of the rebuild was compared with
+run P10's from the same input (build r10c, whose placed database equals
+run P10's byte for byte).
+
+==================  =======================================================
+Stage               Result
+==================  =======================================================
+6_cts               Same database as run P10 (24efc88d18e24a09)
+7_1_global_route    (running)
+7_route             (not yet run)
+==================  =======================================================
