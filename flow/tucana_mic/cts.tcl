@@ -54,6 +54,8 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis \
   -buf_list $::env(TOP_CLOCK_BUFFERS) \
   -root_buf $::env(TOP_CLOCK_ROOT_BUFFER) \
+  -tree_buf $::env(TOP_CLOCK_TREE_BUFFER) \
+  -sink_clustering_buffer $::env(TOP_CLOCK_LEAF_BUFFER) \
   -sink_clustering_enable \
   -balance_levels \
   -dont_use_dummy_load \

@@ -78,6 +78,14 @@ export TOP_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_BUFFERS     = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SRAM_NAME             = fakeram7_64x256
 
+# Buffers of the tree's branches and of its leaves. The builder's own
+# choice, the root buffer throughout, gave run P10 925 BUFx16f and 10.88 mW
+# of clock power at TT (placement parasitics, clocks toggling alone);
+# BUFx8 branches and BUFx4f leaves read 6.10 mW (tree study of the top
+# placement record, section 20).
+export TOP_CLOCK_TREE_BUFFER = BUFx8_ASAP7_75t_L
+export TOP_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+
 # Leaf clusters of at most 8 registers within 20 um, buffers every 30 um
 # along the tree's wires, and tiles in pairs. The builder's own choice (30
 # within 50 um) spread the registers from 423 to 546 ps and the tile pins by
