@@ -41,6 +41,28 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Input port registers off the tree
+# ----------------------------------------------------------------------------
+# The eq_data and eq_valid inputs have 0 ps of minimum input delay against
+# the mean register arrival, with no common path credit between the
+# reference register's early arrival and an input register's late one. On
+# run P10's tree an input register at the mean missed hold at FF by about
+# 35 ps on placement parasitics, and the inputs took 1,554 delay cells.
+# These registers join leaves of their own once the tree is built, clocked
+# early within the port skew limit.
+
+source flow/tucana_mic/port_clocks.tcl
+set root_net [[$block findBTerm clk] getNet]
+set input_clock_pins {}
+foreach pin [dict values [input_register_clocks]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] ne $root_net} continue
+  lappend input_clock_pins [list $iterm $pin]
+  $iterm disconnect
+}
+puts "CTS: [llength $input_clock_pins] input port registers off the tree"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # The tiles are macro sinks, balanced by the insertion that their timing
@@ -105,51 +127,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Port register leaf drivers
+# Register leaves of the tree
 # ----------------------------------------------------------------------------
-# The specification holds every port register within 5% of the period of
-# the mean register arrival. The tree drivers of each port register later
-# than the reserve, from its leaf up the given number of levels, take the
-# SLVT flavour of the same buffer, before timing repair sees the tree.
-
-report_worst_slack -max -digits 1
-set reference [lindex [at_mean_arrival clk] end]
-
-source flow/tucana_mic/port_clocks.tcl
-set port_registers [port_register_clocks]
-report_port_skew "after the tree" $reference $port_registers
-set reference_arrival [clock_arrival $reference]
-set port_drivers [dict create]
-foreach pin $port_registers {
-  if {[clock_arrival $pin] - $reference_arrival < $::env(TOP_PORT_CLOCK_RESERVE)} continue
-  set buffer [driver_of $pin]
-  for {set level 0} {$level < $::env(TOP_PORT_CLOCK_LEVELS)} {incr level} {
-    if {![regexp {^clkbuf_} [get_full_name $buffer]]} break
-    dict set port_drivers [get_full_name $buffer] $buffer
-    set buffer [driver_of [get_pins -of_objects $buffer -filter "direction==input"]]
-  }
-}
-set swaps 0
-dict for {name cell} $port_drivers {
-  set inst [sta::sta_to_db_inst $cell]
-  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
-  $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
-  incr swaps
-}
-puts "CTS: $swaps port register tree drivers take the SLVT flavour"
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_port_skew "with SLVT drivers" $reference $port_registers
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins ahead of the registers
-# ----------------------------------------------------------------------------
-# Each SRAM takes its clock through a buffer of its own beside its clock
-# pin, driven from the first tree net upstream of the SRAM's nearest
-# ungated leaf at which the SRAM leads that leaf by TOP_SRAM_CLOCK_LEAD.
-# The SRAM's 50 ps hold on its write inputs then needs fewer delay cells,
-# and its read gains the same time. The buffer keeps the SRAM's 25 fF pin
-# off the tree net.
 
 proc ungated_clock_net {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -196,6 +175,252 @@ foreach inst [$block getInsts] {
   lappend leaves [list $net {*}[$inst getLocation]]
 }
 
+# ----------------------------------------------------------------------------
+# Input port register leaves
+# ----------------------------------------------------------------------------
+# The input registers, west to east along the north strip, form clusters of
+# at most TOP_INPUT_CLOCK_CLUSTER registers within TOP_INPUT_CLOCK_DIAMETER
+# um, each with a leaf buffer at its centre, first driven as a sibling of
+# the nearest register leaf. Each round then tries, for each leaf buffer,
+# the register tree net driven within TOP_INPUT_CLOCK_REACH um whose
+# arrival, corrected by the previous tries, is predicted to give its
+# earliest register a lead over the reference register at SS nearest to
+# TOP_INPUT_CLOCK_LEAD less 3 ps, and reads the lead. Each leaf buffer
+# keeps the net tried that gave the largest lead within the limit. The
+# builder's levels are 20 to 60 ps apart at SS, too coarse to climb one by
+# one (top placement record, section 21).
+
+proc cluster_centre {registers} {
+  set xs {}
+  set ys {}
+  foreach register $registers {
+    lassign [[lindex $register 0] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+set ordered {}
+foreach entry $input_clock_pins {
+  lassign [[lindex $entry 0] getAvgXY] found x y
+  lappend ordered [list $x $y $entry]
+}
+set diameter [expr {$::env(TOP_INPUT_CLOCK_DIAMETER) * [$block getDbUnitsPerMicron]}]
+set clusters {}
+set members {}
+foreach entry [lsort -real -index 0 $ordered] {
+  lassign $entry x y register
+  if {[llength $members]} {
+    set xs [lmap member $members {lindex $member 0}]
+    set ys [lmap member $members {lindex $member 1}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs], $x) - min([tcl::mathfunc::min {*}$xs], $x) \
+                  + max([tcl::mathfunc::max {*}$ys], $y) - min([tcl::mathfunc::min {*}$ys], $y)}]
+    if {[llength $members] >= $::env(TOP_INPUT_CLOCK_CLUSTER) || $span > $diameter} {
+      lappend clusters [lmap member $members {lindex $member 2}]
+      set members {}
+    }
+  }
+  lappend members [list $x $y $register]
+}
+if {[llength $members]} { lappend clusters [lmap member $members {lindex $member 2}] }
+
+proc nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set input_buffer_master [[ord::get_db] findMaster $::env(TOP_INPUT_CLOCK_BUFFER)]
+set input_leaves {}
+set index 0
+foreach registers $clusters {
+  lassign [cluster_centre $registers] centre_x centre_y
+  set buffer [odb::dbInst_create $block $input_buffer_master input_clock_buffer_$index]
+  set net [odb::dbNet_create $block input_clock_net_$index]
+  $net setSigType CLOCK
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach register $registers { [lindex $register 0] connect $net }
+  set parent [[[net_driver [nearest_leaf $leaves $centre_x $centre_y]] findITerm A] getNet]
+  [$buffer findITerm A] connect $parent
+  lappend input_leaves [list $buffer $registers $parent]
+  incr index
+}
+puts "CTS: [llength $input_leaves] input port register leaves"
+
+# Register tree nets by driver location
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![ungated_clock_net $net]} continue
+  lappend tree_nets [list $net {*}[$inst getLocation] [$inst getName]/Y]
+}
+
+proc leaf_leads {registers reference_arrival} {
+  set leads {}
+  foreach register $registers {
+    lappend leads [expr {$reference_arrival - [clock_arrival [lindex $register 1]]}]
+  }
+  return [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
+set reach [expr {$::env(TOP_INPUT_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+set target [expr {$::env(TOP_INPUT_CLOCK_LEAD) - 3}]
+set tried [dict create]
+set errors [dict create]
+set rounds $::env(TOP_INPUT_CLOCK_ROUNDS)
+for {set round 0} {$round <= $rounds} {incr round} {
+  estimate_parasitics -placement
+  set reference_arrival [clock_arrival [lindex [at_mean_arrival clk] end]]
+  set arrivals [dict create]
+  foreach entry $tree_nets {
+    lassign $entry net x y pin
+    dict set arrivals $net [clock_arrival [get_pins $pin]]
+  }
+  foreach leaf $input_leaves {
+    lassign $leaf buffer registers first
+    set input_net [[$buffer findITerm A] getNet]
+    lassign [leaf_leads $registers $reference_arrival] least most
+    if {[dict exists $tried $buffer $input_net]} {
+      lassign [dict get $tried $buffer $input_net] read predicted
+      if {$read eq ""} { dict lappend errors $buffer [expr {$most - $predicted}] }
+    }
+    dict set tried $buffer $input_net [list $most $most]
+    if {$round == $rounds} continue
+    # Delay from the buffer's input to its earliest register
+    set above [expr {$reference_arrival - $most - [clock_arrival [get_pins [$buffer getName]/A]]}]
+    set error 0.0
+    if {[dict exists $errors $buffer]} {
+      set list [dict get $errors $buffer]
+      set error [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best ""
+    set best_lead 0
+    foreach entry $tree_nets {
+      lassign $entry net x y pin
+      if {[dict exists $tried $buffer $net]} continue
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} continue
+      set lead [expr {$reference_arrival - [dict get $arrivals $net] - $above + $error}]
+      if {$best eq "" || abs($lead - $target) < abs($best_lead - $target)} {
+        set best $net
+        set best_lead $lead
+      }
+    }
+    if {$best eq ""} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    dict set tried $buffer $best [list "" $best_lead]
+  }
+  puts "CTS: input leaves, round $round"
+}
+
+# Each leaf buffer takes the net tried with the largest lead within the
+# limit, or its first net. Leaves that move together load the nets above
+# them and move the mean, so a leaf still beyond the limit steps down to
+# the tried net of the next smaller lead, until none is beyond.
+proc settle_leaf {buffer first tried ceiling} {
+  set best $first
+  set best_lead -1e9
+  dict for {net entry} $tried {
+    set lead [lindex $entry 0]
+    if {$lead eq "" || $lead >= $ceiling} continue
+    if {$lead > $best_lead} {
+      set best $net
+      set best_lead $lead
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  return $best_lead
+}
+set chosen [dict create]
+foreach leaf $input_leaves {
+  lassign $leaf buffer registers first
+  dict set chosen $buffer [settle_leaf $buffer $first [dict get $tried $buffer] \
+                             [expr {$::env(TOP_INPUT_CLOCK_LEAD) + 1e-6}]]
+}
+for {set round 0} {$round < $::env(TOP_INPUT_CLOCK_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set reference_arrival [clock_arrival [lindex [at_mean_arrival clk] end]]
+  set stepped 0
+  foreach leaf $input_leaves {
+    lassign $leaf buffer registers first
+    lassign [leaf_leads $registers $reference_arrival] least most
+    if {$most <= $::env(TOP_INPUT_CLOCK_LEAD)} continue
+    dict set chosen $buffer [settle_leaf $buffer $first [dict get $tried $buffer] [dict get $chosen $buffer]]
+    incr stepped
+  }
+  puts "CTS: input leaves, $stepped stepped down"
+  if {$stepped == 0} break
+}
+estimate_parasitics -placement
+set reference_arrival [clock_arrival [lindex [at_mean_arrival clk] end]]
+set leads {}
+foreach leaf $input_leaves {
+  lappend leads {*}[leaf_leads [lindex $leaf 1] $reference_arrival]
+}
+puts [format "CTS: input port registers lead the reference by %.1f to %.1f ps at SS" \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
+# ----------------------------------------------------------------------------
+# Port register leaf drivers
+# ----------------------------------------------------------------------------
+# The specification holds every port register within 5% of the period of
+# the mean register arrival. The tree drivers of each port register later
+# than the reserve, from its leaf up the given number of levels, take the
+# SLVT flavour of the same buffer, before timing repair sees the tree.
+
+report_worst_slack -max -digits 1
+set reference [lindex [at_mean_arrival clk] end]
+
+set port_registers [port_register_clocks]
+report_port_skew "after the tree" $reference $port_registers
+set reference_arrival [clock_arrival $reference]
+set port_drivers [dict create]
+foreach pin $port_registers {
+  if {[clock_arrival $pin] - $reference_arrival < $::env(TOP_PORT_CLOCK_RESERVE)} continue
+  set buffer [driver_of $pin]
+  for {set level 0} {$level < $::env(TOP_PORT_CLOCK_LEVELS)} {incr level} {
+    if {![regexp {^clkbuf_} [get_full_name $buffer]]} break
+    dict set port_drivers [get_full_name $buffer] $buffer
+    set buffer [driver_of [get_pins -of_objects $buffer -filter "direction==input"]]
+  }
+}
+set swaps 0
+dict for {name cell} $port_drivers {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
+  $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+  incr swaps
+}
+puts "CTS: $swaps port register tree drivers take the SLVT flavour"
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_port_skew "with SLVT drivers" $reference $port_registers
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins ahead of the registers
+# ----------------------------------------------------------------------------
+# Each SRAM takes its clock through a buffer of its own beside its clock
+# pin, driven from the first tree net upstream of the SRAM's nearest
+# ungated leaf at which the SRAM leads that leaf by TOP_SRAM_CLOCK_LEAD.
+# The SRAM's 50 ps hold on its write inputs then needs fewer delay cells,
+# and its read gains the same time. The buffer keeps the SRAM's 25 fF pin
+# off the tree net.
+
 set sram_buffer_master [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_BUFFER)]
 set index 0
 foreach entry $srams {
@@ -238,6 +463,10 @@ foreach entry $srams {
 global_connect
 detailed_placement
 
+# The reference register of the port budgets, nearest the mean once the
+# input registers lead
+read_sdc constraints/tucana_mic_func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/6_cts_latency.txt

@@ -11,7 +11,8 @@ proc clock_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-proc port_register_clocks {} {
+# Clock pins of the registers that capture eq_data and eq_valid
+proc input_register_clocks {} {
   set clock_pins {}
   set inputs [get_ports -quiet {eq_data[*] eq_valid}]
   foreach path_end [find_timing_paths -from $inputs -path_delay max -slack_max 1e30 \
@@ -20,6 +21,11 @@ proc port_register_clocks {} {
     set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
     if {[llength $clock_pin]} { dict set clock_pins [get_full_name $clock_pin] $clock_pin }
   }
+  return $clock_pins
+}
+
+proc port_register_clocks {} {
+  set clock_pins [input_register_clocks]
   set outputs [get_ports -quiet {fec_data[*] fec_dec[*] fec_valid}]
   foreach path_end [find_timing_paths -to $outputs -path_delay max -slack_max 1e30 \
                       -group_path_count 100000 -endpoint_path_count 1] {

@@ -107,6 +107,19 @@ export TOP_PORT_SKEW_LIMIT    = 47.059
 export TOP_PORT_CLOCK_RESERVE = 30
 export TOP_PORT_CLOCK_LEVELS  = 2
 
+# Leaves of the eq_data and eq_valid input registers: at most this many
+# registers within the diameter in um, the leaf buffer, the reach in um to
+# the tree nets that may drive it, the largest lead in ps over the
+# reference register at SS, and the rounds of trying nets. A reach of 40
+# um left the input registers 7 ps ahead of the mean on average, 70 um
+# 16 ps (top placement record, section 21).
+export TOP_INPUT_CLOCK_CLUSTER  = 8
+export TOP_INPUT_CLOCK_DIAMETER = 15
+export TOP_INPUT_CLOCK_BUFFER   = BUFx4f_ASAP7_75t_L
+export TOP_INPUT_CLOCK_REACH    = 70
+export TOP_INPUT_CLOCK_LEAD     = 42
+export TOP_INPUT_CLOCK_ROUNDS   = 5
+
 # SRAM clock lead over the registers, in ps, toward the SRAM's 50 ps hold,
 # and the buffer that drives each SRAM's clock pin
 export TOP_SRAM_CLOCK_LEAD   = 80
