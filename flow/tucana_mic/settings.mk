@@ -138,15 +138,7 @@ export TOP_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_AS
 # a margin of 40% leaves at the limit.
 export TOP_SETUP_MARGIN = 20
 export TOP_HOLD_MARGIN  = 15
-export TOP_SLEW_MARGIN  = 20
-
-# Nets of 20 um and more, and nets that cross a tile, whose wires grow
-# most once routed, are repaired to within 50% of the limits first, every
-# other net held; every net then to within 20%. Extraction read at most
-# 1.19 times the placement estimate of slew on nets under 20 um of run
-# P10's routed top, and up to 2.61 times on nets over a tile.
-export TOP_LONG_NET_SLEW_MARGIN = 50
-export TOP_LONG_NET_LENGTH      = 20
+export TOP_SLEW_MARGIN  = 50
 
 # Hold buffers that repair may add, in percent of the cells
 export TOP_HOLD_BUFFER_PERCENT = 40
