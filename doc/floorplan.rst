@@ -178,6 +178,15 @@ nearest register leaf           inputs. Each SRAM has a buffer of its own
                                 upstream that gives the lead.
 Delay cells for hold            HB4xp67 gives three times a small buffer's
                                 delay for 1.4 times its area
+BUFx8 branches, BUFx4f leaves   The builder's own choice, the root buffer
+                                BUFx16f throughout, spent 10.88 mW of clock
+                                power at TT on run P10's tree; these read
+                                6.10 mW, with the port registers still
+                                within 29.8 ps of the reference
+Input registers on leaves of    The eq_data inputs' 0 ps of minimum input
+their own, up to 42 ps ahead    delay counts from the mean; each leaf takes
+of the reference at SS          the tree net tried that leads most within
+                                42 ps (section 2.4)
 ==============================  ==============================================
 
 The first study, which chose the clusters, the tile pairs and the SRAM
@@ -185,15 +194,42 @@ lead, ran the builder on the placed top of run P4 without repair and read
 each register's arrival at SS; its figures are in runs/top_place.rst,
 section 10. The second, which chose the cluster size, buffer distance,
 driver reach and SLVT drivers, ran on run P9's placement and is in section
-16 of the same record.
+16 of the same record. The third, which chose the branch and leaf buffers
+and kept the clusters of 8, ran on run P10's placement and is in section
+20; larger clusters cost less but put the output registers later, up to
+51.7 ps after the reference before the SLVT step.
 
 2.4 Hold cells
 --------------
 
+Run P10's netlist holds 4,379 HB delay cells and 3 hold buffers (its
+stages' logs counted 2,332). The table below lists them by source and by
+the stage that added them, with the tree stage of run H1 (commit 3fe07d6,
+on run P10's placement) beside them. Each cell's chain is followed back to its
+first driver that is not a delay cell, through the eq_data port buffers,
+and forward to its loads; stages are told apart by instance name (top
+placement record, sections 19 and 20).
+
+=============================================  ==========  ============  ==========
+Source                                         P10, tree   P10, global   H1, tree
+                                               stage       route         stage
+=============================================  ==========  ============  ==========
+eq_data and eq_valid inputs                    1,554       0             1,361
+Top register to a scan input (SI)              2,019       66            1,867
+Top register to a data input or logic          265         69            338
+Tile output                                    156         125           40
+scan_in ports                                  85          0             91
+Other (logic to a register)                    42          1             40
+All                                            4,121       261           3,737
+=============================================  ==========  ============  ==========
+
+The P10 tree stage column counts its cells still present after global
+route, which removed 11.
+
 Run P9 placed 31,993 cells against 21,895 at synthesis, and 4,589 of them
 are HB delay cells added by hold repair (P9's final netlist, read by
 following each delay cell's chain to its source and its load). The table
-below lists where they sit.
+below lists where they sit in run P9.
 
 ===========================================  ========  ====================
 Chain                                        Cells     Load
@@ -214,5 +250,18 @@ input register later than the mean needs its own delay. The 768 inputs
 took two delay cells each on average. The scan inputs behind a register
 hold in shift mode, where QN drives the next register's SI directly and
 the two registers may hang on leaves some tens of picoseconds apart.
-Reducing the delay cells is area and power work that this layout leaves
-open.
+
+The reference register's early arrival and an input register's late one
+carry the 5% derates on the whole insertion with no common path credit,
+so an input register at the mean misses hold at FF by about 35 ps. The
+port skew limit binds at SS, where 47.1 ps is about 30 ps at FF, so
+clocking the input registers early (the tree's own input leaves) halves
+their delay but cannot remove it under the repair's 15 ps hold margin.
+In run H2's tree stage (commit dd83a42), with the input registers 17.9
+ps ahead of the mean at SS on average, the inputs took 953 delay cells in
+place of run H1's 1,361, and the top 3,385 in place of 3,737 (top
+placement record, sections 21 and 23). The margin
+sets most of the rest: before repair on run H1's tree, 1,872 scan input
+endpoints were under 15 ps at FF but only 948 under 12 ps and 715 under
+10 ps; on run P10's tree the 11 scan inputs whose registers share a leaf
+read 14.1 to 14.7 ps.
