@@ -78,6 +78,14 @@ export TOP_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_BUFFERS     = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SRAM_NAME             = fakeram7_64x256
 
+# Buffers of the tree's branches and of its leaves. The builder's own
+# choice, the root buffer throughout, gave run P10 925 BUFx16f and 10.88 mW
+# of clock power at TT (placement parasitics, clocks toggling alone);
+# BUFx8 branches and BUFx4f leaves read 6.10 mW (tree study of the top
+# placement record, section 20).
+export TOP_CLOCK_TREE_BUFFER = BUFx8_ASAP7_75t_L
+export TOP_CLOCK_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+
 # Leaf clusters of at most 8 registers within 20 um, buffers every 30 um
 # along the tree's wires, and tiles in pairs. The builder's own choice (30
 # within 50 um) spread the registers from 423 to 546 ps and the tile pins by
@@ -98,6 +106,19 @@ export TOP_CLOCK_DRIVER_REACH = 30
 export TOP_PORT_SKEW_LIMIT    = 47.059
 export TOP_PORT_CLOCK_RESERVE = 30
 export TOP_PORT_CLOCK_LEVELS  = 2
+
+# Leaves of the eq_data and eq_valid input registers: at most this many
+# registers within the diameter in um, the leaf buffer, the reach in um to
+# the tree nets that may drive it, the largest lead in ps over the
+# reference register at SS, and the rounds of trying nets. A reach of 40
+# um left the input registers 7 ps ahead of the mean on average, 70 um
+# 16 ps (top placement record, section 21).
+export TOP_INPUT_CLOCK_CLUSTER  = 8
+export TOP_INPUT_CLOCK_DIAMETER = 15
+export TOP_INPUT_CLOCK_BUFFER   = BUFx4f_ASAP7_75t_L
+export TOP_INPUT_CLOCK_REACH    = 70
+export TOP_INPUT_CLOCK_LEAD     = 42
+export TOP_INPUT_CLOCK_ROUNDS   = 5
 
 # SRAM clock lead over the registers, in ps, toward the SRAM's 50 ps hold,
 # and the buffer that drives each SRAM's clock pin
