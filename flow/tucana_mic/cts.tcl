@@ -472,6 +472,15 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/6_cts_latency.txt
 
 # ----------------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------------
+# Neighbours on a chain share a leaf where they can, ahead of hold repair.
+# Run P10 held 2,030 delay cells on scan paths.
+source flow/common/scan_reorder.tcl
+puts "CTS: [reorder_scan_chains] scan flops change neighbour"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Each mode is repaired as written. With scan enable free, its APB clock

@@ -115,7 +115,7 @@ TOP_FINAL = $(TOP_ORFS_RESULTS)/6_final
 
 top-cts: top-place
 	$(TOP_STAGE) 6_cts 5_place "$(TOP_BUILD)/6_cts.odb" \
-	  "$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc $(TOP_MACRO_VIEWS)" \
+	  "$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/scan_reorder.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc $(TOP_MACRO_VIEWS)" \
 	  "$(TOP_CTS_VARIABLES)" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
 

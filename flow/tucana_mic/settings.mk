@@ -136,8 +136,15 @@ export TOP_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_AS
 # P9's worst, an INVx1 driving dly_data[266] 76 um to tile T2 (0.199 ns on
 # global route, 0.3199 ns extracted, its wire from 11.9 to 19.6 fF), which
 # a margin of 40% leaves at the limit.
+#
+# The hold margin was 15 ps for scan pairs on different leaves, which read
+# up to 10 ps worse once extracted on run P10. With the chains reordered
+# along the tree, a scan pair shares a leaf, and at 15 ps those pairs
+# (14.1 to 14.7 ps before repair) took a delay cell each. At 10 ps the tree
+# stage on P10's placement placed 1,425 delay cells against 2,043 at 15 ps
+# (4,132 in P10). The ECO stage's flavour swaps take the rest.
 export TOP_SETUP_MARGIN = 20
-export TOP_HOLD_MARGIN  = 15
+export TOP_HOLD_MARGIN  = 10
 export TOP_SLEW_MARGIN  = 50
 
 # Hold buffers that repair may add, in percent of the cells
