@@ -36,6 +36,14 @@ set ::clock_tree_built 1
 read_sdc constraints/mic_tile_func.sdc
 set_propagated_clock [all_clocks]
 
+# ----------------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------------
+# Neighbours on a chain share a leaf where they can, ahead of hold repair
+estimate_parasitics -placement
+source flow/common/scan_reorder.tcl
+reorder_scan_chains
+
 # Scan enable is left free while the flow repairs, so that shift paths get
 # hold repair too
 unset_case_analysis [get_ports scan_en]

@@ -89,7 +89,8 @@ TILE_FINAL = $(TILE_ORFS_RESULTS)/6_final
 
 tile-cts: tile-place
 	$(TILE_STAGE) 6_cts 5_place "$(TILE_BUILD)/6_cts.odb" \
-	  "$(TILE_FLOW)/cts.tcl flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
+	  "$(TILE_FLOW)/cts.tcl flow/common/scan_reorder.tcl flow/common/read_corners.tcl \
+	   $(TILE_CONSTRAINTS)" \
 	  "$(TILE_PLACE_VARIABLES) $(TILE_CTS_VARIABLES)" -- \
 	  $(TILE_OPENROAD) $(TILE_FLOW)/cts.tcl
 
