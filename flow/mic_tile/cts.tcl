@@ -29,6 +29,24 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Port register leaves
+# ----------------------------------------------------------------------------
+# Input registers on a branch that starts three buffers above their leaves,
+# one for the samples on the north edge and one for the broadcast inputs on
+# the west edge, and output registers one buffer below their leaves
+source flow/mic_tile/port_leaves.tcl
+set early 0
+foreach {name ports levels} [list \
+  samples {raw_* dly_*} $::env(TILE_CLOCK_SAMPLE_LEVELS) \
+  estimates {est_*} $::env(TILE_CLOCK_ESTIMATE_LEVELS)] {
+  incr early [clock_leaves_early $name [port_input_registers $ports] $::env(TILE_CLOCK_EARLY_BRANCH) \
+    $::env(TILE_CLOCK_EARLY_LEAF) $::env(TILE_CLOCK_EARLY_FANOUT) $levels]
+}
+set late [clock_leaves_late [port_output_registers] $::env(TILE_CLOCK_LATE_LEAF) \
+  $::env(TILE_CLOCK_LATE_FANOUT)]
+puts "Clock: $early early leaves for the input registers, $late late leaves for the output registers"
 detailed_placement
 
 # Port budgets follow the tree once it is built

@@ -84,13 +84,15 @@ tile-place: tile-global-place
 # Clock tree, routing, fill and GDS
 # ----------------------------------------------------------------------------
 TILE_CTS_VARIABLES = TILE_MIN_CLOCK_LAYER TILE_CLOCK_ROOT_BUFFER TILE_CLOCK_BUFFERS \
+  TILE_CLOCK_EARLY_BRANCH TILE_CLOCK_EARLY_LEAF TILE_CLOCK_EARLY_FANOUT TILE_CLOCK_SAMPLE_LEVELS \
+  TILE_CLOCK_ESTIMATE_LEVELS TILE_CLOCK_LATE_LEAF TILE_CLOCK_LATE_FANOUT \
   TILE_SETUP_MARGIN TILE_HOLD_MARGIN
 TILE_FINAL = $(TILE_ORFS_RESULTS)/6_final
 
 tile-cts: tile-place
 	$(TILE_STAGE) 6_cts 5_place "$(TILE_BUILD)/6_cts.odb" \
-	  "$(TILE_FLOW)/cts.tcl flow/common/scan_reorder.tcl flow/common/read_corners.tcl \
-	   $(TILE_CONSTRAINTS)" \
+	  "$(TILE_FLOW)/cts.tcl $(TILE_FLOW)/port_leaves.tcl flow/common/scan_reorder.tcl \
+	   flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
 	  "$(TILE_PLACE_VARIABLES) $(TILE_CTS_VARIABLES)" -- \
 	  $(TILE_OPENROAD) $(TILE_FLOW)/cts.tcl
 

@@ -64,6 +64,17 @@ export TILE_MIN_CLOCK_LAYER        = M4
 export TILE_CLOCK_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
 export TILE_CLOCK_BUFFERS          = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
+# Input registers on branches of their own, three buffers above their
+# leaves for the samples and two for the estimates, and output registers one
+# buffer below their leaves, all inside the port register window
+export TILE_CLOCK_EARLY_BRANCH     = BUFx4f_ASAP7_75t_L
+export TILE_CLOCK_EARLY_LEAF       = BUFx8_ASAP7_75t_L
+export TILE_CLOCK_EARLY_FANOUT     = 16
+export TILE_CLOCK_SAMPLE_LEVELS    = 3
+export TILE_CLOCK_ESTIMATE_LEVELS  = 2
+export TILE_CLOCK_LATE_LEAF        = BUFx3_ASAP7_75t_L
+export TILE_CLOCK_LATE_FANOUT      = 14
+
 # Flat timing read hold inside a block a few ps worse than the block alone
 export TILE_SETUP_MARGIN = 10
 export TILE_HOLD_MARGIN  = 10
