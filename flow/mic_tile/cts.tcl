@@ -27,6 +27,9 @@ clock_tree_synthesis \
   -buf_list $::env(TILE_CLOCK_BUFFERS) \
   -root_buf $::env(TILE_CLOCK_ROOT_BUFFER) \
   -sink_clustering_enable \
+  -sink_clustering_buffer $::env(TILE_CLOCK_LEAF_BUFFER) \
+  -sink_clustering_size $::env(TILE_CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TILE_CLOCK_CLUSTER_DIAMETER) \
   -dont_use_dummy_load \
   -repair_clock_nets
 

@@ -64,10 +64,15 @@ export TILE_MIN_CLOCK_LAYER        = M4
 export TILE_CLOCK_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
 export TILE_CLOCK_BUFFERS          = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
+# Leaves of up to 24 registers within 40 um, each on a BUFx6f
+export TILE_CLOCK_LEAF_BUFFER      = BUFx6f_ASAP7_75t_L
+export TILE_CLOCK_CLUSTER_SIZE     = 24
+export TILE_CLOCK_CLUSTER_DIAMETER = 40
+
 # Input registers on branches of their own, three buffers above their
 # leaves for the samples and two for the estimates, and output registers one
 # buffer below their leaves, all inside the port register window
-export TILE_CLOCK_EARLY_BRANCH     = BUFx4f_ASAP7_75t_L
+export TILE_CLOCK_EARLY_BRANCH     = BUFx8_ASAP7_75t_L
 export TILE_CLOCK_EARLY_LEAF       = BUFx8_ASAP7_75t_L
 export TILE_CLOCK_EARLY_FANOUT     = 16
 export TILE_CLOCK_SAMPLE_LEVELS    = 3
