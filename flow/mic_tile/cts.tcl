@@ -27,14 +27,43 @@ clock_tree_synthesis \
   -buf_list $::env(TILE_CLOCK_BUFFERS) \
   -root_buf $::env(TILE_CLOCK_ROOT_BUFFER) \
   -sink_clustering_enable \
+  -sink_clustering_buffer $::env(TILE_CLOCK_LEAF_BUFFER) \
+  -sink_clustering_size $::env(TILE_CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TILE_CLOCK_CLUSTER_DIAMETER) \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Port register leaves
+# ----------------------------------------------------------------------------
+# Input registers on a branch that starts three buffers above their leaves,
+# one for the samples on the north edge and one for the broadcast inputs on
+# the west edge, and output registers one buffer below their leaves
+source flow/mic_tile/port_leaves.tcl
+set early 0
+foreach {name ports levels} [list \
+  samples {raw_* dly_*} $::env(TILE_CLOCK_SAMPLE_LEVELS) \
+  estimates {est_*} $::env(TILE_CLOCK_ESTIMATE_LEVELS)] {
+  incr early [clock_leaves_early $name [port_input_registers $ports] $::env(TILE_CLOCK_EARLY_BRANCH) \
+    $::env(TILE_CLOCK_EARLY_LEAF) $::env(TILE_CLOCK_EARLY_FANOUT) $levels]
+}
+set late [clock_leaves_late [port_output_registers] $::env(TILE_CLOCK_LATE_LEAF) \
+  $::env(TILE_CLOCK_LATE_FANOUT)]
+puts "Clock: $early early leaves for the input registers, $late late leaves for the output registers"
 detailed_placement
 
 # Port budgets follow the tree once it is built
 set ::clock_tree_built 1
 read_sdc constraints/mic_tile_func.sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Scan chain order
+# ----------------------------------------------------------------------------
+# Neighbours on a chain share a leaf where they can, ahead of hold repair
+estimate_parasitics -placement
+source flow/common/scan_reorder.tcl
+reorder_scan_chains
 
 # Scan enable is left free while the flow repairs, so that shift paths get
 # hold repair too
