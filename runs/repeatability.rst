@@ -94,20 +94,49 @@ setup slack on global-route parasitics reads -1.3 ps (P10 +5.2 ps); the
 tree stage repairs it.
 
 The tile's placement runs the same mirroring after its repair. In four
-sessions on run T7's input it mirrored the same 1,583 cells, and the
-clean rebuild repeated the tile exactly, so the tile flow is unchanged.
+sessions on run T7's input it mirrored the same 1,583 cells, and a
+clean rebuild of commit 2d1184a repeated the tile's sign-off figures
+exactly, so the tile flow is unchanged.
 
 6 Later stages
 ==============
 
 With placement repeated, each later stage of the rebuild was compared with
 run P10's from the same input (build r10c, whose placed database equals
-run P10's byte for byte).
+run P10's byte for byte). The table below gives the results.
 
 ==================  =======================================================
 Stage               Result
 ==================  =======================================================
 6_cts               Same database as run P10 (24efc88d18e24a09)
-7_1_global_route    (running)
-7_route             (not yet run)
+7_1_global_route    Different database (382288959c4cae4f against
+                    e254705a3865bb47); same cells, places and log figures,
+                    other routing guides on 919 of the nets
+7_route             Not run from a common global route
 ==================  =======================================================
+
+The global route stage at 8 threads therefore does not repeat. Two more
+such stages were run from the tree database of build r10c at one thread
+(74 minutes each, against 61 at 8 threads). Both wrote the same database
+(6e28017379177e72) and logs that agree line for line but for CPU times.
+
+7 Changes
+=========
+
+The table below lists what the flow now does to repeat.
+
+==================  =====================================================
+Stage               Change
+==================  =====================================================
+5_place             Two sessions, the mirroring first in the second
+                    (flow/tucana_mic/place_finish.tcl)
+7_1_global_route    One thread (TOP_GLOBAL_ROUTE_THREADS = 1)
+==================  =====================================================
+
+8 Open
+======
+
+Detailed routing was not run twice from one global route, so whether it
+repeats at 8 threads is not known. It cannot run at one thread in a
+session (about two hours at 8 threads). The release build is the first top
+build with both changes.

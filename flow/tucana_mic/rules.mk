@@ -122,8 +122,9 @@ top-cts: top-place
 top-global-route: top-cts
 	$(TOP_STAGE) 7_1_global_route 6_cts "$(TOP_BUILD)/7_1_global_route.odb" \
 	  "$(TOP_FLOW)/global_route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
-	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_HOLD_DELAY_CELLS" -- \
-	  $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl
+	  "TOP_ROUTING_ADJUSTMENT TOP_HOLD_BUFFER_PERCENT TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_HOLD_DELAY_CELLS \
+	   TOP_GLOBAL_ROUTE_THREADS" -- \
+	  openroad -exit -no_init -no_splash -threads $(TOP_GLOBAL_ROUTE_THREADS) $(TOP_FLOW)/global_route.tcl
 
 top-route: top-global-route
 	$(TOP_STAGE) 7_route 7_1_global_route "$(TOP_BUILD)/7_route.odb" \

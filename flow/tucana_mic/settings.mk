@@ -7,6 +7,11 @@
 # ----------------------------------------------------------------------------
 export TOP_BUILD     ?= build/tucana_mic
 export TOP_THREADS    = 8
+
+# Global route runs on one thread. At 8 threads two stages from the same
+# tree database wrote other guides on 919 nets; at one thread two stages
+# wrote the same database, in 74 minutes against 61 (runs/repeatability.rst)
+export TOP_GLOBAL_ROUTE_THREADS = 1
 export TOP_CPUS      ?= 7-14
 export PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 export ASAP7_USE_VT   = LVT RVT SLVT
