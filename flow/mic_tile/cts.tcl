@@ -36,9 +36,9 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # Port register leaves
 # ----------------------------------------------------------------------------
-# Input registers on a branch that starts three buffers above their leaves,
-# one for the samples on the north edge and one for the broadcast inputs on
-# the west edge, and output registers one buffer below their leaves
+# Sample input registers on a branch from three buffers above their leaves,
+# estimate input registers on one from two buffers above, and output
+# registers one buffer below their leaves
 source flow/mic_tile/port_leaves.tcl
 set early 0
 foreach {name ports levels} [list \

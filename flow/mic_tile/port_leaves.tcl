@@ -6,9 +6,10 @@
 # delay is 0, so an input register clocked at the mean needs its data held
 # past its own hold time, and the minimum output delay of -60 ps asks the
 # same of the output registers. Once the tree is built, the input registers
-# get leaves of their own one level up the tree, and the output registers a
-# buffer of their own below their leaf, so that both clear part of their
-# hold at the clock. Both stay within the port register window.
+# get a branch and leaves of their own higher up the tree, and the output
+# registers a buffer of their own below their leaf, so that both clear part
+# of their hold at the clock. The caller chooses how far, so that both stay
+# within the port register window.
 
 # Registers that the input ports of the given names reach through buffers
 # alone
