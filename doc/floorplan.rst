@@ -74,6 +74,80 @@ scan_*                      half the   0          Scan ports of the top
                             period
 ==========================  =========  =========  ===============================
 
+1.4 Clock tree
+--------------
+
+The tree stage (flow/mic_tile/cts.tcl) builds the register tree and the
+clock gates' trees, then gives the port registers leaves of their own,
+reorders the scan chains along the tree (section 1.5), and only then
+repairs timing. The settings below differ from the builder's defaults or
+are added after it. Each is there for the reason given.
+
+==============================  ==============================================
+Setting                         Reason
+==============================  ==============================================
+Leaves on BUFx6f, clusters of   The builder's own choice, BUFx12f leaves of 20
+up to 24 registers within       registers within 50 um, drew more clock power
+40 um                           for the same registers: 1.704 against 1.344 mW
+                                at the tree stage (section 1.6)
+Sample input registers on a     The minimum input delay is 0 ps against the
+branch of their own, from the   mean clock arrival, so a register clocked at
+net three buffers above their   the mean needs its data held past its own hold
+leaves, with BUFx8 leaves of    time and the uncertainty. Run T7 put three
+up to 16 registers              delay cells on every raw_data and dly_data
+                                bit. The branch clocks the 192 sample
+                                registers about 40 ps ahead of the mean at SS
+Estimate input registers on a   The same for est_value and est_level, two
+branch from two buffers above   buffers up, since their branch is lighter and
+their leaves                    three buffers up put them 54 to 63 ps early
+Output registers of out_* and   The minimum output delay of -60 ps asks the
+acc_* one BUFx3 below their     data to stay 60 ps past the mean; run T7 put
+leaf, up to 14 a buffer         two or three delay cells on most outputs
+Configuration inputs stay on    Their registers sit behind the front-end
+the gated tree                  clock gate. Moving that gate up the tree
+                                takes time from its enable and scan enable
+                                paths, the tile's worst setup before repair,
+                                and the 197 delay cells of run T8 on these
+                                static inputs draw no power
+==============================  ==============================================
+
+Every register that drives or takes a port stays within the port register
+window of 5% of the period (47.1 ps) of the mean at each corner; in run
+T8's sign-off the furthest, a sample register, lies 38.2 ps from the mean at
+SS, 27.7 at TT and 22.0 at FF. The next table gives the spread of each group
+on run T8's tree stage (placement parasitics) against the mean of all
+registers.
+
+=============================  =========  ================  ================
+Registers                      Count      SS (ps)           FF (ps)
+=============================  =========  ================  ================
+raw and dly samples            192        -41.8 to -39.9    -22.6 to -20.6
+est_value, est_level           18         -28.8 to -25.8    -14.4 to -12.3
+Configuration (gated)          85         -17.7 to -11.5    -12.0 to -6.6
+Outputs (out_*, acc_*)         142        +16.7 to +41.4    +11.1 to +23.3
+Other registers                2,010      -24.7 to +14.7    -16.0 to +9.6
+=============================  =========  ================  ================
+
+1.5 Scan chain order
+--------------------
+
+Global placement stitches the four chains by location in bands
+(flow/common/scan_stitch.tcl). Once the tree is built, flow/common/scan_reorder.tcl
+reorders each chain ahead of hold repair, so that neighbours share a leaf:
+on one leaf the common clock path reaches the last buffer, and the shift
+path from one flop to the next met the hold margin with 15 ps to spare in
+every case read, while 386 of the 1,111 pairs on different leaves missed
+it (1,336 pairs on one leaf, read on a tree built with run T7's settings on
+its placement, before repair). The procedure keeps each chain's flops,
+length, first and last flop and scan ports, cuts a chain into runs at every
+change of clock source, and orders each run depth first over the tree:
+later branches first, the leaves under one buffer nearest first, the flops
+of a leaf nearest neighbour first. The top calls the same procedure after
+its tree, with the timer loaded and clocks propagated::
+
+   source flow/common/scan_reorder.tcl
+   reorder_scan_chains
+
 2 Top
 =====
 
