@@ -37,59 +37,6 @@ foreach port $outputs {
 }
 puts "ECO: $swapped output port buffers swapped from LVT to RVT"
 
-# ----------------------------------------------------------------------------
-# Input port buffers
-# ----------------------------------------------------------------------------
-# Global placement buffers the ports before the scan chains are stitched, so
-# a scan input reaches its first flop with no port buffer unless hold repair
-# happens to put a delay cell there. Each input that still meets a cell other
-# than a buffer gets a BUFx4 beside its pin, and the two nets are routed
-# again.
-set layers $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $::env(TILE_MIN_CLOCK_LAYER)-$::env(TILE_MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(TILE_ROUTING_ADJUSTMENT)
-global_route -start_incremental
-
-set buffered {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} continue
-  set box [$bterm getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {max([$box xMin], [[$block getCoreArea] xMin]) / double($dbu)}]
-  set y [expr {[$box yMin] / double($dbu)}]
-  set index [llength $buffered]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name input_port_buffer_$index -net_name input_port_net_$index
-  odb::dbWire_destroy [$net getWire]
-  lappend buffered [$bterm getName]
-}
-puts "ECO: [llength $buffered] input ports buffered: $buffered"
-
-# Only the new buffers move
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match input_port_buffer_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/7_eco_antennas.txt
-
 # The database is written ahead of extraction, which drops the router's
 # patches
 write_db $build/7_eco.odb

@@ -106,8 +106,7 @@ tile-route: tile-cts
 tile-eco: tile-route
 	$(TILE_STAGE) 7_eco 7_route "$(TILE_BUILD)/7_eco.odb" \
 	  "$(TILE_FLOW)/eco.tcl flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
-	  "TILE_ECO_HOLD_PORTS TILE_MIN_ROUTING_LAYER TILE_MAX_ROUTING_LAYER TILE_MIN_CLOCK_LAYER \
-	   TILE_ROUTING_ADJUSTMENT" -- \
+	  "TILE_ECO_HOLD_PORTS" -- \
 	  $(TILE_OPENROAD) $(TILE_FLOW)/eco.tcl
 
 tile-finish: tile-eco
