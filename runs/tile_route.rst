@@ -200,33 +200,37 @@ Port register arrivals are the mean of early and late at each corner,
 against the mean of all registers, as the SDC's port budgets count them.
 The next table gives the three steps.
 
-======================================  =========  ========  ========  ========
-Figure                                  Run T7     Leaves,   BUFx6f    Run T8
-                                        tree       reorder   leaves    (same)
-======================================  =========  ========  ========  ========
-Hold cells added at the tree stage      1,617      370       599       599
-Power, TT (mW)                          8.579      8.457     8.174     8.174
-Clock group (mW)                        1.622      1.704     1.344     1.344
-Logic group (mW)                        3.300      3.077     3.148     3.148
-Sample registers at SS (ps)             -1 to +4   -41 to    -42 to    -42 to
-                                                   -39       -40       -40
-Output registers at SS (ps)             -6 to +7   +22 to    +17 to    +17 to
-                                                   +38       +41       +41
-Other registers at SS (ps)              -9 to +9   -16 to    -25 to    -25 to
-                                                   +15       +15       +15
-Setup after repair (ps)                 +11.4      +10.6     +12.2     +12.2
-======================================  =========  ========  ========  ========
+======================================  =========  ========  ========
+Figure                                  Run T7     Leaves,   Run T8,
+                                        tree       reorder   BUFx6f
+======================================  =========  ========  ========
+Hold cells added at the tree stage      1,617      370       599
+Power, TT (mW)                          8.579      8.457     8.174
+Clock group (mW)                        1.622      1.704     1.344
+Logic group (mW)                        3.300      3.077     3.148
+Sample registers at SS (ps)             -1 to +4   -41 to    -42 to
+                                                   -39       -40
+Output registers at SS (ps)             -6 to +7   +22 to    +17 to
+                                                   +38       +41
+Other registers at SS (ps)              -11 to +9  -16 to    -25 to
+                                                   +15       +15
+Setup after repair (ps)                 +11.4      +10.6     +12.2
+======================================  =========  ========  ========
 
 The column "Leaves, reorder" is the port register leaves and the scan
 reorder on the builder's own leaves (BUFx12f, clusters of 20 within 50 um);
 its sample branch was a BUFx4f. Run T8 moves the sample branch to a BUFx8,
-which puts the samples back at -40 ps under the slower BUFx6f leaves.
+which puts the samples back at -40 ps under the slower BUFx6f leaves. Its
+column was read on a study run of the same files on one thread; the tree
+stage of run T8 itself (3 threads) gave the same 599 hold cells and the
+same arrivals, and its power was not read again.
 
 Other settings were read on the way, on the same placement with the port
-leaves and the reorder, and with a coarser power measure (a fixed activity
-of 0.1 on every net but the clock), on which the builder's own leaves read
-a clock group of 2.652 mW. Leaves on BUFx8 at the builder's clustering made
-201 leaf buffers, 567 hold cells and 2.902 mW. BUFx6f leaves at the
+leaves and the reorder, and with a coarser power measure (a fixed global
+activity of 0.1 in place of the workload's), on which the builder's own
+leaves read a clock group of 2.652 mW. Leaves on BUFx8 at the builder's
+clustering made 201 buffers on the register tree, 567 hold cells and
+2.902 mW. BUFx6f leaves at the
 builder's clustering gave 727 hold cells and 2.614 mW; BUFx12f leaves in
 clusters of 24 within 40 um, 557 and 2.548 mW; BUFx6f leaves in clusters
 of 24, run T8's, 599 and 2.292 mW. BUFx6f leaves in clusters of 30 gave
@@ -326,23 +330,24 @@ early launching into its neighbour, against +6.5 ps in run T7.
 
 The cause of the electrical miss lies in the flow, not in the tree: the
 scan inputs never had a port buffer, and run T7 passed on hold delay cells
-that stood in for one. The ECO stage (flow/mic_tile/eco.tcl) now gives
-every input port that meets a cell other than a buffer a BUFx4 beside its
-pin, places it with every other cell held, and routes the two nets again
-(incremental global route, then detailed route). On run T8 it buffers
-scan_in[0] alone. The fix at the cause would buffer the scan inputs in
-global placement, once the chains are stitched; that reruns placement and
-was not done in this run.
-
-The ECO stage ran on run T8's routed tile (7_eco, with the stages after it
-run by their own recipes, since the build folder's tree stage key was
-removed by an aborted make). Its result is given below.
-
-ECO_RESULT
+that stood in for one. An ECO stage that gave every input port meeting a
+cell other than a buffer a BUFx4 beside its pin, placed with every other
+cell held, and routed the two nets again (incremental global route, then
+detailed route) was tried on run T8's routed tile (commit a7e2bfc). It
+buffered scan_in[0] alone, but its detailed route rerouted the whole tile
+and left 83 violations after the first pass and 68 at 90% of the second,
+30 minutes in; it was stopped there and backed out. The fix at the cause
+buffers the scan inputs in global placement, once the chains are stitched;
+it reruns placement and has not been made. Until then run T8's tile does
+not pass sign-off, and its hold slack of +1.8 ps at FF is that path's.
 
 8.6 Open items and weaknesses
 -----------------------------
 
+- Run T8 is not signed off: electrical fails on scan_in[0] (section 8.5).
+  The build folder's tree and ECO stage keys were removed by two make runs
+  stopped part way, so the next make there runs the tree stage again;
+  run T8's databases and sign-off folder (build/signoff_tile) are intact.
 - The sample registers sit 38.2 ps before the mean at SS in sign-off, 8.9 ps
   inside the 47.1 ps window. A later change to the tree must keep that;
   the sign-off clocks check holds it.
