@@ -43,6 +43,23 @@ for {set chain 0} {$chain < $::env(TILE_SCAN_CHAINS)} {incr chain} {
   lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 stitch_scan_chains [scan_flops_of_clock clk] $chains
+
+# Scan input port buffers
+# The ports were buffered before the chains existed, so each scan input
+# gets its buffer now, beside its pin. In run T8 scan_in[0] met its first
+# flop's scan input directly once that flop was clocked early and needed no
+# delay cell.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+for {set chain 0} {$chain < $::env(TILE_SCAN_CHAINS)} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name scan_input_buffer_$chain -net_name scan_input_net_$chain
+}
 global_connect
 
 write_db $build/5_1_global.odb
