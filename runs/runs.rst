@@ -44,4 +44,10 @@ P10  tucana_mic  ac87311  placement   +5.2      0.0       n/a   n/a       n/a  n
 P10  tucana_mic  dfc1490  clock tree  -7.8      -19.6     +14.8 n/a       n/a  54,484 with macros    top_place.rst
 T7   mic_tile    0ea6f4b  sign-off    +25.4     0.0       +6.5  0         0    2,964 of 4,859        tile_route.rst
 P10  tucana_mic  0ea6f4b  sign-off    +19.5     0.0       +7.5  0         0    4,981 std. cells      top_place.rst
+H1   tucana_mic  3fe07d6  clock tree  -13.7     -35.6     +14.8 n/a       n/a  n/a                   top_place.rst
+H2   tucana_mic  dd83a42  clock tree  -21.9     -61.1     +14.0 n/a       n/a  n/a                   top_place.rst
+C1   tucana_mic  79b78ca  clock tree  +8.3      0.0       +14.0 n/a       n/a  54,134 with macros    recovery.rst
+C2   tucana_mic  79b78ca  clock tree  +22.3     0.0       +9.0  n/a       n/a  54,071 with macros    recovery.rst
+T8   mic_tile    7b7b522  sign-off    +13.2     0.0       +1.8  0         0    2,890 of 4,859        tile_route.rst
+TG1  mic_tile    4bde84f  sign-off    +18.5     0.0       +7.2  0         0    3,094 of 4,859        clock_gating.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================
