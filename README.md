@@ -24,8 +24,11 @@ with every project check passing. The sign-off command's release runs
 the tile SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30,
 the record included (report.json release true at both levels). Nothing
 stands in signoff/pending. The run is recorded in runs/release.rst, runs/top_place.rst section 18 and runs/tile_route.rst
-section 7; later commits changed only documents and runs/signoff.csv, which
-the run wrote.
+section 7. Commits up to 2d1184a changed only documents and
+runs/signoff.csv, which the run wrote. Later commits change the flow toward
+release 1.1 (section "Release 1.1 in progress"), so release 1.0 is built
+from commit 0ea6f4b, and the figures of the targets table below are that
+commit's.
 
 Chip integration takes the macro by the integration notes
 (doc/integration.rst): slot, pin map, clocks and port budgets, resets, APB,
@@ -121,10 +124,12 @@ Open, none of them a sign-off item:
 
 - The top's SRAM paths rest on the SRAM's typical-only timing view,
   derated 10% each way, so they are estimates.
-- The top places 32,514 cells against 21,895 at synthesis; 2,332 of them
-  are hold delay cells from the tree and global-route stages of run P10, many
-  on the eq_data inputs, whose minimum input delay is 0 ps (floorplan
-  notes, section 2.4). Reducing them is area and power work.
+- The top places 32,514 cells against 21,895 at synthesis; 4,382 of them
+  are hold delay cells from the tree and global-route stages of run P10
+  (release 1.0 gave 2,332, the sum of the repair logs' lines, which count
+  fewer cells than the databases hold; runs/breakdown.rst, section 3.6),
+  many on the eq_data inputs, whose minimum input delay is 0 ps (floorplan
+  notes, section 2.4). Their recovery is in progress (below).
 - The bench sees the estimate latency at the output ports; a broadcast one
   cycle later uses up the specification's spare cycle and still reads 28
   (verification plan, section 3.2). Two tile control mutants and two
@@ -133,6 +138,34 @@ Open, none of them a sign-off item:
   the hand-off copies carry them as supply pins. The hand-off's shift SDC
   is timed with the kit's clock gate Liberty, whose clock arc the sign-off
   run reads without its condition (runs/handoff.rst).
+
+## Release 1.1 in progress
+
+Release 1.1 is to recover the power and area that closure spent, at both
+levels, without giving back a target: the whole macro without SRAMs at
+most 96.2 mW at TT on the workload (release 1.0 101.3 mW) and at most 600
+hold delay cells at the top. It is not released: no build of the current
+flow has been routed or signed off. The records are runs/breakdown.rst
+(where release 1.0 spends its power and cells, `make breakdown`),
+runs/recovery.rst (each step with its figures), runs/clock_gating.rst (a
+trial backed out) and runs/repeatability.rst.
+
+The table below gives each step at HEAD and the run that measured it.
+
+| Step | Measured | Run |
+|---|---|---|
+| Top tree on BUFx8 branches and BUFx4f leaves (was BUFx16f throughout) | Clock power 10.88 to 6.10 mW at the tree stage (OpenSTA, TT) | H1 on P10's placement |
+| Top input port registers on early leaves | Delay cells 3,737 to 3,385 at the tree stage | H2 |
+| Top scan chains reordered along the tree, hold margin 10 ps | Delay cells 1,425 at the tree stage (4,132 in P10) | C2 |
+| Tile port register leaves, scan order, BUFx6f leaves | Tile 8.504 to 8.036 mW, 1,667 to 772 hold cells, sign-off setup +13.2 ps, hold +1.8 ps | T8 (sign-off failed port_buffers on scan_in[0], since fixed at global placement) |
+| Clock gates on each word's valid bit | Tile 8.504 to 9.609 mW; backed out, the workload has a valid word in every cycle | TG1 |
+| Slew repair at 50% only on long nets | 1,285 to 1,305 repair buffers; backed out | H1 |
+| Top placement in two sessions, global route on one thread | Both stages repeat byte for byte from the same input; detailed routing not yet tested | runs/repeatability.rst |
+
+Open: the integration of both levels, the release build and its sign-off;
+the hold cell target (768 eq_data inputs each need a delay cell under the
+0 ps input budget and the 47.1 ps port window, runs/recovery.rst section
+4); whether detailed routing repeats at 8 threads.
 
 ## Layout of the repository
 
@@ -164,6 +197,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make top-views-final` | Top from RTL to GDS and its views under build/tucana_mic/ |
 | `make signoff` | Both levels to GDS, the sign-off command on each, and every project check, each run even when another fails; exits non-zero on any miss. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv |
 | `make checks-clocks` | Clock insertion at every register of the flat design, each mode and corner (part of `make signoff`) |
+| `make breakdown` | Power by unit, cells by kind and stage, clock gates and worst paths of a built release (BREAKDOWN_BUILD) |
 | `make handoff` | After `make signoff`: GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels under build/handoff/, each read back |
 | `make top-route-image` | Picture of the routed top from its final database |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
