@@ -165,9 +165,8 @@ the tile copies' worst hold is +2.47 ps at FF, 4 ps under the tile's own.
 Run T8 takes run T7's placed tile (its build folder copied, stages through
 placement reused by the stage runner) through the tree stage of commit
 7b7b522 and on to routing, the port buffer swap, fill, GDS and the views
-(``taskset -c 4-6 make tile-views TILE_THREADS=3``, build folder
-/var/cache/tucana/h_tile/build). The files of commit 7b7b522 are the ones
-that ran; the comment-only commit after it changes the tree stage's key, so
+(``taskset -c 4-6 make tile-views TILE_THREADS=3`` in a scratch build
+folder). The files of commit 7b7b522 are the ones that ran; the comment-only commit after it changes the tree stage's key, so
 a later make runs the tree stage again. The stage times were 142 s
 for the tree, 4,347 s for routing (detailed routing 58.5 minutes on 3
 threads, against 6 threads in run T7), 42 s for the swap, 43 s for finish,
