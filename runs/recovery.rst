@@ -117,3 +117,23 @@ may. The best figure is the integration run's (section 5).
 Run T9 (tile) and run P11 (top) are a clean clone of commit d6c4c49 built
 with ``make top-global-route`` (tile at 6 threads, top at 8 threads on
 cores 7 to 12), to judge the steps together before the release build.
+
+The tile of run T9 is the flow of run T8 (commit 7b7b522's tile files)
+at 6 threads. Its synthesized netlist and placed database equal those of
+run T7, which run T8 reused, byte for byte; its tree stage differs from
+run T8's, which ran at 3 threads. It lacks the scan
+input port buffers of commit a71dcf3, which the release build adds. The
+top's stages measured so far are listed below against run P10. Clock
+power is OpenSTA's clock group at TT with placement parasitics and only
+the clocks' own activity, read the same way on both databases; delay
+cells are counted by name in the databases.
+
+=====================================  ====================  ====================
+Figure, tree stage                     Run P10               Run P11
+=====================================  ====================  ====================
+Clock power, TT                        10.88 mW              6.24 mW
+Clock cells, area                      961, 305.6 um2        969, 167.4 um2
+Hold delay cells                       4,132                 1,592
+Setup after repair, SS                 -7.8 ps               +20.3 ps
+Hold after repair, FF                  +14.8 ps              +8.6 ps
+=====================================  ====================  ====================
