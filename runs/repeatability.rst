@@ -131,12 +131,15 @@ Stage               Change
 5_place             Two sessions, the mirroring first in the second
                     (flow/tucana_mic/place_finish.tcl)
 7_1_global_route    One thread (TOP_GLOBAL_ROUTE_THREADS = 1)
+7_route             14 threads on every core (TOP_ROUTE_THREADS), since
+                    the global route's extra 13 minutes and the two
+                    hours of detailed routing at 8 threads come in series
 ==================  =====================================================
 
 8 Open
 ======
 
-Detailed routing was not run twice from one global route, so whether it
-repeats at 8 threads is not known. It cannot run at one thread in a
+Detailed routing of the top was not run twice from one global route, so
+whether it repeats at a fixed thread count is not known. It cannot run at one thread in a
 session (about two hours at 8 threads). The release build is the first top
 build with both changes.

@@ -127,10 +127,11 @@ top-global-route: top-cts
 	  openroad -exit -no_init -no_splash -threads $(TOP_GLOBAL_ROUTE_THREADS) $(TOP_FLOW)/global_route.tcl
 
 top-route: top-global-route
-	$(TOP_STAGE) 7_route 7_1_global_route "$(TOP_BUILD)/7_route.odb" \
+	taskset -c $(TOP_ROUTE_CPUS) flow/common/run_stage.sh $(TOP_BUILD) 7_route 7_1_global_route \
+	  "$(TOP_BUILD)/7_route.odb" \
 	  "$(TOP_FLOW)/route.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
-	  "TOP_DROUTE_END_ITERATION TOP_ANTENNA_ROUNDS" -- \
-	  $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl
+	  "TOP_DROUTE_END_ITERATION TOP_ANTENNA_ROUNDS TOP_ROUTE_THREADS" -- \
+	  openroad -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
 
 top-eco: top-route
 	$(TOP_STAGE) 7_eco 7_route "$(TOP_BUILD)/7_eco.odb" \

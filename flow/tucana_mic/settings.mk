@@ -12,6 +12,11 @@ export TOP_THREADS    = 8
 # tree database wrote other guides on 919 nets; at one thread two stages
 # wrote the same database, in 74 minutes against 61 (runs/repeatability.rst)
 export TOP_GLOBAL_ROUTE_THREADS = 1
+
+# Detailed routing, two hours of run P10 at 8 threads, runs when nothing
+# else of the build does, on every core
+export TOP_ROUTE_THREADS = 14
+export TOP_ROUTE_CPUS   ?= 0-14
 export TOP_CPUS      ?= 7-14
 export PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 export ASAP7_USE_VT   = LVT RVT SLVT
