@@ -123,7 +123,8 @@ such stages were run from the tree database of build r10c at one thread
 7 Changes
 =========
 
-The table below lists what the flow now does to repeat.
+The table below lists what the flow now does to repeat, and the thread
+count of detailed routing, which is pinned but not yet shown to repeat.
 
 ==================  =====================================================
 Stage               Change
