@@ -137,3 +137,12 @@ Hold delay cells                       4,132                 1,592
 Setup after repair, SS                 -7.8 ps               +20.3 ps
 Hold after repair, FF                  +14.8 ps              +8.6 ps
 =====================================  ====================  ====================
+
+The project's scan shift simulation (scripts/scan_shift.py) ran on run
+P11's tree-stage netlist with run T9's tile netlist in every copy. The
+top's own chains 32 to 39, which the reorder changed, shift every bit
+through (770 cycles for chains 32 to 38, 201 for chain 39, lengths as in
+run P10). Chains 0 to 31, through the tiles, were not traced on this
+netlist: the script found two drivers on each chain's output net, which
+the final netlists of run P10 do not have, so the check stands until the
+release build's final netlists.
