@@ -138,6 +138,24 @@ Setup after repair, SS                 -7.8 ps               +20.3 ps
 Hold after repair, FF                  +14.8 ps              +8.6 ps
 =====================================  ====================  ====================
 
+Run P11's global route (61 minutes at 8 threads, before the change to one
+thread) gives the figures below against run P10's, from the stage logs and
+the databases.
+
+=====================================  ====================  ====================
+Figure, global route stage             Run P10               Run P11
+=====================================  ====================  ====================
+Overflow                               none                  none
+Slew and capacitance repair buffers    1,285 in 721 nets     1,417 in 797 nets
+Setup after repair, SS                 +20.1 ps              +20.5 ps
+Hold delay cells in the database       4,382                 1,839
+=====================================  ====================  ====================
+
+The hold cell target of 600 is missed by all three attempts (early input
+leaves, scan chain order, a 10 ps margin), with 1,839 at global route the
+best figure so far; section 4 gives the limit. The release build measures
+the final count, and the target then stands in signoff/pending with it.
+
 The project's scan shift simulation (scripts/scan_shift.py) ran on run
 P11's tree-stage netlist with run T9's tile netlist in every copy. The
 top's own chains 32 to 39, which the reorder changed, shift every bit

@@ -160,12 +160,14 @@ The table below gives each step at HEAD and the run that measured it.
 | Tile port register leaves, scan order, BUFx6f leaves | Tile 8.504 to 8.036 mW, 1,667 to 772 hold cells, sign-off setup +13.2 ps, hold +1.8 ps | T8 (sign-off failed port_buffers on scan_in[0], since fixed at global placement) |
 | Clock gates on each word's valid bit | Tile 8.504 to 9.609 mW; backed out, the workload has a valid word in every cycle | TG1 |
 | Slew repair at 50% only on long nets | 1,285 to 1,305 repair buffers; backed out | H1 |
+| Both levels together, to global route (tile as T8, top with the steps above) | Top clock power 6.24 mW at the tree stage against 10.88 (OpenSTA, TT); 1,839 hold delay cells after global route against 4,382; setup +20.5 ps; no overflow | T9 and P11, commit d6c4c49 |
 | Top placement in two sessions, global route on one thread | Both stages repeat byte for byte from the same input; detailed routing not yet tested | runs/repeatability.rst |
 
 Open: the integration of both levels, the release build and its sign-off;
-the hold cell target (768 eq_data inputs each need a delay cell under the
+the hold cell target, missed by three attempts with 1,839 cells at global
+route the best figure (768 eq_data inputs each need a delay cell under the
 0 ps input budget and the 47.1 ps port window, runs/recovery.rst section
-4); whether detailed routing repeats at 8 threads.
+4); whether detailed routing repeats at a fixed thread count.
 
 ## Layout of the repository
 
