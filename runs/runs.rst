@@ -50,4 +50,6 @@ C1   tucana_mic  79b78ca  clock tree  +8.3      0.0       +14.0 n/a       n/a  5
 C2   tucana_mic  79b78ca  clock tree  +22.3     0.0       +9.0  n/a       n/a  54,071 with macros    recovery.rst
 T8   mic_tile    7b7b522  sign-off    +13.2     0.0       +1.8  0         0    2,890 of 4,859        tile_route.rst
 TG1  mic_tile    4bde84f  sign-off    +18.5     0.0       +7.2  0         0    3,094 of 4,859        clock_gating.rst
+P11  tucana_mic  d6c4c49  clock tree  +20.3     0.0       +8.6  n/a       n/a  n/a                   recovery.rst
+P11  tucana_mic  d6c4c49  global rt.  +20.5     0.0       n/a   0         n/a  n/a                   recovery.rst
 ===  ==========  =======  ==========  ========  ========  ====  ========  ===  ====================  =========================
