@@ -163,7 +163,7 @@ The table below gives each step at HEAD and the run that measured it.
 | Both levels together, to global route (tile as T8, top with the steps above) | Top clock power 6.24 mW at the tree stage against 10.88 (OpenSTA, TT); 1,839 hold delay cells after global route against 4,382; setup +20.5 ps; no overflow | T9 and P11, commit d6c4c49 |
 | Top placement in two sessions, global route on one thread | Both stages repeat byte for byte from the same input; detailed routing not yet tested | runs/repeatability.rst |
 
-Open: the integration of both levels, the release build and its sign-off;
+Open: routing and sign-off of both levels together, the release build;
 the hold cell target, missed by three attempts with 1,839 cells at global
 route the best figure (768 eq_data inputs each need a delay cell under the
 0 ps input budget and the 47.1 ps port window, runs/recovery.rst section
