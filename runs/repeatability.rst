@@ -137,10 +137,19 @@ Stage               Change
                     hours of detailed routing at 8 threads come in series
 ==================  =====================================================
 
-8 Open
+8 Detailed routing
+==================
+
+The tile's route stage (global and detailed routing) ran twice more from
+run T9's tree database at 3 threads, 76 minutes each. Both wrote the same
+database as run T9's own route stage at 6 threads (6aeb04f54b571cf7), with
+the same router violations after each pass (4,707, 610, 293, 4, 2, 1, 1,
+0). The detailed router therefore repeats on the tile.
+
+9 Open
 ======
 
 Detailed routing of the top was not run twice from one global route, so
-whether it repeats at a fixed thread count is not known. It cannot run at one thread in a
+whether it repeats at a fixed thread count is shown on the tile only. It cannot run at one thread in a
 session (about two hours at 8 threads). The release build is the first top
 build with both changes.
