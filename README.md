@@ -161,7 +161,7 @@ The table below gives each step at HEAD and the run that measured it.
 | Clock gates on each word's valid bit | Tile 8.504 to 9.609 mW; backed out, the workload has a valid word in every cycle | TG1 |
 | Slew repair at 50% only on long nets | 1,285 to 1,305 repair buffers; backed out | H1 |
 | Both levels together, to global route (tile as T8, top with the steps above) | Top clock power 6.24 mW at the tree stage against 10.88 (OpenSTA, TT); 1,839 hold delay cells after global route against 4,382; setup +20.5 ps; no overflow | T9 and P11, commit d6c4c49 |
-| Top placement in two sessions, global route on one thread | Both stages repeat byte for byte from the same input; detailed routing not yet tested | runs/repeatability.rst |
+| Top placement in two sessions, global route on one thread | Both stages repeat byte for byte from the same input; the tile's route stage repeats (three runs, one database); the top's detailed routing not yet tested | runs/repeatability.rst |
 
 Open: routing and sign-off of both levels together, the release build;
 the hold cell target, missed by three attempts with 1,839 cells at global
