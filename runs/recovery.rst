@@ -72,8 +72,8 @@ long nets and nets over a tile                                                  
 Tile port register leaves, scan    Tile routed and signed off  8.504 mW, 1,667 hold    8.036 mW, 772 hold      yes
 order, BUFx6f leaves of up to 24   (run T8, tile record 8)     cells, setup +25.4 ps,  cells, setup +13.2 ps,
                                                                hold +6.5 ps            hold +1.8 ps
-Tile input port buffers at the     Tile ECO stage              scan_in[0] without a    buffered                yes
-ECO stage (tile record 8)                                      port buffer in run T8
+Tile scan input port buffers at    Tile placement and tree     scan_in[0] without a    buffered                yes
+global placement (tile record 8)   stage, scratch build        port buffer in run T8
 Clock gates on the valid bit of    Tile routed and signed off  8.504 mW                9.609 mW                no, costs
 each word (runs/clock_gating.rst)  (run TG1)                                                                   1.1 mW
 =================================  ==========================  ======================  ======================  ==========

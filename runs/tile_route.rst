@@ -336,9 +336,11 @@ detailed route) was tried on run T8's routed tile (commit a7e2bfc). It
 buffered scan_in[0] alone, but its detailed route rerouted the whole tile
 and left 83 violations after the first pass and 68 at 90% of the second,
 30 minutes in; it was stopped there and backed out. The fix at the cause
-buffers the scan inputs in global placement, once the chains are stitched;
-it reruns placement and has not been made. Until then run T8's tile does
-not pass sign-off, and its hold slack of +1.8 ps at FF is that path's.
+buffers the scan inputs in global placement, once the chains are stitched
+(commit a71dcf3). It was run through placement and the tree stage in a scratch
+build at 3 threads (tree stage setup +13.8 ps, hold +10.0 ps after repair,
+599 hold cells inserted) and is routed first by the release 1.1 build. Run T8's tile does not
+pass sign-off, and its hold slack of +1.8 ps at FF is that path's.
 
 8.6 Open items and weaknesses
 -----------------------------
