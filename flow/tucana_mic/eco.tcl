@@ -33,7 +33,8 @@ report_worst_slack -min -digits 1
 # 60.1 ps after the reference register at SS, against 47.1 ps. The tree
 # buffers of every port register later than the reserve, from its leaf up
 # the given number of levels, take the SLVT flavour, which shares the
-# layout.
+# layout. The leaves of the input port registers are the tree stage's own
+# input_clock_buffer cells; run P12 read 24 of them 48 to 49 ps late.
 
 set reference [lindex [at_mean_arrival clk] end]
 
@@ -48,7 +49,7 @@ foreach pin $port_registers {
   if {[clock_arrival $pin] - $reference_arrival < $::env(TOP_ECO_PORT_SKEW_RESERVE)} continue
   set buffer [driver_of $pin]
   for {set level 0} {$level < $::env(TOP_ECO_PORT_SKEW_LEVELS)} {incr level} {
-    if {![regexp {^clkbuf_} [get_full_name $buffer]]} break
+    if {![regexp {^(clkbuf_|input_clock_buffer_)} [get_full_name $buffer]]} break
     dict set clock_buffers [get_full_name $buffer] $buffer
     set buffer [driver_of [get_pins -of_objects $buffer -filter "direction==input"]]
   }
