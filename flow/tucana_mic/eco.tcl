@@ -75,7 +75,8 @@ report_port_skew after $reference $port_registers
 # The LVT, RVT and SLVT copies of a cell share one layout, so a swap needs
 # no routing. Setup paths take SLVT, hold paths RVT, each only where the
 # other check keeps its reserve. Clock tree cells, registers and macros
-# keep their masters.
+# keep their masters, except the launching registers of the last hold
+# misses below.
 
 proc flavour_twin {inst flavour} {
   set master [[$inst getMaster] getName]
@@ -152,6 +153,36 @@ for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
   puts "ECO: round $round, $changed swaps"
   if {$changed == 0} break
 }
+
+# ----------------------------------------------------------------------------
+# Hold at the launching register
+# ----------------------------------------------------------------------------
+# Run P12's routed top missed hold by 0.7 and 0.2 ps at FF on two paths of
+# one RVT inverter each, from u_delay registers 64 ps early on the tree. A
+# hold miss that the swaps above leave takes the RVT flavour of its
+# launching register (clock to output 30.6 to 37.1 ps at FF on the first),
+# where the register's output keeps the setup reserve. The start points are
+# collected before any slack is read, since reading one re-times the paths.
+
+set hold_starts {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} continue
+  lappend hold_starts [get_cells -of_objects $start]
+}
+set register_swaps 0
+foreach cell $hold_starts {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^((SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
+  set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+  if {[get_property $output slack_max] < $::env(TOP_ECO_SETUP_RESERVE)} continue
+  set twin [[ord::get_db] findMaster ${stem}R]
+  $inst swapMaster $twin
+  dict set swaps [$inst getName] [$twin getName]
+  incr register_swaps
+}
+puts "ECO: $register_swaps launching registers take the RVT flavour"
 
 # ----------------------------------------------------------------------------
 # Slew
