@@ -10,8 +10,10 @@ set block [ord::get_db_block]
 # database that it reads
 set file [open $build/7_eco_swaps.txt]
 set count 0
+# Names stay as the database wrote them (u_delay.selected_data\[260\]$_DFF_P_),
+# so each line is split on its space and not read as a Tcl list
 while {[gets $file line] >= 0} {
-  lassign $line name master
+  lassign [split $line " "] name master
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   incr count
 }
