@@ -40,7 +40,30 @@ set reference [lindex [at_mean_arrival clk] end]
 
 source flow/tucana_mic/port_clocks.tcl
 
-set port_registers [port_register_clocks]
+# Sign-off counts the scan ports' retiming registers among the port
+# registers in func; run P12 read three at scan_in[36] to [38] 52.6 ps
+# after the mean. Only those of clk count against its 47.1 ps.
+proc scan_port_register_clocks {} {
+  set clock_pins {}
+  foreach path_end [find_timing_paths -from [get_ports -quiet {scan_in[*]}] -path_delay max \
+                      -slack_max 1e30 -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path_end endpoint_clock]] ne "clk"} continue
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+    if {[llength $clock_pin]} { dict set clock_pins [get_full_name $clock_pin] $clock_pin }
+  }
+  foreach path_end [find_timing_paths -to [get_ports -quiet {scan_out[*]}] -path_delay max \
+                      -slack_max 1e30 -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    if {[get_property $start is_port]} continue
+    if {[get_full_name [get_property $path_end startpoint_clock]] ne "clk"} continue
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
+    if {[llength $clock_pin]} { dict set clock_pins [get_full_name $clock_pin] $clock_pin }
+  }
+  return [dict values $clock_pins]
+}
+
+set port_registers [concat [port_register_clocks] [scan_port_register_clocks]]
 report_port_skew before $reference $port_registers
 
 set clock_buffers [dict create]

@@ -8,27 +8,30 @@ the final slicer. It is hardened on ASAP7 as one macro of two levels: the top
 `tucana_mic` with six 64 x 256 SRAMs, the estimator and every port, and eight
 copies of the tile `mic_tile`, hardened once.
 
-![Routed top, run P10](doc/images/tucana_mic_route.png)
+![Routed top, run P12](doc/images/tucana_mic_route.png)
 
-The picture is drawn from run P10's final database by
+The picture is drawn from run P12's final database by
 flow/tucana_mic/route_image.py: the eight tiles (T0 to T7), the six SRAMs
 in three columns, and the top's cells as a density coloured by unit, with
 the estimator in the centre channel.
 
-Release 1.0 is the design of commit 0ea6f4b, signed off by the closure
-run of that commit: `make signoff SIGNOFF_FLAGS=--record` in a clean clone
-rebuilt the tile (run T7) and the top (run P10) to GDS and views, and both
-levels end their whole sign-off run SIGNOFF PASS (tile 27 checks, top 29),
-with every project check passing. The sign-off command's release runs
-(`signoff run signoff/NAME.toml --release`) then ran on the same build:
-the tile SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30,
-the record included (report.json release true at both levels). Nothing
-stands in signoff/pending. The run is recorded in runs/release.rst, runs/top_place.rst section 18 and runs/tile_route.rst
-section 7. Commits up to 2d1184a changed only documents and
-runs/signoff.csv, which the run wrote. Later commits change the flow toward
-release 1.1 (section "Release 1.1 in progress"), so release 1.0 is built
-from commit 0ea6f4b, and the figures of the targets table below are that
-commit's.
+Release 1.1 is the design of commit 3735fb6, signed off by its release
+build: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
+empty build folder rebuilt the tile (run T10) and the top (run P12) to GDS
+and views, and both levels end their whole sign-off run SIGNOFF PASS (tile
+27 checks, top @@TOPCHECKS@@), with every project check passing. The
+sign-off command's release runs (`signoff run signoff/NAME.toml
+--release`) then ran on the same build: the tile SIGNOFF PASS with 28
+checks and the top @@TOPRELEASE@@. The build's stages through the top's
+detailed routing ran at commit 60f543c; the top's ECO stage was corrected
+twice on that build (commits 16fd5ad to 3735fb6), and the stage runner
+found every earlier stage's inputs unchanged. The run is recorded in
+runs/release_1_1.rst. Later commits change only documents,
+runs/signoff.csv and signoff/pending.
+
+Release 1.0 is the design of commit 0ea6f4b (runs T7 and P10,
+runs/release.rst), signed off at both levels, and is built from that
+commit.
 
 Chip integration takes the macro by the integration notes
 (doc/integration.rst): slot, pin map, clocks and port budgets, resets, APB,
