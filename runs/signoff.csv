@@ -2,31 +2,31 @@ name,figure,value
 mic_tile,bench_estimate_latency_cycles,28
 mic_tile,bench_latency_cycles,48
 mic_tile,bench_symbols_per_cycle,64
-mic_tile,cell_area_um2,2963.69
+mic_tile,cell_area_um2,2884.48
 mic_tile,core_area_um2,4859.4
 mic_tile,die_area_um2,5023.8
 mic_tile,excepted_endpoints,0
 mic_tile,exceptions,2
-mic_tile,hold_slack_ns,0.006487
+mic_tile,hold_slack_ns,0.006746
 mic_tile,period_ns,0.941176
-mic_tile,power_mw,8.50377
-mic_tile,setup_slack_ns,0.025353
+mic_tile,power_mw,8.03084
+mic_tile,setup_slack_ns,0.014442
 mic_tile,synth_cells,19821
 mic_tile,timed_endpoints,10126
-mic_tile,wire_length_um,91725.5
+mic_tile,wire_length_um,92365
 tucana_mic,bench_estimate_latency_cycles,28
 tucana_mic,bench_latency_cycles,48
 tucana_mic,bench_symbols_per_cycle,64
-tucana_mic,cell_area_um2,4980.56
+tucana_mic,cell_area_um2,4587.35
 tucana_mic,core_area_um2,69032.2
 tucana_mic,die_area_um2,70567.2
 tucana_mic,excepted_endpoints,732
 tucana_mic,exceptions,26
-tucana_mic,hold_slack_ns,0.007537
+tucana_mic,hold_slack_ns,0.002071
 tucana_mic,max_delays_ns,0.941176
 tucana_mic,period_ns,0.941176
-tucana_mic,power_mw,134.457
-tucana_mic,setup_slack_ns,0.019484
+tucana_mic,power_mw,125.578
+tucana_mic,setup_slack_ns,0.020418
 tucana_mic,synth_cells,21895
 tucana_mic,timed_endpoints,32526
-tucana_mic,wire_length_um,603306
+tucana_mic,wire_length_um,606378
