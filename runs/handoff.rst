@@ -239,7 +239,7 @@ lacks, which failed their reading before their supply check.
 
 - Shift SDC numbers from the kit's ICG Liberty, not sign-off's, above.
 - The views stage itself still writes VDD and VSS as input pins; the
-  hand-off copies mend that, and flow/*/views.tcl is unchanged.
+  hand-off copies mend that, and ``flow/*/views.tcl`` is unchanged.
 - The netlist with supply connections (the sign-off run's final.pg.v) is
   not handed off.
 
@@ -266,3 +266,31 @@ sign-off outputs, in about 12 minutes. Its summary lines are below.
 
 Every one of the twelve timing sessions (two levels, two modes, three
 corners) passed; the lines above show the first and the last.
+
+8 Hand-off of release 1.1
+=========================
+
+``make -j2 handoff TOP_CPUS=0-6`` ran in the clean clone of the release
+1.1 build (commit 96efd14, runs T10 and P12), after its ``make signoff``,
+in 5 minutes 44 seconds, beside the two release runs of the sign-off
+command. A release run empties its own folder under build/signoff/, so
+the hand-off read copies of the two folders that the ``--record`` run had
+written, taken after it ended (``TILE_SIGNOFF`` and ``TOP_SIGNOFF`` set to
+the copies on make's command line). Its summary lines are below.
+
+.. code-block:: text
+
+   Hand-off check mic_tile files: 5 passed, 0 failed
+   Hand-off check mic_tile liberty: 6 passed, 0 failed
+   Hand-off check mic_tile_slices.tcl: 1 passed, 0 failed
+   Hand-off check mic_tile views: 7 passed, 0 failed
+   Hand-off check tucana_mic files: 10 passed, 0 failed
+   Hand-off check tucana_mic liberty: 12 passed, 0 failed
+   Hand-off check tucana_mic views: 7 passed, 0 failed
+   Hand-off check mic_tile timing func slow: 8 passed, 0 failed
+   Hand-off check tucana_mic timing shift fast: 7 passed, 0 failed
+   Hand-off check of mic_tile passed
+   Hand-off check of tucana_mic passed
+
+Every one of the twelve timing sessions passed; the lines above show the
+first and the last.

@@ -81,7 +81,7 @@ each word (runs/clock_gating.rst)  (run TG1)                                    
 Runs C1 and C2 ran the top's tree stage of commit 79b78ca on run P10's
 placement in scratch folders, at hold margins of 15 and 10 ps (4 threads
 each, about 11 minutes); hold delay cells are counted in their databases
-by name (hold*), as the breakdown does.
+by name (``hold*``), as the breakdown does.
 
 4 Estimate against the targets
 ==============================
@@ -164,3 +164,43 @@ run P10). Chains 0 to 31, through the tiles, were not traced on this
 netlist: the script found two drivers on each chain's output net, which
 the final netlists of run P10 do not have, so the check stands until the
 release build's final netlists.
+
+6 Release build
+===============
+
+The release 1.1 build (runs T10 and P12, runs/release_1_1.rst) measures
+every step together, routed and signed off. Power is the sign-off power
+check's at TT on the workload (release 1.0 runs T7 and P10, release 1.1
+runs T10 and P12); cells and hold delay cells come from
+``make breakdown`` on the build (scripts/cell_kinds.py on the stage and
+final databases). The table below sets it against release 1.0.
+
+=====================================  ====================  ====================
+Figure                                 Release 1.0           Release 1.1
+=====================================  ====================  ====================
+One tile                               8.504 mW              8.031 mW
+Tile clock, register, logic            1.579, 3.646,         1.319, 3.676,
+                                       3.279 mW              3.036 mW
+Top without SRAMs and tiles            33.285 mW             28.190 mW
+Top clock, register, logic             10.167, 9.951,        5.615, 9.935,
+                                       13.167 mW             12.639 mW
+Whole macro without SRAMs              101.31 mW             92.44 mW (-8.8%)
+Top hold delay cells                   4,382                 1,690 (1,425 tree,
+                                                             265 global route)
+Tile hold delay cells                  1,667                 683
+Top slew repair buffers at global      1,285                 1,348
+route
+Top tree buffers                       931                   940 (BUFx8 and
+                                                             BUFx4f)
+Top cells placed, cell area            32,514, 4,980.6 um2   29,881, 4,587.3 um2
+Tile cells placed, cell area           21,510, 2,963.7 um2   20,548, 2,884.5 um2
+=====================================  ====================  ====================
+
+The power target (at most 96.2 mW) is met with 92.44 mW. The top's own
+power fell by 5.10 mW, 4.55 mW of it in the clock groups, and each tile's
+by 0.47 mW, 0.26 mW of it in the clock group.
+
+The hold cell target (at most 600) is missed: 1,690 at the top, of them
+882 on the eq_data inputs and 1 on eq_valid at the tree stage, 686 on
+the top's register outputs and the tiles' outputs, and 121 on scan paths. Section 4 gives the limit. The
+target stands in signoff/pending with this figure.

@@ -90,7 +90,7 @@ Clock arrival, six sessions            every register reached; port registers
 3 Time by stage
 ===============
 
-The stage times of the run, in seconds, are listed below (logs/*.seconds
+The stage times of the run, in seconds, are listed below (``logs/*.seconds``
 of each level's build; the sign-off runs from their start to their
 report). The project's checks ran beside the sign-off runs and took 10
 minutes after the top's report, and the whole ``make signoff`` 56 minutes

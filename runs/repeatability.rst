@@ -64,7 +64,7 @@ below gives the mirrored cell counts.
 Session                                             Sessions  Mirrored cells
 ==================================================  ========  ==========================
 Placement script up to the mirroring, 8 threads     3         10,896, 10,895, 10,895
-Same, 1 thread for the mirroring only              3         10,895, 10,896, 10,895
+Same, 1 thread for the mirroring only               3         10,895, 10,896, 10,895
 Same, 1 thread throughout                           4         10,895 in all four
 Fresh session on the database saved before the      8         10,896 in all eight, the
 mirroring, 8 threads (4 of them without address               same cells
