@@ -11,10 +11,11 @@ holds eight copies of the tile ``mic_tile``, six SRAMs and every port. It
 takes 64 equalized 12-bit samples a cycle from the lane's equalizer at
 1.0625 GHz and gives the FEC decoder the corrected samples and their
 decisions 48 cycles later (design specification, section 2.3). Figures come
-from the routed and signed-off top of run P10 and the tile of run T7, the
-closure run of release 1.0 (runs/release.rst), unless a figure names another
-run. The layout of run P10 places and pins the top as run P9 did, and run
-T7's tile is run T6's byte for byte.
+from the routed and signed-off top of run P12 and the tile of run T10, the
+release run of release 1.1 (runs/release_1_1.rst), unless a figure names
+another run. Release 1.1 keeps release 1.0's outlines, pins, floorplan,
+grid and SDC; it changes the clock trees, the scan order and the repair
+inside both levels (runs/recovery.rst).
 
 1 Placement in the slot
 =======================
@@ -181,7 +182,8 @@ The port budgets of section 3.3 count from the mean clock arrival at the
 macro's registers, so the chip balances its own launching and capturing
 registers against that arrival. The mean arrival after the clock pin, and
 the port register skew, the largest distance of a port register's arrival
-from the mean, are listed below for each corner and mode, from run P10 by scripts/clock_arrival.tcl (``make checks-clocks``), which
+from the mean, are listed below for each corner and mode, from run P12 by
+scripts/clock_arrival.tcl (``make checks-clocks``), which
 reads the top with its eight tile copies and both sign-off runs' parasitics,
 one mode and corner a session. The column over all registers takes in the
 tiles' and the SRAMs' clock pins.
@@ -192,23 +194,29 @@ Corner  Mode   clk mean at   clk port    clk, all         pclk mean     pclk por
                registers                 to max (ps)
                (ps)
 ======  =====  ============  ==========  ===============  ============  ==========
-SS      func   432.6         29.5        336.8 to 466.4   182.8         9.7
-SS      shift  432.6         29.5        336.8 to 466.4   182.8         9.7
-TT      func   330.6         23.0        256.1 to 360.0   133.9         8.7
-TT      shift  330.6         23.0        256.1 to 360.0   133.9         8.7
-FF      func   273.8         24.0        210.7 to 300.7   106.9         8.7
-FF      shift  273.8         24.0        210.7 to 300.7   106.9         8.7
+SS      func   518.0         38.4        396.7 to 592.5   193.3         12.7
+SS      shift  518.0         38.4        396.7 to 592.5   193.3         12.7
+TT      func   384.7         27.7        295.3 to 437.6   140.5         9.9
+TT      shift  384.7         27.7        295.3 to 437.6   140.5         9.9
+FF      func   309.4         21.0        237.9 to 350.5   111.2         8.3
+FF      shift  309.4         21.0        237.9 to 350.5   111.2         8.3
 ======  =====  ============  ==========  ===============  ============  ==========
 
-Each tile copy's registers spread by 21.4 to 21.9 ps at SS and 16.8 to
-17.4 ps at FF, and the copies' means lie from 404.8 to 433.9 ps at SS. The
-six SRAM clock pins arrive from 336.8 to 379.1 ps at SS, ahead of the
-registers by the lead of the floorplan notes, section 2.3.
+Each tile copy's registers spread by 78.5 to 78.6 ps at SS and 42.8 ps at FF,
+since the tile clocks its input port registers early and its output port
+registers late on leaves of their own, and the copies' means lie from
+437.4 to 480.2 ps at SS. The six SRAM clock pins arrive from 396.7 to
+463.2 ps at SS, ahead of the registers by the lead of the floorplan notes,
+section 2.3. Release 1.1's top tree, of BUFx8 branches and BUFx4f leaves
+for power, is 85 ps slower to the mean than release 1.0's (432.6 ps at
+SS).
 
 The sign-off command holds the port register skew to 5% of the period, which
 is 47.1 ps for ``clk`` in func and 500 ps for ``clk`` in shift and for
-``pclk``. Its clocks check of run P10 passes at all three corners, with the
-widest ``clk`` port register skew 29.5 ps at SS, the same as above.
+``pclk``. Its clocks check of run P12 passes at all three corners, with the
+widest ``clk`` port register skew 38.5 ps at SS against the mean of the
+top's registers, the same as above within 0.1 ps. It counts 1,744 port
+registers of ``clk``, the scan ports' retiming registers among them.
 
 3.3 Budgets at the ports
 ------------------------
@@ -385,16 +393,17 @@ workload's activity and each SRAM taken at 2.5 mW, are listed below.
 =====  =================================  =====  ==================  ======  ===================
 Level  Fed at                             Share  VDD                 VSS     Run
 =====  =================================  =====  ==================  ======  ===================
-Tile   Its M5 pins, whole length          1%     0.254%              0.245%  T6, sign-off
-Tile   The top's M5 to M6 vias            1%     0.167% on the                P10 and T7,
-                                                 worse rail                   ``make checks-top``
-Top    The M9 pins                        2%     1.68%               1.57%   P10, sign-off
-Both   The M9 pins, tile at the vias      3%     1.85% at most                P10 and T7
+Tile   Its M5 pins, whole length          1%     0.218%              0.232%  T10, sign-off
+Tile   The top's M5 to M6 vias            1%     0.188%              0.176%  P12 and T10,
+                                                                             ``make checks-top``
+Top    The M9 pins                        2%     1.587%              1.482%  P12, sign-off
+Both   The M9 pins, tile at the vias      3%     1.78% at most                P12 and T10
 =====  =================================  =====  ==================  ======  ===================
 
-The measured drops thus leave 1.15% of the 3% unused at TT. The macro takes
-134.5 mW at TT on the workload run (run P10), in which each tile counts with
-the 8.50 mW of its own run (run T7).
+The measured drops thus leave 1.22% of the 3% unused at TT. The macro takes
+125.6 mW at TT on the workload run (run P12), in which each tile counts with
+the 8.03 mW of its own run (run T10) and the six SRAMs with 33.1 mW; without
+the SRAMs it takes 92.4 mW (release 1.0: 134.5 and 101.3 mW).
 
 7 Scan
 ======
@@ -405,7 +414,7 @@ the east edge. They shift with ``scan_en`` high in the shift mode, in which
 chain c of tile ``u_tileT``. Chains 32 to 38 hold the top's own ``clk``
 registers, cut west to east into equal parts, and chain 39 the APB block's
 ``pclk`` registers (interface specification, section 1). The chains of run
-P9 are listed below, for T = 0 to 7.
+P12 are listed below, for T = 0 to 7; the lengths are those of release 1.0.
 
 =============  =====  ============  ===================================  ========
 Chains         Clock  Flip-flops    Contents                             Polarity
@@ -424,13 +433,14 @@ Chains         Clock  Flip-flops    Contents                             Polarit
 Polarity is that of the bit at ``scan_out`` against the bit shifted in, since
 the scan flip-flops have only a QN output. A full load or unload takes 770
 shift cycles, the length of the longest chain. The lengths were counted on
-the final netlists of run P9 (top, with the ECO of b76abbc) and run T6 (tile,
-linked into every copy) by the chain trace of the scan shift check
+the final netlists of run P12 (top) and run T10 (tile, linked into every
+copy) by the chain trace of the scan shift check
 (verification plan, section 5.1). The trace follows each chain from its
 ``scan_in`` port through the SI pins of its flip-flops to its ``scan_out``
 port, and ``make checks-top`` prints the same table. The shift simulation
-of run P9 passed all 40 chains over 1,556 cycles, and that of run P10
-passed all 40 chains.
+of run P12 passed all 40 chains over 1,556 cycles. Both levels order
+their chains along the built clock tree since release 1.1, so the order
+of flip-flops inside a chain differs from release 1.0's.
 
 ``scan_en`` enters at the east edge beside the scan ports. It selects the
 scan input of every scan flip-flop and is the test enable of every clock
@@ -440,8 +450,8 @@ nothing. The chip's test timing must settle ``scan_en`` at every scan
 flip-flop and clock gate before the first clock edge after each change. The
 scan inputs and outputs are timed in both modes at half the period of their
 chain's clock, and the flip-flops beside the ports keep those paths short
-for chains 0 to 38. The shift mode of run P10 has +335.6 ps of setup slack
-at SS and +7.5 ps of hold slack at FF.
+for chains 0 to 38. The shift mode of run P12 has +312.9 ps of setup slack
+at SS and +2.1 ps of hold slack at FF.
 
 8 Estimates
 ===========
@@ -451,8 +461,8 @@ of the SDC derate its cell delays by 10% each way (0.90 early, 1.10 late) at
 every corner, and the top's Liberty views read the same SRAM view at all
 three corners. Every figure of a path to or from an SRAM is therefore an
 estimate. So are the power and the static drop, since the SRAM's power is
-only what its view and the specification's 2.5 mW state. The figures of run
-P9 that rest on the SRAM view are listed below.
+only what its view and the specification's 2.5 mW state. The figures that
+rest on the SRAM view are listed below with their runs.
 
 ===========  ===================================================  ==========
 Figure       Value                                                Run
@@ -464,8 +474,8 @@ Hold         +13.9 ps at FF in func, worst SRAM path, from an     P9
 Clock lead   80 ps of the SRAM clock over its nearest register    P9, flow
              leaf, set toward the view's 50 ps hold on the        setting
              write inputs
-Power        132.2 mW at TT on the workload                       P9
-Drop         VDD 1.68%, VSS 1.57% at the top                      P9
+Power        125.6 mW at TT on the workload                       P12
+Drop         VDD 1.587%, VSS 1.482% at the top                    P12
 ===========  ===================================================  ==========
 
 The input and output port registers lie in the strips and the APB block
@@ -542,15 +552,16 @@ No  Item                              Figure                        Reason
 ==  ================================  ============================  =============================
 1   SRAM paths are estimates          Timing of the SRAM paths      The SRAM has a typical view
                                       rests on a derated typical    only, derated 10% each way
-                                      view (P10)                    (section 8)
-2   Hold inside a tile, read flat     +2.47 ps at FF (P10 with      The tile alone holds +6.5 ps;
-                                      eight copies of T7)           read flat with the top's
-                                                                    clock it loses 4 ps, and
-                                                                    stays positive
-3   Hold cells at the top             2,332 delay cells added by    The eq_data inputs have 0 ps
-                                      repair (P10)                  of minimum input delay
-                                                                    (floorplan notes, section
-                                                                    2.4); area and power work
+                                      view (P12)                    (section 8)
+2   Hold at the top, read flat        +2.07 ps at FF inside the     The thinnest hold of the
+                                      top, +6.72 ps inside a tile   macro; sign-off reads the
+                                      copy (P12 with eight copies   same +2.1 ps on the same
+                                      of T10)                       path
+3   Hold cells at the top             1,690 delay cells (P12;       The eq_data inputs have 0 ps
+                                      release 1.0 4,382), against   of minimum input delay
+                                      the recovery goal of 600      (floorplan notes, section
+                                                                    2.4); stands in
+                                                                    signoff/pending
 4   Estimate latency seen at the      28 cycles, worst of 888       A broadcast one cycle later
     ports                             window and tile pairs         uses the specification's
                                                                     spare cycle and still reads
