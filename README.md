@@ -15,19 +15,21 @@ flow/tucana_mic/route_image.py: the eight tiles (T0 to T7), the six SRAMs
 in three columns, and the top's cells as a density coloured by unit, with
 the estimator in the centre channel.
 
-Release 1.1 is the design of commit 3735fb6, signed off by its release
+Release 1.1 is the design of commit 96efd14, signed off by its release
 build: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
 empty build folder rebuilt the tile (run T10) and the top (run P12) to GDS
 and views, and both levels end their whole sign-off run SIGNOFF PASS (tile
-27 checks, top @@TOPCHECKS@@), with every project check passing. The
-sign-off command's release runs (`signoff run signoff/NAME.toml
---release`) then ran on the same build: the tile SIGNOFF PASS with 28
-checks and the top @@TOPRELEASE@@. The build's stages through the top's
-detailed routing ran at commit 60f543c; the top's ECO stage was corrected
-twice on that build (commits 16fd5ad to 3735fb6), and the stage runner
-found every earlier stage's inputs unchanged. The run is recorded in
-runs/release_1_1.rst. Later commits change only documents,
-runs/signoff.csv and signoff/pending.
+27 checks, top 29), with every project check passing. The sign-off
+command's release runs (`signoff run signoff/NAME.toml --release`) then
+ran on the same build: the tile SIGNOFF PASS with 28 checks and the top
+SIGNOFF PASS with 30, the record included (report.json release true at
+both levels). The build's stages through the top's detailed routing ran
+at commit 60f543c; the top's ECO stage was corrected on that build in four
+commits (16fd5ad to 96efd14), and the stage runner found every earlier
+stage's inputs unchanged. The run is recorded in runs/release_1_1.rst.
+Later commits change only documents, runs/signoff.csv and signoff/pending,
+which holds one row of the project's own: the top's hold cell goal of
+release 1.1, missed (section "Release 1.1 against release 1.0").
 
 Release 1.0 is the design of commit 0ea6f4b (runs T7 and P10,
 runs/release.rst), signed off at both levels, and is built from that
@@ -39,12 +41,12 @@ power, scan, views and open items.
 
 ## Targets and results
 
-Every figure below comes from one run: `make signoff
-SIGNOFF_FLAGS=--record` at commit 0ea6f4b in a clean clone,
-which rebuilt the tile (run T7) and the top (run P10) to GDS and views,
-ran the sign-off command on each level and ran every project check
-(runs/release.rst). The top's figures rest on the SRAM's typical-only
-timing view, derated 10% each way, so its SRAM paths are estimates.
+Every figure below comes from release 1.1's run: `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone, which built the tile (run T10)
+and the top (run P12) to GDS and views, ran the sign-off command on each
+level and ran every project check (runs/release_1_1.rst). The top's
+figures rest on the SRAM's typical-only timing view, derated 10% each
+way, so its SRAM paths are estimates.
 
 The table below holds the specification's targets against that run.
 
@@ -53,33 +55,81 @@ The table below holds the specification's targets against that run.
 | Throughput | at least 64 symbols a cycle | 64 | sign-off bench, workload |
 | Latency, eq_data to fec_dec | at most 52 cycles | 48 | sign-off bench, workload |
 | Estimate in use after the window's last symbol | at most 28 cycles | 28, worst of 888 window and tile pairs (verification plan, section 3.1) | sign-off bench, workload |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | T7 |
-| Tile setup and hold, routed, SS and FF | no negative slack | setup +25.4 ps, hold +6.5 ps | T7 |
-| Tile outline | at most 5,030 um2 | 47.466 x 105.840 um, 5,023.8 um2 | T7 |
-| Tile static IR drop | at most 1% | 0.254% (1.78 mV) | T7 |
-| Tile power | | 8.50 mW at TT on the workload run | T7 |
-| SLVT share, tile | at most 32% of cells | 17.20% of 21,510 cells | T7 |
-| Tile slice registers | every register of the slice map in its slice | 496 of 496 | T7 |
-| Tile mutants | control at least 70% | 90% control, 93.3% all | T7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | P10 |
-| Top setup and hold, routed, SS and FF | no negative slack | setup +19.5 ps (SS), hold +7.5 ps (FF) | P10 |
-| Top outline | at most 70,600 um2, 5:1 | 594.00 x 118.80 um, 70,567 um2 | P10 |
-| Top port register skew | at most 47.1 ps | 29.5 ps at SS, 23.0 ps at TT, 23.9 ps at FF, met by the tree (34.6 ps on OpenRCX before the ECO) | P10 |
-| Top clock slew | at most 60 ps | 34.8 ps at TT | P10 |
-| Top slew | at most 0.32 ns | 0.2453 ns worst (SS) | P10 |
-| Top static IR drop | at most 2% | VDD 1.68%, VSS 1.57% | P10 |
-| Tile drop fed at the top's vias | tile share 1% | 0.167%; with the top's 2%, 2.167% of 3% | P10, T7 |
-| Top power | | 134.5 mW at TT on the workload run (101.2 mW SRAMs) | P10 |
-| Top global routing | no overflow | none | P10 |
-| Top detailed routing | no violation | 0 after 17 passes; sign-off routing and drc pass | P10 |
-| Flat timing across the levels, every path judged | no negative slack | func SS setup +19.48 ps, func FF hold +2.47 ps (inside a tile copy; +7.54 ps at the top), shift SS setup +335.6 ps, shift FF hold +2.47 ps; 53,183 endpoints, port paths included, none negative | P10, T7 |
-| Scan shift, every chain | every bit through | 40 chains at the top with the tile netlist in every copy, 4 in the tile | P10, T7 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | T10 |
+| Tile setup and hold, routed, SS and FF | no negative slack | setup +14.4 ps, hold +6.7 ps | T10 |
+| Tile outline | at most 5,030 um2 | 47.466 x 105.840 um, 5,023.8 um2 | T10 |
+| Tile static IR drop | at most 1% | VDD 0.218%, VSS 0.232% (1.62 mV) | T10 |
+| Tile port register skew | at most 47.1 ps | 41.1 ps at SS, 28.6 ps at TT, 21.5 ps at FF | T10 |
+| Tile power | | 8.031 mW at TT on the workload run | T10 |
+| SLVT share, tile | at most 32% of cells | 17.81% of 20,548 cells | T10 |
+| Tile slice registers | every register of the slice map in its slice | 496 of 496 | T10 |
+| Tile mutants | control at least 70% | 90% control, 93.3% all | T10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | P12 |
+| Top setup and hold, routed, SS and FF | no negative slack | setup +20.4 ps (SS), hold +2.1 ps (FF) | P12 |
+| Top outline | at most 70,600 um2, 5:1 | 594.00 x 118.80 um, 70,567 um2 | P12 |
+| Top port register skew | at most 47.1 ps | 38.5 ps at SS, 27.7 ps at TT, 21.1 ps at FF, after the ECO's SLVT step (49.0 ps on OpenRCX before it) | P12 |
+| Top clock slew | at most 60 ps | 48.7 ps at TT | P12 |
+| Top slew | at most 0.32 ns | 0.2453 ns worst (SS) | P12 |
+| Top static IR drop | at most 2% | VDD 1.587%, VSS 1.482% | P12 |
+| Tile drop fed at the top's vias | tile share 1% | 0.188%; with the top's 2%, 2.188% of 3% | P12, T10 |
+| Top power | | 125.6 mW at TT on the workload run (97.4 mW macros: SRAMs 33.1, tiles 64.2) | P12 |
+| Top global routing | no overflow | none | P12 |
+| Top detailed routing | no violation | 0 after 10 passes; sign-off routing and drc pass | P12 |
+| Flat timing across the levels, every path judged | no negative slack | func SS setup +20.42 ps, func FF hold +2.07 ps (inside the top; +6.72 ps inside a tile copy), shift SS setup +312.9 ps, shift FF hold +2.07 ps; 53,183 endpoints, port paths included, none negative | P12, T10 |
+| Scan shift, every chain | every bit through | 40 chains at the top with the tile netlist in every copy, 4 in the tile | P12, T10 |
 | Four-state reset | no unknown output after reset | 5,910 checks, 0 unknown | RTL |
-| SLVT share, top | at most 32% of cells | 6.28% of 32,514 cells | P10 |
-| Tile to tile channels | at most 12 um | 6.97 um widest | P10 |
-| Top cells | about 17,000 (statement of work's estimate) | 21,895 at synthesis (20,005 logic), 32,514 placed | P10 |
-| Tile cells | about 22,000 (estimate) | 19,821 at synthesis | T7 |
+| SLVT share, top | at most 32% of cells | 6.94% of 29,881 cells | P12 |
+| Tile to tile channels | at most 12 um | 6.97 um widest | P12 |
+| Top cells | about 17,000 (statement of work's estimate) | 21,895 at synthesis, 29,881 placed | P12 |
+| Tile cells | about 22,000 (estimate) | 19,821 at synthesis | T10 |
 | Coverage | 100% lines and branches | 100% and 100% at both levels | sign-off coverage |
+
+## Release 1.1 against release 1.0
+
+Release 1.1 recovers power and area that the closure of release 1.0
+spent, with the same RTL, outlines, pins and constraints. The table below
+compares the two release runs (release 1.0 runs T7 and P10 at commit
+0ea6f4b, release 1.1 runs T10 and P12 at commit 96efd14); power is the
+sign-off power check's at TT on the workload, and hold cells are counted
+in the final databases by `make breakdown`.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Tile cells at synthesis, placed | 19,821, 21,510 | 19,821, 20,548 |
+| Tile cell area | 2,963.7 um2 | 2,884.5 um2 |
+| Top cells at synthesis, placed | 21,895, 32,514 | 21,895, 29,881 |
+| Top cell area | 4,980.6 um2 | 4,587.3 um2 |
+| Tile power | 8.504 mW | 8.031 mW |
+| Top power without SRAMs and tiles | 33.285 mW | 28.190 mW |
+| Top power with SRAMs and tiles | 134.5 mW | 125.6 mW |
+| Whole macro without SRAMs (goal at most 96.2 mW) | 101.31 mW | 92.44 mW (-8.8%) |
+| Top hold delay cells (goal at most 600) | 4,382 | 1,690 |
+| Tile hold delay cells | 1,667 | 683 |
+| Tile worst setup, hold | +25.4 ps, +6.5 ps | +14.4 ps, +6.7 ps |
+| Top worst setup, hold | +19.5 ps, +7.5 ps | +20.4 ps, +2.1 ps |
+
+The steps, each made at its cause in the breakdown of release 1.0
+(runs/breakdown.rst), are listed below with the run that measured each
+(runs/recovery.rst).
+
+| Step | Measured | Run |
+|---|---|---|
+| Top tree on BUFx8 branches and BUFx4f leaves (was BUFx16f throughout) | Top clock groups 10.17 to 5.62 mW at sign-off; 10.88 to 6.10 mW at the tree stage (OpenSTA, TT) | P12; H1 on P10's placement |
+| Top input port registers on early leaves | Delay cells 3,737 to 3,385 at the tree stage | H2 |
+| Top scan chains reordered along the tree, hold margin 10 ps | Delay cells 1,425 at the tree stage (4,132 in P10) | C2, P12 |
+| Tile port register leaves, scan order, BUFx6f leaves, scan input port buffers | Tile 8.504 to 8.031 mW, 1,667 to 683 hold cells | T8, T10 |
+| Top ECO: port skew step on the input leaves and the scan ports' registers, launching registers of the last hold misses to RVT | Port skew 49.0 to 38.5 ps; hold -0.7 to +2.1 ps | P12 (placement record, section 24) |
+| Clock gates on each word's valid bit | Tile 8.504 to 9.609 mW; backed out, the workload has a valid word in every cycle | TG1 |
+| Slew repair at 50% only on long nets | 1,285 to 1,305 repair buffers; backed out | H1 |
+| Top placement in two sessions, global route on one thread | Both stages repeat byte for byte from the same input; the tile's route stage repeats (three runs, one database); the top's detailed routing not tested | runs/repeatability.rst |
+
+The power goal is met. The hold cell goal is not: three attempts (early
+input leaves, scan order along the tree, a 10 ps margin) leave 1,690,
+since each of the 768 eq_data inputs needs a delay cell of its own under
+the 0 ps minimum input delay and the 47.1 ps port window
+(runs/recovery.rst, section 4). It stands in signoff/pending with that
+figure. The top's hold slack fell from +7.5 to +2.1 ps: the thinner
+margin is the price of the 10 ps repair margin and the fewer delay cells.
 
 ## Closed and open
 
@@ -95,19 +145,21 @@ Closed:
   and branches at both levels, mutants at both (tile control 18 of 20, top
   control 17 of 20). The top's bench measures the estimate latency on the
   design (28 cycles) and is seen to fail on a design one cycle later.
-- Both levels from RTL to GDS and views by one `make signoff` in a clean
-  clone (runs T7 and P10), both SIGNOFF PASS, and every project check
-  passing on that run: scan shift of every chain, four-state reset, SLVT
-  share, tile slices, channels, the tile's drop fed at the top's vias, flat
+- Release 1.1: both levels from RTL to GDS and views in a clean clone
+  (runs T10 and P12), both SIGNOFF PASS, and every project check passing
+  on that run: scan shift of every chain, four-state reset, SLVT share,
+  tile slices, channels, the tile's drop fed at the top's vias, flat
   timing in func and shift at SS and FF with every path judged, and the
   clock arrival at every register of the flat design at SS, TT and FF.
-- The port register skew is met by the top's tree itself (floorplan
-  notes, section 2.3; tree study in runs/top_place.rst, section 16). The
-  ECO's skew step stays as the last resort and gave 5 tree buffers the SLVT
-  flavour on run P10.
-- Run P9's thin margins read at their cause (runs/top_place.rst, section
-  17): repair at global route now aims 50% under the slew limit (worst slew
-  0.3199 ns on P9, 0.2453 ns on P10); top hold is +7.5 ps on P10.
+  The whole macro without SRAMs takes 92.44 mW against 101.31 mW in
+  release 1.0, within the 96.2 mW goal.
+- Release 1.0 (commit 0ea6f4b, runs T7 and P10) stays signed off and is
+  built from its commit (runs/release.rst).
+- The top's port register skew is met by its tree and the ECO's SLVT step
+  (floorplan notes, section 2.3; runs/top_place.rst, sections 16 and 24):
+  38.5 ps at SS on run P12, with 10 tree buffers given the SLVT flavour.
+- Repair at global route aims 50% under the slew limit (runs/top_place.rst,
+  section 17): worst slew 0.2453 ns on P12.
 - `make signoff` runs every sign-off run and every project check even when
   one fails, and exits non-zero on any miss.
 - `make handoff`: GDS, LEF, Liberty with supply pins, netlist, SPEF and
@@ -127,12 +179,21 @@ Open, none of them a sign-off item:
 
 - The top's SRAM paths rest on the SRAM's typical-only timing view,
   derated 10% each way, so they are estimates.
-- The top places 32,514 cells against 21,895 at synthesis; 4,382 of them
-  are hold delay cells from the tree and global-route stages of run P10
-  (release 1.0 gave 2,332, the sum of the repair logs' lines, which count
-  fewer cells than the databases hold; runs/breakdown.rst, section 3.6),
-  many on the eq_data inputs, whose minimum input delay is 0 ps (floorplan
-  notes, section 2.4). Their recovery is in progress (below).
+- The hold cell goal of release 1.1 (at most 600 at the top) is missed
+  with 1,690 on run P12 (release 1.0 4,382), 883 of them on the eq_data
+  and eq_valid inputs, whose minimum input delay is 0 ps (floorplan notes,
+  section 2.4); it stands in signoff/pending as a row of the project's own
+  (runs/recovery.rst, sections 4 and 6).
+- The top's hold slack is +2.1 ps at FF on run P12 (release 1.0 +7.5 ps),
+  on u_reduce.total_sum_q[20] to a scan input of the estimator; flat timing
+  reads the same.
+- The top's ECO stage reports the port skew after its SLVT step against
+  the register that was at the mean before it, and the tree stage's own
+  SLVT step skips the input port registers' leaves (runs/top_place.rst,
+  section 24). Sign-off judges the skew; both reports are to be mended
+  with the next change of those stages.
+- The top's detailed routing has not been run twice at the same thread
+  count, so whether it repeats is not known (runs/repeatability.rst).
 - The bench sees the estimate latency at the output ports; a broadcast one
   cycle later uses up the specification's spare cycle and still reads 28
   (verification plan, section 3.2). Two tile control mutants and two
@@ -141,36 +202,6 @@ Open, none of them a sign-off item:
   the hand-off copies carry them as supply pins. The hand-off's shift SDC
   is timed with the kit's clock gate Liberty, whose clock arc the sign-off
   run reads without its condition (runs/handoff.rst).
-
-## Release 1.1 in progress
-
-Release 1.1 is to recover the power and area that closure spent, at both
-levels, without giving back a target: the whole macro without SRAMs at
-most 96.2 mW at TT on the workload (release 1.0 101.3 mW) and at most 600
-hold delay cells at the top. It is not released: no build of the current
-flow has been routed or signed off. The records are runs/breakdown.rst
-(where release 1.0 spends its power and cells, `make breakdown`),
-runs/recovery.rst (each step with its figures), runs/clock_gating.rst (a
-trial backed out) and runs/repeatability.rst.
-
-The table below gives each step at HEAD and the run that measured it.
-
-| Step | Measured | Run |
-|---|---|---|
-| Top tree on BUFx8 branches and BUFx4f leaves (was BUFx16f throughout) | Clock power 10.88 to 6.10 mW at the tree stage (OpenSTA, TT) | H1 on P10's placement |
-| Top input port registers on early leaves | Delay cells 3,737 to 3,385 at the tree stage | H2 |
-| Top scan chains reordered along the tree, hold margin 10 ps | Delay cells 1,425 at the tree stage (4,132 in P10) | C2 |
-| Tile port register leaves, scan order, BUFx6f leaves | Tile 8.504 to 8.036 mW, 1,667 to 772 hold cells, sign-off setup +13.2 ps, hold +1.8 ps | T8 (sign-off failed port_buffers on scan_in[0], since fixed at global placement) |
-| Clock gates on each word's valid bit | Tile 8.504 to 9.609 mW; backed out, the workload has a valid word in every cycle | TG1 |
-| Slew repair at 50% only on long nets | 1,285 to 1,305 repair buffers; backed out | H1 |
-| Both levels together, to global route (tile as T8, top with the steps above) | Top clock power 6.24 mW at the tree stage against 10.88 (OpenSTA, TT); 1,839 hold delay cells after global route against 4,382; setup +20.5 ps; no overflow | T9 and P11, commit d6c4c49 |
-| Top placement in two sessions, global route on one thread | Both stages repeat byte for byte from the same input; the tile's route stage repeats (three runs, one database); the top's detailed routing not yet tested | runs/repeatability.rst |
-
-Open: routing and sign-off of both levels together, the release build;
-the hold cell target, missed by three attempts with 1,839 cells at global
-route the best figure (768 eq_data inputs each need a delay cell under the
-0 ps input budget and the 47.1 ps port window, runs/recovery.rst section
-4); whether detailed routing repeats at a fixed thread count.
 
 ## Layout of the repository
 
