@@ -238,7 +238,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make top-route-image` | Picture of the routed top from its final database |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit 9a8a35c
-in 13 minutes beside a running top build.
+`make ci` passed from a clean clone with an empty HOME at commit c04086d
+in 11 minutes.
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
