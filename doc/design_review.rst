@@ -108,3 +108,59 @@ S5     The estimator's gains could change in the     minor     The update of win
 S6     A mean over a few samples of full-scale       minor     The mean saturates to 16 bits     Bench run levels.
        error exceeds the estimate range.                       before the innovation.
 =====  ============================================  ========  ================================  ===========================
+
+4 Review of release 1.2
+=======================
+
+The plan of release 1.2, the estimate hold made as an engineering change on
+release 1.1's routed top, was reviewed in the same way and then fixed. Its
+findings are numbered apart from those above and are listed below. The table
+names the check or run that covers each finding and records no result. The
+checks are those of the sign-off configuration tucana_mic_hold and the bench
+runs of release 1.2 on the ECO netlist.
+
+=====  ============================================  ========  ================================  ===========================
+Id     Failing case                                  Severity  Fix                               Covered by
+=====  ============================================  ========  ================================  ===========================
+H1     A new flip-flop placed beside its loads and   serious   Each new flip-flop is clocked     Sign-off equivalence of the
+       clocked from the nearest leaf takes the gate            from the gate of its own          ECO netlist (configuration
+       of the next stage. A next-set HOLD on the               register group. The staging HOLD  tucana_mic_hold). Bench
+       applied set's gate applies each HOLD one                has a gate of its own, and each   runs that set and clear
+       commit late. An active HOLD on a level's                core copy shares the gate of the  HOLD by COMMIT at each of
+       gate never reloads while held, so a commit              enable copy of its group, which   the 16 window phases, on
+       that clears HOLD is lost. On the estimate               the ECO stage checks by query.    the ECO netlist.
+       register's gate, levels 1 to 3 of a window
+       use the next window's HOLD. The netlist is
+       then no longer equivalent to the RTL.
+H2     Every free site of the routed top holds a     serious   Fillers are removed only in the   The frozen check of
+       filler, so with every existing cell locked              rows that take new cells and are  configuration
+       the new cells find no site. Removing fillers            listed as exceptions with a       tucana_mic_hold and its
+       fails the frozen placement check, which                 reason. A net that blocks a       cells_moved goal.
+       counts removed cells. Untouched nets beside             pin's access may be routed
+       the new cells show pin access errors that               again. Fill is inserted again
+       clear only when those nets are routed again.            after routing. No start cell
+                                                               other than a filler may move.
+H3     With HOLD in bit 1 of ENABLE, which release   serious   HOLD has an offset of its own,    Bench run writing ENABLE
+       1.1 ignores on write, a release 1.1 driver              0x034, which release 1.1 answers  with every bit set on the
+       that writes ENABLE as 0xFFFFFFFF would set              with pslverr, so no conforming    ECO netlist, checked
+       HOLD in release 1.2, and every estimate                 driver writes it. ENABLE keeps    against release 1.1's
+       would stay at 0.                                        its release 1.1 meaning, unused   behaviour. Bench run of
+                                                               bits included.                    reads and writes of 0x034.
+H4     A plan in which the core leaves every reset   serious   A core reset returns the applied  Bench runs with presetn
+       with HOLD 0 is wrong for presetn alone,                 HOLD to 0. An APB reset alone     alone and with rst_n alone
+       which leaves the applied set in force. A                clears only the staging HOLD,     while HOLD is applied, in
+       bench written from it would expect tracking             and the applied HOLD stays until  mid-traffic, each with a
+       after presetn, and a design made to match it            the next commit, as the rest of   COMMIT in the first cycle
+       would change what presetn does to every                 the applied set does.             after the reset.
+       field.
+H5     The new flip-flops and clock gate reroute     minor     Hold is checked at every          ECO sign-off timing and
+       their leaf nets and move the clock arrival              register of the changed leaves.   flat timing on the ECO
+       at the other registers of those leaves,                 The ceiling on added cells        database. The before and
+       against the top's hold slack of +2.1 ps at              allows for repeaters and hold     after table of the ECO run
+       FF in release 1.1 (run P12). The staging                buffers. make runs release 1.1's  record.
+       HOLD runs about 280 um from the APB block at            top sign-off before the ECO
+       the west end to the estimator beside C1 and             stage.
+       needs repeaters. The change reads release
+       1.1's sign-off parasitics, which exist only
+       once that sign-off has run.
+=====  ============================================  ========  ================================  ===========================

@@ -8,7 +8,9 @@ Tucana-MIC ports and registers
 
 This document specifies what is seen at every port and register of
 ``tucana_mic`` and ``mic_tile``. Cycle numbers and arithmetic follow the
-design specification.
+design specification. It covers release 1.1 and release 1.2, which have the
+same ports and the same tile. Release 1.2 adds the HOLD register at 0x034,
+and the text names the release wherever the two differ.
 
 1 Top ports
 ===========
@@ -171,6 +173,7 @@ Offset   Name         Access  Reset     Fields
 0x02C    SNAPSHOT     W       0         Any write takes an estimate snapshot
 0x030    STATUS       R       0         [0] core in reset, as the APB block
                                         sees it
+0x034    HOLD         RW      0         [0] estimate hold, release 1.2 only
 0x040    ESTIMATE0    R       0         [15:0] E of level 0 at the snapshot
 0x044    ESTIMATE1    R       0         [15:0] E of level 1
 0x048    ESTIMATE2    R       0         [15:0] E of level 2
@@ -182,12 +185,21 @@ changes nothing in the core until a commit. COMMIT and SNAPSHOT read zero,
 and the ESTIMATE registers read the values of the last snapshot. Reset values are those of ``presetn``; ``rst_n`` changes no APB
 register.
 
+In release 1.2 HOLD is a staging register as well, at an offset of its own.
+A commit hands it to the core with the rest of the set, and the core applies
+it as the design specification states in sections 3.4 to 3.6. A read of HOLD
+returns the staging copy, not the one that the core applies. In release 1.1
+offset 0x034 is unmapped. In both releases bits 31 to 1 of ENABLE are ignored
+on write and read zero, so no write of ENABLE sets HOLD.
+
 The response to each kind of access is listed below.
 
 ==============================================  =========================  ========
 Access                                          Wait states                pslverr
 ==============================================  =========================  ========
 Read or write of a staging register             0                          0
+Read or write of 0x034 (HOLD), release 1.2      0                          0
+Read or write of 0x034, release 1.1             0                          1
 Read of COMMIT, SNAPSHOT, STATUS, ESTIMATEn     0                          0
 Write of STATUS or ESTIMATEn                    0                          1
 Read or write of an unmapped offset             0                          1
@@ -245,4 +257,21 @@ ends                                            synchronized presetn is high.
 A word at eq_data in the first cycles after     Words before the sixth edge
 rst_n ends                                      after the rise are dropped
                                                 and never reach fec_data.
+Commit of HOLD while windows are in the         Each window's update uses the
+estimator (release 1.2)                         HOLD that sliced it. The first
+                                                window sliced with the new
+                                                HOLD is the first to hold or
+                                                to track again.
+Snapshot while HOLD is applied (release 1.2)    The snapshot holds the held
+                                                estimates, the four levels of
+                                                one window.
+rst_n falls while HOLD is applied (release      The applied HOLD returns to 0.
+1.2)                                            The staging HOLD keeps its
+                                                value, and the next commit
+                                                applies it again.
+presetn falls while HOLD is applied (release    The staging HOLD returns to 0.
+1.2)                                            The applied HOLD stays in
+                                                force until the next commit,
+                                                which applies the staging set
+                                                as it then stands.
 ==============================================  ==============================

@@ -17,6 +17,10 @@ once. Tile ``u_tileT`` owns lanes 8T to 8T+7.
 
 This document is the plan of record. The ports and registers are specified in
 the interface specification, and the review findings in the design review.
+It covers release 1.1 and release 1.2. Release 1.2 adds the estimate hold
+(sections 3.4 to 3.6) as an engineering change on the routed top of release
+1.1, and the tiles are the same in both. Text that names no release holds for
+both releases.
 
 1 Function
 ==========
@@ -115,6 +119,12 @@ A level with N = 0 keeps v and r unchanged (v' = v, r' = r). While the
 estimator's enable is low, v' = 0 and r' = 0 for every level, whatever N is.
 The estimate of the level for window k is E(k) = v'. After a core reset every
 v and r is 0, and each tile holds E = 0 for every level.
+
+In release 1.2 the update of window k also takes the hold field HOLD of the
+set that sliced window k. With enable 1 and HOLD 1 every level keeps v and r
+unchanged, as a level with N = 0 does, so E(k) = E(k-1) for every level.
+With enable 0, v' = 0 and r' = 0 whatever HOLD is. With HOLD 0 the update is
+that of release 1.1.
 
 1.6 Interpolation, select and subtract
 --------------------------------------
@@ -255,10 +265,11 @@ start of a gate-level simulation can give a shorter false reset.
 ----------------
 
 The configuration set is the three thresholds, the four levels, the value and
-rate gains and the enable. The APB block holds a staging copy, written by
-software. A write to COMMIT hands the staging copy to the core, which applies
-it at a window boundary. The core leaves every reset with the default set and
-keeps it until the next commit.
+rate gains and the enable. In release 1.2 it also holds HOLD. The APB block
+holds a staging copy, written by software. A write to COMMIT hands the
+staging copy to the core, which applies it at a window boundary. The core
+leaves every core reset with the default set and keeps it until the next
+commit. An APB reset alone leaves the applied set in force (section 4.2).
 
 =================  ===========================================
 Field              Default
@@ -268,6 +279,7 @@ Levels 0..3        -1536, -512, 512, 1536
 Value gain Gv      1024 (0.25)
 Rate gain Gr       64 (1/64)
 Enable             0
+HOLD               0, release 1.2 only
 =================  ===========================================
 
 3.2 Commit
@@ -315,6 +327,143 @@ levels of one window. At that edge the four estimates are copied into the
 core's snapshot register and the acknowledge toggles. At the ``pclk`` edge
 after the one that loads its synchronizer's second stage, the APB block copies
 the snapshot into its ESTIMATE registers and raises ``pready``.
+
+3.4 Estimate hold (release 1.2)
+-------------------------------
+
+HOLD freezes the four estimates while the canceller keeps running. Software
+writes it at offset 0x034 (interface specification, section 4), and a commit
+hands it to the core with the rest of the staging set. The core applies it at
+the same window boundary edge as the other fields, and it travels beside the
+gains and the enable to the estimator's update of the window that it sliced
+(section 1.5). While that update runs with HOLD 1 and enable 1, every tile
+keeps subtracting the held estimates. HOLD does not reach the tiles. With
+HOLD 0 the block behaves exactly as release 1.1, apart from the new offset.
+
+Five registers hold copies of HOLD. Each core copy shares the clock gate of
+the enable copy of its register group, so that both load at exactly the same
+edges. The staging copy has a gate of its own, as every staging register
+has. The copies are listed below.
+
+===========  =============================  =====  ==========================
+Copy         Register                       Clock  Clock gate
+===========  =============================  =====  ==========================
+Staging      ``u_apb.hold_register``        pclk   ``u_gate_hold``, its own,
+                                                   like every staging register
+Next set     ``u_config.next_hold``         clk    ``u_gate_next``, with
+                                                   ``next_enable``
+Applied set  ``u_config.cfg_hold``          clk    ``u_gate_shadow``, with
+                                                   ``cfg_enable``
+Pending      ``u_kalman.pending_hold_q``    clk    ``u_pending_gate``, with
+                                                   ``pending_enable_q``
+Active       ``u_kalman.active_hold_q``     clk    ``u_active_gate``, with
+                                                   ``active_enable_q``
+===========  =============================  =====  ==========================
+
+The staging HOLD crosses to the core as held data under the commit
+handshake, as the rest of the staging set does, so release 1.2 adds no
+crossing (section 4.1). The estimator still loads each level's estimate
+register at every update, so a held estimate is broadcast and reaches the
+tiles with the timing of section 2.2.
+
+A commit that sets the enable and HOLD together, from a state in which the
+enable was 0, keeps every estimate at 0, since the last update with enable 0
+cleared every level. The acknowledge of a commit, the stall of the APB bus
+and the back end's change flag keep the timing of section 3.2.
+
+3.5 Hold timing (release 1.2)
+-----------------------------
+
+A commit applies HOLD by the rule of section 3.2. With s the edge at which
+the core sees the commit, the apply edge A is the first window boundary edge
+from s+2 on. The first window sliced with the new set is the window whose
+position 0 word the input register loads at A. That window's last word is
+loaded at A+15, so by the table of section 2.2 the estimator updates its
+level 0 at edge A+33 and its level 3 at A+36. Here the update edge of a
+level is the edge that ends the cycle in which the estimator's last stage
+holds that level. At that edge the level's value and rate are written, or
+kept while held, and its estimate register is loaded. The window before,
+updated at edges A+17 to A+20, keeps the previous HOLD.
+
+The edges therefore follow from the position j of the word that the input
+register loads at edge s, and window k is the window of that word. A commit
+that sets HOLD gives the first held window, and a commit that clears it the
+first window that tracks again. A commit seen at position 15 misses the
+next boundary, since no set is applied before s+2. The edges for each of the
+16 positions are listed below, counted from s.
+
+==========  ==========  =======================  ===========  ===========
+Position j  Apply edge  First window sliced      Level 0      Level 3
+at edge s   A           with the new set         update       update
+==========  ==========  =======================  ===========  ===========
+0           s+16        k+1                      s+49         s+52
+1           s+15        k+1                      s+48         s+51
+2           s+14        k+1                      s+47         s+50
+3           s+13        k+1                      s+46         s+49
+4           s+12        k+1                      s+45         s+48
+5           s+11        k+1                      s+44         s+47
+6           s+10        k+1                      s+43         s+46
+7           s+9         k+1                      s+42         s+45
+8           s+8         k+1                      s+41         s+44
+9           s+7         k+1                      s+40         s+43
+10          s+6         k+1                      s+39         s+42
+11          s+5         k+1                      s+38         s+41
+12          s+4         k+1                      s+37         s+40
+13          s+3         k+1                      s+36         s+39
+14          s+2         k+1                      s+35         s+38
+15          s+17        k+2                      s+50         s+53
+==========  ==========  =======================  ===========  ===========
+
+For a hold that starts with window m, E(m) = E(m-1), so every tile
+interpolates a constant beat across window m and each later held window, and
+subtracts it. The first window that tracks again, m', predicts from the kept
+value and rate, and its symbols are interpolated between E(m'-1), which is
+the held estimate, and the new E(m').
+
+Snapshots keep the timing of section 3.3, since the estimator marks each
+level 3 update whether it writes the state or keeps it. A snapshot copies the
+four values of the estimator's state, so while HOLD is applied it reads the
+held estimates. For a hold that starts with window m, every snapshot taken
+from edge A+21, the edge after the level 3 update of window m-1, to the edge
+after the level 3 update of the last held window reads the same four values,
+E(m-1).
+
+3.6 Hold and the resets (release 1.2)
+-------------------------------------
+
+A core reset returns the applied HOLD to 0 with the rest of the default set.
+An APB reset alone clears the staging copy only, and the applied HOLD stays
+in force until the next commit, as the rest of the applied set does. The
+effect of each reset on each copy of HOLD is listed below. Edges under
+rst_n count from the first edge at which depth 3 of the core reset is low
+(section 4.2).
+
+===========  ==================================  ============================
+Copy         rst_n alone                         presetn alone
+===========  ==================================  ============================
+Staging      Keeps its value                     0 from the first pclk edge
+                                                 after presetn falls
+Next set     Keeps its value, since it loads     Keeps its value
+             only under a commit
+Applied set  0 from the first edge of the        Keeps its value until the
+             reset                               next apply
+Pending      Loads the applied HOLD at every     Loads the applied HOLD at
+             edge of the reset, 0 from the       each window boundary, so
+             second edge                         keeps its value
+Active       Loads the pending HOLD at every     Loads the pending HOLD as
+             edge of the reset, 0 from the       each window's level 0
+             third edge                          enters the estimator, so
+                                                 keeps its value
+===========  ==================================  ============================
+
+A read of HOLD returns the staging copy, never the applied one. After rst_n
+alone the staging HOLD can read 1 while the applied HOLD is 0, and a commit
+of the unchanged staging set applies HOLD again. With the enable also 1,
+every estimate then stays at its reset value of 0 until a commit clears
+HOLD. After presetn alone the staging set holds its reset values, enable 0
+and HOLD 0, while the core keeps the applied set. A commit of that staging
+set clears HOLD and, with the enable 0, clears every estimate at the update
+of the first window that it slices.
 
 4 Clocks and resets
 ===================
@@ -372,6 +521,9 @@ presetn low         APB registers take their reset values and ``pready`` is
                     ends are held idle.
 Both                Both of the above.
 ==================  ========================================================
+
+In release 1.2 both rows also hold for HOLD, whose copies section 3.6 takes
+one by one.
 
 The two domains see each other's reset through ``mic_sync``. The APB block
 sees the output of the core's reset synchronizer, and the core sees the output

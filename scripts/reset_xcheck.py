@@ -3,9 +3,11 @@
 # reset_xcheck.py  Four-state reset simulation of the top RTL
 # ============================================================================
 """
-  reset_xcheck.py --out DIR [--design design.json] [--replace FILE ...]
+  reset_xcheck.py --out DIR [--design design.json] [--replace FILE ...] [--bench-dir tb]
 
-A --replace file stands in for the listed RTL file of the same name."""
+A --replace file stands in for the listed RTL file of the same name.
+--bench-dir names the folder of the bench and its models, as in a patched
+copy of the project."""
 
 import argparse
 import json
@@ -14,7 +16,7 @@ import subprocess
 import sys
 import time
 
-BENCH = ["tb/reset_xcheck_tb.v", "tb/ICGx1_ASAP7_75t_R.v", "tb/fakeram7_64x256.v"]
+BENCH = ["reset_xcheck_tb.v", "ICGx1_ASAP7_75t_R.v", "fakeram7_64x256.v"]
 
 
 def stop(message):
@@ -29,7 +31,9 @@ def main():
     parser.add_argument("--replace", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--cpus", default="", help="CPU list for taskset")
+    parser.add_argument("--bench-dir", default="tb", help="folder of the bench and its models")
     arguments = parser.parse_args()
+    bench = [os.path.join(arguments.bench_dir, name) for name in BENCH]
 
     # Sources
     if not os.path.isfile(arguments.design):
@@ -44,7 +48,7 @@ def main():
         sources.append(replacements.pop(os.path.basename(path), path))
     if replacements:
         stop(f"no listed file to replace by {', '.join(replacements.values())}")
-    for path in BENCH + sources:
+    for path in bench + sources:
         if not os.path.isfile(path):
             stop(f"missing file {path}")
     for path in arguments.replace:
@@ -58,7 +62,7 @@ def main():
         if os.path.exists(path):
             os.remove(path)
     prefix = ["taskset", "-c", arguments.cpus] if arguments.cpus else []
-    command = prefix + ["iverilog", "-g2012", "-s", "reset_xcheck_tb", "-o", image] + BENCH + sources
+    command = prefix + ["iverilog", "-g2012", "-s", "reset_xcheck_tb", "-o", image] + bench + sources
     started = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(arguments.out, "compile.log"), "w") as handle:
