@@ -477,14 +477,22 @@ place_near $pslverr_gate  {u_apb.pslverr$_SDFFE_PP0P_}
 place_near $read_bit_gate {u_apb.prdata\[0\]$_SDFF_PN0_}
 place_near $prdata_gate   {u_apb.prdata\[0\]$_SDFF_PN0_}
 
+# The tiles and SRAMs fill the band between the strips, so the repeaters
+# after the first follow the north strip, where release 1.1's staging
+# ENABLE also runs
+set macro_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}] }
+}
+set strip_y [expr {($macro_top + [[$block getCoreArea] yMax]) / 2.0 / $units}]
 lassign [inst_center $hold_register] start_x start_y
-for {set index 0} {$index < $repeater_count} {incr index} {
+place_near [lindex $repeaters 0] [$hold_register getName] 2.0 0
+for {set index 1} {$index < $repeater_count} {incr index} {
   set fraction [expr {double($index) / $repeater_count}]
   set x [expr {($start_x + $fraction * ($next_x - $start_x)) / double($units)}]
-  set y [expr {($start_y + $fraction * ($next_y - $start_y)) / double($units)}]
-  if {$index == 0} { set x [expr {$x + 2.0}] }
-  place_in_fill [lindex $repeaters $index] $x $y
+  place_in_fill [lindex $repeaters $index] $x $strip_y
 }
+puts "ECO: repeaters along the north strip at y [format %.2f $strip_y] um"
 
 place_near $next_hold      {u_config.next_enable$_DFF_P_}
 place_near $cfg_reset      {u_config.next_enable$_DFF_P_}
