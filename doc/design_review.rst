@@ -124,35 +124,40 @@ Id     Failing case                                  Severity  Fix              
 =====  ============================================  ========  ================================  ===========================
 H1     A new flip-flop placed beside its loads and   serious   Each new flip-flop is clocked     Sign-off equivalence of the
        clocked from the nearest leaf takes the gate            from the gate of its own          ECO netlist (configuration
-       of the next stage. A next-set HOLD on the               register group. The staging HOLD  tucana_mic_hold). Bench
-       applied set's gate applies each HOLD one                has a gate of its own, and each   runs that set and clear
-       commit late. An active HOLD on a level's                core copy shares the gate of the  HOLD by COMMIT at each of
-       gate never reloads while held, so a commit              enable copy of its group, which   the 16 window phases, on
-       that clears HOLD is lost. On the estimate               the ECO stage checks by query.    the ECO netlist.
+       of the next stage. A next-set HOLD on the               register group. The staging HOLD  tucana_mic_hold). Bench run
+       applied set's gate applies each HOLD one                has a gate of its own, and each   hold_phase, which sets and
+       commit late. An active HOLD on a level's                core copy shares the gate of the  clears HOLD by COMMIT at
+       gate never reloads while held, so a commit              enable copy of its group, which   each of the 16 window
+       that clears HOLD is lost. On the estimate               the ECO stage checks by query.    phases, on the ECO netlist.
        register's gate, levels 1 to 3 of a window
        use the next window's HOLD. The netlist is
        then no longer equivalent to the RTL.
 H2     Every free site of the routed top holds a     serious   Fillers are removed only in the   The frozen check of
-       filler, so with every existing cell locked              rows that take new cells and are  configuration
-       the new cells find no site. Removing fillers            listed as exceptions with a       tucana_mic_hold and its
-       fails the frozen placement check, which                 reason. A net that blocks a       cells_moved goal.
-       counts removed cells. Untouched nets beside             pin's access may be routed
-       the new cells show pin access errors that               again. Fill is inserted again
-       clear only when those nets are routed again.            after routing. No start cell
+       filler, so with every existing cell locked              rows that take new cells, under   configuration
+       the new cells find no site. Removing fillers            each new cell's own sites. The    tucana_mic_hold and its
+       fails the frozen placement check, which                 frozen check counts no filler as  cells_moved goal.
+       counts removed cells. Untouched nets beside             moved, removed or added, and an
+       the new cells show pin access errors that               exception that matches no change
+       clear only when those nets are routed again.            fails it, so the fillers need no
+                                                               exception. A net that blocks a
+                                                               pin's access may be routed
+                                                               again. Fill is inserted again
+                                                               after routing. No start cell
                                                                other than a filler may move.
-H3     With HOLD in bit 1 of ENABLE, which release   serious   HOLD has an offset of its own,    Bench run writing ENABLE
-       1.1 ignores on write, a release 1.1 driver              0x034, which release 1.1 answers  with every bit set on the
-       that writes ENABLE as 0xFFFFFFFF would set              with pslverr, so no conforming    ECO netlist, checked
-       HOLD in release 1.2, and every estimate                 driver writes it. ENABLE keeps    against release 1.1's
-       would stay at 0.                                        its release 1.1 meaning, unused   behaviour. Bench run of
-                                                               bits included.                    reads and writes of 0x034.
-H4     A plan in which the core leaves every reset   serious   A core reset returns the applied  Bench runs with presetn
-       with HOLD 0 is wrong for presetn alone,                 HOLD to 0. An APB reset alone     alone and with rst_n alone
-       which leaves the applied set in force. A                clears only the staging HOLD,     while HOLD is applied, in
-       bench written from it would expect tracking             and the applied HOLD stays until  mid-traffic, each with a
-       after presetn, and a design made to match it            the next commit, as the rest of   COMMIT in the first cycle
-       would change what presetn does to every                 the applied set does.             after the reset.
-       field.
+H3     With HOLD in bit 1 of ENABLE, which release   serious   HOLD has an offset of its own,    Bench run enable_all, which
+       1.1 ignores on write, a release 1.1 driver              0x034, which release 1.1 answers  writes ENABLE with every
+       that writes ENABLE as 0xFFFFFFFF would set              with pslverr, so no conforming    bit set, on the ECO
+       HOLD in release 1.2, and every estimate                 driver writes it. ENABLE keeps    netlist, checked against
+       would stay at 0.                                        its release 1.1 meaning, unused   release 1.1's behaviour.
+                                                               bits included.                    Bench run hold_register,
+                                                                                                 reads and writes of 0x034.
+H4     A plan in which the core leaves every reset   serious   A core reset returns the applied  Bench run hold_resets, with
+       with HOLD 0 is wrong for presetn alone,                 HOLD to 0. An APB reset alone     presetn alone and with
+       which leaves the applied set in force. A                clears only the staging HOLD,     rst_n alone while HOLD is
+       bench written from it would expect tracking             and the applied HOLD stays until  applied, in mid-traffic,
+       after presetn, and a design made to match it            the next commit, as the rest of   each with a COMMIT in the
+       would change what presetn does to every                 the applied set does.             first cycle after the
+       field.                                                                                    reset.
 H5     The new flip-flops and clock gate reroute     minor     Hold is checked at every          ECO sign-off timing and
        their leaf nets and move the clock arrival              register of the changed leaves.   flat timing on the ECO
        at the other registers of those leaves,                 The ceiling on added cells        database. The before and

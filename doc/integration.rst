@@ -573,3 +573,65 @@ No  Item                              Figure                        Reason
                                       in the views stage's          them as supply pins
                                       Liberty                       (section 9)
 ==  ================================  ============================  =============================
+
+11 Release 1.2
+==============
+
+Release 1.2 adds the estimate hold register HOLD to release 1.1 as an
+engineering change on release 1.1's routed top (run record
+runs/eco_hold.rst). The tiles, the outline, the pins and the power grid are
+those of release 1.1, and the macro takes release 1.1's slot as it is. The
+changes that chip integration sees are listed below.
+
+==================  =========================================================
+Item                Release 1.2
+==================  =========================================================
+APB                 HOLD at offset 0x034, read and write, bit 0, reset 0
+                    (interface specification, section 4). Release 1.1
+                    answered 0x034 with ``pslverr``. ENABLE and every other
+                    register keep their release 1.1 meaning.
+Function            A committed HOLD of 1 with the enable 1 freezes the four
+                    estimates, and the tiles keep subtracting the held
+                    beat (design specification, sections 3.4 to 3.6)
+Scan                Chain 34 carries 771 flip-flops and ends inverted,
+                    chain 35 carries 773 and ends inverted, and chain 39
+                    carries 202 and ends true. Every other chain is as in
+                    section 7. A full load or unload takes 773 shifts.
+Views               GDS, LEF, Liberty, netlist, SPEF and SDC of the ECO
+                    database under build/handoff/tucana_mic_hold/, with the
+                    macro's own name tucana_mic
+LEF                 Equal to release 1.1's in outline, pins and
+                    obstructions (checked by scripts/lef_dropin.py in
+                    ``make handoff``)
+Timing and power    Section 11.1
+==================  =========================================================
+
+The added scan flip-flops each follow their register group's enable
+flip-flop in that flip-flop's chain, so the HOLD register of the APB block
+joins the ``pclk`` chain 39 and the four core copies join chains 34 and 35
+of ``clk``. Each added flip-flop inverts the bit, as every scan flip-flop
+does, so those three chains change polarity.
+
+11.1 Timing and power
+---------------------
+
+The ECO keeps release 1.1's timing and power. The figures of run E1, the
+ECO on run P12's database, against P12 are listed below. They come from
+E1's sign-off run, which is not the release build of release 1.2, so they
+stand until that build replaces them.
+
+======================================  =============  =============
+Figure                                  P12            E1
+======================================  =============  =============
+Setup slack, func SS                    +20.42 ps      +20.51 ps
+Hold slack, func FF                     +2.07 ps       +2.14 ps
+Port register skew, clk, SS             38.5 ps        38.4 ps
+Clock slew, TT                          48.7 ps        48.7 ps
+Power, TT, workload, with macros        125.58 mW      125.58 mW
+Static IR drop, VDD                     1.587%         1.587%
+======================================  =============  =============
+
+The HOLD register is a ``pclk`` port register, since it takes
+``pwdata[0]``. Its clock arrives 63.9 ps before the mean of the ``pclk``
+port registers at SS, within the 500 ps that ``pclk`` allows, so the APB
+budgets of section 3.3 stand.

@@ -471,3 +471,292 @@ registers behind the gate, so a group whose enable misses the reset would look
 reset. Any unknown enable after the first release fails the run. Note that an
 ``if`` on an unknown condition takes its ``else`` branch in RTL simulation, so
 an unknown value that reaches only such conditions is not seen here.
+
+6 Release 1.2 bench
+===================
+
+Release 1.2 adds the HOLD register at offset 0x034 (design specification,
+sections 3.4 to 3.6) as an engineering change on release 1.1. The RTL, model,
+bench and vectors of release 1.1 stay as released. The changes to the RTL,
+the model and the bench are patches in eco/estimate_hold/, the patched model
+writes the vectors, and the sign-off configuration tucana_mic_hold runs the
+bench on the patched copy.
+
+6.1 Patched copy
+----------------
+
+``make hold-copy`` runs ``eco/estimate_hold/apply.sh`` with the copy
+build/eco/estimate_hold as its argument. The script copies rtl/, model/, tb/
+and tests/ from the project into the copy and applies rtl.patch, model.patch
+and tb.patch there with no fuzz. The patched model then writes the vectors of
+all twelve runs into the copy's tests/cases/. The project's rtl/, model/, tb/
+and tests/cases/ stay as released, and make still rebuilds release 1.1 from
+them.
+
+The script then compares each of the 15 released vector files with the file
+that the patched model wrote in its place. Each must be byte-identical, apart
+from the one exception below. A missing or differing file makes the script
+exit 1, and so does a patch that leaves a reject. Both cases were run once and
+the script exited 1, on a copy in which a hunk of model.patch no longer
+applied and on a copy whose model wrote different levels vectors.
+
+The exception is a listed deviation. The released pattern run does not run
+unchanged in release 1.2. Its vectors read offset 0x034 at pclk edge 87 and
+write 1 to it at edge 97, and expect ``pslverr`` 1 for both, since release
+1.1 leaves that offset unmapped. Release 1.2 maps 0x034 to HOLD and answers
+both accesses with ``pslverr`` 0, so the copy's pattern vectors expect 0
+there. These two fields are the only change that the script accepts. The
+write stages HOLD 1, but the run commits no set after it and does not read
+0x034 again. Every other line and the core vectors of the run are therefore
+unchanged, and the applied HOLD is never set in a released run. The copy's
+pattern run fails on release 1.1's RTL with two APB errors at 0x034
+(section 6.5).
+
+6.2 Runs
+--------
+
+The sign-off configuration tucana_mic_hold names the copy's RTL, bench and
+vectors. It has twelve runs, the seven released runs of the top and five new
+ones, each with ``+cases=build/eco/estimate_hold/tests/cases``. Its bench
+check runs them on the patched RTL. Its gatesim check runs them on the
+netlist of the resynthesized patched RTL and on the ECO netlist. The tile runs
+tile_inputs and tile_resets belong to the tile's own sign-off, since release
+1.2 keeps release 1.1's tile.
+
+The new runs, what each covers and its further plusargs are listed below.
+The four runs other than enable_all are called the hold runs here.
+
+=============  ========================================  ========================
+Run            Covers                                    Plusargs
+=============  ========================================  ========================
+hold_phase     Valid on every cycle with the canceller   +held_pairs=4
+               tracking. HOLD is set by a COMMIT and
+               cleared by the next, 16 times, so that
+               the core sees a setting commit and a
+               clearing commit at each of the 16 window
+               phases. The generator checks the phase
+               at which the model sees every commit.
+               Every fourth hold has two snapshots
+hold_long      The 50-of-64 valid pattern. One long      +held_pairs=14
+               hold with a snapshot request seen at
+               each of the 16 window phases and new
+               gains committed halfway through it. HOLD
+               is then cleared, and three snapshots
+               follow while the levels track again from
+               the held values
+hold_register  HOLD read at reset and written as         +held_pairs=1
+               0xFFFFFFFF, 0xFFFFFFFE, 0x00000001,       +disabled_snapshots=2
+               0x00000000 and 0x80000001, each read
+               back. Accesses at 0x035 to 0x037, whose
+               byte address bits are ignored. ENABLE
+               written as 0xFFFFFFFF leaves HOLD at 0,
+               and 0x038 stays unmapped. HOLD committed
+               with the enable 0 gives zero estimates,
+               which stay zero once the enable is
+               committed. A write of HOLD without a
+               COMMIT changes nothing
+enable_all     ENABLE and COMMIT written with every bit  +disabled_snapshots=1
+               set and no access of 0x034, as a release
+               1.1 driver may do, then ENABLE as
+               0xFFFFFFFE and again as 0xFFFFFFFF. The
+               expected behaviour is release 1.1's
+hold_resets    While HOLD is applied, presetn alone      +held_pairs=3
+               twice, rst_n alone twice (with HOLD 0     +disabled_snapshots=3
+               and then HOLD 1 staged), and both resets  +verilator+rand+reset+2
+               together at two offsets between the       +verilator+seed+11
+               clocks, rst_n falling about 4 ns before
+               presetn and about 2 ns after it. Every
+               reset has its minimum length. A COMMIT
+               follows in the first pclk cycle after
+               each reset but the first presetn, after
+               which HOLD and ENABLE are read and a
+               snapshot is taken at once
+=============  ========================================  ========================
+
+6.3 Snapshot check
+------------------
+
+A model and an RTL that share a mistake in HOLD agree on every CRC and APB
+response, so the patched bench also checks the design's own snapshot readings
+apart from the model's vectors. It follows the staging ENABLE and HOLD
+through the writes and presetn events of the run, and takes the set of each
+COMMIT that ends without ``pslverr`` as the applied set. A COMMIT transfer
+ends after the acknowledge, which the core gives 48 cycles after the apply
+edge, and so after the update of the first window sliced with the new set
+(design specification, section 3.5). The rules are listed below.
+
+- Two snapshots under one applied set with the enable 1 and HOLD 1 must read
+  the same four estimates, also when presetn falls between them.
+- A snapshot under an applied set with the enable 0 must read zero at every
+  level.
+- A later COMMIT of any outcome, or a core reset between the COMMIT and the
+  snapshot, ends what is known of the applied set.
+
+Each run prints the number of held pairs and of disabled snapshots that it
+checked. ``+held_pairs=N`` and ``+disabled_snapshots=N`` set the least number
+of each that the run must make, 0 by default, so that a hold run cannot pass
+without exercising HOLD. A run that makes fewer fails.
+
+model.patch also extends the model's self-check, ``model/check_model.py``, to
+the five new runs, with the hold rule written apart from the model's own.
+
+6.4 Findings covered
+--------------------
+
+The findings of release 1.2 (design review, section 4) and the runs and
+checks that cover each are listed below.
+
+=====  ===================================  =================================
+Id     Bench runs                           Other checks
+=====  ===================================  =================================
+H1     hold_phase and hold_long. Two gate   Sign-off equivalence of the ECO
+       mistakes named in the finding, on    netlist against the resynthesized
+       the estimate register's gate and on  patched RTL, passed on run E1
+       the applied set's gate, are caught
+       (section 6.6). The pending HOLD on
+       the active gate survives. An active
+       HOLD on a level's gate, also named,
+       was not tried
+H2     None                                 Frozen check and cells_moved goal
+                                            of tucana_mic_hold, passed on E1
+H3     enable_all, hold_register and        None
+       pattern
+H4     hold_resets                          None
+H5     None                                 Timing of the ECO sign-off, passed
+                                            on E1, and the hold check of the
+                                            changed clock leaves, passed on E1
+=====  ===================================  =================================
+
+6.5 Results on the patched RTL
+------------------------------
+
+The results below were measured on the patched RTL before the ECO netlist
+existed. The sign-off command's bench, coverage and mutants checks ran in a
+scratch folder (``signoff run`` with ``--only bench`` and then with ``--only
+coverage,mutants``), under a configuration with the twelve runs and plusargs
+of tucana_mic_hold. The bench check passed 16 of 16 items in 41 s. The same
+patched bench and vectors were also built with Verilator on release 1.1's
+RTL. The wall time of each run on the patched RTL and the result on both
+are listed below.
+
+=============  =========  ===========  ======================================
+Run            Wall time  Patched RTL  Release 1.1 RTL
+=============  =========  ===========  ======================================
+workload       0.17 s     Pass         Pass
+pattern        0.28 s     Pass         Fail, two APB errors at 0x034
+commit         0.36 s     Pass         Pass
+levels         0.22 s     Pass         Pass
+core_reset     0.64 s     Pass         Pass
+apb_reset      0.32 s     Pass         Pass
+both_reset     0.38 s     Pass         Pass
+hold_phase     0.72 s     Pass         Fail
+hold_long      0.28 s     Pass         Fail
+hold_register  0.24 s     Pass         Fail
+enable_all     0.17 s     Pass         Pass
+hold_resets    0.33 s     Pass         Fail
+=============  =========  ===========  ======================================
+
+enable_all passes on release 1.1's RTL, which is what the run asks, since
+it expects release 1.1's behaviour. The coverage check of the patched design
+covered 646 of 646 lines and 205 of 205 branches, 100% of each, with no
+exclusion. ``model/check_model.py`` passed on all twelve runs.
+
+The project's own checks of release 1.2 were each seen to fail on a bad
+input. The inputs and results are listed below.
+
+================================  ===========================================
+Bad input                         Result
+================================  ===========================================
+Model ignoring HOLD, patched RTL  The four hold runs fail, since their output
+                                  CRCs differ from the model's
+Same model, RTL ignoring HOLD     No CRC or APB error. The snapshot check
+                                  fails the four hold runs
+Same model, model self-check      ``model/check_model.py`` fails on the four
+                                  hold runs and on one arithmetic case
+Patch that leaves a reject        apply.sh exits 1
+Released vector file changed      apply.sh exits 1
+================================  ===========================================
+
+6.6 Mutants of the patched design
+---------------------------------
+
+The mutants check in the same scratch folder caught 27 of the 30 mutants of
+its draw over all modules and 19 of the 20 in control logic. One further
+mutant of each draw was proved equivalent and is not counted. Four drawn
+mutants fell in the new logic, and all four were caught: ``cfg_hold``
+inverted, ``hold_hit`` inverted, the term of ``access_error`` that decodes
+the mapped offsets stuck at 0, and the reset term of the enable of
+``u_gate_hold`` stuck active. The four survivors are mutants of release
+1.1's logic listed in section 4.2 (the division stage 1 clock gate enabled
+in every cycle, ``out_valid`` of ``mic_broadcast`` set at reset,
+``bus_count`` of tile 3 at 4 in reset and the level 0 offsets of tile 3 not
+cleared by reset).
+
+The draw held no mutant of the state write term. Thirteen variants of the
+patched RTL were therefore written by hand, each built with Verilator and run
+through the twelve runs. Eleven were caught. The active HOLD on the estimate
+register's gate and the next-set HOLD on the applied set's gate are the gate
+mistakes of finding H1. The variants and the runs that failed on each are
+listed below.
+
+============================================  ===============================
+Change in the patched RTL                     Runs that failed
+============================================  ===============================
+State write ignores HOLD                      The four hold runs
+HOLD overrides the enable 0                   hold_register
+Active HOLD on the estimate register's gate   The four hold runs
+Next-set HOLD on the applied set's gate       The four hold runs
+Applied HOLD loaded at the commit edge        The four hold runs
+Applied HOLD cleared by presetn               hold_resets
+Bit 1 of ENABLE sets HOLD                     pattern, hold_register and
+                                              enable_all
+Staging HOLD not reset by presetn             hold_resets
+HOLD reads 0                                  hold_register
+0x034 answers with ``pslverr``                pattern and the four hold runs
+Staging HOLD clock gate enabled every cycle   Every run but pattern
+Pending HOLD on the active gate               None
+Applied HOLD not reset by rst_n               None
+============================================  ===============================
+
+The applied HOLD loaded at the commit edge takes the new HOLD before the
+window boundary at which the rest of the set is applied.
+
+Neither survivor is visible at the ports, for the reasons below, and both
+stay listed as survivors.
+
+==================================  =========================================
+Variant                             Why no port shows it
+==================================  =========================================
+Pending HOLD on the active gate     The active gate loads once a window,
+                                    after the window boundary, so the active
+                                    copy still gets the HOLD of the set that
+                                    sliced that window.
+Applied HOLD not reset by rst_n     After rst_n the applied enable is 0, and
+                                    HOLD does nothing until a commit replaces
+                                    the applied set, HOLD included. The rule
+                                    that a core reset returns the applied
+                                    HOLD to 0 cannot be seen at the ports.
+==================================  =========================================
+
+Sign-off equivalence of the ECO netlist against the resynthesized patched
+RTL compares the registers with their clocks and resets, and will cover both
+once it has run.
+
+6.7 Runs on the ECO netlist
+---------------------------
+
+Run E1, the ECO on release 1.1's routed top P12 (run record
+runs/eco_hold.rst), gave the ECO netlist its first sign-off run under
+configuration tucana_mic_hold. The bench passed 16 of 16 items on the
+patched RTL, and gatesim passed 24 of 24 items, the twelve runs on the
+netlist of the resynthesized patched RTL and on the ECO netlist from four
+starts. Equivalence of the ECO netlist with the resynthesized patched RTL
+and the RTL check passed, so each HOLD copy sits on the clock gate of its
+register group, with its reset, as the RTL has it; this also covers the two
+surviving variants of section 6.6. Coverage stayed at 100% of lines and
+branches, and the mutants check caught 90% of all mutants and 95% of those
+in control logic. The four-state reset simulation of section 5.2 passed on
+the patched RTL with the copy's bench (``make checks-hold-reset``).
+
+These checks have not yet run in the release build of release 1.2, and this
+plan gives no figure of that build.

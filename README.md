@@ -31,6 +31,14 @@ Later commits change only documents, runs/signoff.csv and signoff/pending,
 which holds one row of the project's own: the top's hold cell goal of
 release 1.1, missed (section "Release 1.1 against release 1.0").
 
+Release 1.2 adds the estimate hold register HOLD (APB offset 0x034) to
+release 1.1 as an engineering change on release 1.1's routed top: patches
+in eco/estimate_hold/ that make applies to a copy, a scripted ECO stage
+on release 1.1's final top database, and a sign-off configuration of its
+own, signoff/tucana_mic_hold.toml (runs/eco_hold.rst). Release 1.2 is
+not signed off yet: its release build has not run to its end (section
+"Release 1.2", below).
+
 Release 1.0 is the design of commit 0ea6f4b (runs T7 and P10,
 runs/release.rst), signed off at both levels, and is built from that
 commit.
@@ -131,6 +139,45 @@ the 0 ps minimum input delay and the 47.1 ps port window
 figure. The top's hold slack fell from +7.5 to +2.1 ps: the thinner
 margin is the price of the 10 ps repair margin and the fewer delay cells.
 
+## Release 1.2
+
+Release 1.2 is the estimate hold ECO on release 1.1's routed top
+(runs/eco_hold.rst). Release 1.1's RTL, scripts and database are
+unchanged: `make hold-copy` applies the patches of eco/estimate_hold/ to a
+copy under build/, `make hold-synth` synthesizes the copy, and the stages
+of flow/tucana_mic_hold/rules.mk change release 1.1's final top database by
+eco/estimate_hold/eco.tcl, route it, fill it and write its GDS and views.
+signoff/tucana_mic_hold.toml includes the same limits, holds the ECO to
+release 1.1's database by a [frozen] table and has goals of its own (no
+start cell moves, at most 61 added cells).
+
+Run E1 is the ECO on run P12's final database and sign-off parasitics,
+made with the files of commit 913d696 in a scratch copy beside copies of release 1.1's
+build. Its whole sign-off run passed 30 checks and failed record alone,
+since runs/signoff.csv has no row for tucana_mic_hold before a `--record`
+run; every project check passed on it. The table below compares E1 with
+release 1.1's run P12.
+
+| Figure | Release 1.1 (P12) | ECO on P12 (E1) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 checks | 30 checks pass, record open (no row yet) |
+| Setup, func SS | +20.42 ps | +20.51 ps |
+| Hold, func FF | +2.07 ps | +2.14 ps |
+| Cells placed, cell area | 29,881, 4,587.3 um2 | 29,910, 4,591.8 um2 |
+| Cells added, moved, removed | | 29, 0, 0 (goals at most 61 and 0) |
+| Fill cells taken out and filled again | | 49 of 64,452 |
+| Nets rerouted (frozen figure) | | 207 |
+| Power, TT, workload | 125.58 mW | 125.58 mW |
+| Scan chains 34, 35, 39 | 770, 770, 201 | 771, 773, 202 |
+| Bench runs | 7 | 12 (7 released, 5 of HOLD) |
+| Hold at the changed clock leaves, FF | worst +12.6 ps (75 registers) | worst +10.9 ps (81 registers) |
+
+Release 1.2 is not signed off. Its release build, one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder, has built the tile
+(T11, SIGNOFF PASS with 27 checks) and the top through global routing
+(P13) and has not reached the top's sign-off or the ECO stage. Figures of
+the release build replace E1's when it ends.
+
 ## Closed and open
 
 Closed:
@@ -164,6 +211,14 @@ Closed:
   one fails, and exits non-zero on any miss.
 - `make handoff`: GDS, LEF, Liberty with supply pins, netlist, SPEF and
   stand-alone SDC of both levels, each read back (runs/handoff.rst).
+- Release 1.2's design: the HOLD register in the specification and the
+  port and register specification, the RTL, model and bench patches
+  (eco/estimate_hold/), twelve bench runs passing on the patched RTL with
+  100% of lines and branches, the ECO stage and its sign-off
+  configuration, its project checks and hand-off targets, and CI running
+  the configuration's lock, design and bench. On run E1 the ECO stage,
+  the sign-off run (30 checks, record aside) and every project check
+  passed (runs/eco_hold.rst).
 
 RTL freeze: the RTL was frozen at commit b9a74da. Later RTL changes need a
 reason from a report, a review or a failing test. Those made since, each
@@ -175,7 +230,24 @@ with its reason, are listed below.
 | d7afb8c | The top registers the 32 tile scan inputs (tile_scan_in_q) | Sign-off equiv and rtl of run P6 failed on 32 tile scan inputs fed by layout-added flops |
 | a65b67d | The estimator's digit products are built from carry-save rows and a kept prefix adder (mic_digit_multiplier) | Run P7 after the tree: -75.2 ps on 12 partial-product endpoints, 28 cells deep; run P6's sign-off -10.7 ps on the same products |
 
-Open, none of them a sign-off item:
+Open:
+
+- Release 1.2 is not signed off: its release build (`make signoff
+  SIGNOFF_FLAGS=--record` from an empty build folder, at commit 052c0fa
+  and later) has built the tile and the top through global routing and
+  has not run the top's detailed routing to its end, the top's sign-off,
+  the ECO stage or the ECO's sign-off. The record check of
+  tucana_mic_hold stands in signoff/pending until that run records it.
+- The released pattern run reads and writes offset 0x034 and expects
+  pslverr, which release 1.2 maps to HOLD, so its release 1.2 vectors
+  differ from the released ones in those two responses (verification
+  plan, section 6.1).
+- The ECO's detailed routing works over the whole die and took 63
+  minutes in E1 (608 violations after its first pass, four more passes to
+  0), and release 1.1's rebuilt top did not repeat P12 from global
+  placement on (its 5_1_global.odb differs from P12's).
+
+Open from release 1.1, none of them a sign-off item:
 
 - The top's SRAM paths rest on the SRAM's typical-only timing view,
   derated 10% each way, so they are estimates.
@@ -231,10 +303,12 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | The test command: bench, coverage and mutants, the tile flow through placement with its checks, and the early sign-off runs |
 | `make tile-views` | Tile from RTL to GDS and its views under build/mic_tile/ |
 | `make top-views-final` | Top from RTL to GDS and its views under build/tucana_mic/ |
-| `make signoff` | Both levels to GDS, the sign-off command on each, and every project check, each run even when another fails; exits non-zero on any miss. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv |
+| `make signoff` | Both levels to GDS, release 1.1's top sign-off, then the ECO of release 1.2, the sign-off command on all three configurations, and every project check, each run even when another fails; exits non-zero on any miss. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv |
 | `make checks-clocks` | Clock insertion at every register of the flat design, each mode and corner (part of `make signoff`) |
 | `make breakdown` | Power by unit, cells by kind and stage, clock gates and worst paths of a built release (BREAKDOWN_BUILD) |
-| `make handoff` | After `make signoff`: GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels under build/handoff/, each read back |
+| `make hold-copy`, `make hold-synth` | Release 1.2's patched copy under build/eco/estimate_hold/ with its vectors, and its resynthesis |
+| `make hold-views-final` | The estimate hold ECO on release 1.1's final top, routed, filled, with GDS and views under build/tucana_mic_hold/ (needs release 1.1's top sign-off folder) |
+| `make handoff` | After `make signoff`: GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels and of release 1.2 under build/handoff/, each read back, release 1.2's LEF held to release 1.1's |
 | `make top-route-image` | Picture of the routed top from its final database |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
