@@ -199,6 +199,18 @@ Hold at the changed clock leaves         PASS, worst +10.9 ps over 81
                                          registers of 6 leaves at FF (75 of
                                          them on 5 leaves before the ECO, worst
                                          +12.6 ps)
+Flat timing, func SS setup               PASS, +20.51 ps inside the top, +10.04
+                                         ps inside a tile copy (as in P12),
+                                         53,194 endpoints, none negative
+Flat timing, func FF hold                PASS, +2.14 ps inside the top, +6.72
+                                         ps inside a tile copy, 53,010
+                                         endpoints, none negative; pclk
+                                         +10.94 ps from the HOLD register to
+                                         prdata[0]
+Flat timing, shift SS and FF             PASS, none negative
+Clock arrival, six sessions              PASS, every register reached; pclk
+                                         port registers 129.6 to 199.3 ps at
+                                         SS, the earliest the HOLD register
 =======================================  =========================================
 
 The hold check of the changed leaves (eco/estimate_hold/leaf_hold.tcl) was
@@ -237,7 +249,8 @@ from its tree on (run T11 against T10: setup +15.1 against +14.4 ps, hold
 
 Run E1 ran no ``--record`` and no ``--release`` sign-off; its sign-off and
 checks ran in a scratch copy whose build folder holds copies of P12's and
-T10's. ``make handoff`` of release 1.2 and its drop-in check of the LEF ran
-on E1 only as far as section 6 of runs/handoff.rst states. The ECO's stage
-report of the port skew and the flat timing of E1 are given in section 6
-where they ran.
+T10's. ``make handoff`` of the three configurations was started on E1's
+scratch copy and had not ended when this record was written, so the
+drop-in check of release 1.2's LEF against release 1.1's has been seen only
+on its bad input (a copy of release 1.1's LEF with clk moved 72 nm, which
+fails as it must).

@@ -242,6 +242,9 @@ Open:
   pslverr, which release 1.2 maps to HOLD, so its release 1.2 vectors
   differ from the released ones in those two responses (verification
   plan, section 6.1).
+- The bench run hold_resets follows its first presetn with reads and a
+  snapshot rather than a COMMIT; every other reset of that run is followed
+  by a COMMIT in the first cycle after it.
 - The ECO's detailed routing works over the whole die and took 63
   minutes in E1 (608 violations after its first pass, four more passes to
   0), and release 1.1's rebuilt top did not repeat P12 from global
@@ -313,6 +316,9 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
 `make ci` passed from a clean clone with an empty HOME at commit c04086d
-in 11 minutes.
+in 11 minutes, and at commit 052c0fa, with release 1.2's patched copy and
+its lock, design and bench runs added, in 54 minutes at low priority beside
+two detailed routings (the added part took about a minute when timed
+alone); its unloaded time at 052c0fa was not measured.
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
