@@ -231,16 +231,20 @@ ps, recorded). The top's detailed routing was stopped 50 minutes in, in its
 second pass, by a command meant for the scratch copy of run E1 that matched
 the release build's routing process by its script name; the build stopped
 with it. The top's stages were restarted (``make top-views-final hold-copy
-hold-synth``) and its detailed routing runs again from the start. The top's
-sign-off, the ECO stage, the ECO's sign-off, the project checks and the
-release runs have not run in this build.
+hold-synth``). That second detailed routing, on 3 to 8 cores beside run E1,
+ended after 6,819 s with exit 137, killed when the machine's 47 GB ran out
+while E1's flat timing and hand-off ran beside it; its first pass had again
+left 13,166 violations. A third start, alone on the machine, runs from the
+first pass. The top's sign-off, the ECO stage, the ECO's sign-off, the
+project checks and the release runs have not run in this build.
 
 The rebuilt top does not repeat run P12 byte for byte from global placement
 on: the databases of synthesis, floorplan, grid and scan equal P12's, and
 5_1_global.odb, 5_place.odb, 6_cts.odb and 7_1_global_route.odb differ. The
 first pass of its detailed routing left 13,166 violations, against 12,707
-in P12. Whether the top's detailed routing repeats from the same input is
-therefore still not known. The tile repeats through placement and differs
+in P12, and the same 13,166 in the second start from the same input, at
+the same 14 threads on fewer cores. Whether the whole detailed routing
+repeats from the same input is not yet known. The tile repeats through placement and differs
 from its tree on (run T11 against T10: setup +15.1 against +14.4 ps, hold
 +8.0 against +6.7 ps).
 
@@ -249,8 +253,13 @@ from its tree on (run T11 against T10: setup +15.1 against +14.4 ps, hold
 
 Run E1 ran no ``--record`` and no ``--release`` sign-off; its sign-off and
 checks ran in a scratch copy whose build folder holds copies of P12's and
-T10's. ``make handoff`` of the three configurations was started on E1's
-scratch copy and had not ended when this record was written, so the
-drop-in check of release 1.2's LEF against release 1.1's has been seen only
-on its bad input (a copy of release 1.1's LEF with clk moved 72 nm, which
-fails as it must).
+T10's. ``make handoff`` ran on E1's scratch copy: the tile's and release
+1.1's top's views passed every check, and of release 1.2's views the
+drop-in check (scripts/lef_dropin.py, 8 items: outline, class, origin,
+symmetry, every pin's name, direction, use and shapes, and the
+obstructions equal release 1.1's), the Liberty, the views read back and
+the timing of each SDC passed. Its files check failed on E1's sign-off
+verdict (SIGNOFF FAIL on record alone), since a hand-off needs a passed
+sign-off run, so ``make handoff`` ended with exit 2. The drop-in check
+failed on its bad input, a copy of release 1.1's LEF with clk moved 72 nm,
+as it must.

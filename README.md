@@ -155,8 +155,10 @@ Run E1 is the ECO on run P12's final database and sign-off parasitics,
 made with the files of commit 913d696 in a scratch copy beside copies of release 1.1's
 build. Its whole sign-off run passed 30 checks and failed record alone,
 since runs/signoff.csv has no row for tucana_mic_hold before a `--record`
-run; every project check passed on it. The table below compares E1 with
-release 1.1's run P12.
+run; every project check passed on it. Its hand-off views passed every
+check but the files check, which needs a passed sign-off run; release
+1.2's LEF equals release 1.1's in outline, pins and obstructions. The
+table below compares E1 with release 1.1's run P12.
 
 | Figure | Release 1.1 (P12) | ECO on P12 (E1) |
 |---|---|---|
@@ -235,8 +237,10 @@ Open:
 - Release 1.2 is not signed off: its release build (`make signoff
   SIGNOFF_FLAGS=--record` from an empty build folder, at commit 052c0fa
   and later) has built the tile and the top through global routing and
-  has not run the top's detailed routing to its end, the top's sign-off,
-  the ECO stage or the ECO's sign-off. The record check of
+  has not run the top's detailed routing to its end (stopped once by a
+  command meant for E1's scratch copy, and once killed when memory ran
+  out beside E1's checks), the top's sign-off, the ECO stage or the ECO's
+  sign-off. The record check of
   tucana_mic_hold stands in signoff/pending until that run records it.
 - The released pattern run reads and writes offset 0x034 and expects
   pslverr, which release 1.2 maps to HOLD, so its release 1.2 vectors
