@@ -53,23 +53,21 @@ the corrected sample and its 2-bit decision on every lane.
 
 The formats below are used throughout. Q-notation gives the fraction bits.
 
-=================  ======  ===========  =====================================
-Quantity           Bits    Fraction     Range
-=================  ======  ===========  =====================================
-Sample, level,     12      0            -2048 to 2047, two's complement
-threshold
-Error              13      0            -4095 to 4095
-Tile window sum    20      0            exact, at most 128 samples
-Tile window count  8       0            0 to 128, unsigned
-Reduced sum        23      0            exact, at most 1024 samples
-Reduced count      11      0            0 to 1024, unsigned
-Mean, estimate,    16      4            -2048 to 2047.9375 sample LSB
-beat value
-Beat rate          16      8            per window, -128 to 127.996
-Innovation         17      4            exact
-Gain               12      12           0 to 4095/4096, unsigned
-Interpolated beat  27      14           exact, before rounding
-=================  ======  ===========  =====================================
+===========================  ======  ===========  =====================================
+Quantity                     Bits    Fraction     Range
+===========================  ======  ===========  =====================================
+Sample, level, threshold     12      0            -2048 to 2047, two's complement
+Error                        13      0            -4095 to 4095
+Tile window sum              20      0            exact, at most 128 samples
+Tile window count            8       0            0 to 128, unsigned
+Reduced sum                  23      0            exact, at most 1024 samples
+Reduced count                11      0            0 to 1024, unsigned
+Mean, estimate, beat value   16      4            -2048 to 2047.9375 sample LSB
+Beat rate                    16      8            per window, -128 to 127.996
+Innovation                   17      4            exact
+Gain                         12      12           0 to 4095/4096, unsigned
+Interpolated beat            27      14           exact, before rounding
+===========================  ======  ===========  =====================================
 
 1.3 Rounding and saturation
 ---------------------------

@@ -286,41 +286,41 @@ bench run can catch them. Each was also run against the whole bench,
 including the core resets in every window phase of the core_reset run, and
 survived.
 
-==================================  =========================================
-Mutant                              Why no port shows it
-==================================  =========================================
-``mic_kalman``, division stage 1    The stage loads every cycle instead of
-clock gate enabled in every cycle   one cycle after each valid level. Its
-                                    extra loads copy the same stage 0
-                                    registers again, and stage 2 loads it
-                                    only in the cycle after a valid load.
-``mic_kalman``, innovation stage     The stage loads every cycle instead of
-clock gate enabled in every cycle   one cycle after each valid division
-                                    result. The partial-product stage loads
-                                    only in the cycle after a valid load,
-                                    when the innovation holds the same value
-                                    as in the design.
-``mic_broadcast``, ``out_valid``    A tile reloads the level that the
-set at reset                        broadcast holds with the value it holds.
-                                    Every swap at a window start follows a
-                                    full burst of four levels, which sets
-                                    the same pending values, differences and
-                                    offsets.
-``mic_tile_window`` of tile 3,      The count of 4 reaches the estimator
-``bus_count`` of 4 in reset         only while its own reset loads every
-                                    stage, and each valid bit is then low.
-                                    The tile's ``acc_count`` shows it, and
-                                    no port of the top does.
-``mic_tile_interpolate`` of tile    The offsets of level 0 keep their value
-3, level 0 offsets not cleared      through a reset. The estimate of the
-by reset                            first window after the reset reloads
-                                    them before the first swap, which the
-                                    fresh-bit assertion requires.
-``mic_tile_interpolate`` of tile    The offsets of level 2 load in every
-6, level 2 offset load in every     cycle. They are formed from the held
-cycle                               difference and the tied tile index, so
-                                    each extra load gives the same value.
-==================================  =========================================
+========================================================================  =========================================
+Mutant                                                                    Why no port shows it
+========================================================================  =========================================
+``mic_kalman``, division stage 1 clock gate enabled in every cycle        The stage loads every cycle instead of
+                                                                          one cycle after each valid level. Its
+                                                                          extra loads copy the same stage 0
+                                                                          registers again, and stage 2 loads it
+                                                                          only in the cycle after a valid load.
+``mic_kalman``, innovation stage clock gate enabled in every cycle        The stage loads every cycle instead of
+                                                                          one cycle after each valid division
+                                                                          result. The partial-product stage loads
+                                                                          only in the cycle after a valid load,
+                                                                          when the innovation holds the same value
+                                                                          as in the design.
+``mic_broadcast``, ``out_valid`` set at reset                             A tile reloads the level that the
+                                                                          broadcast holds with the value it holds.
+                                                                          Every swap at a window start follows a
+                                                                          full burst of four levels, which sets the
+                                                                          same pending values, differences and
+                                                                          offsets.
+``mic_tile_window`` of tile 3, ``bus_count`` of 4 in reset                The count of 4 reaches the estimator only
+                                                                          while its own reset loads every stage,
+                                                                          and each valid bit is then low. The
+                                                                          tile's ``acc_count`` shows it, and no
+                                                                          port of the top does.
+``mic_tile_interpolate`` of tile 3, level 0 offsets not cleared by reset  The offsets of level 0 keep their value
+                                                                          through a reset. The estimate of the
+                                                                          first window after the reset reloads them
+                                                                          before the first swap, which the fresh-
+                                                                          bit assertion requires.
+``mic_tile_interpolate`` of tile 6, level 2 offset load in every cycle    The offsets of level 2 load in every
+                                                                          cycle. They are formed from the held
+                                                                          difference and the tied tile index, so
+                                                                          each extra load gives the same value.
+========================================================================  =========================================
 
 4.3 Mutants of the tile
 -----------------------
@@ -344,46 +344,44 @@ runs included, and survived. Each needs a tile input sequence that the top
 never drives and that the specifications exclude or leave open. The
 survivors and their reasons are listed below.
 
-==================================  =========================================
-Mutant                              Why no run shows it
-==================================  =========================================
-``mic_tile_interpolate``, level 3   The pending value reaches the current
-pending estimate reset to 1         estimate only at a window start. The
-                                    design specification requires the
-                                    estimates of all four levels before
-                                    every window start, and the fresh-bit
-                                    assertion checks it, so an estimate of
-                                    level 3 always replaces the reset value
-                                    first.
-``mic_tile_interpolate``, level 3   The reset also loads this value into
-difference reset to 4096            the slope, which steps the beat until
-                                    the first window start, and that start
-                                    reloads the beat and the slope. A reset
-                                    leaves the back end disabled, and only
-                                    ``dly_change``, which comes with the
-                                    first word of a window, enables it, so
-                                    no output uses the wrong beat.
-``mic_tile_window``,                The register copies ``decide_last_q``,
-``half_last_q`` not reset           which the reset clears, so any tile
-                                    reset of two cycles or more clears it.
-                                    The top's ``rst_n`` lasts at least 43
-                                    cycles (design specification, section
-                                    4.3), and the tile's ``rst_n`` follows
-                                    it through registers. A tile reset of
-                                    one or two cycles in the cycle of
-                                    ``raw_last`` or just after it also
-                                    leaves part of the cut window in the
-                                    next window's sums of the design, so
-                                    tile_resets uses resets of 8 to 12
-                                    cycles.
-``mic_tile_interpolate``, level 0   The extra loads take the held
-offset clock gate enabled in        difference and the registered tile
-every cycle                         index and give the same value. The load
-                                    after a new difference falls on the
-                                    same edge as in the design. Only a
-                                    change of ``tile_index``, which the top
-                                    ties, would show it.
-==================================  =========================================
+==========================================================================  =========================================
+Mutant                                                                      Why no run shows it
+==========================================================================  =========================================
+``mic_tile_interpolate``, level 3 pending estimate reset to 1               The pending value reaches the current
+                                                                            estimate only at a window start. The
+                                                                            design specification requires the
+                                                                            estimates of all four levels before every
+                                                                            window start, and the fresh-bit assertion
+                                                                            checks it, so an estimate of level 3
+                                                                            always replaces the reset value first.
+``mic_tile_interpolate``, level 3 difference reset to 4096                  The reset also loads this value into the
+                                                                            slope, which steps the beat until the
+                                                                            first window start, and that start
+                                                                            reloads the beat and the slope. A reset
+                                                                            leaves the back end disabled, and only
+                                                                            ``dly_change``, which comes with the
+                                                                            first word of a window, enables it, so no
+                                                                            output uses the wrong beat.
+``mic_tile_window``, ``half_last_q`` not reset                              The register copies ``decide_last_q``,
+                                                                            which the reset clears, so any tile reset
+                                                                            of two cycles or more clears it. The
+                                                                            top's ``rst_n`` lasts at least 43 cycles
+                                                                            (design specification, section 4.3), and
+                                                                            the tile's ``rst_n`` follows it through
+                                                                            registers. A tile reset of one or two
+                                                                            cycles in the cycle of ``raw_last`` or
+                                                                            just after it also leaves part of the cut
+                                                                            window in the next window's sums of the
+                                                                            design, so tile_resets uses resets of 8
+                                                                            to 12 cycles.
+``mic_tile_interpolate``, level 0 offset clock gate enabled in every cycle  The extra loads take the held difference
+                                                                            and the registered tile index and give
+                                                                            the same value. The load after a new
+                                                                            difference falls on the same edge as in
+                                                                            the design. Only a change of
+                                                                            ``tile_index``, which the top ties, would
+                                                                            show it.
+==========================================================================  =========================================
 
 5 Scan shift and reset simulations
 ==================================

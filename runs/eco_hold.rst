@@ -101,8 +101,9 @@ u_kalman.pending_hold_q D                -74.1 ps, then -29.3 ps and +10.9 ps
                                          after one and two delay cells
 u_kalman.active_hold_q D                 +17.0 ps
 Scan inputs of the five new flip-flops   +17.2 to +49.9 ps
-u_apb.threshold1[10] SI, after the       -14.1 ps, +33.2 ps after one delay cell
-staging HOLD
+u_apb.threshold1[10] SI                  -14.1 ps, +33.2 ps after one delay cell;
+                                         it follows the staging HOLD in its
+                                         chain
 =======================================  =========================================
 
 4 Routing
