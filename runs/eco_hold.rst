@@ -235,8 +235,10 @@ with it. The top's stages were restarted (``make top-views-final hold-copy
 hold-synth``). That second detailed routing, on 3 to 8 cores beside run E1,
 ended after 6,819 s with exit 137, killed when the machine's 47 GB ran out
 while E1's flat timing and hand-off ran beside it; its first pass had again
-left 13,166 violations. A third start, alone on the machine, runs from the
-first pass. The top's sign-off, the ECO stage, the ECO's sign-off, the
+left 13,166 violations. A third start, alone on the machine from 05:22,
+left 13,166, 2,449, 2,307, 772, 572 and 412 violations after its first six
+passes (P12: 12,707, 2,499, 2,229, 416, 211 and 131, then 0 after its tenth),
+and was still routing when this record was last written. The top's sign-off, the ECO stage, the ECO's sign-off, the
 project checks and the release runs have not run in this build.
 
 The rebuilt top does not repeat run P12 byte for byte from global placement
