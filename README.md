@@ -240,8 +240,10 @@ Open:
   has not run the top's detailed routing to its end (stopped once by a
   command meant for E1's scratch copy, and once killed when memory ran
   out beside E1's checks), the top's sign-off, the ECO stage or the ECO's
-  sign-off. The record check of
-  tucana_mic_hold stands in signoff/pending until that run records it.
+  sign-off. The record check of tucana_mic_hold passes only once that
+  run has written its row in runs/signoff.csv; its pending row was taken
+  out ahead of that run, since a pending row under which nothing fails
+  fails the sign-off.
 - The released pattern run reads and writes offset 0x034 and expects
   pslverr, which release 1.2 maps to HOLD, so its release 1.2 vectors
   differ from the released ones in those two responses (verification
