@@ -61,18 +61,17 @@ other end belongs to the top. The budgets, counted from the mean clock
 arrival, are derived in flow/mic_tile/ports.tcl from the slow-corner
 Liberty and the distances of the top floorplan, and are listed below.
 
-==========================  =========  =========  ===============================
-Ports                       Max (ps)   Min (ps)   Source at the top
-==========================  =========  =========  ===============================
-raw_*, dly_*                150        0          Ingress strip, about 10 um away
-cfg_*, est_*, rst_n,        300        0          Centre column, up to 300 um
-tile_index
-acc_* (output)              120        -60        Reduction registers beside the
-                                                  tile pair
-out_* (output)              100        -60        Egress strip, about 10 um away
-scan_*                      half the   0          Scan ports of the top
-                            period
-==========================  =========  =========  ===============================
+===============================  =========  =========  ===============================
+Ports                            Max (ps)   Min (ps)   Source at the top
+===============================  =========  =========  ===============================
+raw_*, dly_*                     150        0          Ingress strip, about 10 um away
+cfg_*, est_*, rst_n, tile_index  300        0          Centre column, up to 300 um
+acc_* (output)                   120        -60        Reduction registers beside the
+                                                       tile pair
+out_* (output)                   100        -60        Egress strip, about 10 um away
+scan_*                           half the   0          Scan ports of the top
+                                 period
+===============================  =========  =========  ===============================
 
 1.4 Clock tree
 --------------
@@ -83,33 +82,37 @@ reorders the scan chains along the tree (section 1.5), and only then
 repairs timing. The settings below differ from the builder's defaults or
 are added after it. Each is there for the reason given.
 
-==============================  ==============================================
-Setting                         Reason
-==============================  ==============================================
-Leaves on BUFx6f, clusters of   The builder's own choice, BUFx12f leaves of 20
-up to 24 registers within       registers within 50 um, drew more clock power
-40 um                           for the same registers: 1.704 against 1.344 mW
-                                at the tree stage (section 1.6)
-Sample input registers on a     The minimum input delay is 0 ps against the
-branch of their own, from the   mean clock arrival, so a register clocked at
-net three buffers above their   the mean needs its data held past its own hold
-leaves, with BUFx8 leaves of    time and the uncertainty. Run T7 put three
-up to 16 registers              delay cells on every raw_data and dly_data
-                                bit. The branch clocks the 192 sample
-                                registers about 40 ps ahead of the mean at SS
-Estimate input registers on a   The same for est_value and est_level, two
-branch from two buffers above   buffers up, since their branch is lighter and
-their leaves                    three buffers up put them 54 to 63 ps early
-Output registers of out_* and   The minimum output delay of -60 ps asks the
-acc_* one BUFx3 below their     data to stay 60 ps past the mean; run T7 put
-leaf, up to 14 a buffer         two or three delay cells on most outputs
-Configuration inputs stay on    Their registers sit behind the front-end
-the gated tree                  clock gate. Moving that gate up the tree
-                                takes time from its enable and scan enable
-                                paths, the tile's worst setup before repair,
-                                and the 197 delay cells of run T8 on these
-                                static inputs draw no power
-==============================  ==============================================
++--------------------------------+------------------------------------------------+
+| Setting                        | Reason                                         |
++================================+================================================+
+| Leaves on BUFx6f, clusters of  | The builder's own choice, BUFx12f leaves of 20 |
+| up to 24 registers within      | registers within 50 um, drew more clock power  |
+| 40 um                          | for the same registers: 1.704 against 1.344 mW |
+|                                | at the tree stage (section 1.6)                |
++--------------------------------+------------------------------------------------+
+| Sample input registers on a    | The minimum input delay is 0 ps against the    |
+| branch of their own, from the  | mean clock arrival, so a register clocked at   |
+| net three buffers above their  | the mean needs its data held past its own hold |
+| leaves, with BUFx8 leaves of   | time and the uncertainty. Run T7 put three     |
+| up to 16 registers             | delay cells on every raw_data and dly_data     |
+|                                | bit. The branch clocks the 192 sample          |
+|                                | registers about 40 ps ahead of the mean at SS  |
++--------------------------------+------------------------------------------------+
+| Estimate input registers on a  | The same for est_value and est_level, two      |
+| branch from two buffers above  | buffers up, since their branch is lighter and  |
+| their leaves                   | three buffers up put them 54 to 63 ps early    |
++--------------------------------+------------------------------------------------+
+| Output registers of out_* and  | The minimum output delay of -60 ps asks the    |
+| acc_* one BUFx3 below their    | data to stay 60 ps past the mean; run T7 put   |
+| leaf, up to 14 a buffer        | two or three delay cells on most outputs       |
++--------------------------------+------------------------------------------------+
+| Configuration inputs stay on   | Their registers sit behind the front-end       |
+| the gated tree                 | clock gate. Moving that gate up the tree       |
+|                                | takes time from its enable and scan enable     |
+|                                | paths, the tile's worst setup before repair,   |
+|                                | and the 197 delay cells of run T8 on these     |
+|                                | static inputs draw no power                    |
++--------------------------------+------------------------------------------------+
 
 Every register that drives or takes a port stays within the port register
 window of 5% of the period (47.1 ps) of the mean at each corner; in run
@@ -223,45 +226,45 @@ root by the tiles' own insertion (141 to 176 ps at SS, 88 to 111 ps at FF,
 from the tile's Liberty). The settings below differ from the builder's
 defaults. Each is there for the reason given.
 
-==============================  ==============================================
-Setting                         Reason
-==============================  ==============================================
-Leaf clusters of at most 8      The default clusters (30 within 50 um) gave
-registers within 20 um,         leaf nets of up to 120 ps, and registers from
-buffers every 30 um along the   515 to 605 ps (5th to 95th percentile).
-tree's wires                    Clusters of 12 without the buffer distance
-                                left branch regions of 80 um at the die's
-                                corners, whose port registers read up to 63.5
-                                ps after the mean on run P9's placement
-Tree drivers beyond 30 um of    The builder puts each branch buffer at its
-their farthest load move to     branch point, which can lie at one end of a
-the centre of their loads       strip of leaves; run P9 had one buffer
-                                driving 20 leaves from 66 um away
-SLVT drivers, two levels up,    The specification holds port registers within
-for port registers over 30 ps   5% of the period of the mean; the SLVT twin
-after the mean                  shares the buffer's layout
-Tiles clustered in pairs        Groups of four over 215 um left the tile pins
-within 60 um                    100 ps apart
-Buffers may sit over a tile     The tiles and SRAMs leave only the channels
-                                and strips free; avoiding them left the west
-                                end 80 ps late. Detailed placement then moves
-                                each buffer into the nearest row.
-SRAM clock 80 ps ahead of its   The SRAM needs 50 ps of hold on its write
-nearest register leaf           inputs. Each SRAM has a buffer of its own
-                                beside its pin, fed from the first tree net
-                                upstream that gives the lead.
-Delay cells for hold            HB4xp67 gives three times a small buffer's
-                                delay for 1.4 times its area
-BUFx8 branches, BUFx4f leaves   The builder's own choice, the root buffer
-                                BUFx16f throughout, spent 10.88 mW of clock
-                                power at TT on run P10's tree; these read
-                                6.10 mW, with the port registers still
-                                within 29.8 ps of the reference
-Input registers on leaves of    The eq_data inputs' 0 ps of minimum input
-their own, up to 42 ps ahead    delay counts from the mean; each leaf takes
-of the reference at SS          the tree net tried that leads most within
-                                42 ps (section 2.4)
-==============================  ==============================================
+=============================================================================================  ==============================================
+Setting                                                                                        Reason
+=============================================================================================  ==============================================
+Leaf clusters of at most 8 registers within 20 um, buffers every 30 um along the tree's wires  The default clusters (30 within 50 um) gave
+                                                                                               leaf nets of up to 120 ps, and registers from
+                                                                                               515 to 605 ps (5th to 95th percentile).
+                                                                                               Clusters of 12 without the buffer distance
+                                                                                               left branch regions of 80 um at the die's
+                                                                                               corners, whose port registers read up to 63.5
+                                                                                               ps after the mean on run P9's placement
+Tree drivers beyond 30 um of their farthest load move to the centre of their loads             The builder puts each branch buffer at its
+                                                                                               branch point, which can lie at one end of a
+                                                                                               strip of leaves; run P9 had one buffer
+                                                                                               driving 20 leaves from 66 um away
+SLVT drivers, two levels up, for port registers over 30 ps after the mean                      The specification holds port registers within
+                                                                                               5% of the period of the mean; the SLVT twin
+                                                                                               shares the buffer's layout
+Tiles clustered in pairs within 60 um                                                          Groups of four over 215 um left the tile pins
+                                                                                               100 ps apart
+Buffers may sit over a tile                                                                    The tiles and SRAMs leave only the channels
+                                                                                               and strips free; avoiding them left the west
+                                                                                               end 80 ps late. Detailed placement then moves
+                                                                                               each buffer into the nearest row.
+SRAM clock 80 ps ahead of its nearest register leaf                                            The SRAM needs 50 ps of hold on its write
+                                                                                               inputs. Each SRAM has a buffer of its own
+                                                                                               beside its pin, fed from the first tree net
+                                                                                               upstream that gives the lead.
+Delay cells for hold                                                                           HB4xp67 gives three times a small buffer's
+                                                                                               delay for 1.4 times its area
+BUFx8 branches, BUFx4f leaves                                                                  The builder's own choice, the root buffer
+                                                                                               BUFx16f throughout, spent 10.88 mW of clock
+                                                                                               power at TT on run P10's tree; these read
+                                                                                               6.10 mW, with the port registers still
+                                                                                               within 29.8 ps of the reference
+Input registers on leaves of their own, up to 42 ps ahead of the reference at SS               The eq_data inputs' 0 ps of minimum input
+                                                                                               delay counts from the mean; each leaf takes
+                                                                                               the tree net tried that leads most within
+                                                                                               42 ps (section 2.4)
+=============================================================================================  ==============================================
 
 The first study, which chose the clusters, the tile pairs and the SRAM
 lead, ran the builder on the placed top of run P4 without repair and read

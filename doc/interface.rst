@@ -194,21 +194,19 @@ on write and read zero, so no write of ENABLE sets HOLD.
 
 The response to each kind of access is listed below.
 
-==============================================  =========================  ========
-Access                                          Wait states                pslverr
-==============================================  =========================  ========
-Read or write of a staging register             0                          0
-Read or write of 0x034 (HOLD), release 1.2      0                          0
-Read or write of 0x034, release 1.1             0                          1
-Read of COMMIT, SNAPSHOT, STATUS, ESTIMATEn     0                          0
-Write of STATUS or ESTIMATEn                    0                          1
-Read or write of an unmapped offset             0                          1
-Write of COMMIT or SNAPSHOT, core running       until acknowledged         0
-Write of COMMIT or SNAPSHOT, core in reset at   0                          1
-the setup phase
-Write of COMMIT or SNAPSHOT, core reset seen    until seen, then 1 cycle   1
-while waiting
-==============================================  =========================  ========
+=============================================================  =========================  ========
+Access                                                         Wait states                pslverr
+=============================================================  =========================  ========
+Read or write of a staging register                            0                          0
+Read or write of 0x034 (HOLD), release 1.2                     0                          0
+Read or write of 0x034, release 1.1                            0                          1
+Read of COMMIT, SNAPSHOT, STATUS, ESTIMATEn                    0                          0
+Write of STATUS or ESTIMATEn                                   0                          1
+Read or write of an unmapped offset                            0                          1
+Write of COMMIT or SNAPSHOT, core running                      until acknowledged         0
+Write of COMMIT or SNAPSHOT, core in reset at the setup phase  0                          1
+Write of COMMIT or SNAPSHOT, core reset seen while waiting     until seen, then 1 cycle   1
+=============================================================  =========================  ========
 
 A write that ends with ``pslverr`` changes no register. A COMMIT or
 SNAPSHOT that ends with ``pslverr`` has no effect in the core.
@@ -218,60 +216,60 @@ SNAPSHOT that ends with ``pslverr`` has no effect in the core.
 
 The outcome wherever two requests can meet on one resource is listed below.
 
-==============================================  ==============================
-Case                                            Outcome
-==============================================  ==============================
-Commit while a window is in the delay buffer    The set applies at the next
-with the previous set                           window boundary at the front
-                                                end and with that window's
-                                                first word at the back end.
-                                                Windows in flight keep their
-                                                set at both ends.
-Second commit right after the first             Cannot overtake: the first is
-                                                acknowledged only after its
-                                                change flag has reached every
-                                                tile's back end, and the APB
-                                                bus is stalled until then.
-Staging write while a commit waits              Cannot happen: the bus is
-                                                stalled.
-Snapshot request against an estimate update     The snapshot is taken after
-                                                the next complete level 3
-                                                update, so it holds one
-                                                window at any request phase.
-Read of ESTIMATEn against a snapshot            Cannot happen: the bus is
-                                                stalled until the copy.
-rst_n falls during a commit or snapshot         pslverr once the APB block
-                                                sees the core reset; the set
-                                                is not applied or the
-                                                snapshot not taken, unless the
-                                                apply or the snapshot edge
-                                                came first.
-rst_n falls after an apply, before the          The apply stands until the
-acknowledge                                     reset clears it to the
-                                                default; pslverr is returned.
-presetn falls during a commit or snapshot       The transfer is lost; the core
-                                                drops the request if it has
-                                                not applied it yet.
-A transfer in the first cycle after presetn     Wait states until the
-ends                                            synchronized presetn is high.
-A word at eq_data in the first cycles after     Words before the sixth edge
-rst_n ends                                      after the rise are dropped
-                                                and never reach fec_data.
-Commit of HOLD while windows are in the         Each window's update uses the
-estimator (release 1.2)                         HOLD that sliced it. The first
-                                                window sliced with the new
-                                                HOLD is the first to hold or
-                                                to track again.
-Snapshot while HOLD is applied (release 1.2)    The snapshot holds the held
-                                                estimates, the four levels of
-                                                one window.
-rst_n falls while HOLD is applied (release      The applied HOLD returns to 0.
-1.2)                                            The staging HOLD keeps its
-                                                value, and the next commit
-                                                applies it again.
-presetn falls while HOLD is applied (release    The staging HOLD returns to 0.
-1.2)                                            The applied HOLD stays in
-                                                force until the next commit,
-                                                which applies the staging set
-                                                as it then stands.
-==============================================  ==============================
+==================================================================  ==============================
+Case                                                                Outcome
+==================================================================  ==============================
+Commit while a window is in the delay buffer with the previous set  The set applies at the next
+                                                                    window boundary at the front
+                                                                    end and with that window's
+                                                                    first word at the back end.
+                                                                    Windows in flight keep their
+                                                                    set at both ends.
+Second commit right after the first                                 Cannot overtake: the first is
+                                                                    acknowledged only after its
+                                                                    change flag has reached every
+                                                                    tile's back end, and the APB
+                                                                    bus is stalled until then.
+Staging write while a commit waits                                  Cannot happen: the bus is
+                                                                    stalled.
+Snapshot request against an estimate update                         The snapshot is taken after
+                                                                    the next complete level 3
+                                                                    update, so it holds one
+                                                                    window at any request phase.
+Read of ESTIMATEn against a snapshot                                Cannot happen: the bus is
+                                                                    stalled until the copy.
+rst_n falls during a commit or snapshot                             pslverr once the APB block
+                                                                    sees the core reset; the set
+                                                                    is not applied or the
+                                                                    snapshot not taken, unless the
+                                                                    apply or the snapshot edge
+                                                                    came first.
+rst_n falls after an apply, before the acknowledge                  The apply stands until the
+                                                                    reset clears it to the
+                                                                    default; pslverr is returned.
+presetn falls during a commit or snapshot                           The transfer is lost; the core
+                                                                    drops the request if it has
+                                                                    not applied it yet.
+A transfer in the first cycle after presetn ends                    Wait states until the
+                                                                    synchronized presetn is high.
+A word at eq_data in the first cycles after rst_n ends              Words before the sixth edge
+                                                                    after the rise are dropped
+                                                                    and never reach fec_data.
+Commit of HOLD while windows are in the estimator (release 1.2)     Each window's update uses the
+                                                                    HOLD that sliced it. The first
+                                                                    window sliced with the new
+                                                                    HOLD is the first to hold or
+                                                                    to track again.
+Snapshot while HOLD is applied (release 1.2)                        The snapshot holds the held
+                                                                    estimates, the four levels of
+                                                                    one window.
+rst_n falls while HOLD is applied (release 1.2)                     The applied HOLD returns to 0.
+                                                                    The staging HOLD keeps its
+                                                                    value, and the next commit
+                                                                    applies it again.
+presetn falls while HOLD is applied (release 1.2)                   The staging HOLD returns to 0.
+                                                                    The applied HOLD stays in
+                                                                    force until the next commit,
+                                                                    which applies the staging set
+                                                                    as it then stands.
+==================================================================  ==============================

@@ -38,54 +38,53 @@ gives where its value is read and the valid bit under which that read takes
 effect. A value loaded in a cycle with no valid word is overwritten before
 any such read, so the group may hold instead. All of them are now gated.
 
-=========================  ====  ===============================  ==========================
-Registers                  Bits  Read by, and under which valid    Gate enable
-=========================  ====  ===============================  ==========================
-``raw_sample_q``,          96    Slicer and error of the window,  ``raw_valid`` port, the
-8 lanes                          registered only as the slice     valid of the word loaded
-                                 and error below
-``dly_sample_q``,          96    Preliminary slicer and the       ``dly_valid`` port
-8 lanes                          interpolation register, below
-``est_value_q``,           18    Pending estimate and difference  ``est_valid`` port
-``est_level_q``                  of the level, under
-                                 ``est_valid_q``
-``decide_decision_q``,     120   Lane sums, only through          ``raw_valid_q``
-``decide_error_q``                ``match``, which is zero
-(window, 8 lanes)                unless ``decide_valid_q``
-``interp_sample_q``,       112   Subtract register, loaded under  ``dly_valid_q``
-``preliminary_q``                the gate below
-``subtract_q``             96    Re-slice registers and the       ``interp_valid_q``
-                                 final slicer, under the gate
-                                 below
-``reslice_q``,             112   Output registers, which load     ``subtract_valid_q``
-``reslice_decision_q``           them only under
-                                 ``reslice_valid_q`` and clear
-                                 otherwise
-=========================  ====  ===============================  ==========================
+===========================================================  ====  ===============================  ==========================
+Registers                                                    Bits  Read by, and under which valid    Gate enable
+===========================================================  ====  ===============================  ==========================
+``raw_sample_q``, 8 lanes                                    96    Slicer and error of the window,  ``raw_valid`` port, the
+                                                                   registered only as the slice     valid of the word loaded
+                                                                   and error below
+``dly_sample_q``, 8 lanes                                    96    Preliminary slicer and the       ``dly_valid`` port
+                                                                   interpolation register, below
+``est_value_q``, ``est_level_q``                             18    Pending estimate and difference  ``est_valid`` port
+                                                                   of the level, under
+                                                                   ``est_valid_q``
+``decide_decision_q``, ``decide_error_q`` (window, 8 lanes)  120   Lane sums, only through          ``raw_valid_q``
+                                                                   ``match``, which is zero
+                                                                   unless ``decide_valid_q``
+``interp_sample_q``, ``preliminary_q``                       112   Subtract register, loaded under  ``dly_valid_q``
+                                                                   the gate below
+``subtract_q``                                               96    Re-slice registers and the       ``interp_valid_q``
+                                                                   final slicer, under the gate
+                                                                   below
+``reslice_q``, ``reslice_decision_q``                        112   Output registers, which load     ``subtract_valid_q``
+                                                                   them only under
+                                                                   ``reslice_valid_q`` and clear
+                                                                   otherwise
+===========================================================  ====  ===============================  ==========================
 
 The groups total 650 of the tile's 2,451 registers. The following groups
 are clocked on cycles with no valid word too, but their value matters in
 every cycle, so they keep the free clock.
 
-=========================  ====  ================================================
-Registers                  Bits  Why the clock stays
-=========================  ====  ================================================
-``out_sample_q``,          112   The locked bench compares the tile's ``out_*``
-``out_decision_q``               ports in every cycle: they read zero while not
-                                 valid, and clear on the cycle after a valid word
-``half_sum_q``,            224   Loaded in every cycle with the terms of the
-``half_count_q``,                cycle, which are zero for an invalid sample; the
-``tile_sum_q``,                  accumulators add them in every cycle, so a held
-``tile_count_q``                 value would be added twice
-``window_sum_q``,          112   Accumulate in every cycle of the window
-``window_count_q``
-Accumulator bus and its    116   The bench compares ``acc_*`` in every cycle
-hold registers                   (zero while not valid); the hold registers shift
-                                 zeros in
-``interp_beat_q``          420   Steps by the slope in every cycle, since window
-                                 positions count cycles, valid or not (design
-                                 specification, sections 1.1 and 1.6)
-=========================  ====  ================================================
+==================================================================  ====  ================================================
+Registers                                                           Bits  Why the clock stays
+==================================================================  ====  ================================================
+``out_sample_q``, ``out_decision_q``                                112   The locked bench compares the tile's ``out_*``
+                                                                          ports in every cycle: they read zero while not
+                                                                          valid, and clear on the cycle after a valid word
+``half_sum_q``, ``half_count_q``, ``tile_sum_q``, ``tile_count_q``  224   Loaded in every cycle with the terms of the
+                                                                          cycle, which are zero for an invalid sample; the
+                                                                          accumulators add them in every cycle, so a held
+                                                                          value would be added twice
+``window_sum_q``, ``window_count_q``                                112   Accumulate in every cycle of the window
+Accumulator bus and its hold registers                              116   The bench compares ``acc_*`` in every cycle
+                                                                          (zero while not valid); the hold registers shift
+                                                                          zeros in
+``interp_beat_q``                                                   420   Steps by the slope in every cycle, since window
+                                                                          positions count cycles, valid or not (design
+                                                                          specification, sections 1.1 and 1.6)
+==================================================================  ====  ================================================
 
 The other free-clock registers are valid bits, flags, reset and position
 registers of the control path, and the constant tile index copies.
@@ -140,20 +139,16 @@ The variants below were synthesized by ``make tile-synth`` (one thread, in
 scratch copies of the tree) to tell the gates'
 share from the mapping's.
 
-=====================================  =====  ==========  ===========
-Tile RTL                               Gates  Cells       Cell area
-                                                          (um2)
-=====================================  =====  ==========  ===========
-Release 1.0 (repeats run T7)           15     19,821      2,606.9
-Register-fed gates only, no gate on a  39     20,569      2,700.1
-port's valid
-This change, each gate beside its      64     20,855      2,721.1
-registers (committed)
-The same gates, instantiated at the    64     20,608      2,702.9
-end of each module
-One gate a stage, at the end of each   22     20,921      2,727.6
-module
-=====================================  =====  ==========  ===========
+=======================================================  =====  ==========  ===========
+Tile RTL                                                 Gates  Cells       Cell area
+                                                                            (um2)
+=======================================================  =====  ==========  ===========
+Release 1.0 (repeats run T7)                             15     19,821      2,606.9
+Register-fed gates only, no gate on a port's valid       39     20,569      2,700.1
+This change, each gate beside its registers (committed)  64     20,855      2,721.1
+The same gates, instantiated at the end of each module   64     20,608      2,702.9
+One gate a stage, at the end of each module              22     20,921      2,727.6
+=======================================================  =====  ==========  ===========
 
 Every gated variant synthesizes 93 to 121 um2 above run T7, of which the
 gates are 1.8 to 12.9 um2, and the spread among them does not follow the
@@ -171,30 +166,30 @@ groups that load in every cycle although their value is then never used,
 and the valid bit that qualifies each read. All of them are now gated, in
 the groups of the design specification, section 4.4.
 
-==========================  =====  ==============================  =======================
-Registers                   Bits   Read by, and under which valid  Gate enable
-==========================  =====  ==============================  =======================
-Input port registers        768    SRAM write data, written only   ``eq_valid`` port, one
-``word_data`` (ingress)            while ``word_valid``; the       gate a lane
-                                   tiles' ``raw_data``, loaded
-                                   only under ``raw_valid``
-Bank select register        768    Distribution register, gated    ``valid_line[38]``,
-``selected_data``                  below                           which the bank select
-                                                                   valid loads
-Distribution register       768    Ingress-strip register, gated   ``selected_valid``
-``distributed_data``               below
-Ingress-strip register      768    The tiles' ``dly_data``,        ``distributed_valid``
-``dly_data``                       loaded only under
-                                   ``dly_valid``
-Reduction pairs             120    Reduction fours, gated below    Either tile's
-                                                                   ``acc_valid``
-Reduction fours             64     Reduction total, gated below    Either pair's valid
-Reduction total             34     Estimator set-up stage, whose   Either four's valid
-                                   gate opens only under
-                                   ``in_valid``
-Broadcast registers 1, 2    36     Tiles' estimate registers,      Estimate valid, then
-                                   under ``est_valid``             broadcast register 1's
-==========================  =====  ==============================  =======================
+============================================  =====  ==============================  =======================
+Registers                                     Bits   Read by, and under which valid  Gate enable
+============================================  =====  ==============================  =======================
+Input port registers ``word_data`` (ingress)  768    SRAM write data, written only   ``eq_valid`` port, one
+                                                     while ``word_valid``; the       gate a lane
+                                                     tiles' ``raw_data``, loaded
+                                                     only under ``raw_valid``
+Bank select register ``selected_data``        768    Distribution register, gated    ``valid_line[38]``,
+                                                     below                           which the bank select
+                                                                                     valid loads
+Distribution register ``distributed_data``    768    Ingress-strip register, gated   ``selected_valid``
+                                                     below
+Ingress-strip register ``dly_data``           768    The tiles' ``dly_data``,        ``distributed_valid``
+                                                     loaded only under
+                                                     ``dly_valid``
+Reduction pairs                               120    Reduction fours, gated below    Either tile's
+                                                                                     ``acc_valid``
+Reduction fours                               64     Reduction total, gated below    Either pair's valid
+Reduction total                               34     Estimator set-up stage, whose   Either four's valid
+                                                     gate opens only under
+                                                     ``in_valid``
+Broadcast registers 1, 2                      36     Tiles' estimate registers,      Estimate valid, then
+                                                     under ``est_valid``             broadcast register 1's
+============================================  =====  ==============================  =======================
 
 These are 3,326 registers under 145 new gates. The output port registers of
 the egress (896 bits) keep the free clock, since the bench requires
@@ -239,19 +234,19 @@ top's on the whole change (commits 73be931 to 3b647dc).
 Each sign-off run below is ``signoff run CONFIG --only
 lock,design,bench,coverage,mutants -j 1``.
 
-=============================================  ==========================================
-Run                                            Result
-=============================================  ==========================================
-Sign-off, signoff/mic_tile.toml                design, bench (12 runs), coverage (100%
-                                               lines and branches), mutants PASS; lock
-                                               N/A (no lock beside the work tree)
-Sign-off, signoff/tucana_mic.toml              design, bench (11 runs), coverage (100%,
-                                               100%), mutants PASS; lock N/A
-Four-state reset (scripts/reset_xcheck.py),    RESET XCHECK PASS, 5,910 checks, 0
-tile change                                    unknown
-Four-state reset, whole change                 RESET XCHECK PASS, 5,910 checks, 0
-                                               unknown
-=============================================  ==========================================
+=======================================================  ==========================================
+Run                                                      Result
+=======================================================  ==========================================
+Sign-off, signoff/mic_tile.toml                          design, bench (12 runs), coverage (100%
+                                                         lines and branches), mutants PASS; lock
+                                                         N/A (no lock beside the work tree)
+Sign-off, signoff/tucana_mic.toml                        design, bench (11 runs), coverage (100%,
+                                                         100%), mutants PASS; lock N/A
+Four-state reset (scripts/reset_xcheck.py), tile change  RESET XCHECK PASS, 5,910 checks, 0
+                                                         unknown
+Four-state reset, whole change                           RESET XCHECK PASS, 5,910 checks, 0
+                                                         unknown
+=======================================================  ==========================================
 
 The four-state check reports the gates that saw an unknown enable before
 the first release of reset: 150 on release 1.0 (commit 2d1184a, run the
@@ -303,19 +298,17 @@ the rest: 458 pins on their sides, 2,451 scan flops all on the four chains,
 
 The stage figures of run TG1 against run T7 are listed below.
 
-=====================================  ================  ================
-Figure                                 T7                TG1
-=====================================  ================  ================
-Cell area at synthesis (um2)           2,606.9           2,721.1
-Placed area (um2), utilization         2,817, 58%        2,919, 60%
-Setup slack after placement (ps)       +23.4             +63.3
-Clock buffers made by the tree stage   201               331
-Register latency at the tree stage     98.5 to 225.1     97.6 to 251.5
-(ps)
-Setup, hold after the tree stage (ps)  +11.4, +9.9       +18.0, +9.6
-Detailed routing, violations after     4,586             5,360
-the first pass
-=====================================  ================  ================
+=================================================  ================  ================
+Figure                                             T7                TG1
+=================================================  ================  ================
+Cell area at synthesis (um2)                       2,606.9           2,721.1
+Placed area (um2), utilization                     2,817, 58%        2,919, 60%
+Setup slack after placement (ps)                   +23.4             +63.3
+Clock buffers made by the tree stage               201               331
+Register latency at the tree stage (ps)            98.5 to 225.1     97.6 to 251.5
+Setup, hold after the tree stage (ps)              +11.4, +9.9       +18.0, +9.6
+Detailed routing, violations after the first pass  4,586             5,360
+=================================================  ================  ================
 
 The tree builder gives every gated net a tree of its own, and for a net of
 12 to 18 registers it places a root and two leaf buffers, so the 49 gates
@@ -325,24 +318,24 @@ free register tree fell from 99 to 70 buffers.
 The whole sign-off run of run TG1 (next section) read the timing and
 clock figures below, against run T7's sign-off report.
 
-=====================================  ================  ================
-Figure                                 T7                TG1
-=====================================  ================  ================
-Setup slack, func SS                   +25.4 ps          +18.5 ps
-Hold slack, func FF                    +6.5 ps           +7.2 ps
-Hold slack, func TT                    +11.6 ps          +11.0 ps
-Mean register clock arrival, SS, TT,   179.1, 132.6,     196.1, 144.9,
-FF                                     106.6 ps          116.2 ps
-Port register skew, SS                 10.8 ps           25.7 ps
-Register clock skew                    21.8 ps           45.2 ps
-Clock slew, TT                         27.2 ps           23.0 ps
-Cells placed                           21,510            22,411
-Cell area, utilization                 2,963.7 um2,      3,093.6 um2,
-                                       61.6%             64.2%
-Wire length                            91,725 um         96,706 um
-Router and DRC violations              0, 0              0, 0
-Static IR drop                         0.254%            0.282%
-=====================================  ================  ================
+=======================================  ================  ================
+Figure                                   T7                TG1
+=======================================  ================  ================
+Setup slack, func SS                     +25.4 ps          +18.5 ps
+Hold slack, func FF                      +6.5 ps           +7.2 ps
+Hold slack, func TT                      +11.6 ps          +11.0 ps
+Mean register clock arrival, SS, TT, FF  179.1, 132.6,     196.1, 144.9,
+                                         106.6 ps          116.2 ps
+Port register skew, SS                   10.8 ps           25.7 ps
+Register clock skew                      21.8 ps           45.2 ps
+Clock slew, TT                           27.2 ps           23.0 ps
+Cells placed                             21,510            22,411
+Cell area, utilization                   2,963.7 um2,      3,093.6 um2,
+                                         61.6%             64.2%
+Wire length                              91,725 um         96,706 um
+Router and DRC violations                0, 0              0, 0
+Static IR drop                           0.254%            0.282%
+=======================================  ================  ================
 
 8 Tile power on the workload
 ============================

@@ -53,30 +53,37 @@ measured by.
 The table below lists each step, where it was judged, and its figures.
 Each step's own record holds the detail.
 
-=================================  ==========================  ======================  ======================  ==========
-Step                               Judged on                   Before                  After                   Kept
-=================================  ==========================  ======================  ======================  ==========
-Top tree on BUFx8 branches and     Tree stage on P10's         10.88 mW clock, 305.6   6.10 mW, 163.8 um2,     yes
-BUFx4f leaves (placement record    placement (run H1),         um2, port registers     port registers within
-20)                                OpenSTA clocks at TT        within 29.1 ps          29.8 ps
-Input port registers on early      Tree stage (run H2)         3,737 delay cells,      3,385, eq_data 953;     yes
-leaves (placement record 21)                                   eq_data 1,361           setup 8 ps worse
-Top scan chains reordered along    Tree stage on P10's         3,385 delay cells       2,043 (run C1)          yes
-the tree (floorplan notes 2.4)     placement, with both steps  (run H2)
-                                   above
-Top hold margin 10 ps, was 15      Same, run C2                2,043 delay cells,      1,425, setup +22.3      yes
-                                                               setup +8.3 ps           ps, hold +9.0 ps
-Top slew repair at 50% only on     Global route (run H1)       1,285 repair buffers    1,305                   no, saves
-long nets and nets over a tile                                                                                 nothing
-(placement record 22)
-Tile port register leaves, scan    Tile routed and signed off  8.504 mW, 1,667 hold    8.036 mW, 772 hold      yes
-order, BUFx6f leaves of up to 24   (run T8, tile record 8)     cells, setup +25.4 ps,  cells, setup +13.2 ps,
-                                                               hold +6.5 ps            hold +1.8 ps
-Tile scan input port buffers at    Tile placement and tree     scan_in[0] without a    buffered                yes
-global placement (tile record 8)   stage, scratch build        port buffer in run T8
-Clock gates on the valid bit of    Tile routed and signed off  8.504 mW                9.609 mW                no, costs
-each word (runs/clock_gating.rst)  (run TG1)                                                                   1.1 mW
-=================================  ==========================  ======================  ======================  ==========
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
+| Step                              | Judged on                  | Before                 | After                  | Kept       |
++===================================+============================+========================+========================+============+
+| Top tree on BUFx8 branches and    | Tree stage on P10's        | 10.88 mW clock, 305.6  | 6.10 mW, 163.8 um2,    | yes        |
+| BUFx4f leaves (placement record   | placement (run H1),        | um2, port registers    | port registers within  |            |
+| 20)                               | OpenSTA clocks at TT       | within 29.1 ps         | 29.8 ps                |            |
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
+| Input port registers on early     | Tree stage (run H2)        | 3,737 delay cells,     | 3,385, eq_data 953;    | yes        |
+| leaves (placement record 21)      |                            | eq_data 1,361          | setup 8 ps worse       |            |
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
+| Top scan chains reordered along   | Tree stage on P10's        | 3,385 delay cells      | 2,043 (run C1)         | yes        |
+| the tree (floorplan notes 2.4)    | placement, with both steps | (run H2)               |                        |            |
+|                                   | above                      |                        |                        |            |
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
+| Top hold margin 10 ps, was 15     | Same, run C2               | 2,043 delay cells,     | 1,425, setup +22.3     | yes        |
+|                                   |                            | setup +8.3 ps          | ps, hold +9.0 ps       |            |
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
+| Top slew repair at 50% only on    | Global route (run H1)      | 1,285 repair buffers   | 1,305                  | no, saves  |
+| long nets and nets over a tile    |                            |                        |                        | nothing    |
+| (placement record 22)             |                            |                        |                        |            |
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
+| Tile port register leaves, scan   | Tile routed and signed off | 8.504 mW, 1,667 hold   | 8.036 mW, 772 hold     | yes        |
+| order, BUFx6f leaves of up to 24  | (run T8, tile record 8)    | cells, setup +25.4 ps, | cells, setup +13.2 ps, |            |
+|                                   |                            | hold +6.5 ps           | hold +1.8 ps           |            |
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
+| Tile scan input port buffers at   | Tile placement and tree    | scan_in[0] without a   | buffered               | yes        |
+| global placement (tile record 8)  | stage, scratch build       | port buffer in run T8  |                        |            |
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
+| Clock gates on the valid bit of   | Tile routed and signed off | 8.504 mW               | 9.609 mW               | no, costs  |
+| each word (runs/clock_gating.rst) | (run TG1)                  |                        |                        | 1.1 mW     |
++-----------------------------------+----------------------------+------------------------+------------------------+------------+
 
 Runs C1 and C2 ran the top's tree stage of commit 79b78ca on run P10's
 placement in scratch folders, at hold margins of 15 and 10 ps (4 threads
@@ -175,26 +182,25 @@ runs T10 and P12); cells and hold delay cells come from
 ``make breakdown`` on the build (scripts/cell_kinds.py on the stage and
 final databases). The table below sets it against release 1.0.
 
-=====================================  ====================  ====================
-Figure                                 Release 1.0           Release 1.1
-=====================================  ====================  ====================
-One tile                               8.504 mW              8.031 mW
-Tile clock, register, logic            1.579, 3.646,         1.319, 3.676,
-                                       3.279 mW              3.036 mW
-Top without SRAMs and tiles            33.285 mW             28.190 mW
-Top clock, register, logic             10.167, 9.951,        5.615, 9.935,
-                                       13.167 mW             12.639 mW
-Whole macro without SRAMs              101.31 mW             92.44 mW (-8.8%)
-Top hold delay cells                   4,382                 1,690 (1,425 tree,
-                                                             265 global route)
-Tile hold delay cells                  1,667                 683
-Top slew repair buffers at global      1,285                 1,348
-route
-Top tree buffers                       931                   940 (BUFx8 and
-                                                             BUFx4f)
-Top cells placed, cell area            32,514, 4,980.6 um2   29,881, 4,587.3 um2
-Tile cells placed, cell area           21,510, 2,963.7 um2   20,548, 2,884.5 um2
-=====================================  ====================  ====================
+=======================================  ====================  ====================
+Figure                                   Release 1.0           Release 1.1
+=======================================  ====================  ====================
+One tile                                 8.504 mW              8.031 mW
+Tile clock, register, logic              1.579, 3.646,         1.319, 3.676,
+                                         3.279 mW              3.036 mW
+Top without SRAMs and tiles              33.285 mW             28.190 mW
+Top clock, register, logic               10.167, 9.951,        5.615, 9.935,
+                                         13.167 mW             12.639 mW
+Whole macro without SRAMs                101.31 mW             92.44 mW (-8.8%)
+Top hold delay cells                     4,382                 1,690 (1,425 tree,
+                                                               265 global route)
+Tile hold delay cells                    1,667                 683
+Top slew repair buffers at global route  1,285                 1,348
+Top tree buffers                         931                   940 (BUFx8 and
+                                                               BUFx4f)
+Top cells placed, cell area              32,514, 4,980.6 um2   29,881, 4,587.3 um2
+Tile cells placed, cell area             21,510, 2,963.7 um2   20,548, 2,884.5 um2
+=======================================  ====================  ====================
 
 The power target (at most 96.2 mW) is met with 92.44 mW. The top's own
 power fell by 5.10 mW, 4.55 mW of it in the clock groups, and each tile's

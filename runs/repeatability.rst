@@ -60,16 +60,15 @@ placed setup slack read +5.2 ps against +9.6 ps.
 The step was run alone in scratch sessions on the same input. The table
 below gives the mirrored cell counts.
 
-==================================================  ========  ==========================
-Session                                             Sessions  Mirrored cells
-==================================================  ========  ==========================
-Placement script up to the mirroring, 8 threads     3         10,896, 10,895, 10,895
-Same, 1 thread for the mirroring only               3         10,895, 10,896, 10,895
-Same, 1 thread throughout                           4         10,895 in all four
-Fresh session on the database saved before the      8         10,896 in all eight, the
-mirroring, 8 threads (4 of them without address               same cells
-randomization)
-==================================================  ========  ==========================
+=============================================================================================================  ========  ==========================
+Session                                                                                                        Sessions  Mirrored cells
+=============================================================================================================  ========  ==========================
+Placement script up to the mirroring, 8 threads                                                                3         10,896, 10,895, 10,895
+Same, 1 thread for the mirroring only                                                                          3         10,895, 10,896, 10,895
+Same, 1 thread throughout                                                                                      4         10,895 in all four
+Fresh session on the database saved before the mirroring, 8 threads (4 of them without address randomization)  8         10,896 in all eight, the
+                                                                                                                         same cells
+=============================================================================================================  ========  ==========================
 
 Three more whole placement stages at 8 threads, two of them without
 address randomization, mirrored 10,895, 10,895 and 10,896 cells.
