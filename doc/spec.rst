@@ -528,22 +528,22 @@ sees the output of the core's reset synchronizer, and the core sees the output
 of the APB block's. The timing of each view is listed below; "the second edge
 after" an event means the second rising edge strictly after its instant.
 
-============================  ================================================
-Signal                        Timing
-============================  ================================================
-Core reset synchronizer       Low at the fall of rst_n; high after the second
-output                        clk edge after its rise
-Core reset, depth 1 to 3      Registered copies; depth 2 drives the tiles'
-                              rst_n; depth 3 resets every core register of
-                              the top, and the tile's own register of rst_n
-                              is also at depth 3
-APB reset synchronizer        Low at the fall of presetn; high after the
-output                        second pclk edge after its rise
-APB view of the core reset    The core reset synchronizer output after the
-                              second pclk edge after each change
-Core view of the APB reset    The APB reset synchronizer output after the
-                              second clk edge after each change
-============================  ================================================
+================================  ================================================
+Signal                            Timing
+================================  ================================================
+Core reset synchronizer output    Low at the fall of rst_n; high after the second
+                                  clk edge after its rise
+Core reset, depth 1 to 3          Registered copies; depth 2 drives the tiles'
+                                  rst_n; depth 3 resets every core register of
+                                  the top, and the tile's own register of rst_n
+                                  is also at depth 3
+APB reset synchronizer output     Low at the fall of presetn; high after the
+                                  second pclk edge after its rise
+APB view of the core reset        The core reset synchronizer output after the
+                                  second pclk edge after each change
+Core view of the APB reset        The APB reset synchronizer output after the
+                                  second clk edge after each change
+================================  ================================================
 
 Every core register of the top that holds control state, including the core
 ends of both handshakes, is reset synchronously from depth 3. The next-set
