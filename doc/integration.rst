@@ -615,23 +615,22 @@ does, so those three chains change polarity.
 11.1 Timing and power
 ---------------------
 
-The ECO keeps release 1.1's timing and power. The figures of run E1, the
-ECO on run P12's database, against P12 are listed below. They come from
-E1's sign-off run, which is not the release build of release 1.2, so they
-stand until that build replaces them.
+The ECO keeps release 1.1's timing and power. The figures of run E2, the
+ECO of release 1.2's release build on the rebuilt release 1.1 top (run
+P13), are listed below against P12, release 1.1's own top, and P13.
 
-======================================  =============  =============
-Figure                                  P12            E1
-======================================  =============  =============
-Setup slack, func SS                    +20.42 ps      +20.51 ps
-Hold slack, func FF                     +2.07 ps       +2.14 ps
-Port register skew, clk, SS             38.5 ps        38.4 ps
-Clock slew, TT                          48.7 ps        48.7 ps
-Power, TT, workload, with macros        125.58 mW      125.58 mW
-Static IR drop, VDD                     1.587%         1.587%
-======================================  =============  =============
+======================================  =============  =============  =============
+Figure                                  P12            P13            E2
+======================================  =============  =============  =============
+Setup slack, func SS                    +20.42 ps      +18.61 ps      +19.26 ps
+Hold slack, func FF                     +2.07 ps       +1.62 ps       +1.62 ps
+Port register skew, clk, SS             38.5 ps        42.6 ps        42.7 ps
+Clock slew, TT                          48.7 ps        44.1 ps        44.1 ps
+Power, TT, workload, with macros        125.58 mW      125.58 mW      125.59 mW
+Static IR drop, VDD                     1.587%         1.587%         1.587%
+======================================  =============  =============  =============
 
 The HOLD register is a ``pclk`` port register, since it takes
-``pwdata[0]``. Its clock arrives 63.9 ps before the mean of the ``pclk``
-port registers at SS, within the 500 ps that ``pclk`` allows, so the APB
+``pwdata[0]``. Its clock arrives 66.1 ps before the mean of the ``pclk``
+port registers at SS in E2, within the 500 ps that ``pclk`` allows, so the APB
 budgets of section 3.3 stand.

@@ -609,7 +609,8 @@ Id     Bench runs                           Other checks
 =====  ===================================  =================================
 H1     hold_phase and hold_long. Two gate   Sign-off equivalence of the ECO
        mistakes named in the finding, on    netlist against the resynthesized
-       the estimate register's gate and on  patched RTL, passed on run E1
+       the estimate register's gate and on  patched RTL, passed on runs E1
+                                            and E2
        the applied set's gate, are caught
        (section 6.6). The pending HOLD on
        the active gate survives. An active
@@ -617,12 +618,14 @@ H1     hold_phase and hold_long. Two gate   Sign-off equivalence of the ECO
        was not tried
 H2     None                                 Frozen check and cells_moved goal
                                             of tucana_mic_hold, passed on E1
+                                            and E2
 H3     enable_all, hold_register and        None
        pattern
 H4     hold_resets                          None
 H5     None                                 Timing of the ECO sign-off, passed
-                                            on E1, and the hold check of the
-                                            changed clock leaves, passed on E1
+                                            on E1 and E2, and the hold check of
+                                            the changed clock leaves, passed on
+                                            E1 and E2
 =====  ===================================  =================================
 
 6.5 Results on the patched RTL
@@ -756,5 +759,9 @@ branches, and the mutants check caught 90% of all mutants and 95% of those
 in control logic. The four-state reset simulation of section 5.2 passed on
 the patched RTL with the copy's bench (``make checks-hold-reset``).
 
-These checks have not yet run in the release build of release 1.2, and this
-plan gives no figure of that build.
+Run E2, the ECO of the release build of release 1.2 on the rebuilt top
+P13, ran the same sign-off run with ``--record`` at commit 5c4a93a and
+passed the same items: bench 16 of 16, gatesim 24 of 24, equivalence, RTL,
+coverage at 100% of lines and branches, and mutants at 90% of all and 95%
+of those in control logic. The four-state reset simulation of the patched
+RTL passed in the same build.

@@ -221,38 +221,215 @@ database.
 7 Release build of release 1.2
 ==============================
 
-The release build runs in a clean clone with an empty build folder. Its
-stages of the tile and of the top through global placement ran at commit
-8d858a3 (release 1.1's scripts, which commit 052c0fa leaves unchanged); the
-build was then restarted at 052c0fa as ``make -j6 signoff
-SIGNOFF_FLAGS=--record SIGNOFF_THREADS=6 CHECK_CPUS=0-14``, which kept those
-stages and ran the top's placement, tree and global route (run P13) and the
-tile's sign-off (run T11: SIGNOFF PASS, 27 checks, setup +15.1 ps, hold +8.0
-ps, recorded). The top's detailed routing was stopped 50 minutes in, in its
-second pass, by a command meant for the scratch copy of run E1 that matched
-the release build's routing process by its script name; the build stopped
-with it. The top's stages were restarted (``make top-views-final hold-copy
-hold-synth``). That second detailed routing, on 3 to 8 cores beside run E1,
-ended after 6,819 s with exit 137, killed when the machine's 47 GB ran out
-while E1's flat timing and hand-off ran beside it; its first pass had again
-left 13,166 violations. A third start, alone on the machine from 05:22,
-left 13,166, 2,449, 2,307, 772, 572 and 412 violations after its first six
-passes (P12: 12,707, 2,499, 2,229, 416, 211 and 131, then 0 after its tenth),
-and was still routing when this record was last written. The top's sign-off, the ECO stage, the ECO's sign-off, the
-project checks and the release runs have not run in this build.
+7.1 Commits and stages
+----------------------
 
-The rebuilt top does not repeat run P12 byte for byte from global placement
-on: the databases of synthesis, floorplan, grid and scan equal P12's, and
-5_1_global.odb, 5_place.odb, 6_cts.odb and 7_1_global_route.odb differ. The
-first pass of its detailed routing left 13,166 violations, against 12,707
-in P12, and the same 13,166 in the second start from the same input, at
-the same 14 threads on fewer cores. Whether the whole detailed routing
-repeats from the same input is not yet known. The tile repeats through placement and differs
-from its tree on (run T11 against T10: setup +15.1 against +14.4 ps, hold
-+8.0 against +6.7 ps).
+The release build ran in a clean clone with an empty build folder (clone
+r14), ``make -j6 signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=6
+CHECK_CPUS=0-14``. It was started at one commit and restarted twice at later
+ones, each time keeping the stages whose inputs had not changed. No later
+commit changed an input of the tile's or of release 1.1's top stages, so
+each stage below ran once, at the commit that the table gives.
 
-8 Not run
-=========
+=======================================================  =========  ====================
+Stages and runs                                          Commit     Ended
+=======================================================  =========  ====================
+Tile, synthesis to views                                 8d858a3    00:18
+Top, synthesis to global placement                       8d858a3    00:23
+Top, placement, tree and global route                    052c0fa    02:10
+Tile sign-off with --record (run T11)                    052c0fa    03:05
+Tile sign-off with --record again, same figures          5c4a93a    07:10
+Top, detailed routing (fourth start), fill, GDS, views   5c4a93a    09:10
+Top sign-off with --record (run P13)                     5c4a93a    09:56
+ECO stage to views, sign-off and checks (run E2)         5c4a93a    11:55
+Release runs and ``make handoff``                        5c4a93a    12:23
+=======================================================  =========  ====================
+
+Times are UTC on 2026-12-27. The top's detailed routing was started four
+times from the same global route database: the first was stopped 50
+minutes in by a command meant for the scratch copy of run E1, which matched
+the release build's routing process by its script name; the second was
+killed by the kernel (exit 137) when the machine's 47 GB ran out beside
+E1's flat timing and hand-off; the third ran alone and ended with the
+working session after its sixth pass; the fourth ran to its end (runs/
+repeatability.rst, section 9). Commit 5c4a93a took the pending row of the
+ECO's record out before the ECO's sign-off, since that run writes the row.
+
+7.2 Release 1.1's top rebuilt
+-----------------------------
+
+The rebuilt top (run P13) does not repeat run P12 byte for byte: synthesis,
+floorplan, grid and scan equal P12's, and global placement differs from its
+first timing-driven repair on (runs/repeatability.rst, section 9). Its
+detailed routing took 15 passes and 7,940 s, against 10 passes and 4,593 s
+in P12. The sign-off figures of the two runs are listed below.
+
+=================================  =====================  =====================
+Figure                             P12 (release 1.1)      P13 (release build)
+=================================  =====================  =====================
+Sign-off                           SIGNOFF PASS, 29       SIGNOFF PASS, 29
+Setup slack, func SS               +20.42 ps              +18.61 ps
+Hold slack, func FF                +2.07 ps               +1.62 ps
+Setup slack, shift SS              +312.9 ps              +360.1 ps
+Port register skew, SS             38.5 ps                42.6 ps
+Clock slew, TT                     48.7 ps                44.1 ps
+Cells placed                       29,881                 30,135
+Cell area                          4,587.3 um2            4,601.3 um2
+Wire length                        606,378 um             601,283 um
+Vias                               358,661                362,419
+Router violations, DRC             0, 0                   0, 0
+Power, TT, workload                125.58 mW              125.58 mW
+Clock power                        5.615 mW               5.645 mW
+Static IR drop, VDD                1.587%                 1.587%
+Mutants, all and control           90%, 85%               90%, 85%
+=================================  =====================  =====================
+
+The project's checks passed on P13 in this build: scan shift of every
+chain, flat timing in func and shift at SS and FF (func SS +30.10 ps inside
+the top and +37.76 ps from the top into a tile, func FF +1.62 ps, 53,183
+and 53,000 endpoints, none negative), clock arrival in six sessions, the
+tile's feed at the top's vias, SLVT share and channels.
+
+The tile's sign-off in this build (run T11) read setup +15.1 ps and hold
++8.0 ps, against +14.4 and +6.7 ps in T10; the tile repeats through
+placement and differs from its tree on.
+
+7.3 The ECO on the rebuilt top (run E2)
+---------------------------------------
+
+Run E2 is the ECO stage of the release build on P13's final database and
+sign-off parasitics. It added the same 29 cells as E1 (the same parts,
+repeaters, and three delay cells, two on pending_hold_q and one on a scan input), took out 53 fill cells
+(E1 49), changed 62 nets (E1 61) and removed the wires of 33 existing nets
+(E1 32). The scan neighbours that it found differ from E1's, since P13's
+chains were stitched on other placements: the HOLD register went between
+the ENABLE register and u_apb.prdata[7] in chain 39, which needed one
+delay cell on that flop's scan input (-18.5 ps, then +26.7 ps), as
+threshold1[10] did in E1. Hold at each new flop after the stage read +75.0
+ps (staging HOLD), +21.2 ps (applied HOLD), +11.5 ps (pending HOLD after
+its two delay cells) and +17.0 ps (active HOLD) at FF on the start
+parasitics.
+
+The stage's start report read -59.1 ps of setup and -16.4 ps of hold,
+against +18.61 and +1.62 ps in P13's sign-off. Both paths are port paths:
+the SDC places its port budgets at the clock's mean arrival, and the stage
+reads the SDC before the parasitics, so that mean is taken without wire
+delays. Read again after the parasitics, the same database gave +18.4 and
++1.6 ps (scratch session on P13). The stage reads the SDC again before its
+hold repair, so its repair used the second figures; in E1 the two
+readings happened to agree.
+
+Detailed routing left 597, 238, 228 and 0 violations after its four passes
+(E1 608, 224, 217, 1, 1, 0) and took 3,008 s at 14 threads. The final
+database has 602,481 um of wire and 363,332 vias (P13 601,283 um and
+362,419). The hold check of the changed clock leaves passed at FF over 76
+registers of 6 leaves (70 on 5 leaves before the ECO). Its worst is +6.5
+ps into u_config.cfg_gain_rate[7], +8.5 ps before the ECO. That register is
+one of the applied set's, whose gate also clocks the new applied HOLD; a
+later capture clock from the added load would explain the 2 ps, but the
+clock arrivals at that register before and after were not compared.
+
+7.4 Sign-off and checks of run E2
+---------------------------------
+
+The sign-off command's run with ``--record`` on E2 ended SIGNOFF PASS with
+30 checks, frozen, goals and record among them (antenna, rebuilt and faults
+had nothing to judge), and wrote tucana_mic_hold's row in runs/signoff.csv.
+Its figures against P13, the database that E2 starts from, and against E1
+are listed below.
+
+=================================  ===============  ===============  ===============
+Figure                             P13              E2               E1
+=================================  ===============  ===============  ===============
+Setup slack, func SS               +18.61 ps        +19.26 ps        +20.51 ps
+Hold slack, func FF                +1.62 ps         +1.62 ps         +2.14 ps
+Setup slack, shift SS              +360.1 ps        +348.3 ps        +313.1 ps
+Port register skew, clk, SS        42.6 ps          42.7 ps          38.4 ps
+Port register skew, pclk, SS       within 500 ps    66.1 ps, at the  63.9 ps, at the
+                                                    HOLD register    HOLD register
+Clock slew, TT                     44.1 ps          44.1 ps          48.7 ps
+Cells at synthesis                 21,895           21,983           21,983
+Cells placed                       30,135           30,164           29,910
+Cell area                          4,601.3 um2      4,605.7 um2      4,591.8 um2
+Registers                          5,613            5,618            5,618
+Wire length                        601,283 um       602,482 um       607,583 um
+Vias                               362,419          363,332          359,554
+Router violations, DRC             0, 0             0, 0             0, 0
+Power, TT, workload                125.58 mW        125.59 mW        125.58 mW
+Clock power                        5.645 mW         5.646 mW         5.616 mW
+Static IR drop, VDD                1.587%           1.587%           1.587%
+Mutants, all and control           90%, 85%         90%, 95%         90%, 95%
+=================================  ===============  ===============  ===============
+
+The frozen check passed on all seven items with cells_added 29,
+cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 201 (E1
+207). Both of the configuration's own goals passed, as did equivalence with
+the resynthesized patched RTL, gate simulation of the twelve runs from four
+starts (24 of 24), crossings, slack in both modes at SS, TT and FF, clocks,
+drc, lvs and levels.
+
+The project's checks ran on E2's final database and sign-off folder in the
+same ``make signoff``. Their results are listed below.
+
+=======================================  =========================================
+Check                                    Result
+=======================================  =========================================
+Scan shift, 40 chains, ECO netlist       PASS; chain 34 771, chain 35 773, chain
+                                         39 202 flip-flops, as in E1
+Four-state reset, patched RTL            PASS
+SLVT share                               6.55% of 30,164 cells, PASS
+Channels                                 6.966 um widest, PASS
+Tile feed at the top's vias              0.188% (VDD), 2.188% of 3% with the
+                                         top's 2%, PASS
+Hold at the changed clock leaves         PASS, worst +6.5 ps over 76 registers
+                                         of 6 leaves at FF
+Flat timing, func SS setup               PASS, +19.26 ps from scan_in[30] into
+                                         the top, +29.43 ps inside the top,
+                                         +10.48 ps inside a tile copy, 53,194
+                                         endpoints, none negative
+Flat timing, func FF hold                PASS, +1.62 ps inside the top, +5.67
+                                         ps inside a tile copy, 53,010
+                                         endpoints, none negative; pclk
+                                         +10.11 ps from the HOLD register to
+                                         prdata[0]
+Flat timing, shift SS and FF             PASS, none negative
+Clock arrival, six sessions              PASS, every register reached; clk at
+                                         25,074 registers 404.9 to 597.0 ps,
+                                         pclk port registers 122.9 to 199.0 ps
+                                         at SS, the earliest the HOLD register
+=======================================  =========================================
+
+
+7.5 Release runs and hand-off
+-----------------------------
+
+The sign-off command's release runs ran on the same build, each with a
+folder of its own (``--out build/signoff_release/NAME``), so that the
+``--record`` run's folders, which the other configurations and ``make
+handoff`` read, stayed as they were. The tile's release run ran beside
+the top's detailed routing, the top's beside the ECO stage, and the ECO's
+beside ``make handoff``. The table below lists them. ``make handoff``
+wrote and read back the views of the tile, of release 1.1's top and of
+release 1.2 (files, Liberty, views and the timing of each SDC in func and
+shift at three corners); release 1.2's LEF passed the drop-in check
+against release 1.1's on all 8 items, and the check failed on its bad
+input, release 1.1's LEF with clk moved 72 nm, as it must.
+
+=================================================================  ==================================
+Command                                                            Result
+=================================================================  ==================================
+``make -j6 signoff SIGNOFF_FLAGS=--record``                        Three SIGNOFF PASS, every project
+                                                                   check PASS, exit 0
+``signoff run signoff/mic_tile.toml --release``                    SIGNOFF PASS, 28 checks
+``signoff run signoff/tucana_mic.toml --release``                  SIGNOFF PASS, 30 checks
+``signoff run signoff/tucana_mic_hold.toml --release``             SIGNOFF PASS, 31 checks, frozen,
+                                                                   goals and record included
+``make handoff``                                                   All three levels passed, drop-in
+                                                                   8 of 8; exit 0
+=================================================================  ==================================
+
+8 Run E1's hand-off
+===================
 
 Run E1 ran no ``--record`` and no ``--release`` sign-off; its sign-off and
 checks ran in a scratch copy whose build folder holds copies of P12's and

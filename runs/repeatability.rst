@@ -145,10 +145,51 @@ database as run T9's own route stage at 6 threads (6aeb04f54b571cf7), with
 the same router violations after each pass (4,707, 610, 293, 4, 2, 1, 1,
 0). The detailed router therefore repeats on the tile.
 
-9 Open
-======
+9 Release build of release 1.2
+==============================
 
-Detailed routing of the top was not run twice from one global route, so
-whether it repeats at a fixed thread count is shown on the tile only. It cannot run at one thread in a
-session (about two hours at 8 threads). The release build is the first top
-build with both changes.
+The release build of release 1.2 (clone r14, commits 052c0fa to 5c4a93a,
+whose top flow inputs equal release 1.1's) rebuilt the top from the same
+synthesized netlist as run P12. The table below compares its stage
+databases with run P12's (sha256, first 16 digits).
+
+==================  =====================  =====================
+Stage               Release build          Run P12
+==================  =====================  =====================
+4_scan              f1f42e900b8917cb       f1f42e900b8917cb
+5_1_global          9e20ccfa92de604b       917cc63d62203d7d
+5_place             c4d1d404af4ea725       ecf72d44c18d3822
+6_cts               df5028a741c4998b       315b53254bc6b477
+7_1_global_route    d51636fe97f2c081       9dca518d05535861
+==================  =====================  =====================
+
+Synthesis, floorplan, power grid and scan repeat byte for byte, as in
+section 3. Global placement at 8 threads does not repeat here: its two
+logs agree through the 131 Nesterov iterations before the first
+timing-driven step, whose repair inserted 3,393 buffers against 3,395 in
+run P12 (delta area 215.249 against 215.657 um2), and differ from there
+on. The timing-driven repair inside global placement therefore depends on
+the session in the way the mirroring did (section 4); section 3's rebuild
+happened to repeat it.
+
+Detailed routing started three times from this build's global route
+database at 14 threads. The first start was stopped in its first pass and
+the second was killed when memory ran out; the third ended with the
+working session after its sixth pass. The third and fourth gave the same
+violations after each of those six passes (13,166, 2,449,
+2,307, 772, 572, 412), where run P12's own routing gave 12,707, 2,499,
+2,229, 416, 211 and 131. The fourth went on to 351, 312, 259, 200, 136,
+82, 9, 9 and 0 (15 passes, 7,940 s for the stage, against 10 passes and
+4,593 s in run P12) and wrote 601,283 um of wire and 362,419 vias
+(P12 606,378 um and 358,661). Detailed routing of the top therefore
+repeats from one global route at a fixed thread count, as far as six
+common passes show.
+
+10 Open
+=======
+
+Global placement of the top is not shown to repeat, and its first
+difference lies in a step that the flow cannot split into a session of
+its own without changing the placer's timing-driven mode. Detailed
+routing of the top repeats from one global route through six passes; no
+two whole runs from one global route have been compared.

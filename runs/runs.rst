@@ -58,4 +58,6 @@ P12  tucana_mic  60f543c  global rt.  +20.0     0.0       n/a    0         n/a  
 P12  tucana_mic  96efd14  sign-off    +20.4     0.0       +2.1   0         0    4,587 std. cells      release_1_1.rst
 T11  mic_tile    052c0fa  sign-off    +15.1     0.0       +8.0   0         0    2,884 of 4,859        eco_hold.rst
 E1   tucana_mic  913d696  sign-off    +20.5     0.0       +2.1   0         0    4,592 std. cells      eco_hold.rst
+P13  tucana_mic  5c4a93a  sign-off    +18.6     0.0       +1.6   0         0    4,601 std. cells      eco_hold.rst
+E2   tucana_mic  5c4a93a  sign-off    +19.3     0.0       +1.6   0         0    4,606 std. cells      eco_hold.rst
 ===  ==========  =======  ==========  ========  ========  =====  ========  ===  ====================  =========================

@@ -27,16 +27,20 @@ both levels). The build's stages through the top's detailed routing ran
 at commit 60f543c; the top's ECO stage was corrected on that build in four
 commits (16fd5ad to 96efd14), and the stage runner found every earlier
 stage's inputs unchanged. The run is recorded in runs/release_1_1.rst.
-Later commits change only documents, runs/signoff.csv and signoff/pending,
-which holds one row of the project's own: the top's hold cell goal of
-release 1.1, missed (section "Release 1.1 against release 1.0").
+Later commits add release 1.2 beside it and leave the inputs of release
+1.1's stages unchanged; signoff/pending holds one row of the project's
+own: the top's hold cell goal of release 1.1, missed (section "Release
+1.1 against release 1.0").
 
 Release 1.2 adds the estimate hold register HOLD (APB offset 0x034) to
 release 1.1 as an engineering change on release 1.1's routed top: patches
 in eco/estimate_hold/ that make applies to a copy, a scripted ECO stage
 on release 1.1's final top database, and a sign-off configuration of its
-own, signoff/tucana_mic_hold.toml (runs/eco_hold.rst). Release 1.2 is
-not signed off yet: its release build has not run to its end (section
+own, signoff/tucana_mic_hold.toml (runs/eco_hold.rst). It is signed off by
+its release build at commit 5c4a93a: one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder
+rebuilt the tile (run T11), release 1.1's top (run P13) and the ECO on it
+(run E2), and all three sign-off runs ended SIGNOFF PASS (section
 "Release 1.2", below).
 
 Release 1.0 is the design of commit 0ea6f4b (runs T7 and P10,
@@ -151,34 +155,43 @@ signoff/tucana_mic_hold.toml includes the same limits, holds the ECO to
 release 1.1's database by a [frozen] table and has goals of its own (no
 start cell moves, at most 61 added cells).
 
-Run E1 is the ECO on run P12's final database and sign-off parasitics,
-made with the files of commit 913d696 in a scratch copy beside copies of release 1.1's
-build. Its whole sign-off run passed 30 checks and failed record alone,
-since runs/signoff.csv has no row for tucana_mic_hold before a `--record`
-run; every project check passed on it. Its hand-off views passed every
-check but the files check, which needs a passed sign-off run; release
-1.2's LEF equals release 1.1's in outline, pins and obstructions. The
-table below compares E1 with release 1.1's run P12.
+Its release build ran `make -j6 signoff SIGNOFF_FLAGS=--record` in a clean
+clone with an empty build folder. The tile's stages and the top's through
+global placement ran at commit 8d858a3, the top's placement, tree and
+global route at 052c0fa, and everything after at 5c4a93a; none of those
+commits changed a stage's inputs, so each stage ran once
+(runs/eco_hold.rst, section 7.1). The tile (run T11), release 1.1's top
+rebuilt (run P13) and the ECO on it (run E2) each ended SIGNOFF PASS with
+`--record` (27, 29 and 30 checks). The sign-off command's release runs
+then ran on the same build, each as a run of its own with its own folder:
+the tile SIGNOFF PASS with 28 checks, the top with 30 and tucana_mic_hold
+with 31, its frozen checks, goals and record included (report.json release
+true), and `make handoff` passed at all three levels. The table below
+compares release 1.2 with release 1.1.
 
-| Figure | Release 1.1 (P12) | ECO on P12 (E1) |
+| Figure | Release 1.1 (P12) | Release 1.2 (E2) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 29 checks | 30 checks pass, record open (no row yet) |
-| Setup, func SS | +20.42 ps | +20.51 ps |
-| Hold, func FF | +2.07 ps | +2.14 ps |
-| Cells placed, cell area | 29,881, 4,587.3 um2 | 29,910, 4,591.8 um2 |
-| Cells added, moved, removed | | 29, 0, 0 (goals at most 61 and 0) |
-| Fill cells taken out and filled again | | 49 of 64,452 |
-| Nets rerouted (frozen figure) | | 207 |
-| Power, TT, workload | 125.58 mW | 125.58 mW |
+| Sign-off | SIGNOFF PASS, 29 checks; --release 30 | SIGNOFF PASS, 30 checks; --release 31 |
+| Setup, func SS | +20.42 ps | +19.26 ps |
+| Hold, func FF | +2.07 ps | +1.62 ps |
+| Port register skew, clk, SS | 38.5 ps | 42.7 ps (limit 47.1) |
+| Port register skew, pclk, SS | within 500 ps | 66.1 ps, at the HOLD register (limit 500) |
+| Cells placed, cell area | 29,881, 4,587.3 um2 | 30,164, 4,605.7 um2 |
+| Cells added, moved, removed by the ECO | | 29, 0, 0 (goals at most 61 and 0) |
+| Nets rerouted by the ECO (frozen figure) | | 201 |
+| Wire length, vias | 606,378 um, 358,661 | 602,482 um, 363,332 |
+| Power, TT, workload | 125.58 mW | 125.59 mW |
+| Static IR drop, VDD | 1.587% | 1.587% |
 | Scan chains 34, 35, 39 | 770, 770, 201 | 771, 773, 202 |
 | Bench runs | 7 | 12 (7 released, 5 of HOLD) |
-| Hold at the changed clock leaves, FF | worst +12.6 ps (75 registers) | worst +10.9 ps (81 registers) |
 
-Release 1.2 is not signed off. Its release build, one `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder, has built the tile
-(T11, SIGNOFF PASS with 27 checks) and the top through global routing
-(P13) and has not reached the top's sign-off or the ECO stage. Figures of
-the release build replace E1's when it ends.
+Release 1.2's ECO starts from P13, the rebuilt release 1.1 top, which is
+not P12 byte for byte: global placement differs from its first
+timing-driven repair on, and detailed routing took 15 passes against 10
+(runs/repeatability.rst, section 9). P13 itself signs off (setup +18.61
+ps, hold +1.62 ps). Run E1, the same ECO on P12 made earlier in a scratch
+copy, gave setup +20.51 ps and hold +2.14 ps (runs/eco_hold.rst, sections
+5 and 6).
 
 ## Closed and open
 
@@ -213,14 +226,19 @@ Closed:
   one fails, and exits non-zero on any miss.
 - `make handoff`: GDS, LEF, Liberty with supply pins, netlist, SPEF and
   stand-alone SDC of both levels, each read back (runs/handoff.rst).
-- Release 1.2's design: the HOLD register in the specification and the
-  port and register specification, the RTL, model and bench patches
-  (eco/estimate_hold/), twelve bench runs passing on the patched RTL with
-  100% of lines and branches, the ECO stage and its sign-off
-  configuration, its project checks and hand-off targets, and CI running
-  the configuration's lock, design and bench. On run E1 the ECO stage,
-  the sign-off run (30 checks, record aside) and every project check
-  passed (runs/eco_hold.rst).
+- Release 1.2 (commit 5c4a93a, runs T11, P13 and E2): the HOLD register
+  in the specification and the port and register specification, the RTL,
+  model and bench patches (eco/estimate_hold/), twelve bench runs passing
+  on the patched RTL and on the ECO netlist, the ECO stage, its sign-off
+  configuration, and CI running the configuration's lock, design and
+  bench. Its release build ended SIGNOFF PASS on all three
+  configurations with `--record`, every project check passed on the ECO
+  database (scan shift of every chain at its new length, four-state reset
+  of the patched RTL, flat timing in func and shift at SS and FF, clock
+  arrival in six sessions, the tile's feed at the top's vias, SLVT share,
+  channels, hold at the changed clock leaves), and `make handoff` passed
+  with release 1.2's LEF held to release 1.1's by the drop-in check
+  (runs/eco_hold.rst, section 7).
 
 RTL freeze: the RTL was frozen at commit b9a74da. Later RTL changes need a
 reason from a report, a review or a failing test. Those made since, each
@@ -234,16 +252,6 @@ with its reason, are listed below.
 
 Open:
 
-- Release 1.2 is not signed off: its release build (`make signoff
-  SIGNOFF_FLAGS=--record` from an empty build folder, at commit 052c0fa
-  and later) has built the tile and the top through global routing and
-  has not run the top's detailed routing to its end (stopped once by a
-  command meant for E1's scratch copy, and once killed when memory ran
-  out beside E1's checks), the top's sign-off, the ECO stage or the ECO's
-  sign-off. The record check of tucana_mic_hold passes only once that
-  run has written its row in runs/signoff.csv; its pending row was taken
-  out ahead of that run, since a pending row under which nothing fails
-  fails the sign-off.
 - The released pattern run reads and writes offset 0x034 and expects
   pslverr, which release 1.2 maps to HOLD, so its release 1.2 vectors
   differ from the released ones in those two responses (verification
@@ -251,10 +259,21 @@ Open:
 - The bench run hold_resets follows its first presetn with reads and a
   snapshot rather than a COMMIT; every other reset of that run is followed
   by a COMMIT in the first cycle after it.
-- The ECO's detailed routing works over the whole die and took 63
-  minutes in E1 (608 violations after its first pass, four more passes to
-  0), and release 1.1's rebuilt top did not repeat P12 from global
-  placement on (its 5_1_global.odb differs from P12's).
+- The ECO's detailed routing works over the whole die: 3,008 s and four
+  passes in E2 (597 violations after the first), 63 minutes in E1.
+- The ECO stage's start report reads -59.1 ps of setup and -16.4 ps of
+  hold on E2's start, on port paths, since it reads the SDC, whose port
+  budgets sit at the clock's mean arrival, before the parasitics; read
+  again after them the same database gives +18.4 and +1.6 ps (sign-off
+  +18.61 and +1.62 ps). The stage reads the SDC again before its hold
+  repair. The report is to be mended with the next change of that stage.
+- The top's global placement does not repeat between builds at 8 threads:
+  its first timing-driven repair inserted 3,393 buffers in the release
+  build against 3,395 in P12. Its detailed routing repeats from one
+  global route through the six passes that two starts shared
+  (runs/repeatability.rst, section 9).
+- P13's clk port register skew is 42.6 ps at SS against the 47.1 ps
+  limit (P12 38.5 ps).
 
 Open from release 1.1, none of them a sign-off item:
 
@@ -273,8 +292,6 @@ Open from release 1.1, none of them a sign-off item:
   SLVT step skips the input port registers' leaves (runs/top_place.rst,
   section 24). Sign-off judges the skew; both reports are to be mended
   with the next change of those stages.
-- The top's detailed routing has not been run twice at the same thread
-  count, so whether it repeats is not known (runs/repeatability.rst).
 - The bench sees the estimate latency at the output ports; a broadcast one
   cycle later uses up the specification's spare cycle and still reads 28
   (verification plan, section 3.2). Two tile control mutants and two
@@ -325,6 +342,6 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 in 11 minutes, and at commit 052c0fa, with release 1.2's patched copy and
 its lock, design and bench runs added, in 54 minutes at low priority beside
 two detailed routings (the added part took about a minute when timed
-alone); its unloaded time at 052c0fa was not measured.
+alone). The project's CI run of commit 8d77fe3 passed in 610 s.
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
