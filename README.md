@@ -342,6 +342,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 in 11 minutes, and at commit 052c0fa, with release 1.2's patched copy and
 its lock, design and bench runs added, in 54 minutes at low priority beside
 two detailed routings (the added part took about a minute when timed
-alone). The project's CI run of commit 8d77fe3 passed in 610 s.
+alone). The project's CI run of commit 8d77fe3 passed in 610 s, and
+`make ci` passed at commit 5d143ad in a clean clone with an empty HOME in
+531 s.
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
