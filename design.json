@@ -46,7 +46,12 @@
       "+test=levels",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=hold_phase +held_pairs=4",
+      "+test=hold_long +held_pairs=14",
+      "+test=hold_register +held_pairs=1 +disabled_snapshots=2",
+      "+test=enable_all +disabled_snapshots=1",
+      "+test=hold_resets +held_pairs=3 +disabled_snapshots=3 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -60,6 +60,9 @@ def check_arithmetic():
         ((-32768, -32768, -2048, 1, 4095, 4095, 1), (-32768, -32768)),
         ((500, 300, 0, 0, 1024, 64, 1),           (500, 300)),
         ((500, 300, 99, 3, 1024, 64, 0),            (0, 0)),
+        ((500, 300, 99, 3, 1024, 64, 1, 1),       (500, 300)),
+        ((500, 300, 99, 3, 1024, 64, 0, 1),         (0, 0)),
+        ((500, 300, 0, 0, 1024, 64, 1, 1),        (500, 300)),
     ]
     for arguments, want in kalman_cases:
         expect("kalman%r" % (arguments,), mic.kalman_update(*arguments), want)
@@ -145,9 +148,11 @@ def reference_outputs(sim, stimulus, points):
                     counts[decision] += 1
             current = []
             for level in range(4):
-                value[level], rate[level] = mic.kalman_update(value[level], rate[level], sums[level],
-                                                              counts[level], config.gain_value,
-                                                              config.gain_rate, config.enable)
+                # HOLD with the enable set keeps every level
+                if not (config.enable and config.hold):
+                    value[level], rate[level] = mic.kalman_update(value[level], rate[level], sums[level],
+                                                                  counts[level], config.gain_value,
+                                                                  config.gain_rate, config.enable)
                 current.append(value[level])
             estimates[start + 15 + 22] = tuple(current)
             for position in range(16):
@@ -231,13 +236,18 @@ def main():
         "core_reset": gen_cases.run_core_reset,
         "apb_reset":  gen_cases.run_apb_reset,
         "both_reset": gen_cases.run_both_reset,
+        "hold_phase":    gen_cases.run_hold_phase,
+        "hold_long":     gen_cases.run_hold_long,
+        "hold_register": gen_cases.run_hold_register,
+        "enable_all":    gen_cases.run_enable_all,
+        "hold_resets":   gen_cases.run_hold_resets,
     }
     for points in (8, 3):
         gen_cases.INTERP_POINTS = points
         sim = gen_cases.run_workload(stimulus, np.random.default_rng(1))
         check_reference("workload/P%d" % points, sim, stimulus, points)
     gen_cases.INTERP_POINTS = 8
-    for index, name in enumerate(gen_cases.RUNS[1:]):
+    for index, name in enumerate((gen_cases.RUNS + gen_cases.HOLD_RUNS)[1:]):
         sim = builders[name](stimulus, np.random.default_rng(gen_cases.SEED + index + 1))
         check_reference(name, sim, stimulus, 8)
     if failures:

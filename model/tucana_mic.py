@@ -44,6 +44,7 @@ GAIN_RATE   = 0x024
 COMMIT      = 0x028
 SNAPSHOT    = 0x02C
 STATUS      = 0x030
+HOLD        = 0x034
 ESTIMATE0   = 0x040
 
 STAGING_OFFSETS = [ENABLE, THRESHOLD0, THRESHOLD1, THRESHOLD2,
@@ -51,7 +52,9 @@ STAGING_OFFSETS = [ENABLE, THRESHOLD0, THRESHOLD1, THRESHOLD2,
 STAGING_RESET   = [0x000, 0xC00, 0x000, 0x400,
                    0xA00, 0xE00, 0x200, 0x600, 0x400, 0x040]
 
-ConfigSet = namedtuple("ConfigSet", "thresholds levels gain_value gain_rate enable")
+HOLD_RESET  = 0
+
+ConfigSet = namedtuple("ConfigSet", "thresholds levels gain_value gain_rate enable hold")
 
 
 # ----------------------------------------------------------------------------
@@ -84,10 +87,12 @@ def window_mean(total, count):
     return saturate((32 * total + count) // (2 * count), 16)
 
 
-def kalman_update(value, rate, total, count, gain_value, gain_rate, enable):
+def kalman_update(value, rate, total, count, gain_value, gain_rate, enable, hold=0):
     if not enable:
         return 0, 0
-    if count == 0:
+
+    # A held update keeps every level, as a level without samples does
+    if hold or count == 0:
         return value, rate
     mean       = window_mean(total, count)
     predicted  = saturate(value + ((rate + 8) >> 4), 16)
@@ -116,14 +121,15 @@ def point_lane(lane, points):
     return -((-8 * point) // points)
 
 
-def set_from_registers(registers):
+def set_from_registers(registers, hold=HOLD_RESET):
     enable     = registers[0] & 1
     thresholds = tuple(signed(registers[1 + i], 12) for i in range(3))
     levels     = tuple(signed(registers[4 + i], 12) for i in range(4))
-    return ConfigSet(thresholds, levels, registers[8] & 0xFFF, registers[9] & 0xFFF, enable)
+    return ConfigSet(thresholds, levels, registers[8] & 0xFFF, registers[9] & 0xFFF, enable,
+                     hold & 1)
 
 
-DEFAULT_SET = set_from_registers(STAGING_RESET)
+DEFAULT_SET = set_from_registers(STAGING_RESET, HOLD_RESET)
 
 
 def output_crc(valid, data, decisions):
@@ -188,7 +194,8 @@ class Estimator:
         for level in range(4):
             value, rate = kalman_update(self.value[level], self.rate[level],
                                         sums[level], counts[level],
-                                        config.gain_value, config.gain_rate, config.enable)
+                                        config.gain_value, config.gain_rate, config.enable,
+                                        config.hold)
             self.value[level] = value
             self.rate[level]  = rate
             self.loads[edge + ESTIMATE_LOAD + level] = (level, value)
@@ -415,6 +422,7 @@ class ApbBlock:
 
     def reset(self):
         self.staging   = list(STAGING_RESET)
+        self.hold      = HOLD_RESET
         self.estimate  = [0, 0, 0, 0]
         self.pready    = 0
         self.pslverr   = 0
@@ -434,7 +442,7 @@ class ApbBlock:
 
     def view(self):
         return ApbView(self.reset_output(), self.commit_request, self.snapshot_request,
-                       set_from_registers(self.staging))
+                       set_from_registers(self.staging, self.hold))
 
     def read(self, offset):
         if offset in STAGING_OFFSETS:
@@ -443,6 +451,8 @@ class ApbBlock:
             return 0, 0
         if offset == STATUS:
             return int(self.core_reset_view[1] == 0), 0
+        if offset == HOLD:
+            return self.hold, 0
         if ESTIMATE0 <= offset <= ESTIMATE0 + 12:
             return self.estimate[(offset - ESTIMATE0) // 4] & 0xFFFF, 0
         return 0, 1
@@ -464,6 +474,9 @@ class ApbBlock:
                 index = STAGING_OFFSETS.index(offset)
                 mask  = 1 if offset == ENABLE else 0xFFF
                 self.staging[index] = pwdata & mask
+                error = 0
+            elif offset == HOLD:
+                self.hold = pwdata & 1
                 error = 0
             else:
                 error = 1

@@ -25,7 +25,8 @@ module mic_apb (
   output wire [47:0] staging_level,
   output wire [11:0] staging_gain_value,
   output wire [11:0] staging_gain_rate,
-  output wire        staging_enable
+  output wire        staging_enable,
+  output wire        staging_hold
 );
 
   // Register word addresses
@@ -42,6 +43,7 @@ module mic_apb (
   localparam [9:0] ADDRESS_COMMIT     = 10'd10;
   localparam [9:0] ADDRESS_SNAPSHOT   = 10'd11;
   localparam [9:0] ADDRESS_STATUS     = 10'd12;
+  localparam [9:0] ADDRESS_HOLD       = 10'd13;
   localparam [9:0] ADDRESS_ESTIMATE0  = 10'd16;
   localparam [9:0] ADDRESS_ESTIMATE1  = 10'd17;
   localparam [9:0] ADDRESS_ESTIMATE2  = 10'd18;
@@ -69,21 +71,25 @@ module mic_apb (
   wire        commit_hit;
   wire        snapshot_hit;
   wire        status_hit;
+  wire        hold_hit;
   wire        estimate_hit;
   wire        handshake_write;
   wire        access_error;
   wire        staging_write;
+  wire        hold_write;
   wire        commit_done;
   wire        snapshot_done;
   wire        load_estimate;
   wire        prdata_clk;
   wire        estimate_clk;
+  wire        hold_clk;
   wire [9:0]  staging_clk;
   reg  [31:0] read_data;
 
   reg         commit_wait;
   reg         snapshot_wait;
   reg         enable_register;
+  reg         hold_register;
   reg  [11:0] threshold0;
   reg  [11:0] threshold1;
   reg  [11:0] threshold2;
@@ -132,11 +138,13 @@ module mic_apb (
   assign commit_hit      = (word_address == ADDRESS_COMMIT);
   assign snapshot_hit    = (word_address == ADDRESS_SNAPSHOT);
   assign status_hit      = (word_address == ADDRESS_STATUS);
+  assign hold_hit        = (word_address == ADDRESS_HOLD);
   assign estimate_hit    = (word_address[9:2] == ADDRESS_ESTIMATE0[9:2]);
   assign handshake_write = pwrite & (commit_hit | snapshot_hit);
-  assign access_error    = ~(staging_hit | commit_hit | snapshot_hit | status_hit | estimate_hit)
+  assign access_error    = ~(staging_hit | hold_hit | commit_hit | snapshot_hit | status_hit | estimate_hit)
                          | (pwrite & (status_hit | estimate_hit));
   assign staging_write   = decode & pwrite & staging_hit;
+  assign hold_write      = decode & pwrite & hold_hit;
 
   // Handshake completion, a core reset taking precedence
   assign commit_done     = commit_wait & core_running & (commit_ack_sync == commit_request);
@@ -157,6 +165,7 @@ module mic_apb (
       ADDRESS_GAIN_VALUE: read_data = {20'd0, gain_value};
       ADDRESS_GAIN_RATE:  read_data = {20'd0, gain_rate};
       ADDRESS_STATUS:     read_data = {31'd0, ~core_running};
+      ADDRESS_HOLD:       read_data = {31'd0, hold_register};
       ADDRESS_ESTIMATE0:  read_data = {16'd0, estimate0};
       ADDRESS_ESTIMATE1:  read_data = {16'd0, estimate1};
       ADDRESS_ESTIMATE2:  read_data = {16'd0, estimate2};
@@ -382,10 +391,27 @@ module mic_apb (
   end
 
   assign staging_enable     = enable_register;
+  assign staging_hold       = hold_register;
   assign staging_threshold  = {threshold2, threshold1, threshold0};
   assign staging_level      = {level3, level2, level1, level0};
   assign staging_gain_value = gain_value;
   assign staging_gain_rate  = gain_rate;
+
+  // HOLD, a staging register at an offset of its own
+  mic_clock_gate u_gate_hold (
+    .clk       (pclk),
+    .enable    (~apb_reset_n | hold_write),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    if (!apb_reset_n) begin
+      hold_register <= 1'b0;
+    end else begin
+      hold_register <= pwdata[0];
+    end
+  end
 
   // ESTIMATE copy, a qualified crossing of the core's snapshot register
   mic_clock_gate u_gate_estimate (

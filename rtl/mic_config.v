@@ -14,6 +14,7 @@ module mic_config (
   input  wire [11:0] staging_gain_value,
   input  wire [11:0] staging_gain_rate,
   input  wire        staging_enable,
+  input  wire        staging_hold,
   input  wire        window_boundary,
   input  wire        level3_loaded,
   input  wire [63:0] est_all,
@@ -25,6 +26,7 @@ module mic_config (
   output reg  [11:0] cfg_gain_value,
   output reg  [11:0] cfg_gain_rate,
   output reg         cfg_enable,
+  output reg         cfg_hold,
   output reg         cfg_change
 );
 
@@ -53,6 +55,7 @@ module mic_config (
   reg  [11:0] next_gain_value;
   reg  [11:0] next_gain_rate;
   reg         next_enable;
+  reg         next_hold;
 
   // Crossings from the APB block
   mic_sync u_sync_commit (
@@ -126,6 +129,7 @@ module mic_config (
     next_gain_value <= staging_gain_value;
     next_gain_rate  <= staging_gain_rate;
     next_enable     <= staging_enable;
+    next_hold       <= staging_hold;
   end
 
   // Shadow set
@@ -143,12 +147,14 @@ module mic_config (
       cfg_gain_value <= DEFAULT_GAIN_VALUE;
       cfg_gain_rate  <= DEFAULT_GAIN_RATE;
       cfg_enable     <= 1'b0;
+      cfg_hold       <= 1'b0;
     end else begin
       cfg_threshold  <= next_threshold;
       cfg_level      <= next_level;
       cfg_gain_value <= next_gain_value;
       cfg_gain_rate  <= next_gain_rate;
       cfg_enable     <= next_enable;
+      cfg_hold       <= next_hold;
     end
   end
 

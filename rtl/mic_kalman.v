@@ -14,6 +14,7 @@ module mic_kalman (
   input  wire [11:0] set_gain_value,
   input  wire [11:0] set_gain_rate,
   input  wire        set_enable,
+  input  wire        set_hold,
   output wire [15:0] est_value,
   output wire [1:0]  est_level,
   output wire        est_valid,
@@ -24,7 +25,7 @@ module mic_kalman (
   genvar l;
 
   // ==========================================================================
-  // Gains and enable
+  // Gains, enable and hold
   // ==========================================================================
 
   // The pending copy takes the set that sliced the window ending at this
@@ -52,20 +53,24 @@ module mic_kalman (
   reg [11:0] pending_gain_value_q;
   reg [11:0] pending_gain_rate_q;
   reg        pending_enable_q;
+  reg        pending_hold_q;
   reg [11:0] active_gain_value_q;
   reg [11:0] active_gain_rate_q;
   reg        active_enable_q;
+  reg        active_hold_q;
 
   always @(posedge pending_clk) begin
     pending_gain_value_q <= set_gain_value;
     pending_gain_rate_q  <= set_gain_rate;
     pending_enable_q     <= set_enable;
+    pending_hold_q       <= set_hold;
   end
 
   always @(posedge active_clk) begin
     active_gain_value_q <= pending_gain_value_q;
     active_gain_rate_q  <= pending_gain_rate_q;
     active_enable_q     <= pending_enable_q;
+    active_hold_q       <= pending_hold_q;
   end
 
   // ==========================================================================
@@ -564,10 +569,10 @@ module mic_kalman (
 
   wire [15:0] update_rate  = rate_clip ? {rate_sum[21], {15{~rate_sum[21]}}} : rate_sum[15:0];
 
-  // Enable low clears every level, and an empty level keeps its state
+  // Enable low clears every level, and an empty level or a hold keeps its state
   assign new_value   = active_enable_q ? update_value : 16'd0;
   assign new_rate    = active_enable_q ? update_rate : 16'd0;
-  assign state_write = product_valid_q & (~product_empty_q | ~active_enable_q);
+  assign state_write = product_valid_q & ((~product_empty_q & ~active_hold_q) | ~active_enable_q);
 
   wire [15:0] estimate = state_write ? new_value : old_value;
 

@@ -55,11 +55,13 @@ module tucana_mic (
   wire [11:0]  staging_gain_value;
   wire [11:0]  staging_gain_rate;
   wire         staging_enable;
+  wire         staging_hold;
   wire [35:0]  cfg_threshold;
   wire [47:0]  cfg_level;
   wire [11:0]  cfg_gain_value;
   wire [11:0]  cfg_gain_rate;
   wire         cfg_enable;
+  wire         cfg_hold;
   wire         cfg_change;
 
   // Accumulators and estimates
@@ -398,6 +400,7 @@ module tucana_mic (
     .set_gain_value  (cfg_gain_value),
     .set_gain_rate   (cfg_gain_rate),
     .set_enable      (cfg_enable),
+    .set_hold        (cfg_hold),
     .est_value       (est_value),
     .est_level       (est_level),
     .est_valid       (est_valid),
@@ -430,6 +433,7 @@ module tucana_mic (
     .staging_gain_value (staging_gain_value),
     .staging_gain_rate  (staging_gain_rate),
     .staging_enable     (staging_enable),
+    .staging_hold       (staging_hold),
     .window_boundary    (word_last),
     .level3_loaded      (level3_loaded),
     .est_all            (est_all),
@@ -441,6 +445,7 @@ module tucana_mic (
     .cfg_gain_value     (cfg_gain_value),
     .cfg_gain_rate      (cfg_gain_rate),
     .cfg_enable         (cfg_enable),
+    .cfg_hold           (cfg_hold),
     .cfg_change         (cfg_change)
   );
 
@@ -468,7 +473,8 @@ module tucana_mic (
     .staging_level      (staging_level),
     .staging_gain_value (staging_gain_value),
     .staging_gain_rate  (staging_gain_rate),
-    .staging_enable     (staging_enable)
+    .staging_enable     (staging_enable),
+    .staging_hold       (staging_hold)
   );
 
   // Output port registers, valid from tile 0 since every tile's is equal

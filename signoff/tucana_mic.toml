@@ -32,10 +32,11 @@ scheme = "synchroniser"
 from   = ["u_apb.commit_request", "u_apb.snapshot_request", "u_config.commit_ack", "u_config.snapshot_ack"]
 reason = "toggle handshakes of the commit and the snapshot, through mic_sync"
 
+# HOLD is a field of the staging set and crosses with it
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.enable_register", "u_apb.gain_rate", "u_apb.gain_value", "u_apb.level*", "u_apb.threshold*"]
-reason = "staging set, loaded into the core's next-set register only under the synchronized commit toggle, while pready holds the bus"
+from   = ["u_apb.enable_register", "u_apb.hold_register", "u_apb.gain_rate", "u_apb.gain_value", "u_apb.level*", "u_apb.threshold*"]
+reason = "staging set, HOLD included, loaded into the core's next-set register only under the synchronized commit toggle, while pready holds the bus"
 
 [[crossing]]
 scheme = "qualified"
