@@ -51,7 +51,7 @@
       "+test=hold_long +held_pairs=14",
       "+test=hold_register +held_pairs=1 +disabled_snapshots=2",
       "+test=enable_all +disabled_snapshots=1",
-      "+test=hold_resets +held_pairs=3 +disabled_snapshots=3 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=hold_resets +held_pairs=3 +disabled_snapshots=4 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

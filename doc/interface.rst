@@ -8,9 +8,10 @@ Tucana-MIC ports and registers
 
 This document specifies what is seen at every port and register of
 ``tucana_mic`` and ``mic_tile``. Cycle numbers and arithmetic follow the
-design specification. It covers release 1.1 and release 1.2, which have the
-same ports and the same tile. Release 1.2 adds the HOLD register at 0x034,
-and the text names the release wherever the two differ.
+design specification. It covers releases 1.1, 1.2 and 1.3, which have the
+same ports and whose tiles have the same function. Release 1.2 added the
+HOLD register at 0x034 and release 1.3 carries it, and the text names release
+1.1 wherever it differs.
 
 1 Top ports
 ===========
@@ -173,7 +174,7 @@ Offset   Name         Access  Reset     Fields
 0x02C    SNAPSHOT     W       0         Any write takes an estimate snapshot
 0x030    STATUS       R       0         [0] core in reset, as the APB block
                                         sees it
-0x034    HOLD         RW      0         [0] estimate hold, release 1.2 only
+0x034    HOLD         RW      0         [0] estimate hold, from release 1.2
 0x040    ESTIMATE0    R       0         [15:0] E of level 0 at the snapshot
 0x044    ESTIMATE1    R       0         [15:0] E of level 1
 0x048    ESTIMATE2    R       0         [15:0] E of level 2
@@ -185,12 +186,12 @@ changes nothing in the core until a commit. COMMIT and SNAPSHOT read zero,
 and the ESTIMATE registers read the values of the last snapshot. Reset values are those of ``presetn``; ``rst_n`` changes no APB
 register.
 
-In release 1.2 HOLD is a staging register as well, at an offset of its own.
-A commit hands it to the core with the rest of the set, and the core applies
-it as the design specification states in sections 3.4 to 3.6. A read of HOLD
-returns the staging copy, not the one that the core applies. In release 1.1
-offset 0x034 is unmapped. In both releases bits 31 to 1 of ENABLE are ignored
-on write and read zero, so no write of ENABLE sets HOLD.
+HOLD is a staging register as well, at an offset of its own. A commit hands
+it to the core with the rest of the set, and the core applies it as the
+design specification states in sections 3.4 to 3.6. A read of HOLD returns
+the staging copy, not the one that the core applies. In release 1.1 offset
+0x034 is unmapped. In every release bits 31 to 1 of ENABLE are ignored on
+write and read zero, so no write of ENABLE sets HOLD.
 
 The response to each kind of access is listed below.
 
@@ -198,7 +199,7 @@ The response to each kind of access is listed below.
 Access                                                         Wait states                pslverr
 =============================================================  =========================  ========
 Read or write of a staging register                            0                          0
-Read or write of 0x034 (HOLD), release 1.2                     0                          0
+Read or write of 0x034 (HOLD), releases 1.2 and 1.3            0                          0
 Read or write of 0x034, release 1.1                            0                          1
 Read of COMMIT, SNAPSHOT, STATUS, ESTIMATEn                    0                          0
 Write of STATUS or ESTIMATEn                                   0                          1
@@ -255,19 +256,19 @@ A transfer in the first cycle after presetn ends                    Wait states 
 A word at eq_data in the first cycles after rst_n ends              Words before the sixth edge
                                                                     after the rise are dropped
                                                                     and never reach fec_data.
-Commit of HOLD while windows are in the estimator (release 1.2)     Each window's update uses the
+Commit of HOLD while windows are in the estimator                   Each window's update uses the
                                                                     HOLD that sliced it. The first
                                                                     window sliced with the new
                                                                     HOLD is the first to hold or
                                                                     to track again.
-Snapshot while HOLD is applied (release 1.2)                        The snapshot holds the held
+Snapshot while HOLD is applied                                      The snapshot holds the held
                                                                     estimates, the four levels of
                                                                     one window.
-rst_n falls while HOLD is applied (release 1.2)                     The applied HOLD returns to 0.
+rst_n falls while HOLD is applied                                   The applied HOLD returns to 0.
                                                                     The staging HOLD keeps its
                                                                     value, and the next commit
                                                                     applies it again.
-presetn falls while HOLD is applied (release 1.2)                   The staging HOLD returns to 0.
+presetn falls while HOLD is applied                                 The staging HOLD returns to 0.
                                                                     The applied HOLD stays in
                                                                     force until the next commit,
                                                                     which applies the staging set

@@ -17,10 +17,12 @@ once. Tile ``u_tileT`` owns lanes 8T to 8T+7.
 
 This document is the plan of record. The ports and registers are specified in
 the interface specification, and the review findings in the design review.
-It covers release 1.1 and release 1.2. Release 1.2 adds the estimate hold
-(sections 3.4 to 3.6) as an engineering change on the routed top of release
-1.1, and the tiles are the same in both. Text that names no release holds for
-both releases.
+It covers releases 1.1, 1.2 and 1.3. Release 1.2 added the estimate hold
+(sections 3.4 to 3.6) to release 1.1 as an engineering change on its routed
+top. Release 1.3 carries the hold in its own RTL, so its function is that of
+release 1.2. The tile's function is the same in all three releases. Text that
+names no release holds for all three, apart from HOLD, which release 1.1
+lacks.
 
 1 Function
 ==========
@@ -118,11 +120,11 @@ estimator's enable is low, v' = 0 and r' = 0 for every level, whatever N is.
 The estimate of the level for window k is E(k) = v'. After a core reset every
 v and r is 0, and each tile holds E = 0 for every level.
 
-In release 1.2 the update of window k also takes the hold field HOLD of the
-set that sliced window k. With enable 1 and HOLD 1 every level keeps v and r
-unchanged, as a level with N = 0 does, so E(k) = E(k-1) for every level.
-With enable 0, v' = 0 and r' = 0 whatever HOLD is. With HOLD 0 the update is
-that of release 1.1.
+From release 1.2 on, the update of window k also takes the hold field HOLD
+of the set that sliced window k. With enable 1 and HOLD 1 every level keeps v
+and r unchanged, as a level with N = 0 does, so E(k) = E(k-1) for every
+level. With enable 0, v' = 0 and r' = 0 whatever HOLD is. With HOLD 0 the
+update is that of release 1.1.
 
 1.6 Interpolation, select and subtract
 --------------------------------------
@@ -263,7 +265,7 @@ start of a gate-level simulation can give a shorter false reset.
 ----------------
 
 The configuration set is the three thresholds, the four levels, the value and
-rate gains and the enable. In release 1.2 it also holds HOLD. The APB block
+rate gains and the enable, and from release 1.2 on also HOLD. The APB block
 holds a staging copy, written by software. A write to COMMIT hands the
 staging copy to the core, which applies it at a window boundary. The core
 leaves every core reset with the default set and keeps it until the next
@@ -277,7 +279,7 @@ Levels 0..3        -1536, -512, 512, 1536
 Value gain Gv      1024 (0.25)
 Rate gain Gr       64 (1/64)
 Enable             0
-HOLD               0, release 1.2 only
+HOLD               0, from release 1.2 on
 =================  ===========================================
 
 3.2 Commit
@@ -326,17 +328,19 @@ core's snapshot register and the acknowledge toggles. At the ``pclk`` edge
 after the one that loads its synchronizer's second stage, the APB block copies
 the snapshot into its ESTIMATE registers and raises ``pready``.
 
-3.4 Estimate hold (release 1.2)
--------------------------------
+3.4 Estimate hold
+-----------------
 
-HOLD freezes the four estimates while the canceller keeps running. Software
-writes it at offset 0x034 (interface specification, section 4), and a commit
-hands it to the core with the rest of the staging set. The core applies it at
-the same window boundary edge as the other fields, and it travels beside the
-gains and the enable to the estimator's update of the window that it sliced
-(section 1.5). While that update runs with HOLD 1 and enable 1, every tile
-keeps subtracting the held estimates. HOLD does not reach the tiles. With
-HOLD 0 the block behaves exactly as release 1.1, apart from the new offset.
+HOLD freezes the four estimates while the canceller keeps running. Release
+1.2 added it as an engineering change on release 1.1, and release 1.3 carries
+it in its RTL with the same function and registers. Software writes it at
+offset 0x034 (interface specification, section 4), and a commit hands it to
+the core with the rest of the staging set. The core applies it at the same
+window boundary edge as the other fields, and it travels beside the gains and
+the enable to the estimator's update of the window that it sliced (section
+1.5). While that update runs with HOLD 1 and enable 1, every tile keeps
+subtracting the held estimates. HOLD does not reach the tiles. With HOLD 0
+the block behaves exactly as release 1.1, apart from the new offset.
 
 Five registers hold copies of HOLD. Each core copy shares the clock gate of
 the enable copy of its register group, so that both load at exactly the same
@@ -359,18 +363,18 @@ Active       ``u_kalman.active_hold_q``     clk    ``u_active_gate``, with
 ===========  =============================  =====  ==========================
 
 The staging HOLD crosses to the core as held data under the commit
-handshake, as the rest of the staging set does, so release 1.2 adds no
-crossing (section 4.1). The estimator still loads each level's estimate
-register at every update, so a held estimate is broadcast and reaches the
-tiles with the timing of section 2.2.
+handshake, as the rest of the staging set does, so HOLD adds no crossing
+(section 4.1). The estimator still loads each level's estimate register at
+every update, so a held estimate is broadcast and reaches the tiles with the
+timing of section 2.2.
 
 A commit that sets the enable and HOLD together, from a state in which the
 enable was 0, keeps every estimate at 0, since the last update with enable 0
 cleared every level. The acknowledge of a commit, the stall of the APB bus
 and the back end's change flag keep the timing of section 3.2.
 
-3.5 Hold timing (release 1.2)
------------------------------
+3.5 Hold timing
+---------------
 
 A commit applies HOLD by the rule of section 3.2. With s the edge at which
 the core sees the commit, the apply edge A is the first window boundary edge
@@ -426,8 +430,8 @@ from edge A+21, the edge after the level 3 update of window m-1, to the edge
 after the level 3 update of the last held window reads the same four values,
 E(m-1).
 
-3.6 Hold and the resets (release 1.2)
--------------------------------------
+3.6 Hold and the resets
+-----------------------
 
 A core reset returns the applied HOLD to 0 with the rest of the default set.
 An APB reset alone clears the staging copy only, and the applied HOLD stays
@@ -520,8 +524,8 @@ presetn low         APB registers take their reset values and ``pready`` is
 Both                Both of the above.
 ==================  ========================================================
 
-In release 1.2 both rows also hold for HOLD, whose copies section 3.6 takes
-one by one.
+From release 1.2 on both rows also hold for HOLD, whose copies section 3.6
+takes one by one.
 
 The two domains see each other's reset through ``mic_sync``. The APB block
 sees the output of the core's reset synchronizer, and the core sees the output

@@ -99,8 +99,10 @@ edges M + 1 to M + WAITS and high at M + 1 + WAITS, and there checks
 ======
 
 The bench selects its vectors with ``+test=TEST``. Each run has a watchdog.
-The runs and what each covers are listed below. The last two need no vector
-file.
+The runs and what each covers are listed below. The top's sign-off
+configuration runs the first seven and the five estimate hold runs of section
+3.3, twelve runs, the most that a bench may have. The tile's configuration
+runs the first seven and the last two, which need no vector file.
 
 =================  ==========================================================
 Run                Covers
@@ -111,7 +113,8 @@ workload           Valid on every cycle, commit of an enabled set, steady
                    ``FIGURE estimate_latency_cycles`` (section 3.1).
 pattern            50-of-64 valid pattern, APB programming and readback of
                    every register, snapshot requests at all 16 window
-                   phases, unmapped and read-only accesses
+                   phases, unmapped and read-only accesses, and a read and
+                   a write of 0x034 (section 3.5)
 commit             Commits in mid-traffic, two commits back to back, enable
                    off and on, thresholds that change the decisions, odd
                    thresholds inside the sample clusters with the canceller
@@ -257,6 +260,144 @@ specification allows. Its offsets are ready in cycle 28, the cycle of use,
 and every output matches the model, so the figure stays at 28. It is the
 blind spot of section 3.1.
 
+3.3 Estimate hold runs
+----------------------
+
+Five runs exercise the estimate hold (design specification, sections 3.4 to
+3.6). Release 1.2 added them with HOLD, and release 1.3 runs them on its own
+RTL. Their further plusargs set the least number of held snapshot pairs and of
+disabled snapshots that each run must check (section 3.4). The runs, what each
+covers and those plusargs are listed below. The four runs other than
+enable_all are called the hold runs here.
+
+=============  ========================================  ========================
+Run            Covers                                    Plusargs
+=============  ========================================  ========================
+hold_phase     Valid on every cycle with the canceller   +held_pairs=4
+               tracking. HOLD is set by a COMMIT and
+               cleared by the next, 16 times, so that
+               the core sees a setting commit and a
+               clearing commit at each of the 16 window
+               phases. The generator checks the phase
+               at which the model sees every commit.
+               Every fourth hold has two snapshots
+hold_long      The 50-of-64 valid pattern. One long      +held_pairs=14
+               hold with a snapshot request seen at
+               each of the 16 window phases and new
+               gains committed halfway through it. HOLD
+               is then cleared, and three snapshots
+               follow while the levels track again from
+               the held values
+hold_register  HOLD read at reset and written as         +held_pairs=1
+               0xFFFFFFFF, 0xFFFFFFFE, 0x00000001,       +disabled_snapshots=2
+               0x00000000 and 0x80000001, each read
+               back. Accesses at 0x035 to 0x037, whose
+               byte address bits are ignored. ENABLE
+               written as 0xFFFFFFFF leaves HOLD at 0,
+               and 0x038 stays unmapped. HOLD committed
+               with the enable 0 gives zero estimates,
+               which stay zero once the enable is
+               committed. A write of HOLD without a
+               COMMIT changes nothing
+enable_all     ENABLE and COMMIT written with every bit  +disabled_snapshots=1
+               set and no access of 0x034, as a release
+               1.1 driver may do, then ENABLE as
+               0xFFFFFFFE and again as 0xFFFFFFFF. The
+               expected behaviour is release 1.1's
+hold_resets    Valid on every cycle. A COMMIT follows    +held_pairs=3
+               in the first pclk cycle after every       +disabled_snapshots=4
+               reset of the run. The first presetn and   +verilator+rand+reset+2
+               the first rst_n are each followed by      +verilator+seed+11
+               one, which the core, still in reset,
+               refuses with ``pslverr``. Then, while
+               HOLD is applied, presetn alone twice
+               (with HOLD 1 and then HOLD 0 staged,
+               the second falling while a SNAPSHOT
+               waits for its acknowledge), each
+               followed by a COMMIT of the reset
+               staging set, rst_n alone twice (with
+               HOLD 0 and then HOLD 1 staged), and both
+               resets together at two offsets between
+               the clocks, rst_n falling about 4 ns
+               before presetn and about 2 ns after it,
+               with the COMMIT after the later end.
+               Every reset has its minimum length.
+               Reads of HOLD, ENABLE or STATUS follow
+               each of these COMMITs, then snapshots
+=============  ========================================  ========================
+
+After presetn alone the applied HOLD stays in force until the COMMIT that
+follows is applied, 74 cycles after presetn falls in both cases of the run.
+No snapshot can be taken in that time, since the COMMIT holds the bus, but
+the output words of those windows are formed with the held estimates. A
+design that cleared the applied HOLD with presetn therefore fails hold_resets
+on their CRCs (section 4.4).
+
+For hold_resets, ``model/gen_cases.py`` checks that a COMMIT is set up at the
+first ``pclk`` drive instant at or after the end of each reset, resets that
+overlap counting as one, and stops otherwise. The COMMIT at ``pclk`` edge 1,
+the first cycle after the first presetn, which overlaps the first rst_n, is
+checked apart, with the refusal of both first COMMITs. The check was run once
+on hold_resets as release 1.2 wrote it and failed at ``pclk`` edge 5, the end
+of the first rst_n, which that run followed with staging writes. Its first
+presetn alone, which ends at edge 59 and was followed by reads of HOLD and
+ENABLE and a snapshot, also has no COMMIT.
+
+3.4 Hold checks
+---------------
+
+A model and an RTL that share a mistake in HOLD agree on every CRC and APB
+response, so the bench also checks the design's own snapshot readings apart
+from the model's vectors. It follows the staging ENABLE and HOLD through the
+writes and presetn events of the run, and takes the set of each COMMIT that
+ends without ``pslverr`` as the applied set. A COMMIT transfer ends after the
+acknowledge, which the core gives 48 cycles after the apply edge, and so after
+the update of the first window sliced with the new set (design
+specification, section 3.5). The rules are listed below.
+
+- Two snapshots under one applied set with the enable 1 and HOLD 1 must read
+  the same four estimates, also when presetn falls between them.
+- A snapshot under an applied set with the enable 0 must read zero at every
+  level.
+- A later COMMIT of any outcome, or a core reset between the COMMIT and the
+  snapshot, ends what is known of the applied set.
+
+Since hold_resets follows every presetn with a COMMIT, no run now takes two
+held snapshots with presetn between them, and the first rule's last clause is
+not exercised. Section 3.3 gives the check that takes its place.
+
+Each run prints the number of held pairs and of disabled snapshots that it
+checked. ``+held_pairs=N`` and ``+disabled_snapshots=N`` set the least number
+of each that the run must make, 0 by default, so that a hold run cannot pass
+without exercising HOLD. A run that makes fewer fails. The model's
+self-check, ``model/check_model.py``, covers the five runs as well, with the
+hold rule written apart from the model's own.
+
+3.5 Released vectors
+--------------------
+
+Release 1.3 keeps the vectors of the seven released runs, apart from two
+fields. ``model/gen_cases.py`` writes the vectors of all twelve runs. Its 15
+files of the seven released runs and the stimulus were compared byte by byte
+with those of release 1.2's commit 5c4a93a, which kept release 1.1's vectors.
+All are identical but the pattern run's ``apb.txt``, in which two responses
+differ, as listed below.
+
+====================  ==============  ==================  =================
+pattern, APB line     Access          Release 1.1         Release 1.3
+====================  ==============  ==================  =================
+87 read 034           Read of 0x034   ``pslverr`` 1       ``pslverr`` 0,
+                                                          HOLD reads 0
+97 write 034          Write of 1      ``pslverr`` 1       ``pslverr`` 0
+====================  ==============  ==================  =================
+
+Release 1.1 leaves offset 0x034 unmapped, and release 1.3 maps it to HOLD
+(interface specification, section 4). The write stages HOLD 1, but the run
+commits no set after it and does not read 0x034 again, so every other line
+and the core vectors of the run are unchanged, and the applied HOLD is never
+set in a released run. The pattern run with these vectors fails on release
+1.1's RTL with two APB errors at 0x034 (section 6.3).
+
 4 Coverage and mutants
 ======================
 
@@ -266,25 +407,38 @@ blind spot of section 3.1.
 The sign-off coverage check builds the bench with line coverage and runs
 every run of the level. It counts the lines of the RTL and both arms of
 every branch, with the instances of a module counted once, and asks for 90%
-of each. No exclusion is used. The figures of ``signoff run --only
-coverage`` on the present runs are listed below.
+of each. No exclusion is used. The figures below are those of ``signoff run
+signoff/tucana_mic.toml --only lock,design,bench,coverage`` and of the same
+run of signoff/mic_tile.toml, on release 1.3's RTL with HOLD and the runs of
+section 3, after commit 429ad3d. Every bench run of both levels passed in
+the same runs (16 of 16 bench items at the top, 12 of 12 at the tile).
 
 =========  ================  ==================
 Level      Lines             Branches
 =========  ================  ==================
-top        635 of 635, 100%  202 of 202, 100%
+top        646 of 646, 100%  205 of 205, 100%
 tile       187 of 187, 100%  59 of 59, 100%
 =========  ================  ==================
+
+Release 1.1's RTL gave 635 lines and 202 branches at the top, all covered,
+so HOLD adds eleven lines and three branches, and the runs reach each.
 
 4.2 Mutants of the top
 ----------------------
 
-The mutants check of the top catches 27 of the 30 mutants of its draw over
-all modules and 17 of the 20 in control logic. The six survivors below
-change no port in any input sequence that the specification allows, so no
-bench run can catch them. Each was also run against the whole bench,
-including the core resets in every window phase of the core_reset run, and
-survived.
+The mutants check of the top (``signoff run signoff/tucana_mic.toml --only
+mutants``, the draw that CI makes), on release 1.3's RTL with the twelve runs
+of section 3 after commit 429ad3d, catches 27 of the 30 mutants of its draw
+over all modules and 19 of the 20 in control logic. One further mutant of
+each draw is proved equivalent and is not counted, a term of the prefix
+adder's carry tree and the condition that ends a handshake's wait in
+``pslverr``'s logic. Four drawn mutants fall in the HOLD logic, and all four
+are caught (section 4.4). The four survivors are the first, third, fourth and
+fifth rows below. Release 1.1's draw, before HOLD, caught 27 of 30 and 17 of
+20, and also left the other two rows. The six change no port in any input
+sequence that the specification allows, so no bench run can catch them. Each
+was also run against the whole bench, including the core resets in every
+window phase of the core_reset run, and survived.
 
 ========================================================================  =========================================
 Mutant                                                                    Why no port shows it
@@ -383,6 +537,138 @@ Mutant                                                                      Why 
                                                                             show it.
 ==========================================================================  =========================================
 
+4.4 Mutants of the HOLD logic
+-----------------------------
+
+The draw of section 4.2 holds four mutants of the HOLD logic, the same four
+that the same draw held on release 1.2's patched RTL, and all four are
+caught: ``cfg_hold`` inverted, ``hold_hit`` inverted, the term of
+``access_error`` that decodes the mapped offsets stuck at 0, and the reset
+term of the enable of ``u_gate_hold`` stuck active.
+
+A second draw, for review only, used ``--seed 1`` under a scratch
+configuration outside the project, which adds a ``[[mutants.keep]]`` entry
+for every module but ``mic_apb``, ``mic_config`` and ``mic_kalman``, so that
+all of its mutants fall in the three modules that hold HOLD copies and in
+the top. Five of its entries name modules that the check's view of the top
+does not hold, and the check failed on those entries, which leaves the draw
+itself as made. The draw caught 27 of its 30 mutants over all modules and
+18 of its 20 in control logic, and no mutant was proved equivalent. Its HOLD
+mutants were all caught: ``active_hold_q`` inverted, ``pending_hold_q``
+inverted, ``next_hold`` stuck at 0, one bit of the constant in ``hold_hit``'s
+compare inverted, and the term ``decode & pwrite`` of ``hold_write`` stuck at
+0. Its five survivors are mutants of release 1.1's logic, listed below with
+the reasons why no port shows them.
+
+=========================================================  =================================================
+Survivor of the review draw                                Why no port shows it
+=========================================================  =================================================
+``mic_config``, ``cfg_gain_rate`` not reset by rst_n       The enable returns to 0 in the same reset, and
+                                                           with the enable 0 every update writes zero
+                                                           whatever the gains. A commit replaces the whole
+                                                           applied set, the rate gain included, so the
+                                                           gain never reaches an update with the enable 1.
+                                                           This is the class of the applied HOLD not reset
+                                                           by rst_n below.
+``mic_kalman``, level 2 rate reset to 32 and level 3       The reset also returns the enable to 0, so the
+value reset to 128                                         first update of each level after the reset
+                                                           writes zero. A snapshot is taken only after a
+                                                           level 3 update and an estimate reaches a tile
+                                                           only through an update, so neither reset value
+                                                           is ever seen.
+``mic_kalman``, preparation stage clock gate enabled in    The stage loads in every cycle instead of only
+every cycle and not in reset                               with a valid level. The first division stage
+                                                           loads only in the cycle after a valid load, when
+                                                           the stage holds the value that the design gives.
+                                                           Its registers carry data alone, which reaches
+                                                           later stages only beside a valid bit that the
+                                                           reset clears, so the missing reset load adds
+                                                           nothing.
+``mic_apb``, presetn's own term lost from                  presetn clears the request toggle at its first
+``snapshot_wait``'s logic                                  edge, and the core, seeing the APB reset, clears
+                                                           its acknowledge, which reaches the APB block's
+                                                           synchronizer two ``pclk`` edges later. The
+                                                           completion term then clears ``snapshot_wait``
+                                                           by the third edge of the reset, within the
+                                                           minimum length of presetn.
+=========================================================  =================================================
+
+A stronger form of the last survivor, a hand copy in which presetn leaves
+``snapshot_wait`` as it was and also keeps the completion term from acting
+during the reset, is visible at the ports. The APB block then leaves presetn
+still waiting, and the next transfer completes without being decoded, in as
+many cycles as a read. The released apb_reset run follows each presetn with
+a read of ENABLE, whose reset value is also what the undecoded read returns,
+and passes on that copy. hold_resets therefore lets its second presetn alone
+fall while a SNAPSHOT waits, and the COMMIT in the first cycle after the
+reset then ends without its wait states. The copy fails hold_resets and
+passes every other run. The same change to ``commit_wait`` fails both_reset.
+
+Neither draw reaches every HOLD term, so variants of the RTL were written by
+hand in scratch copies, each built with Verilator and run through the twelve
+runs with the project's bench and vectors. They repeat the thirteen variants
+of release 1.2 (section 6.5) on release 1.3's RTL and add four, among them
+the active HOLD on a level's gate that finding H1 names. The variants and
+the runs that failed on each are listed below.
+
+=============================================  ==============================
+Change in the RTL                              Runs that failed
+=============================================  ==============================
+State write ignores HOLD                       The four hold runs
+HOLD overrides the enable 0                    hold_register
+Active HOLD on the estimate register's gate    The four hold runs
+Active HOLD on level 0's gate                  The four hold runs
+Next-set HOLD on the applied set's gate        The four hold runs
+Applied HOLD loaded at the commit edge         The four hold runs
+Applied HOLD cleared by presetn                hold_resets
+Bit 1 of ENABLE sets HOLD                      pattern, hold_register and
+                                               enable_all
+Staging HOLD not reset by presetn              hold_resets
+HOLD reads 0                                   hold_register
+0x034 answers with ``pslverr``                 pattern and the four hold runs
+Staging HOLD clock gate enabled every cycle    Every run but pattern
+A write of any staging register writes HOLD    Eight runs, hold_resets among
+                                               them
+Next-set HOLD takes the staging enable         Every run
+Pending HOLD on the active gate                None
+Applied HOLD not reset by rst_n                None
+HOLD loaded whenever a write of it is on the   None
+bus, not only at its decode
+=============================================  ==============================
+
+The applied HOLD loaded at the commit edge takes the new HOLD before the
+window boundary at which the rest of the set is applied. The applied HOLD
+cleared by presetn is caught in the windows between the presetn and the
+apply of the COMMIT that follows it (section 3.3). The three survivors
+change no port under any input sequence that the specifications allow, for
+the reasons below, and stay listed as survivors. The sign-off checks equiv
+and rtl hold the final netlist to the synthesized netlist, register by
+register with each clock and reset, and to the RTL, and so hold each HOLD
+copy to its gate and reset. They run in ``make signoff``, not in CI, and have
+not yet run on a netlist of release 1.3.
+
+==================================  =========================================
+Variant                             Why no port shows it
+==================================  =========================================
+Pending HOLD on the active gate     The active gate loads once a window, as
+                                    that window's level 0 enters the
+                                    estimator, after the boundary that ends
+                                    it and before the next. The applied set
+                                    changes only at a boundary, so the value
+                                    loaded one window earlier is the HOLD of
+                                    the set that sliced the window.
+Applied HOLD not reset by rst_n     After rst_n the applied enable is 0, and
+                                    HOLD does nothing until a commit replaces
+                                    the applied set, HOLD included. The rule
+                                    that a core reset returns the applied
+                                    HOLD to 0 cannot be seen at the ports.
+HOLD loaded whenever a write of it  The staging HOLD also loads in the access
+is on the bus                       phase, from the same ``pwdata``, which
+                                    APB holds stable through the transfer.
+                                    While presetn holds the APB block in
+                                    reset, the reset load wins.
+==================================  =========================================
+
 5 Scan shift and reset simulations
 ==================================
 
@@ -470,165 +756,60 @@ reset. Any unknown enable after the first release fails the run. Note that an
 ``if`` on an unknown condition takes its ``else`` branch in RTL simulation, so
 an unknown value that reaches only such conditions is not seen here.
 
-6 Release 1.2 bench
-===================
+``scripts/reset_xcheck.py --out DIR`` passed on release 1.3's RTL, whose
+files in design.json include HOLD's registers, after commit 429ad3d.
 
-Release 1.2 adds the HOLD register at offset 0x034 (design specification,
-sections 3.4 to 3.6) as an engineering change on release 1.1. The RTL, model,
-bench and vectors of release 1.1 stay as released. The changes to the RTL,
-the model and the bench are patches in eco/estimate_hold/, the patched model
-writes the vectors, and the sign-off configuration tucana_mic_hold runs the
-bench on the patched copy.
+6 Release 1.2
+=============
+
+Release 1.2 added the HOLD register at offset 0x034 as an engineering change
+on release 1.1, whose RTL, model, bench and vectors stayed as released. The
+changes to the RTL, the model and the bench were patches in
+eco/estimate_hold/, which make applied to a copy under build/, and the
+sign-off configuration tucana_mic_hold ran the bench on that copy. Release
+1.3 carries the three patches in rtl/, model/ and tb/ and the vectors that
+the patched model writes in tests/cases/, so HOLD is verified by the runs of
+sections 3 and 4 on the project's own files. The copy, its configuration and
+its make targets are gone from the project. Release 1.2 builds from commit
+5c4a93a. This section records how release 1.2 was verified.
 
 6.1 Patched copy
 ----------------
 
-``make hold-copy`` runs ``eco/estimate_hold/apply.sh`` with the copy
-build/eco/estimate_hold as its argument. The script copies rtl/, model/, tb/
-and tests/ from the project into the copy and applies rtl.patch, model.patch
-and tb.patch there with no fuzz. The patched model then writes the vectors of
-all twelve runs into the copy's tests/cases/. The project's rtl/, model/, tb/
-and tests/cases/ stay as released, and make still rebuilds release 1.1 from
-them.
+``make hold-copy`` ran ``eco/estimate_hold/apply.sh`` with the copy
+build/eco/estimate_hold as its argument. The script copied rtl/, model/, tb/
+and tests/ from the project into the copy and applied rtl.patch, model.patch
+and tb.patch there with no fuzz. The patched model then wrote the vectors of
+all twelve runs into the copy's tests/cases/, while the project's own files
+stayed as released, so that make still rebuilt release 1.1 from them.
 
-The script then compares each of the 15 released vector files with the file
-that the patched model wrote in its place. Each must be byte-identical, apart
-from the one exception below. A missing or differing file makes the script
-exit 1, and so does a patch that leaves a reject. Both cases were run once and
-the script exited 1, on a copy in which a hunk of model.patch no longer
-applied and on a copy whose model wrote different levels vectors.
-
-The exception is a listed deviation. The released pattern run does not run
-unchanged in release 1.2. Its vectors read offset 0x034 at pclk edge 87 and
-write 1 to it at edge 97, and expect ``pslverr`` 1 for both, since release
-1.1 leaves that offset unmapped. Release 1.2 maps 0x034 to HOLD and answers
-both accesses with ``pslverr`` 0, so the copy's pattern vectors expect 0
-there. These two fields are the only change that the script accepts. The
-write stages HOLD 1, but the run commits no set after it and does not read
-0x034 again. Every other line and the core vectors of the run are therefore
-unchanged, and the applied HOLD is never set in a released run. The copy's
-pattern run fails on release 1.1's RTL with two APB errors at 0x034
-(section 6.5).
+The script then compared each of the 15 released vector files with the file
+that the patched model wrote in its place. Each had to be byte-identical,
+apart from the two responses at 0x034 of the pattern run (section 3.5). A
+missing or differing file made the script exit 1, and so did a patch that
+left a reject. Both cases were run once and the script exited 1, on a copy in
+which a hunk of model.patch no longer applied and on a copy whose model wrote
+different levels vectors.
 
 6.2 Runs
 --------
 
-The sign-off configuration tucana_mic_hold names the copy's RTL, bench and
-vectors. It has twelve runs, the seven released runs of the top and five new
-ones, each with ``+cases=build/eco/estimate_hold/tests/cases``. Its bench
-check runs them on the patched RTL. Its gatesim check runs them on the
+The sign-off configuration tucana_mic_hold named the copy's RTL, bench and
+vectors. It had twelve runs, the seven released runs of the top and the five
+runs of section 3.3, each with ``+cases=build/eco/estimate_hold/tests/cases``.
+Its bench check ran them on the patched RTL, and its gatesim check on the
 netlist of the resynthesized patched RTL and on the ECO netlist. The tile runs
-tile_inputs and tile_resets belong to the tile's own sign-off, since release
-1.2 keeps release 1.1's tile.
+tile_inputs and tile_resets belonged to the tile's own sign-off, since release
+1.2 kept release 1.1's tile.
 
-The new runs, what each covers and its further plusargs are listed below.
-The four runs other than enable_all are called the hold runs here.
+Release 1.2's hold_resets differed from release 1.3's in its resets'
+follow-up. Its first presetn alone was followed by reads of HOLD and ENABLE
+and a snapshot rather than a COMMIT, so that two held snapshots had presetn
+between them, and its first resets by staging writes. Every other reset was
+followed by a COMMIT in the first cycle after it, and the run asked for
+``+disabled_snapshots=3``.
 
-=============  ========================================  ========================
-Run            Covers                                    Plusargs
-=============  ========================================  ========================
-hold_phase     Valid on every cycle with the canceller   +held_pairs=4
-               tracking. HOLD is set by a COMMIT and
-               cleared by the next, 16 times, so that
-               the core sees a setting commit and a
-               clearing commit at each of the 16 window
-               phases. The generator checks the phase
-               at which the model sees every commit.
-               Every fourth hold has two snapshots
-hold_long      The 50-of-64 valid pattern. One long      +held_pairs=14
-               hold with a snapshot request seen at
-               each of the 16 window phases and new
-               gains committed halfway through it. HOLD
-               is then cleared, and three snapshots
-               follow while the levels track again from
-               the held values
-hold_register  HOLD read at reset and written as         +held_pairs=1
-               0xFFFFFFFF, 0xFFFFFFFE, 0x00000001,       +disabled_snapshots=2
-               0x00000000 and 0x80000001, each read
-               back. Accesses at 0x035 to 0x037, whose
-               byte address bits are ignored. ENABLE
-               written as 0xFFFFFFFF leaves HOLD at 0,
-               and 0x038 stays unmapped. HOLD committed
-               with the enable 0 gives zero estimates,
-               which stay zero once the enable is
-               committed. A write of HOLD without a
-               COMMIT changes nothing
-enable_all     ENABLE and COMMIT written with every bit  +disabled_snapshots=1
-               set and no access of 0x034, as a release
-               1.1 driver may do, then ENABLE as
-               0xFFFFFFFE and again as 0xFFFFFFFF. The
-               expected behaviour is release 1.1's
-hold_resets    While HOLD is applied, presetn alone      +held_pairs=3
-               twice, rst_n alone twice (with HOLD 0     +disabled_snapshots=3
-               and then HOLD 1 staged), and both resets  +verilator+rand+reset+2
-               together at two offsets between the       +verilator+seed+11
-               clocks, rst_n falling about 4 ns before
-               presetn and about 2 ns after it. Every
-               reset has its minimum length. A COMMIT
-               follows in the first pclk cycle after
-               each reset but the first presetn, after
-               which HOLD and ENABLE are read and a
-               snapshot is taken at once
-=============  ========================================  ========================
-
-6.3 Snapshot check
-------------------
-
-A model and an RTL that share a mistake in HOLD agree on every CRC and APB
-response, so the patched bench also checks the design's own snapshot readings
-apart from the model's vectors. It follows the staging ENABLE and HOLD
-through the writes and presetn events of the run, and takes the set of each
-COMMIT that ends without ``pslverr`` as the applied set. A COMMIT transfer
-ends after the acknowledge, which the core gives 48 cycles after the apply
-edge, and so after the update of the first window sliced with the new set
-(design specification, section 3.5). The rules are listed below.
-
-- Two snapshots under one applied set with the enable 1 and HOLD 1 must read
-  the same four estimates, also when presetn falls between them.
-- A snapshot under an applied set with the enable 0 must read zero at every
-  level.
-- A later COMMIT of any outcome, or a core reset between the COMMIT and the
-  snapshot, ends what is known of the applied set.
-
-Each run prints the number of held pairs and of disabled snapshots that it
-checked. ``+held_pairs=N`` and ``+disabled_snapshots=N`` set the least number
-of each that the run must make, 0 by default, so that a hold run cannot pass
-without exercising HOLD. A run that makes fewer fails.
-
-model.patch also extends the model's self-check, ``model/check_model.py``, to
-the five new runs, with the hold rule written apart from the model's own.
-
-6.4 Findings covered
---------------------
-
-The findings of release 1.2 (design review, section 4) and the runs and
-checks that cover each are listed below.
-
-=====  ===================================  =================================
-Id     Bench runs                           Other checks
-=====  ===================================  =================================
-H1     hold_phase and hold_long. Two gate   Sign-off equivalence of the ECO
-       mistakes named in the finding, on    netlist against the resynthesized
-       the estimate register's gate and on  patched RTL, passed on runs E1
-                                            and E2
-       the applied set's gate, are caught
-       (section 6.6). The pending HOLD on
-       the active gate survives. An active
-       HOLD on a level's gate, also named,
-       was not tried
-H2     None                                 Frozen check and cells_moved goal
-                                            of tucana_mic_hold, passed on E1
-                                            and E2
-H3     enable_all, hold_register and        None
-       pattern
-H4     hold_resets                          None
-H5     None                                 Timing of the ECO sign-off, passed
-                                            on E1 and E2, and the hold check of
-                                            the changed clock leaves, passed on
-                                            E1 and E2
-=====  ===================================  =================================
-
-6.5 Results on the patched RTL
+6.3 Results on the patched RTL
 ------------------------------
 
 The results below were measured on the patched RTL before the ECO netlist
@@ -657,7 +838,7 @@ enable_all     0.17 s     Pass         Pass
 hold_resets    0.33 s     Pass         Fail
 =============  =========  ===========  ======================================
 
-enable_all passes on release 1.1's RTL, which is what the run asks, since
+enable_all passed on release 1.1's RTL, which is what the run asks, since
 it expects release 1.1's behaviour. The coverage check of the patched design
 covered 646 of 646 lines and 205 of 205 branches, 100% of each, with no
 exclusion. ``model/check_model.py`` passed on all twelve runs.
@@ -678,7 +859,39 @@ Patch that leaves a reject        apply.sh exits 1
 Released vector file changed      apply.sh exits 1
 ================================  ===========================================
 
-6.6 Mutants of the patched design
+6.4 Findings covered
+--------------------
+
+The findings of release 1.2 (design review, section 4) and the runs and
+checks that covered each in release 1.2 are listed below. In release 1.3 the
+bench runs named here run on the project's own RTL (section 3.3), and the
+hand-made variants of section 4.4 include the gate mistakes of H1. H2 and H5
+concern the ECO on release 1.1's routed top, which release 1.3 does not make.
+
+=====  ===================================  =================================
+Id     Bench runs                           Other checks
+=====  ===================================  =================================
+H1     hold_phase and hold_long. Two gate   Sign-off equivalence of the ECO
+       mistakes named in the finding, on    netlist against the resynthesized
+       the estimate register's gate and on  patched RTL, passed on runs E1
+       the applied set's gate, were caught  and E2
+       (section 6.5). The pending HOLD on
+       the active gate survived. An active
+       HOLD on a level's gate, also named,
+       was not tried in release 1.2
+H2     None                                 Frozen check and cells_moved goal
+                                            of tucana_mic_hold, passed on E1
+                                            and E2
+H3     enable_all, hold_register and        None
+       pattern
+H4     hold_resets                          None
+H5     None                                 Timing of the ECO sign-off, passed
+                                            on E1 and E2, and the hold check of
+                                            the changed clock leaves, passed on
+                                            E1 and E2
+=====  ===================================  =================================
+
+6.5 Mutants of the patched design
 ---------------------------------
 
 The mutants check in the same scratch folder caught 27 of the 30 mutants of
@@ -687,63 +900,17 @@ mutant of each draw was proved equivalent and is not counted. Four drawn
 mutants fell in the new logic, and all four were caught: ``cfg_hold``
 inverted, ``hold_hit`` inverted, the term of ``access_error`` that decodes
 the mapped offsets stuck at 0, and the reset term of the enable of
-``u_gate_hold`` stuck active. The four survivors are mutants of release
-1.1's logic listed in section 4.2 (the division stage 1 clock gate enabled
-in every cycle, ``out_valid`` of ``mic_broadcast`` set at reset,
-``bus_count`` of tile 3 at 4 in reset and the level 0 offsets of tile 3 not
-cleared by reset).
+``u_gate_hold`` stuck active. The four survivors were mutants of release
+1.1's logic listed in section 4.2.
 
-The draw held no mutant of the state write term. Thirteen variants of the
-patched RTL were therefore written by hand, each built with Verilator and run
-through the twelve runs. Eleven were caught. The active HOLD on the estimate
-register's gate and the next-set HOLD on the applied set's gate are the gate
-mistakes of finding H1. The variants and the runs that failed on each are
-listed below.
+The draw held no mutant of the state write term, so thirteen variants of the
+patched RTL were written by hand, each built with Verilator and run through
+the twelve runs. Eleven were caught, and the pending HOLD on the active gate
+and the applied HOLD not reset by rst_n survived. Section 4.4 repeats these
+variants and four more on release 1.3's RTL, with the reasons for the
+survivors.
 
-============================================  ===============================
-Change in the patched RTL                     Runs that failed
-============================================  ===============================
-State write ignores HOLD                      The four hold runs
-HOLD overrides the enable 0                   hold_register
-Active HOLD on the estimate register's gate   The four hold runs
-Next-set HOLD on the applied set's gate       The four hold runs
-Applied HOLD loaded at the commit edge        The four hold runs
-Applied HOLD cleared by presetn               hold_resets
-Bit 1 of ENABLE sets HOLD                     pattern, hold_register and
-                                              enable_all
-Staging HOLD not reset by presetn             hold_resets
-HOLD reads 0                                  hold_register
-0x034 answers with ``pslverr``                pattern and the four hold runs
-Staging HOLD clock gate enabled every cycle   Every run but pattern
-Pending HOLD on the active gate               None
-Applied HOLD not reset by rst_n               None
-============================================  ===============================
-
-The applied HOLD loaded at the commit edge takes the new HOLD before the
-window boundary at which the rest of the set is applied.
-
-Neither survivor is visible at the ports, for the reasons below, and both
-stay listed as survivors.
-
-==================================  =========================================
-Variant                             Why no port shows it
-==================================  =========================================
-Pending HOLD on the active gate     The active gate loads once a window,
-                                    after the window boundary, so the active
-                                    copy still gets the HOLD of the set that
-                                    sliced that window.
-Applied HOLD not reset by rst_n     After rst_n the applied enable is 0, and
-                                    HOLD does nothing until a commit replaces
-                                    the applied set, HOLD included. The rule
-                                    that a core reset returns the applied
-                                    HOLD to 0 cannot be seen at the ports.
-==================================  =========================================
-
-Sign-off equivalence of the ECO netlist against the resynthesized patched
-RTL compares the registers with their clocks and resets, and will cover both
-once it has run.
-
-6.7 Runs on the ECO netlist
+6.6 Runs on the ECO netlist
 ---------------------------
 
 Run E1, the ECO on release 1.1's routed top P12 (run record
@@ -752,9 +919,9 @@ configuration tucana_mic_hold. The bench passed 16 of 16 items on the
 patched RTL, and gatesim passed 24 of 24 items, the twelve runs on the
 netlist of the resynthesized patched RTL and on the ECO netlist from four
 starts. Equivalence of the ECO netlist with the resynthesized patched RTL
-and the RTL check passed, so each HOLD copy sits on the clock gate of its
-register group, with its reset, as the RTL has it; this also covers the two
-surviving variants of section 6.6. Coverage stayed at 100% of lines and
+and the RTL check passed, so each HOLD copy sat on the clock gate of its
+register group, with its reset, as the RTL has it. This also covered the two
+surviving variants of section 6.5. Coverage stayed at 100% of lines and
 branches, and the mutants check caught 90% of all mutants and 95% of those
 in control logic. The four-state reset simulation of section 5.2 passed on
 the patched RTL with the copy's bench (``make checks-hold-reset``).

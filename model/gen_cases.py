@@ -644,27 +644,76 @@ def run_enable_all(stimulus, rng):
     return sim
 
 
+def reset_ends(sim):
+    # End of each reset, or of resets that overlap, in picoseconds
+    lows = []
+    for changes, period, drive in ((sim.rst_n_changes, mic.CLK_PERIOD, 0),
+                                   (sim.presetn_changes, mic.PCLK_PERIOD, mic.PCLK_DRIVE)):
+        fall = None
+        for edge in sorted(changes):
+            if changes[edge] == 0 and fall is None:
+                fall = drive + period * edge
+            elif changes[edge] == 1 and fall is not None:
+                lows.append((fall, drive + period * edge))
+                fall = None
+    ends = []
+    for low, high in sorted(lows):
+        if ends and low <= ends[-1]:
+            ends[-1] = max(ends[-1], high)
+        else:
+            ends.append(high)
+    return ends
+
+
+def check_commit_after_resets(sim, name):
+    # A COMMIT set up at the first pclk drive at or after each reset end
+    commits = {item.start for item in sim.transfers if item.write and item.offset == COMMIT}
+    for end in reset_ends(sim):
+        edge = TucanaMic.first_pclk_drive_after(end - 1)
+        if edge not in commits:
+            raise AssertionError("%s: no COMMIT at pclk edge %d, the first after a reset" % (name, edge))
+
+
 def run_hold_resets(stimulus, rng):
     sim = start(stimulus, lambda edge: 1)
+
+    # The first presetn and the first rst_n, each followed by a COMMIT in the
+    # first cycle after it ends, which the core still in reset refuses
+    first = [sim.write(COMMIT, 1, not_before=1)]
+    settle(sim, first)
+    after = TucanaMic.first_pclk_drive_after(mic.CLK_PERIOD * RELEASE)
+    first.append(sim.write(COMMIT, 1, not_before=after))
+    settle(sim, first)
+    if [item.error for item in first] != [1, 1] or first[0].start != 1:
+        raise AssertionError("hold_resets: the COMMITs after the first resets were not refused")
     tracking_start(sim, {ENABLE: 1, GAIN_RATE: 0x100})
     sim.run_clk(300)
-    settle(sim, commit_items(sim, {HOLD: 1}))
-    settle(sim, snapshot_readback(sim))
 
-    # presetn alone while held: the applied HOLD stays until the next commit
-    rise = presetn_pulse(sim, sim.pclk_next + 2)
-    items = [sim.read(HOLD, not_before=rise), sim.read(ENABLE)]
-    items += snapshot_readback(sim)
-    settle(sim, items)
-    sim.run_clk(sim.clk_next + 120)
-    settle(sim, snapshot_readback(sim))
-
-    # presetn alone while held, a COMMIT of the reset staging set at once
-    rise = presetn_pulse(sim, sim.pclk_next + 3)
-    settle(sim, [sim.write(COMMIT, 1, not_before=rise)])
-    settle(sim, snapshot_readback(sim))
-    settle(sim, commit_items(sim, {ENABLE: 1, GAIN_RATE: 0x100}))
-    sim.run_clk(sim.clk_next + 200)
+    # presetn alone while held, with HOLD 1 and then HOLD 0 staged, and a
+    # COMMIT of the reset staging set at once. The applied HOLD stays in
+    # force until that set is applied, and the output words between the
+    # reset and the new set's first window show it. The second presetn
+    # falls while a SNAPSHOT waits for its acknowledge.
+    for staged in (1, 0):
+        settle(sim, commit_items(sim, {HOLD: 1}))
+        settle(sim, snapshot_readback(sim))
+        settle(sim, [sim.write(HOLD, staged)])
+        sim.run_clk(sim.clk_next + 100)
+        settle(sim, snapshot_readback(sim))
+        if staged:
+            rise = presetn_pulse(sim, sim.pclk_next + 3)
+        else:
+            waiting = sim.write(SNAPSHOT, 1, gap=1)
+            sim.run_until(lambda: waiting.start is not None)
+            rise = presetn_pulse(sim, waiting.start + 2)
+            sim.run_until(lambda: waiting.done)
+            if not waiting.lost:
+                raise AssertionError("hold_resets: the SNAPSHOT ended before presetn fell")
+        items = [sim.write(COMMIT, 1, not_before=rise), sim.read(HOLD), sim.read(ENABLE)]
+        items += snapshot_readback(sim)
+        settle(sim, items)
+        settle(sim, commit_items(sim, {ENABLE: 1, GAIN_RATE: 0x100}))
+        sim.run_clk(sim.clk_next + 200)
 
     # rst_n alone while held, with HOLD 0 staged and then with HOLD 1 staged
     for staged in (0, 1):
@@ -705,6 +754,7 @@ def run_hold_resets(stimulus, rng):
     sim.run_clk(sim.clk_next + 150)
     settle(sim, snapshot_readback(sim))
     sim.run_clk(sim.clk_next + 60)
+    check_commit_after_resets(sim, "hold_resets")
     return sim
 
 
