@@ -410,7 +410,7 @@ every branch, with the instances of a module counted once, and asks for 90%
 of each. No exclusion is used. The figures below are those of ``signoff run
 signoff/tucana_mic.toml --only lock,design,bench,coverage`` and of the same
 run of signoff/mic_tile.toml, on release 1.3's RTL with HOLD and the runs of
-section 3, after commit 429ad3d. Every bench run of both levels passed in
+section 3, at commit 728e12b. Every bench run of both levels passed in
 the same runs (16 of 16 bench items at the top, 12 of 12 at the tile).
 
 =========  ================  ==================
@@ -428,7 +428,7 @@ so HOLD adds eleven lines and three branches, and the runs reach each.
 
 The mutants check of the top (``signoff run signoff/tucana_mic.toml --only
 mutants``, the draw that CI makes), on release 1.3's RTL with the twelve runs
-of section 3 after commit 429ad3d, catches 27 of the 30 mutants of its draw
+of section 3 at commit 728e12b, catches 27 of the 30 mutants of its draw
 over all modules and 19 of the 20 in control logic. One further mutant of
 each draw is proved equivalent and is not counted, a term of the prefix
 adder's carry tree and the condition that ends a handshake's wait in
@@ -757,7 +757,7 @@ reset. Any unknown enable after the first release fails the run. Note that an
 an unknown value that reaches only such conditions is not seen here.
 
 ``scripts/reset_xcheck.py --out DIR`` passed on release 1.3's RTL, whose
-files in design.json include HOLD's registers, after commit 429ad3d.
+files in design.json include HOLD's registers, at commit 728e12b.
 
 6 Release 1.2
 =============
