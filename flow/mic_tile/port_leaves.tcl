@@ -11,6 +11,17 @@
 # of their hold at the clock. The caller chooses how far, so that both stay
 # within the port register window.
 
+# Database objects by name, each once. A handle's text is its address,
+# which changes from one session to the next, so a list sorted by handle
+# gives each session another order.
+proc port_sort_by_name {objects} {
+  set named {}
+  foreach object $objects {
+    lappend named [list [$object getName] $object]
+  }
+  return [lmap entry [lsort -unique -index 0 $named] {lindex $entry 1}]
+}
+
 # Registers that the input ports of the given names reach through buffers
 # alone
 proc port_input_registers {patterns} {
@@ -42,7 +53,7 @@ proc port_input_registers {patterns} {
       }
     }
   }
-  return [lsort -unique $registers]
+  return [port_sort_by_name $registers]
 }
 
 # Registers that reach an output port through buffers and inverters alone
@@ -69,7 +80,7 @@ proc port_output_registers {} {
       set net [[$driver findITerm A] getNet]
     }
   }
-  return [lsort -unique $registers]
+  return [port_sort_by_name $registers]
 }
 
 # Instance that drives a net
@@ -198,7 +209,7 @@ proc clock_leaves_early {name registers branch_master leaf_master size levels} {
     set count [llength [clock_groups $members $size]]
     $branch setLocation [expr {$x / $count}] [expr {$y / $count}]
   }
-  foreach net [lsort -unique $old_nets] {
+  foreach net [port_sort_by_name $old_nets] {
     clock_sweep $net
   }
   return $number

@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stage_hashes.py  SHA-256 of every stage database and GDS of both levels
+# ============================================================================
+"""
+  stage_hashes.py list [BUILD] [--out FILE] [--commit TEXT]
+  stage_hashes.py compare FIRST SECOND
+
+list writes one tab-separated row per stage file of both levels, in stage
+order: level, stage, file (relative to BUILD, default build), sha256 and
+size in bytes. A stage file that is absent gets the row's sha256 'missing'
+and size 0. Databases in a level's folder that the stage table does not
+name follow their level as stage 'unlisted', so that no stage is left out
+unseen. Lines starting with '#' are comments; the first says what wrote
+the file.
+
+compare prints two such lists side by side, one line per file, marked
+SAME, DIFF or MISSING, and exits 1 unless every file is present in both
+and the same.
+
+The extracted parasitics of the finish stage (6_final.spef) are not
+listed: the extractor writes the time of writing into their header, and
+they are written again from the final database wherever they are needed."""
+
+import argparse
+import hashlib
+import os
+import sys
+
+LEVELS = ["mic_tile", "tucana_mic"]
+
+# Stage files in stage order; RESULTS stands for results/asap7/LEVEL/base.
+# The second field names the levels that have the file.
+STAGES = [
+    ("1_synth", "1_synth.odb", LEVELS),
+    ("1_synth", "1_synth.v", LEVELS),
+    ("2_floorplan", "2_floorplan.odb", LEVELS),
+    ("3_pdn", "3_pdn.odb", LEVELS),
+    ("4_scan", "4_scan.odb", LEVELS),
+    ("5_1_global", "5_1_global.odb", LEVELS),
+    ("5_place", "5_place_legal.odb", ["tucana_mic"]),
+    ("5_place", "5_place.odb", LEVELS),
+    ("5_spares", "5_spares.odb", LEVELS),
+    ("5_spares", "5_spares_map.tsv", LEVELS),
+    ("6_cts", "6_cts.odb", LEVELS),
+    ("7_1_global_route", "7_1_global_route.odb", ["tucana_mic"]),
+    ("7_route", "7_route.odb", LEVELS),
+    ("7_eco", "7_eco.odb", LEVELS),
+    ("8_finish", "RESULTS/6_final.odb", LEVELS),
+    ("8_finish", "RESULTS/6_final.def", LEVELS),
+    ("8_finish", "RESULTS/6_final.v", LEVELS),
+    ("9_gds", "RESULTS/6_final.gds", LEVELS),
+    ("10_views", "RESULTS/LEVEL.lef", LEVELS),
+    ("10_views", "RESULTS/LEVEL_slow.lib", LEVELS),
+    ("10_views", "RESULTS/LEVEL_typical.lib", LEVELS),
+    ("10_views", "RESULTS/LEVEL_fast.lib", LEVELS),
+]
+
+HEADER = ["level", "stage", "file", "sha256", "size"]
+MISSING = "missing"
+
+
+def file_sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def stage_file(level, pattern):
+    name = pattern.replace("RESULTS", "results/asap7/%s/base" % level).replace("LEVEL", level)
+    return "%s/%s" % (level, name)
+
+
+def stage_rows(build):
+    rows = []
+    for level in LEVELS:
+        listed = set()
+        for stage, pattern, levels in STAGES:
+            if level not in levels:
+                continue
+            name = stage_file(level, pattern)
+            listed.add(name)
+            path = os.path.join(build, name)
+            if os.path.isfile(path):
+                rows.append([level, stage, name, file_sha256(path), str(os.path.getsize(path))])
+            else:
+                rows.append([level, stage, name, MISSING, "0"])
+        folder = os.path.join(build, level)
+        extra = sorted(entry for entry in os.listdir(folder) if entry.endswith(".odb")) \
+            if os.path.isdir(folder) else []
+        for entry in extra:
+            name = "%s/%s" % (level, entry)
+            if name not in listed:
+                path = os.path.join(build, name)
+                rows.append([level, "unlisted", name, file_sha256(path), str(os.path.getsize(path))])
+    return rows
+
+
+def read_rows(path):
+    """Rows of a list, keyed by level and file, in their order. Raises
+    ValueError on a line that is not a row."""
+    rows = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if fields == HEADER:
+                continue
+            if len(fields) != 5 or not (fields[3] == MISSING or len(fields[3]) == 64) \
+                    or not fields[4].isdigit():
+                raise ValueError("%s line %d is not a row: %s" % (path, number, line))
+            key = (fields[0], fields[2])
+            if key in rows:
+                raise ValueError("%s line %d lists %s twice" % (path, number, fields[2]))
+            rows[key] = fields
+    if not rows:
+        raise ValueError("%s lists no file" % path)
+    return rows
+
+
+def write_list(build, out, commit):
+    rows = stage_rows(build)
+    lines = ["# Generated by scripts/stage_hashes.py from %s%s; do not edit"
+             % (build, " at commit %s" % commit if commit else ""),
+             "\t".join(HEADER)]
+    lines += ["\t".join(row) for row in rows]
+    text = "\n".join(lines) + "\n"
+    if out:
+        with open(out, "w") as stream:
+            stream.write(text)
+    else:
+        sys.stdout.write(text)
+    missing = sum(1 for row in rows if row[3] == MISSING)
+    print("stage_hashes: %d files, %d missing" % (len(rows), missing), file=sys.stderr)
+    return 0
+
+
+def compare(first, second):
+    try:
+        first_rows = read_rows(first)
+        second_rows = read_rows(second)
+    except (OSError, ValueError) as error:
+        print("FAIL %s" % error)
+        return 1
+    keys = list(first_rows) + [key for key in second_rows if key not in first_rows]
+    print("%-10s  %-16s  %-52s  %-16s  %-16s  %s" % ("level", "stage", "file", "first", "second", "result"))
+    same = 0
+    for key in keys:
+        first_row = first_rows.get(key)
+        second_row = second_rows.get(key)
+        stage = (first_row or second_row)[1]
+        first_hash = first_row[3] if first_row else "not listed"
+        second_hash = second_row[3] if second_row else "not listed"
+        if MISSING in (first_hash, second_hash) or "not listed" in (first_hash, second_hash):
+            result = "MISSING"
+        elif first_hash == second_hash and first_row[4] == second_row[4]:
+            result = "SAME"
+            same += 1
+        else:
+            result = "DIFF"
+        print("%-10s  %-16s  %-52s  %-16s  %-16s  %s"
+              % (key[0], stage, key[1], first_hash[:16], second_hash[:16], result))
+    print("stage_hashes: %d of %d files the same" % (same, len(keys)))
+    return 0 if same == len(keys) else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    listing = commands.add_parser("list", help="hashes of a build folder")
+    listing.add_argument("build", nargs="?", default="build")
+    listing.add_argument("--out", help="file to write, else standard output")
+    listing.add_argument("--commit", default="", help="commit to name in the first line")
+    comparing = commands.add_parser("compare", help="two lists side by side")
+    comparing.add_argument("first")
+    comparing.add_argument("second")
+    args = parser.parse_args()
+    if args.command == "list":
+        return write_list(args.build, args.out, args.commit)
+    return compare(args.first, args.second)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
