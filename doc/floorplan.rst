@@ -342,3 +342,188 @@ sets most of the rest: before repair on run H1's tree, 1,872 scan input
 endpoints were under 15 ps at FF but only 948 under 12 ps and 715 under
 10 ps; on run P10's tree the 11 scan inputs whose registers share a leaf
 read 14.1 to 14.7 ps.
+
+3 Spare cells
+=============
+
+Both levels carry groups of spare cells for the metal-only changes that
+follow release 1.3. The spare stage (flow/common/spares.tcl, with
+flow/mic_tile/spares.tcl and flow/tucana_mic/spares.tcl for each level's
+places) runs between placement and the tree stage, once the scan chains are
+stitched, and writes the level's spare map beside its database
+(5_spares_map.tsv). The figures of this section come from development run
+SP1, which ran the stage on release 1.2's placed databases (run T11's tile
+and run P13's top), then each level's tree stage, and the tile on through
+routing, fill and GDS.
+
+3.1 Group mix
+-------------
+
+A group serves one change of up to two flops, one clock gate and about
+twelve gates in one unit, with the hold delay and repeaters that it needs.
+The estimate hold change of release 1.2 sets that size. It needed five
+flops in three units (one in the APB block, two in the configuration and
+two in the estimator), a clock gate, about fifteen gates, seven repeaters
+and three hold delay cells. Two of those sat on a new flop's D pin, which
+read -74 ps at FF before them, and one on the scan input after a new flop
+in its chain. The next table lists a group's 24 cells, all RVT, and the
+need that each answers.
+
+=================  =======  ====================  ==================================================
+Role               Cells    Master                Need
+=================  =======  ====================  ==================================================
+flop               2        SDFHx1_ASAP7_75t_R    Two new flops in one unit; a scan flop joins a
+                                                  chain by metal
+clock_gate         1        ICGx1_ASAP7_75t_R     HOLD's staging register took a gate of its own
+leaf_buffer        1        BUFx4f_ASAP7_75t_R    Hangs a used spare flop on its register group's
+                                                  gate branch, clear of the leaf net's own load
+nand2, nor2        2 each   NAND2xp5, NOR2x1      The state write and the register decode, about
+                                                  twelve gates in one unit with the rows below
+and2, or2          2 each   AND2x2, OR2x2         The same; the kit has no AND2 or OR2 below x2
+inverter           2        INVx1_ASAP7_75t_R     The same
+aoi22, oai22       1 each   AOI22xp5, OAI22xp5    A two-way select in one cell
+xor2               1        XOR2xp5_ASAP7_75t_R   A compare or parity bit
+repeater           2        BUFx4_ASAP7_75t_R     HOLD's staging path ran about 280 um from the
+                                                  APB block to column C1 on seven repeaters; 15
+                                                  groups lie between them in run SP1
+hold_delay         3        HB4xp67_ASAP7_75t_R   Two on a D pin at -74 ps and one on a scan input
+                                                  (section 3.2)
+tie_high, tie_low  1 each   TIEHIx1, TIELOx1      The group's own ties
+=================  =======  ====================  ==================================================
+
+Every input of a group is tied to the group's own TIEHI (NAND2, AND2 and
+AOI22 inputs) or TIELO (every other input), on the nets
+spare_NN_logic_high and spare_NN_logic_low, and every output is left open. The logic cells, the
+ties and the tie nets are dont_touch, so repair_tie_fanout and timing
+repair leave them. The flops, the clock gate and the leaf buffer are not,
+since the tree builder stops on a dont_touch register. Their clock pins,
+and the flops' D, SI and SE, are tied low, so they load no tree and lie on
+no scan chain.
+
+3.2 Hold delay of a group
+-------------------------
+
+The three HB4xp67 of a group were measured in series with OpenSTA on the
+kit's RVT Liberty at FF, driven by a BUFx4 from a 20 ps edge, with 0.5 fF
+of wire on each net between the group's cells and 3 fF, about 25 um of
+wire, on the last net into an SDFHx1's D pin. The table below gives the
+delay from the first cell's input, rising and falling, as min delays of
+the hold check (development run SP1).
+
+=====================================  ==========  ==========
+Delay cells in series                  Rise (ps)   Fall (ps)
+=====================================  ==========  ==========
+One                                    38.8        46.2
+Two                                    80.9        95.2
+Three, into the D pin                  135.3       156.5
+Three, pin loads only                  110.1       132.3
+=====================================  ==========  ==========
+
+One group thus supplies 135 ps of hold delay at FF on its faster edge, 128
+ps after the 5% early derate, and two of its cells cover the 74 ps that
+HOLD's D pin lacked. These are Liberty figures on estimated wire, not
+extracted.
+
+3.3 Count and places
+--------------------
+
+Each level's stage places a fixed number of groups over the level's
+flops, the edge-triggered registers of the Liberty. Candidate places are
+points on the rows, every fourth row and every um in the tile, every
+eighth row and every um at the top, that lie in the level's regions. The
+first place is the candidate nearest the Manhattan centre of the flops, and each
+further one the candidate nearest the flop farthest from every place so
+far. Forty rounds then move each place to the candidate nearest the
+Manhattan centre of the flops nearest it, and the round with the smallest
+largest distance is kept. The places are ordered west to east, which
+numbers the groups. Every step is ordered, and two runs of the stage on
+the same placement wrote the same database, byte for byte, at both levels.
+
+Each group's cells start in rows of up to 3.6 um around their place. With
+every other cell fixed for the while, detailed placement legalizes them,
+every other cell then takes back its own status, and the script fails if
+any of them moved, turned or changed status. The spares are then fixed.
+In run SP1 no spare cell moved more than 2.9 um in the tile and 2.7 um at
+the top from its first place.
+
+The tile takes ten groups (TILE_SPARE_GROUPS). Its region is the core less
+its 40 slice columns, each a run of consecutive rows of one lane and column
+of the slice map over its registers' outlines, kept 2 um clear at the sides
+and two rows above and below. The stage fails if a spare cell overlaps a
+slice column, and the slice check passed on run SP1's tree stage and filled
+tile. The top takes 32 groups (TOP_SPARE_GROUPS) in the regions of the next
+table, which the stage finds from the tile and SRAM outlines as placed,
+with their groups in run SP1.
+
+===============================================  ======  ===========================================
+Region                                           Groups  Places
+===============================================  ======  ===========================================
+North port strip                                 10      x 27 to 578 um
+South port strip                                 9       x 37 to 583 um
+APB block, west of T0                            1       x 10 um
+Scan ports, east of T7                           1       x 591 um
+Column C0 with its pin channel                   2       x 103 and 105 um
+Column C1 with the configuration and estimator   4       x 290 to 317 um
+Column C2 with its pin channel                   2       x 532 um
+T1 to T2 channel, mid-height                     1       y 76.8 um
+T2 to T3 channel, mid-height                     1       y 57.4 um
+T4 to T5 channel, mid-height                     1       y 59.5 um
+T5 to T6 channel, mid-height                     0       Its ten flops lie at its north end, within
+                                                         reach of the north strip's group at x 442 um
+===============================================  ======  ===========================================
+
+Over and under the SRAM columns, where the strips hold fewer port
+registers, the strip groups lie up to 140 um apart, and the flops there
+are covered by the columns' own groups and the strip groups on either
+side.
+
+3.4 Coverage
+------------
+
+scripts/spare_coverage.tcl measures, from cell centres in Manhattan
+distance, each flop's distance to the nearest spare flop and each gated
+leaf net's distance to the nearest spare leaf buffer. A gated leaf net
+drives a register's clock pin and reaches a clock gate's output up through
+buffers and inverters; it counts the distance of the nearest cell on it,
+driver or load. The reach is 40 um at the top and 25 um in the tile, and
+the script fails on any item beyond it and on any input it cannot read
+(tests/spare_checks_test.py sees it fail on eight bad inputs). The next
+table gives run SP1's figures.
+
+=================  =====  ======  =============  ============  ===================  ===============
+Database           Reach  Flops   Worst flop     Gated leaf    Worst leaf net (um)  Clock gates
+                   (um)           (um)           nets
+=================  =====  ======  =============  ============  ===================  ===============
+Tile, spare stage  25     2,451   21.22          15            10.56                15
+Tile, tree stage   25     2,451   21.22          80            17.31                15
+Tile, filled       25     2,451   21.22          80            17.31                15
+Top, spare stage   40     5,659   35.72          30            15.69                30
+Top, tree stage    40     5,659   35.72          119           22.27                30
+=================  =====  ======  =============  ============  ===================  ===============
+
+The worst flops are an interpolation register of the tile and the scan
+input retiming register of chain 32 at the top, which keep 3.8 and 4.3 um
+of the reach for the moves of later stages.
+
+3.5 Area and leakage
+--------------------
+
+The spares add the cells, area and leakage of the next table. Leakage is
+OpenSTA's report_power over the spare cells alone, with each corner's
+Liberty of every flavour and the inputs tied (development run SP1).
+
+=====  ======  =====  ==========  ================  ================
+Level  Groups  Cells  Area (um2)  Leakage TT (nW)   Leakage SS (nW)
+=====  ======  =====  ==========  ================  ================
+Tile   10      240    27.41       30.4              431.4
+Top    32      768    87.71       97.3              1,380.4
+Group  1       24     2.74        3.04              43.1
+=====  ======  =====  ==========  ================  ================
+
+The tile's outline stays at 47.466 x 105.840 um (5,024 um2). Its tree
+stage read 2,934 um2 of cells in run SP1 against 2,906 um2 in run T11, and
+the same worst setup and hold slack (+13.8 and +10.0 ps on placement
+parasitics). Routed and filled, it kept 0 routing and antenna violations
+and 20,789 cells without fill and taps, against 20,548 in run T11. The
+top's tree stage read +21.4 ps of setup and +9.0 ps of hold in run SP1,
+against +21.4 and +9.5 ps in run P13.

@@ -7,6 +7,7 @@
 #   TILE_CHECK_FLOORPLAN  the floorplan database (2_floorplan.odb)
 #   TILE_CHECK_DB         the placed database (5_place.odb)
 #   TILE_CHECK_SLICE_MAP  the slice map, flow/mic_tile/slice_map.tsv if unset
+#   TILE_CHECK_SPARE_MAP  the spare map of the placed database, if it has spares
 # Every failure is listed, then the script stops with an error.
 
 # ----------------------------------------------------------------------------
@@ -345,7 +346,39 @@ foreach scan_in $chain_ports {
   puts "Floorplan check: chain $chain, $length flops on clock [dict keys $clocks]"
 }
 
+# Spare flops stay out of every chain. Those of the spare map, by name and
+# with the spare master, are set aside; the map must describe the database.
+set spare_flops {}
+set spare_map ""
+if {[info exists ::env(TILE_CHECK_SPARE_MAP)] && $::env(TILE_CHECK_SPARE_MAP) ne ""} {
+  set spare_map $::env(TILE_CHECK_SPARE_MAP)
+}
+source scripts/spare_map.tcl
+if {$spare_map eq ""} {
+  set named [::spare_map::named_spares [lmap inst [$block getInsts] {$inst getName}]]
+  if {[llength $named]} {
+    fail "[llength $named] cells are named as spares ([lindex $named 0] first) but TILE_CHECK_SPARE_MAP is not set"
+  }
+} elseif {[catch {::spare_map::read $spare_map} spare_cells]} {
+  fail $spare_cells
+} else {
+  set masters {}
+  dict for {name entry} $spare_cells {
+    set inst [$block findInst $name]
+    dict set masters $name [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
+  }
+  foreach problem [::spare_map::compare $spare_cells $masters] {
+    fail $problem
+  }
+  dict for {name entry} $spare_cells {
+    if {[lindex $entry 2] eq "flop"} {
+      dict set spare_flops $name 1
+    }
+  }
+}
+
 set scan_flops 0
+set spares_set_aside 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
@@ -353,10 +386,21 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDFH* $master]} {
     incr scan_flops
-    if {![dict exists $on_chain [$inst getName]]} {
-      fail "scan flop [$inst getName] is on no chain"
+    set name [$inst getName]
+    set spare [expr {[dict exists $spare_flops $name] && $master eq [lindex [dict get $spare_cells $name] 1]}]
+    if {$spare && [dict exists $on_chain $name]} {
+      fail "spare flop $name is on chain [dict get $on_chain $name]"
+    } elseif {$spare} {
+      incr spares_set_aside
+    } elseif {![dict exists $on_chain $name]} {
+      fail "scan flop $name is on no chain"
     }
   }
+}
+if {$spare_map eq ""} {
+  puts "Floorplan check: spares set aside: 0 (no spare map)"
+} else {
+  puts "Floorplan check: spares set aside: $spares_set_aside spare flops on no chain (map $spare_map)"
 }
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "chains are unbalanced: $lengths"

@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # sta -no_splash -exit scripts/clock_arrival.tcl, with the design read as
-# flat_design.tcl reads it (FLAT_CORNER SS, TT or FF) and
+# flat_design.tcl reads it (FLAT_CORNER SS, TT or FF, and the spare maps
+# FLAT_TOP_SPARE_MAP and FLAT_TILE_SPARE_MAP of levels that have spares) and
 #   ARRIVAL_REPORT  the table of arrivals by group
 #   ARRIVAL_LIST    each register's arrival, one a line
 #
@@ -13,7 +14,8 @@
 # port or launch to an output port on a setup or hold checked path; reset
 # paths and clock gate enables do not make one. The run fails if any loaded
 # net lacks parasitics, if the top or a tile has no clocked register, or,
-# after its report, if a register is reached by no clock.
+# after its report, if a register is reached by no clock. The spare
+# registers of the spare maps, whose clock pins are tied, are set aside.
 
 proc verdict {passed message} {
   if {$message ne ""} {
@@ -42,8 +44,9 @@ set latencies [::flat::measure]
 if {![dict size $latencies]} {
   verdict 0 "no clock reaches a register"
 }
+set unclocked [::flat::unclocked $latencies]
 set unclocked_by {}
-foreach pin [::flat::unclocked $latencies] {
+foreach pin $unclocked {
   dict incr unclocked_by [::flat::group_of $pin]
 }
 
@@ -179,6 +182,9 @@ foreach row $rows {
 }
 dict for {group count} $unclocked_by {
   puts "arrival: $group has $count registers reached by no clock"
+}
+foreach pin [lrange $unclocked 0 9] {
+  puts "arrival:   no clock at [get_full_name $pin]"
 }
 if {[dict size $unclocked_by]} {
   verdict 0 "[tcl::mathop::+ {*}[dict values $unclocked_by]] registers reached by no clock have no arrival"

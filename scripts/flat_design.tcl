@@ -11,7 +11,16 @@
 #   FLAT_TOP_REPORT    the top's sign-off report (report.json)
 #   FLAT_CORNER        one of flat_corners
 #   FLAT_MODE          func or shift
+#   FLAT_TOP_SPARE_MAP   the top's spare map, if the top has spares
+#   FLAT_TILE_SPARE_MAP  the tile's spare map, if the tile has spares
 # and PLATFORM_DIR and ASAP7_USE_VT as for the flow.
+#
+# Spare registers
+# Spare flops and clock gates have their clock pins tied, so no clock
+# reaches them. Those of the spare maps, the tile's in each copy, by name
+# and with the spare master, are set aside where registers that no clock
+# reaches are found. Each map must describe the netlist, and a level whose
+# netlist has cells named as spares needs its map.
 #
 # Port budgets
 # The SDC sets each port budget from at_mean_arrival, the register nearest
@@ -141,6 +150,61 @@ for {set tile 0} {$tile < $tiles} {incr tile} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare registers
+# ----------------------------------------------------------------------------
+source scripts/spare_map.tcl
+namespace eval ::flat {
+  variable spare_clock_pins {}
+  variable spare_maps       {}
+}
+set tile_prefixes {}
+for {set tile 0} {$tile < $tiles} {incr tile} {
+  lappend tile_prefixes u_tile$tile/
+}
+foreach {level setting prefixes} [list top FLAT_TOP_SPARE_MAP [list ""] tile FLAT_TILE_SPARE_MAP $tile_prefixes] {
+  if {![info exists ::env($setting)] || $::env($setting) eq ""} {
+    set named {}
+    foreach prefix $prefixes {
+      set named [concat $named [::spare_map::named_spares [lmap cell [get_cells -quiet ${prefix}spare_*] {get_full_name $cell}]]]
+    }
+    if {[llength $named]} {
+      verdict 0 "[llength $named] cells are named as spares ([lindex $named 0] first) but $setting is not set"
+    }
+    continue
+  }
+  set path $::env($setting)
+  if {[catch {::spare_map::read $path} cells]} {
+    verdict 0 $cells
+  }
+  set problems {}
+  foreach prefix $prefixes {
+    set masters {}
+    dict for {name entry} $cells {
+      set cell [get_cells -quiet $prefix$name]
+      dict set masters $name [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]
+    }
+    set problems [concat $problems [::spare_map::compare $cells $masters $prefix]]
+    dict for {name pin} [::spare_map::clock_pins $cells] {
+      if {[dict get $masters $name] eq [lindex [dict get $cells $name] 1]} {
+        dict set ::flat::spare_clock_pins $prefix$name/$pin $level
+      }
+    }
+  }
+  if {[llength $problems]} {
+    foreach problem [lrange $problems 0 9] {
+      puts "flat: $problem"
+    }
+    verdict 0 "[llength $problems] problems of the $level's spare map $path against the netlist"
+  }
+  dict set ::flat::spare_maps $level $path
+  if {$level eq "top"} {
+    puts "flat: top spare map $path, [dict size $cells] cells"
+  } else {
+    puts "flat: tile spare map $path, [dict size $cells] cells in each of [llength $prefixes] tile copies"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Register groups
 # ----------------------------------------------------------------------------
 # top, tileN or SRAM for a register's pin
@@ -175,8 +239,11 @@ proc ::flat::measure {} {
   return $found
 }
 
-# Register clock pins that no clock reaches, whose paths go unjudged
+# Register clock pins that no clock reaches, whose paths go unjudged, with
+# the spare registers of the maps set aside and counted
 proc ::flat::unclocked {latencies} {
+  variable spare_clock_pins
+  variable spare_maps
   set clocked {}
   dict for {clock pins} $latencies {
     dict for {pin time} $pins {
@@ -184,10 +251,22 @@ proc ::flat::unclocked {latencies} {
     }
   }
   set found {}
+  set set_aside {top 0 tile 0}
   foreach pin [all_registers -clock_pins] {
-    if {![dict exists $clocked [get_full_name $pin]]} {
-      lappend found $pin
+    set name [get_full_name $pin]
+    if {[dict exists $clocked $name]} continue
+    if {[dict exists $spare_clock_pins $name]} {
+      dict incr set_aside [dict get $spare_clock_pins $name]
+      continue
     }
+    lappend found $pin
+  }
+  if {![dict size $spare_maps]} {
+    puts "flat: spares set aside: 0 (no spare map)"
+  } else {
+    set maps [join [lmap {level path} $spare_maps {format "%s map %s" $level $path}] {, }]
+    puts "flat: spares set aside: [expr {[dict get $set_aside top] + [dict get $set_aside tile]}] unclocked register pins,\
+      [dict get $set_aside top] of the top and [dict get $set_aside tile] in the tile copies ($maps)"
   }
   return $found
 }
@@ -305,6 +384,10 @@ proc has_load {object} {
   }
   if {$net eq ""} {
     return 1
+  }
+  # An output left open, as a spare cell's is, is on no net
+  if {$net eq "NULL"} {
+    return 0
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set ports [get_ports -quiet -of_objects $net -filter "direction == output"]

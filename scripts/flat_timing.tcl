@@ -11,12 +11,14 @@
 #   FLAT_CORNER        SS (setup) or FF (hold)
 #   FLAT_MODE          func or shift
 #   FLAT_REPORT        optional file for the worst paths in full
+#   FLAT_TOP_SPARE_MAP   the top's spare map, if the top has spares
+#   FLAT_TILE_SPARE_MAP  the tile's spare map, if the tile has spares
 # and PLATFORM_DIR and ASAP7_USE_VT as for the flow.
 #
 # Every path is judged, those from and to ports included. Port budgets count
 # from the top's own mean clock arrival as its sign-off measured it (see
 # flat_design.tcl). A register that no clock reaches fails the run, since
-# its paths have no check.
+# its paths have no check, unless it is a spare register of a spare map.
 
 proc verdict {passed message} {
   if {$message ne ""} {

@@ -9,6 +9,7 @@
 # density in bins, coloured by the unit that holds most of the bin's area.
 # Registers carry their unit in their name. A cell without one takes the
 # unit of its nearest named cells over the signal nets, counted in nets.
+# Each spare group is drawn as a black frame round its cells.
 
 import math
 import os
@@ -37,12 +38,13 @@ GROUPS = [
 OTHER = len(GROUPS) - 1
 
 TILE = (0xd6e4f0, 0x5b7a99)
+SPARE = 0x000000
 SRAM = (0xf5cba7, 0xa0522d)
 LABEL = 0x1b1b1b
 
 
 def read_table(path):
-    die, blocks, cells, nets = None, [], [], []
+    die, blocks, cells, nets, spares = None, [], [], [], {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -55,15 +57,20 @@ def read_table(path):
                     if len(fields) != 7:
                         raise ValueError(f"{len(fields)} fields")
                     (blocks if kind == "block" else cells).append(entry)
+                elif kind == "spare":
+                    if len(fields) != 7:
+                        raise ValueError(f"{len(fields)} fields")
+                    box = db.DBox(*map(float, fields[3:7]))
+                    spares[fields[1]] = spares.get(fields[1], box) + box
                 elif kind == "net" and len(fields) > 2:
                     nets.append(fields[1:])
                 else:
                     raise ValueError(kind)
             except (IndexError, ValueError) as error:
                 sys.exit(f"route_image: {path}:{number}: unparsed line ({error})")
-    if die is None or not blocks or not cells or not nets:
-        sys.exit(f"route_image: {path} lacks the die, blocks, cells or nets")
-    return die, blocks, cells, nets
+    if die is None or not blocks or not cells or not nets or not spares:
+        sys.exit(f"route_image: {path} lacks the die, blocks, cells, spares or nets")
+    return die, blocks, cells, nets, spares
 
 
 def group_of_name(name):
@@ -159,7 +166,7 @@ def mark(picture):
 def main():
     table, picture = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
-    die, blocks, cells, nets = read_table(table)
+    die, blocks, cells, nets, spares = read_table(table)
     group = attribute(cells, blocks, nets)
 
     layout = db.Layout()
@@ -204,6 +211,14 @@ def main():
             top.shapes(tile_layer).insert(box)
             text(top, label_layer, name.replace("u_tile", "T"), box.center(), 10.0)
 
+    # Spare groups, framed at least 3 um wide so that each shows
+    spare_layer = layer("spare", None, SPARE, dither=1)
+    for box in spares.values():
+        grow_x = max(0.0, (3.0 - box.width()) / 2)
+        grow_y = max(0.0, (3.0 - box.height()) / 2)
+        top.shapes(spare_layer).insert(box.enlarged(grow_x, grow_y))
+    print(f"route_image: {len(spares)} spare groups")
+
     # Legend
     die_layer = layer("die", None, 0x000000, dither=1)
     top.shapes(die_layer).insert(die)
@@ -211,8 +226,9 @@ def main():
     y = die.bottom - 8.0
     legend = [("tile", TILE[0], TILE[1]), ("SRAM", SRAM[0], SRAM[1])]
     legend += [(name, colour, colour) for name, _, colour in GROUPS]
+    legend += [("spare group", None, SPARE)]
     for name, fill, frame in legend:
-        key = layer(("legend", name), fill, frame)
+        key = layer(("legend", name), fill, frame, dither=0 if fill is not None else 1)
         top.shapes(key).insert(db.DBox(x, y - 2.5, x + 5.0, y + 2.5))
         x = text(top, label_layer, name, db.DPoint(x + 7.0, y), 5.0, align="left") + 14.0
 
