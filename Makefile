@@ -17,8 +17,9 @@ include flow/tucana_mic/rules.mk
 # Continuous integration
 # ============================================================================
 # Bench, mutants and the tile flow run side by side with the tests of the
-# project's own checks, then the early sign-off of each level: the tile on
-# its placed database, the top on its netlist.
+# project's own checks, then the early sign-off of each level, the tile on
+# its placed database with its spares and the top on its netlist, and the
+# tests of the checks that read the tile's spare map.
 CI_OUT          = build/ci
 CI_THREADS      = 6
 
@@ -42,8 +43,13 @@ ci-function:
 	  --out $(CI_OUT)/mic_tile_function
 
 ci-flow: ci-tile
-	nice -n 5 signoff run signoff/mic_tile.toml --early $(TILE_BUILD)/5_place.odb \
+	nice -n 5 signoff run signoff/mic_tile.toml --early $(TILE_BUILD)/5_spares.odb \
 	  --out $(CI_OUT)/mic_tile_early
+	$(PYTHON_EXE) tests/spare_checks_own_test.py --out build/tests/spare_checks_own --parts floorplan,ci \
+	  --tile-db $(TILE_BUILD)/5_spares.odb --tile-spare-map $(TILE_BUILD)/5_spares_map.tsv \
+	  --tile-floorplan $(TILE_BUILD)/2_floorplan.odb
+	$(PYTHON_EXE) tests/spare_checks_test.py --out build/tests/spare_checks \
+	  --db $(TILE_BUILD)/5_spares.odb --map $(TILE_BUILD)/5_spares_map.tsv --reach $(TILE_SPARE_REACH)
 	$(MAKE) --no-print-directory top-synth $(CI_TILE_VIEWS)
 	nice -n 5 signoff run signoff/tucana_mic.toml --early $(TOP_BUILD)/1_synth.v \
 	  -D tile_views=$(PROVISIONAL_TILE_VIEWS) --out $(CI_OUT)/tucana_mic_early
@@ -51,6 +57,7 @@ ci-flow: ci-tile
 # Good and bad inputs for the project's own checks
 check-tests:
 	$(PYTHON_EXE) tests/hold_checks_test.py --out build/tests/hold_checks
+	$(PYTHON_EXE) tests/base_check_test.py --out build/tests/base_check
 
 # ============================================================================
 # Sign-off
@@ -74,7 +81,7 @@ TOP_FINAL_NETLIST  = $(TOP_ORFS_RESULTS)/6_final.v
 .PHONY: signoff signoff-runs signoff-tile signoff-top signoff-tile-status signoff-top-status \
   checks-tile checks-top checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices \
   checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat \
-  checks-clocks handoff
+  checks-clocks checks-spare-tests checks-tile-spares checks-top-spares spare-maps handoff
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -118,7 +125,7 @@ TOP_SIGNOFF    = build/signoff/tucana_mic
 # ----------------------------------------------------------------------------
 # Own checks of the tile
 # ----------------------------------------------------------------------------
-checks-tile: checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices
+checks-tile: checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices checks-tile-spares
 
 checks-tile-scan: tile-views
 	mkdir -p build/checks
@@ -136,13 +143,18 @@ checks-tile-slices: tile-views
 	CHECK_DB=$(TILE_FINAL).odb CHECK_SLICE_MAP=$(TILE_FLOW)/slice_map.tsv \
 	  $(CHECK_OPENROAD) scripts/check_slices.tcl
 
+# Spare coverage on the final, filled database
+checks-tile-spares: tile-views
+	CHECK_DB=$(TILE_FINAL).odb CHECK_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv \
+	  CHECK_SPARE_REACH=$(TILE_SPARE_REACH) $(CHECK_OPENROAD) scripts/spare_coverage.tcl
+
 # ----------------------------------------------------------------------------
 # Own checks of the top
 # ----------------------------------------------------------------------------
 # The feed check takes the tile's power from the tile's sign-off run, and
 # flat timing reads both runs' netlists and parasitics.
 checks-top: checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat \
-  checks-clocks
+  checks-clocks checks-spare-tests checks-top-spares
 
 checks-top-scan: top-views-final tile-views
 	mkdir -p build/checks
@@ -156,6 +168,10 @@ checks-top-slvt: top-views-final
 
 checks-top-channels: top-views-final
 	CHECK_DB=$(TOP_FINAL).odb $(CHECK_OPENROAD) scripts/check_channels.tcl
+
+checks-top-spares: top-views-final
+	CHECK_DB=$(TOP_FINAL).odb CHECK_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv \
+	  CHECK_SPARE_REACH=$(TOP_SPARE_REACH) $(CHECK_OPENROAD) scripts/spare_coverage.tcl
 
 checks-top-feed: top-views-final signoff-tile-status
 	mkdir -p build/checks
@@ -174,7 +190,8 @@ FLAT_INPUTS  = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
   FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
   FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(flat_corner).spef \
   FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(flat_corner).spef \
-  FLAT_TOP_REPORT=$(TOP_SIGNOFF)/report.json FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode)
+  FLAT_TOP_REPORT=$(TOP_SIGNOFF)/report.json FLAT_CORNER=$(flat_corner) FLAT_MODE=$(flat_mode) \
+  FLAT_TOP_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv FLAT_TILE_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv
 
 checks-top-flat: $(addprefix checks-flat-,$(FLAT_RUNS))
 
@@ -184,6 +201,16 @@ checks-flat-%: signoff-top-status
 	  $(CHECK_STA) scripts/flat_timing.tcl > build/checks/flat_$*.log 2>&1 \
 	  || { tail -5 build/checks/flat_$*.log; exit 1; }
 	tail -1 build/checks/flat_$*.log
+
+# Flat timing, clock arrival and scan shift each seen to fail on a spare
+# flop that the spare map lacks, on the sign-off runs' netlists
+checks-spare-tests: signoff-top-status
+	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) tests/spare_checks_own_test.py \
+	  --out build/checks/spare_checks_own --parts flat,arrival,scan \
+	  --tile-netlist $(TILE_SIGNOFF)/layout/final.v --tile-spef $(TILE_SIGNOFF)/parasitics/FF.spef \
+	  --top-netlist $(TOP_SIGNOFF)/layout/final.v --top-spef $(TOP_SIGNOFF)/parasitics/FF.spef \
+	  --top-report $(TOP_SIGNOFF)/report.json \
+	  --tile-spare-map $(TILE_BUILD)/5_spares_map.tsv --top-spare-map $(TOP_BUILD)/5_spares_map.tsv
 
 # Clock insertion delay at every register of the flat design
 checks-clocks: $(addprefix checks-clock-,$(ARRIVAL_RUNS))
@@ -195,6 +222,40 @@ checks-clock-%: signoff-top-status
 	  $(CHECK_STA) scripts/clock_arrival.tcl > build/checks/clock_arrival_$*.log 2>&1 \
 	  || { tail -3 build/checks/clock_arrival_$*.log; exit 1; }
 	tail -1 build/checks/clock_arrival_$*.log
+
+# ----------------------------------------------------------------------------
+# Spare maps
+# ----------------------------------------------------------------------------
+# The committed record of each level's spares: the spare stage's map of a
+# build, copied to flow/LEVEL/spare_map.tsv for the metal-only ECOs that
+# follow a release
+spare-maps: tile-spares top-spares
+	cp $(TILE_BUILD)/5_spares_map.tsv $(TILE_FLOW)/spare_map.tsv
+	cp $(TOP_BUILD)/5_spares_map.tsv $(TOP_FLOW)/spare_map.tsv
+
+# ============================================================================
+# Released base
+# ============================================================================
+# The SHA-256 of every stage database, the spare maps, the GDS and the views
+# of both levels (scripts/stage_hashes.py). release-hashes writes the
+# release record from a release build; stage-hashes lists a build's beside
+# it. base-check holds a build's final databases and GDS to the record, and
+# is what a metal-only ECO runs before it starts.
+RELEASE_HASHES ?= released/release_1_3.sha256
+
+.PHONY: stage-hashes release-hashes base-check
+
+stage-hashes:
+	$(PYTHON_EXE) scripts/stage_hashes.py list build --out build/stage_hashes.tsv \
+	  --commit $$(git rev-parse --short HEAD)
+	$(PYTHON_EXE) scripts/stage_hashes.py compare $(RELEASE_HASHES) build/stage_hashes.tsv
+
+release-hashes:
+	$(PYTHON_EXE) scripts/stage_hashes.py list build --out $(RELEASE_HASHES) \
+	  --commit $$(git rev-parse --short HEAD)
+
+base-check:
+	$(PYTHON_EXE) scripts/base_check.py --release $(RELEASE_HASHES) --build build
 
 # ============================================================================
 # Hand-off views

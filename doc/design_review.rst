@@ -169,3 +169,62 @@ H5     The new flip-flops and clock gate reroute     minor     Hold is checked a
        1.1's sign-off parasitics, which exist only
        once that sign-off has run.
 =====  ============================================  ========  ================================  ===========================
+
+5 Review of release 1.3
+=======================
+
+The plan of release 1.3, the next base with HOLD in the main line and spare
+cells at both levels, was reviewed in the same way. Its findings continue
+the numbering of section 1 and are listed below. The table names the check,
+test or run that covers each finding and records no result; the results
+stand in the release record of release 1.3.
+
+=====  ============================================  ========  ================================  ===========================
+Id     Failing case                                  Severity  Fix                               Covered by
+=====  ============================================  ========  ================================  ===========================
+R17    The project's own checks fail on spare        serious   The checks read the spare map     tests/spare_checks_own_test.py
+       flops whose clocks are tied. The floorplan              (scripts/spare_map.tcl) and set   on a spare missing from the
+       check fails each scan flop on no chain, the             aside exactly its cells by name   map and on a map cell missing
+       CI timing check fails on unclocked register             and master, with a count. Any     from the design, in CI for
+       pins, and flat timing and clock arrival                 other unchained or unclocked      the floorplan and CI timing
+       fail on registers that no clock reaches.                register still fails.             checks and in make signoff
+                                                                                                 for flat timing, clock
+                                                                                                 arrival and scan shift; CI
+                                                                                                 and make signoff on the
+                                                                                                 release build.
+R18    Neither level rebuilt byte for byte. The      serious   The tile's port leaves sort by    Two builds of the released
+       tile differed from its tree stage on, since             name rather than by object        commit with equal hashes at
+       its port leaves sorted objects by handle,               handle. The GDS is written        every stage
+       whose text is a memory address. The GDS                 without time stamps               (scripts/stage_hashes.py);
+       carried the time of writing, and the top's              (flow/common/gds_merge.py), and   make base-check, seen to fail
+       timing views listed scan_en's arcs in an                each view's timing groups are     on a changed database
+       order of their session.                                 ordered by related pin            (tests/base_check_test.py).
+                                                               (flow/common/liberty_order.py).
+                                                               The release record lists every
+                                                               stage's SHA-256, and make
+                                                               base-check holds a build's final
+                                                               databases and GDS to it.
+R19    The spare mix had no hold delay cells, so a   serious   Each group carries three          Floorplan notes, section
+       change of HOLD's size, whose new flop's D               HB4xp67, which give 135 ps at FF  3.2; the trial hookup's hold
+       pin read -74 ps at FF, could not close hold             in series (floorplan notes,       at FF.
+       by metal alone.                                         section 3.2).
+R20    Clocking a spare flop by metal loads a leaf   serious   Each group has a spare leaf       Sign-off and flat timing of
+       and moves its arrivals, and the base kept               buffer. The base keeps a port     the release build against
+       no reserve: port skew 42.6 ps against 47.1,             register skew of at most 42 ps    both reserves; the trial
+       hold +1.62 ps at FF.                                    at SS, met at the tree stage,     hookup; spare coverage of
+                                                               and a hold slack of at least +5   the gated leaf nets
+                                                               ps at FF at both levels.          (scripts/spare_coverage.tcl).
+R21    Spare pin access checked when the spares      serious   Access of every spare pin is      make signoff's spare access
+       are made would miss a pin that the tree,                checked on the final, filled      check on each level, seen to
+       repair, routing or fill later blocks.                   database in make signoff, and     fail once
+                                                               one group at each level is        (tests/spare_access_test.py);
+                                                               hooked up by metal on a scratch   the trial hookup record.
+                                                               copy.
+R22    repair_tie_fanout would give each spare       minor     Ties and tie nets dont_touch;     The spare stage's map and
+       input its own tie; the top's plan missed the            the top's groups in the east      count; scripts/spare_coverage.tcl
+       east scan column and the mid-height                     scan column and the channels;     on each level's final
+       channels; the tile needs at least eight                 ten tile groups; the spare stage  database.
+       groups to cover 25 um; the tile's chains                runs after placement, once both
+       are stitched at the end of its global                   levels' chains are stitched.
+       placement.
+=====  ============================================  ========  ================================  ===========================

@@ -4,7 +4,7 @@
 
 set build   $::env(TILE_BUILD)
 set reports $build/reports
-read_db $build/5_place.odb
+read_db $build/5_spares.odb
 
 source flow/common/read_corners.tcl
 read_sdc constraints/mic_tile_func.sdc

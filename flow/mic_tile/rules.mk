@@ -27,7 +27,7 @@ TILE_PLACE_VARIABLES = ASAP7_USE_VT TILE_DONT_USE_PLACED TILE_MIN_ROUTING_LAYER 
   TILE_MAX_ROUTING_LAYER TILE_PLACE_DENSITY TILE_SCAN_CHAINS
 
 .PHONY: tile-synth tile-orfs-synth tile-floorplan tile-pdn tile-scan tile-global-place \
-  tile-place tile-checks tile-early ci-tile tile-cts tile-route tile-eco tile-finish tile-gds tile-orfs-gds tile-views
+  tile-place tile-checks tile-early ci-tile tile-spares tile-cts tile-route tile-eco tile-finish tile-gds tile-orfs-gds tile-views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -81,6 +81,15 @@ tile-place: tile-global-place
 	  env QT_QPA_PLATFORM=offscreen $(TILE_OPENROAD) $(TILE_FLOW)/place.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+tile-spares: tile-place
+	$(TILE_STAGE) 5_spares 5_place "$(TILE_BUILD)/5_spares.odb $(TILE_BUILD)/5_spares_map.tsv" \
+	  "$(TILE_FLOW)/spares.tcl flow/common/spares.tcl $(TILE_FLOW)/slice_map.tsv flow/common/read_liberty.tcl" \
+	  "ASAP7_USE_VT TILE_SPARE_GROUPS TILE_SPARE_REACH" -- \
+	  $(TILE_OPENROAD) $(TILE_FLOW)/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Clock tree, routing, fill and GDS
 # ----------------------------------------------------------------------------
 TILE_CTS_VARIABLES = TILE_MIN_CLOCK_LAYER TILE_CLOCK_ROOT_BUFFER TILE_CLOCK_BUFFERS \
@@ -90,8 +99,8 @@ TILE_CTS_VARIABLES = TILE_MIN_CLOCK_LAYER TILE_CLOCK_ROOT_BUFFER TILE_CLOCK_BUFF
   TILE_SETUP_MARGIN TILE_HOLD_MARGIN
 TILE_FINAL = $(TILE_ORFS_RESULTS)/6_final
 
-tile-cts: tile-place
-	$(TILE_STAGE) 6_cts 5_place "$(TILE_BUILD)/6_cts.odb" \
+tile-cts: tile-spares
+	$(TILE_STAGE) 6_cts 5_spares "$(TILE_BUILD)/6_cts.odb" \
 	  "$(TILE_FLOW)/cts.tcl $(TILE_FLOW)/port_leaves.tcl flow/common/scan_reorder.tcl \
 	   flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
 	  "$(TILE_PLACE_VARIABLES) $(TILE_CTS_VARIABLES)" -- \
@@ -106,7 +115,8 @@ tile-route: tile-cts
 tile-eco: tile-route
 	$(TILE_STAGE) 7_eco 7_route "$(TILE_BUILD)/7_eco.odb" \
 	  "$(TILE_FLOW)/eco.tcl flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
-	  "TILE_ECO_HOLD_PORTS" -- \
+	  "TILE_ECO_HOLD_PORTS TILE_PORT_SKEW_LIMIT TILE_PORT_SKEW_RESERVE TILE_ECO_PORT_SKEW_RESERVE TILE_ECO_ROUNDS \
+	   TILE_ECO_SETUP_RESERVE TILE_ECO_HOLD_TARGET" -- \
 	  $(TILE_OPENROAD) $(TILE_FLOW)/eco.tcl
 
 tile-finish: tile-eco
@@ -114,14 +124,22 @@ tile-finish: tile-eco
 	  "$(TILE_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/final_names.tcl $(TILE_CONSTRAINTS)" "" -- \
 	  $(TILE_OPENROAD) $(TILE_FLOW)/finish.tcl
 
+# The platform flow's merge, whose writer stamps the time into every header,
+# run by flow/common/gds_merge.py without it, so that one database gives
+# one GDS
+TILE_CELL_GDS = $(foreach flavour,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(flavour))_220121a.gds)
+
 tile-gds: tile-finish
-	$(TILE_STAGE) 9_gds 8_finish "$(TILE_FINAL).gds" "" "" -- \
+	$(TILE_STAGE) 9_gds 8_finish "$(TILE_FINAL).gds" "flow/common/gds_merge.py" "" -- \
 	  $(MAKE) --no-print-directory -f $(TILE_MAKEFILE) tile-orfs-gds
 
 tile-orfs-gds:
-	rm -f $(TILE_ORFS_RESULTS)/6_1_merged.gds
-	$(TILE_ORFS) do-klayout_tech do-klayout do-gds-merged
-	cp $(TILE_ORFS_RESULTS)/6_1_merged.gds $(TILE_FINAL).gds
+	rm -f $(TILE_ORFS_RESULTS)/6_1_merged.gds $(TILE_FINAL).gds
+	$(TILE_ORFS) do-klayout_tech do-klayout
+	klayout -v
+	klayout -zz -rd design_name=mic_tile -rd in_def=$(TILE_FINAL).def -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd out_file=$(TILE_FINAL).gds -rd tech_file=$(TILE_BUILD)/objects/asap7/mic_tile/base/klayout.lyt \
+	  -rd orfs_util=$(FLOW_HOME)/util -r flow/common/gds_merge.py
 
 # ----------------------------------------------------------------------------
 # Views for the top
@@ -132,9 +150,10 @@ TILE_VIEWS_OUT = $(TILE_ORFS_RESULTS)/mic_tile.lef $(TILE_ORFS_RESULTS)/mic_tile
 
 tile-views: tile-gds
 	$(TILE_STAGE) 10_views 9_gds "$(TILE_VIEWS_OUT)" \
-	  "$(TILE_FLOW)/views.tcl flow/common/read_liberty.tcl constraints/mic_tile_views.sdc" "" -- \
+	  "$(TILE_FLOW)/views.tcl flow/common/read_liberty.tcl flow/common/liberty_order.py constraints/mic_tile_views.sdc" "" -- \
 	  sh -c 'for corner in slow typical fast; do \
-	    TILE_VIEW_CORNER=$$corner $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; done'
+	    TILE_VIEW_CORNER=$$corner $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; \
+	    $(PYTHON_EXE) flow/common/liberty_order.py $(TILE_ORFS_RESULTS)/mic_tile_$$corner.lib || exit 1; done'
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -145,18 +164,19 @@ tile-views: tile-gds
 TILE_CHECK_SDC      ?= constraints
 TILE_CHECK_SETTINGS ?= $(TILE_FLOW)/settings.mk
 
-tile-checks: tile-place
+tile-checks: tile-spares
 	for mode in func shift; do \
-	  TILE_CHECK_DB=$(TILE_BUILD)/5_place.odb TILE_CHECK_MODE=$$mode TILE_CHECK_SDC=$(TILE_CHECK_SDC) \
+	  TILE_CHECK_DB=$(TILE_BUILD)/5_spares.odb TILE_CHECK_MODE=$$mode TILE_CHECK_SDC=$(TILE_CHECK_SDC) \
+	    TILE_CHECK_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv \
 	    nice -n 10 $(TILE_OPENROAD) $(TILE_FLOW)/ci_checks.tcl > $(TILE_BUILD)/logs/checks_$$mode.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(TILE_BUILD)/logs/checks_$$mode.log; exit 1; }; \
-	  grep '^Checks' $(TILE_BUILD)/logs/checks_$$mode.log; \
+	  grep -E '^(Checks|spares set aside)' $(TILE_BUILD)/logs/checks_$$mode.log; \
 	done
 	TILE_CHECK_SETTINGS=$(TILE_CHECK_SETTINGS) TILE_CHECK_FLOORPLAN=$(TILE_BUILD)/2_floorplan.odb \
-	  TILE_CHECK_DB=$(TILE_BUILD)/5_place.odb \
+	  TILE_CHECK_DB=$(TILE_BUILD)/5_spares.odb TILE_CHECK_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv \
 	  nice -n 10 $(TILE_OPENROAD) scripts/check_floorplan.tcl > $(TILE_BUILD)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(TILE_BUILD)/logs/check_floorplan.log; exit 1; }
-	grep -E '^(Floorplan check|PASS)' $(TILE_BUILD)/logs/check_floorplan.log
+	grep -E '^(Floorplan check|PASS|spares set aside)' $(TILE_BUILD)/logs/check_floorplan.log
 
 # Constraints and taps of the placed tile against the sign-off limits
 tile-early: tile-place

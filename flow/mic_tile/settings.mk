@@ -58,6 +58,15 @@ export TILE_MAX_ROUTING_LAYER = M5
 export TILE_PLACE_DENSITY     = 0.65
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups, and the distance in um within which every flop has a spare flop.
+# Ten groups left the farthest flop 21.2 um from a spare flop in run SP1,
+# 3.8 um inside the reach for the moves of the later stages.
+export TILE_SPARE_GROUPS = 10
+export TILE_SPARE_REACH  = 25
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 export TILE_MIN_CLOCK_LAYER        = M4
@@ -94,3 +103,19 @@ export TILE_ROUTING_ADJUSTMENT = 0.3
 # ----------------------------------------------------------------------------
 # Outputs with a hold budget, whose port buffers go to RVT
 export TILE_ECO_HOLD_PORTS = out_* acc_*
+
+# Port registers within the reserve of the mean at SS, in ps, 5 ps under
+# the specification's limit of 5% of the period; the leaf buffers of those
+# later than the ECO's reserve take the SLVT flavour
+export TILE_PORT_SKEW_LIMIT       = 47.059
+export TILE_PORT_SKEW_RESERVE     = 42
+export TILE_ECO_PORT_SKEW_RESERVE = 38
+
+# Rounds of flavour swaps for hold, the setup slack in ps that a cell must
+# keep to be slowed, and the hold slack at FF in ps that every path is
+# repaired up to: the base's reserve of 5 ps for metal-only changes, and 8
+# ps for flat timing, which read a path inside tile 0 of run P13 6.9 ps
+# worse than the tile alone
+export TILE_ECO_ROUNDS        = 5
+export TILE_ECO_SETUP_RESERVE = 30
+export TILE_ECO_HOLD_TARGET   = 13

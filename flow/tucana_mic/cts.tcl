@@ -4,7 +4,7 @@
 
 set build   $::env(TOP_BUILD)
 set reports $build/reports
-read_db $build/5_place.odb
+read_db $build/5_spares.odb
 
 set macro_liberty_slow [list $::env(TILE_LIB_SLOW) $::env(SRAM_LIB)]
 set macro_liberty_fast [list $::env(TILE_LIB_FAST) $::env(SRAM_LIB)]
@@ -120,11 +120,12 @@ foreach inst [$block getInsts] {
 puts "CTS: $moved tree drivers moved to the centre of their loads"
 detailed_placement
 
-# Port budgets follow the tree once it is built
+# Port budgets follow the tree once it is built, measured on its parasitics
 set ::clock_tree_built 1
-read_sdc constraints/tucana_mic_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc constraints/tucana_mic_func.sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Register leaves of the tree
@@ -376,42 +377,6 @@ puts [format "CTS: input port registers lead the reference by %.1f to %.1f ps at
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # ----------------------------------------------------------------------------
-# Port register leaf drivers
-# ----------------------------------------------------------------------------
-# The specification holds every port register within 5% of the period of
-# the mean register arrival. The tree drivers of each port register later
-# than the reserve, from its leaf up the given number of levels, take the
-# SLVT flavour of the same buffer, before timing repair sees the tree.
-
-report_worst_slack -max -digits 1
-set reference [lindex [at_mean_arrival clk] end]
-
-set port_registers [port_register_clocks]
-report_port_skew "after the tree" $reference $port_registers
-set reference_arrival [clock_arrival $reference]
-set port_drivers [dict create]
-foreach pin $port_registers {
-  if {[clock_arrival $pin] - $reference_arrival < $::env(TOP_PORT_CLOCK_RESERVE)} continue
-  set buffer [driver_of $pin]
-  for {set level 0} {$level < $::env(TOP_PORT_CLOCK_LEVELS)} {incr level} {
-    if {![regexp {^clkbuf_} [get_full_name $buffer]]} break
-    dict set port_drivers [get_full_name $buffer] $buffer
-    set buffer [driver_of [get_pins -of_objects $buffer -filter "direction==input"]]
-  }
-}
-set swaps 0
-dict for {name cell} $port_drivers {
-  set inst [sta::sta_to_db_inst $cell]
-  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
-  $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
-  incr swaps
-}
-puts "CTS: $swaps port register tree drivers take the SLVT flavour"
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_port_skew "with SLVT drivers" $reference $port_registers
-
-# ----------------------------------------------------------------------------
 # SRAM clock pins ahead of the registers
 # ----------------------------------------------------------------------------
 # Each SRAM takes its clock through a buffer of its own beside its clock
@@ -463,11 +428,68 @@ foreach entry $srams {
 global_connect
 detailed_placement
 
+# ----------------------------------------------------------------------------
+# Port register leaf drivers
+# ----------------------------------------------------------------------------
+# The specification holds every port register within 5% of the period of
+# the mean register arrival, and the base keeps a reserve under that for
+# metal-only changes. The tree drivers of each port register later than
+# TOP_PORT_CLOCK_RESERVE after the mean at SS, from its leaf up the given
+# number of levels, take the SLVT flavour of the same buffer, before timing
+# repair sees the tree. The input registers' own leaf buffers count as tree
+# drivers, and so do the scan ports' retiming registers, which run P13's
+# tree stage left 53.2 ps after the mean. The step reads the tree once the
+# SRAM buffers load it and detailed placement has moved its buffers: on
+# run P13's placement, the worst port register read 35.9 ps from the mean
+# ahead of those steps, and the egress registers of one leaf 41.4 ps after.
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+set port_registers [concat [port_register_clocks] [scan_port_register_clocks]]
+report_port_skew "after the tree" $port_registers
+
+# Each round climbs from each register still beyond the reserve past the
+# drivers already SLVT, and swaps the next given number of levels. On run
+# P13's placement one round left egress registers 40.2 ps after the mean,
+# and two left every port register within 36.7 ps of it.
+for {set round 0} {$round < $::env(TOP_PORT_CLOCK_ROUNDS)} {incr round} {
+  lassign [port_skews $port_registers] mean skews
+  set port_drivers [dict create]
+  foreach pin $port_registers {
+    if {[dict get $skews [get_full_name $pin]] < $::env(TOP_PORT_CLOCK_RESERVE)} continue
+    set buffer [driver_of $pin]
+    set level 0
+    while {$level < $::env(TOP_PORT_CLOCK_LEVELS)} {
+      if {![regexp {^(clkbuf_|input_clock_buffer_)} [get_full_name $buffer]]} break
+      if {[string match *_SL [get_property $buffer ref_name]]} {
+        set buffer [driver_of [get_pins -of_objects $buffer -filter "direction==input"]]
+        continue
+      }
+      dict set port_drivers [get_full_name $buffer] $buffer
+      set buffer [driver_of [get_pins -of_objects $buffer -filter "direction==input"]]
+      incr level
+    }
+  }
+  set swaps 0
+  dict for {name cell} $port_drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    incr swaps
+  }
+  puts "CTS: round $round, $swaps port register tree drivers take the SLVT flavour"
+  if {$swaps == 0} break
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+  report_port_skew "with SLVT drivers" $port_registers
+}
+
 # The reference register of the port budgets, nearest the mean once the
-# input registers lead
+# input registers lead, chosen on the parasitics of the tree as it is now
+estimate_parasitics -placement
 read_sdc constraints/tucana_mic_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $reports/6_cts_latency.txt
 
@@ -508,6 +530,7 @@ report_clock_latency -digits 1 > $reports/6_cts_latency_repaired.txt
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_clock_skew -digits 1
+report_port_skew "after repair" $port_registers
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $reports/6_cts_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/6_cts_hold.txt
 report_worst_slack -max -digits 1

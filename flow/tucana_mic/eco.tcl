@@ -9,9 +9,6 @@ read_db $build/7_route.odb
 set macro_liberty_slow [list $::env(TILE_LIB_SLOW) $::env(SRAM_LIB)]
 set macro_liberty_fast [list $::env(TILE_LIB_FAST) $::env(SRAM_LIB)]
 source flow/common/read_corners.tcl
-set ::clock_tree_built 1
-read_sdc constraints/tucana_mic_func.sdc
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Each corner reads the extracted parasitics from SPEF. Annotated in the
@@ -23,6 +20,23 @@ write_spef $build/7_eco.spef
 read_spef -corner slow $build/7_eco.spef
 read_spef -corner fast $build/7_eco.spef
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find when they are read, so they are read once the
+# parasitics are, and the parasitics again after them, since the timer
+# keeps the reduced model of each net from before a later set_load. Read
+# before the parasitics, run P13's ECO database read setup -59.1 ps and
+# hold -16.4 ps, both on port paths; read after them, +18.4 and +1.6 ps,
+# as its sign-off read.
+set ::clock_tree_built 1
+proc read_constraints {file} {
+  global build
+  read_sdc $file
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $build/7_eco.spef
+  read_spef -corner fast $build/7_eco.spef
+}
+read_constraints constraints/tucana_mic_func.sdc
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -31,66 +45,59 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Run P9's sign-off read the north-west equalizer input registers up to
 # 60.1 ps after the reference register at SS, against 47.1 ps. The tree
-# buffers of every port register later than the reserve, from its leaf up
-# the given number of levels, take the SLVT flavour, which shares the
-# layout. The leaves of the input port registers are the tree stage's own
-# input_clock_buffer cells; run P12 read 24 of them 48 to 49 ps late.
-
-set reference [lindex [at_mean_arrival clk] end]
+# buffers of every port register later than the reserve after the mean,
+# from its leaf up the given number of levels, take the SLVT flavour, which
+# shares the layout. The leaves of the input port registers are the tree
+# stage's own input_clock_buffer cells; run P12 read 24 of them 48 to 49 ps
+# late. Routing moved port registers of run P13 from their arrivals at the
+# tree stage by -14.1 to +18.0 ps (input registers) and -50.6 to +21.5 ps
+# (the rest), and left input registers 40.5 ps ahead of the mean. The leaf
+# buffer of each port register further ahead than the tree stage's
+# largest input lead takes the RVT flavour.
 
 source flow/tucana_mic/port_clocks.tcl
 
-# Sign-off counts the scan ports' retiming registers among the port
-# registers in func; run P12 read three at scan_in[36] to [38] 52.6 ps
-# after the mean. Only those of clk count against its 47.1 ps.
-proc scan_port_register_clocks {} {
-  set clock_pins {}
-  foreach path_end [find_timing_paths -from [get_ports -quiet {scan_in[*]}] -path_delay max \
-                      -slack_max 1e30 -group_path_count 100000 -endpoint_path_count 1] {
-    if {[get_full_name [get_property $path_end endpoint_clock]] ne "clk"} continue
-    set cell [get_cells -of_objects [get_property $path_end endpoint]]
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
-    if {[llength $clock_pin]} { dict set clock_pins [get_full_name $clock_pin] $clock_pin }
-  }
-  foreach path_end [find_timing_paths -to [get_ports -quiet {scan_out[*]}] -path_delay max \
-                      -slack_max 1e30 -group_path_count 100000 -endpoint_path_count 1] {
-    set start [get_property $path_end startpoint]
-    if {[get_property $start is_port]} continue
-    if {[get_full_name [get_property $path_end startpoint_clock]] ne "clk"} continue
-    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
-    if {[llength $clock_pin]} { dict set clock_pins [get_full_name $clock_pin] $clock_pin }
-  }
-  return [dict values $clock_pins]
-}
-
 set port_registers [concat [port_register_clocks] [scan_port_register_clocks]]
-report_port_skew before $reference $port_registers
+report_port_skew before $port_registers
 
-set clock_buffers [dict create]
-set reference_arrival [clock_arrival $reference]
+set late_buffers [dict create]
+lassign [port_skews $port_registers] mean skews
 foreach pin $port_registers {
-  if {[clock_arrival $pin] - $reference_arrival < $::env(TOP_ECO_PORT_SKEW_RESERVE)} continue
+  if {[dict get $skews [get_full_name $pin]] < $::env(TOP_ECO_PORT_SKEW_RESERVE)} continue
   set buffer [driver_of $pin]
   for {set level 0} {$level < $::env(TOP_ECO_PORT_SKEW_LEVELS)} {incr level} {
     if {![regexp {^(clkbuf_|input_clock_buffer_)} [get_full_name $buffer]]} break
-    dict set clock_buffers [get_full_name $buffer] $buffer
+    dict set late_buffers [get_full_name $buffer] $buffer
     set buffer [driver_of [get_pins -of_objects $buffer -filter "direction==input"]]
   }
 }
-
 set clock_swaps [dict create]
-dict for {name cell} $clock_buffers {
-  set inst [sta::sta_to_db_inst $cell]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} $master -> stem]} continue
-  set twin [[ord::get_db] findMaster ${stem}SL]
-  $inst swapMaster $twin
-  dict set clock_swaps $name [$twin getName]
+proc swap_clock_buffers {buffers flavour} {
+  global clock_swaps
+  dict for {name cell} $buffers {
+    if {![regexp {^(clkbuf_|input_clock_buffer_)} $name]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
+    set twin [[ord::get_db] findMaster $stem$flavour]
+    $inst swapMaster $twin
+    dict set clock_swaps [$inst getName] [$twin getName]
+  }
 }
+swap_clock_buffers $late_buffers SL
+
+# The early leaves are read once the late swaps have moved the mean
+set early_leaves [dict create]
+lassign [port_skews $port_registers] mean skews
+foreach pin $port_registers {
+  if {[dict get $skews [get_full_name $pin]] > -$::env(TOP_INPUT_CLOCK_LEAD)} continue
+  set buffer [driver_of $pin]
+  dict set early_leaves [get_full_name $buffer] $buffer
+}
+swap_clock_buffers $early_leaves R
 puts "ECO: [dict size $clock_swaps] clock buffers swapped"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_port_skew after $reference $port_registers
+report_port_skew "after the clock swaps" $port_registers
 
 # ----------------------------------------------------------------------------
 # Swaps
@@ -127,9 +134,10 @@ proc path_instances {path_end} {
   set instances {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
     set cell [get_cells -of_objects $pin]
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst ne "NULL" && [lsearch -exact -index 1 $instances $inst] < 0} {
+    if {$inst ni {NULL {}} && [lsearch -exact -index 1 $instances $inst] < 0} {
       lappend instances [list $cell $inst]
     }
   }
@@ -138,43 +146,55 @@ proc path_instances {path_end} {
 
 set swaps [dict create]
 
+# Hold is repaired up to the target, not to zero: the swaps of run P13 took
+# only paths under 0 ps, and its sign-off read 11 endpoints at FF between 0
+# and 5 ps, +1.62 ps at worst. The target also covers flat timing, which
+# read a tile to top path of run P13 5.3 ps worse than the top alone (+3.68
+# against +8.97 ps at FF).
+set hold_target $::env(TOP_ECO_HOLD_TARGET)
+
 # Each round collects the cells of every failing path first, since a swap
 # invalidates the paths that the timer returned
-for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
-  set setup_cells {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    lappend setup_cells {*}[path_instances $path_end]
-  }
-  set hold_cells {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    lappend hold_cells {*}[path_instances $path_end]
-  }
+proc swap_rounds {setup} {
+  global swaps hold_target
+  for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
+    set setup_cells {}
+    if {$setup} {
+      foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        lappend setup_cells {*}[path_instances $path_end]
+      }
+    }
+    set hold_cells {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend hold_cells {*}[path_instances $path_end]
+    }
 
-  set changed 0
-  foreach entry $setup_cells {
-    lassign $entry cell inst
-    set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
-    if {$output eq "" || [get_property $output slack_min] < $::env(TOP_ECO_HOLD_RESERVE)} continue
-    set twin [flavour_twin $inst SL]
-    if {$twin eq "" || $twin eq "NULL"} continue
-    $inst swapMaster $twin
-    dict set swaps [$inst getName] [$twin getName]
-    incr changed
+    set changed 0
+    foreach entry $setup_cells {
+      lassign $entry cell inst
+      set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+      if {$output eq "" || [get_property $output slack_min] < $::env(TOP_ECO_HOLD_RESERVE)} continue
+      set twin [flavour_twin $inst SL]
+      if {$twin eq "" || $twin eq "NULL"} continue
+      $inst swapMaster $twin
+      dict set swaps [$inst getName] [$twin getName]
+      incr changed
+    }
+    foreach entry $hold_cells {
+      lassign $entry cell inst
+      set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+      if {$output eq "" || [get_property $output slack_max] < $::env(TOP_ECO_SETUP_RESERVE)} continue
+      set twin [flavour_twin $inst R]
+      if {$twin eq "" || $twin eq "NULL"} continue
+      $inst swapMaster $twin
+      dict set swaps [$inst getName] [$twin getName]
+      incr changed
+    }
+    puts "ECO: round $round, $changed swaps"
+    if {$changed == 0} break
   }
-  foreach entry $hold_cells {
-    lassign $entry cell inst
-    set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
-    if {$output eq "" || [get_property $output slack_max] < $::env(TOP_ECO_SETUP_RESERVE)} continue
-    set twin [flavour_twin $inst R]
-    if {$twin eq "" || $twin eq "NULL"} continue
-    $inst swapMaster $twin
-    dict set swaps [$inst getName] [$twin getName]
-    incr changed
-  }
-  puts "ECO: round $round, $changed swaps"
-  if {$changed == 0} break
 }
 
 # ----------------------------------------------------------------------------
@@ -182,30 +202,112 @@ for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
 # ----------------------------------------------------------------------------
 # Run P12's routed top missed hold by 0.7 and 0.2 ps at FF on two paths of
 # one RVT inverter each, from u_delay registers 64 ps early on the tree. A
-# hold miss that the swaps above leave takes the RVT flavour of its
-# launching register (clock to output 30.6 to 37.1 ps at FF on the first),
-# where the register's output keeps the setup reserve. The start points are
-# collected before any slack is read, since reading one re-times the paths.
+# path that the swaps above leave under the target takes the RVT flavour of
+# its launching register (clock to output 30.6 to 37.1 ps at FF on the
+# first), where the register's output keeps the setup reserve. The start
+# points are collected before any slack is read, since reading one re-times
+# the paths.
 
-set hold_starts {}
-foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
-                    -group_path_count 1000 -endpoint_path_count 1] {
-  set start [get_property $path_end startpoint]
-  if {[get_property $start is_port]} continue
-  lappend hold_starts [get_cells -of_objects $start]
+proc swap_launching_registers {} {
+  global swaps hold_target
+  set hold_starts {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    if {[get_property $start is_port]} continue
+    lappend hold_starts [get_cells -of_objects $start]
+  }
+  set register_swaps 0
+  foreach cell $hold_starts {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} continue
+    if {![regexp {^((SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
+    set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    if {[get_property $output slack_max] < $::env(TOP_ECO_SETUP_RESERVE)} continue
+    set twin [[ord::get_db] findMaster ${stem}R]
+    $inst swapMaster $twin
+    dict set swaps [$inst getName] [$twin getName]
+    incr register_swaps
+  }
+  puts "ECO: $register_swaps launching registers take the RVT flavour"
 }
-set register_swaps 0
-foreach cell $hold_starts {
-  set inst [sta::sta_to_db_inst $cell]
-  if {![regexp {^((SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
-  set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
-  if {[get_property $output slack_max] < $::env(TOP_ECO_SETUP_RESERVE)} continue
-  set twin [[ord::get_db] findMaster ${stem}R]
-  $inst swapMaster $twin
-  dict set swaps [$inst getName] [$twin getName]
-  incr register_swaps
+
+# ----------------------------------------------------------------------------
+# Hold at the launching leaf
+# ----------------------------------------------------------------------------
+# Detailed routing of run P13 moved clock arrivals from those of global
+# routing, up to 17.4 ps earlier at a launching register and 12.6 ps later
+# at a capturing one, and left two paths at +3.9 ps at FF whose cells and
+# launching registers were RVT already. A path still under the target takes
+# the RVT flavour of the leaf buffer that clocks its launching register,
+# which delays every register of the leaf. Only a leaf of registers alone,
+# none of them a port register, whose registers keep TOP_ECO_HOLD_RESERVE of
+# hold at their inputs and TOP_ECO_SETUP_RESERVE of setup at their outputs.
+
+proc swap_launching_leaves {port_registers} {
+  global swaps hold_target
+  set ports [dict create]
+  foreach pin $port_registers { dict set ports [get_full_name $pin] 1 }
+  set leaves [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port]} continue
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name==CLK"]
+    if {$clock_pin eq ""} continue
+    set leaf [driver_of $clock_pin]
+    dict set leaves [get_full_name $leaf] $leaf
+  }
+  set leaf_swaps 0
+  dict for {name leaf} $leaves {
+    set inst [sta::sta_to_db_inst $leaf]
+    if {![string match clkbuf_* $name]} continue
+    if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
+    set output [get_pins -of_objects $leaf -filter "direction==output"]
+    set eligible 1
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set register [get_cells -of_objects $load]
+      if {[get_property $load lib_pin_name] ne "CLK" || ![string match SDF* [get_property $register ref_name]] \
+            || [dict exists $ports [get_full_name $load]]} {
+        set eligible 0
+        break
+      }
+      foreach pin [get_pins -of_objects $register] {
+        if {[get_property $pin direction] eq "output"} {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "INF" && $slack < $::env(TOP_ECO_SETUP_RESERVE)} { set eligible 0 }
+        } elseif {[get_property $pin lib_pin_name] ne "CLK"} {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "INF" && $slack < $::env(TOP_ECO_HOLD_RESERVE)} { set eligible 0 }
+        }
+      }
+      if {!$eligible} break
+    }
+    if {!$eligible} continue
+    set twin [[ord::get_db] findMaster ${stem}R]
+    $inst swapMaster $twin
+    dict set swaps [$inst getName] [$twin getName]
+    incr leaf_swaps
+  }
+  puts "ECO: $leaf_swaps launching leaves take the RVT flavour"
 }
-puts "ECO: $register_swaps launching registers take the RVT flavour"
+
+# ----------------------------------------------------------------------------
+# Repair in each mode
+# ----------------------------------------------------------------------------
+# The functional mode first, with setup, then the shift mode for hold alone,
+# whose sign-off reads hold at FF as the functional mode's
+
+swap_rounds 1
+swap_launching_registers
+swap_launching_leaves $port_registers
+report_worst_slack -min -digits 1
+read_constraints constraints/tucana_mic_shift.sdc
+report_worst_slack -min -digits 1
+swap_rounds 0
+swap_launching_registers
+report_worst_slack -min -digits 1
+read_constraints constraints/tucana_mic_func.sdc
 
 # ----------------------------------------------------------------------------
 # Slew
@@ -216,6 +318,7 @@ report_check_types -max_slew -violators > $reports/7_eco_slew.txt
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_port_skew "after the ECO" $port_registers
 
 set file [open $build/7_eco_swaps.txt w]
 dict for {name master} [dict merge $clock_swaps $swaps] {

@@ -104,17 +104,29 @@ top-early: top-place
 	  --out build/signoff_early_top
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+top-spares: top-place
+	$(TOP_STAGE) 5_spares 5_place "$(TOP_BUILD)/5_spares.odb $(TOP_BUILD)/5_spares_map.tsv" \
+	  "$(TOP_FLOW)/spares.tcl flow/common/spares.tcl flow/common/read_liberty.tcl" \
+	  "ASAP7_USE_VT TOP_SPARE_GROUPS TOP_SPARE_REACH" -- \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/spares.tcl
+
+.PHONY: top-spares
+
+# ----------------------------------------------------------------------------
 # Clock trees, routing, fill and GDS
 # ----------------------------------------------------------------------------
 TOP_MACRO_VIEWS = $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LEF)
 TOP_CTS_VARIABLES = TOP_DONT_USE_PLACED TOP_MIN_CLOCK_LAYER TOP_CLOCK_ROOT_BUFFER TOP_CLOCK_BUFFERS \
   TOP_CLOCK_TREE_BUFFER TOP_CLOCK_LEAF_BUFFER TOP_INPUT_CLOCK_CLUSTER TOP_INPUT_CLOCK_DIAMETER \
   TOP_INPUT_CLOCK_BUFFER TOP_INPUT_CLOCK_REACH TOP_INPUT_CLOCK_LEAD TOP_INPUT_CLOCK_ROUNDS \
-  SRAM_NAME TOP_CTS_ARGS TOP_CLOCK_DRIVER_REACH TOP_PORT_SKEW_LIMIT TOP_PORT_CLOCK_RESERVE TOP_PORT_CLOCK_LEVELS TOP_SRAM_CLOCK_LEAD TOP_SRAM_CLOCK_BUFFER TOP_HOLD_DELAY_CELLS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT
+  SRAM_NAME TOP_CTS_ARGS TOP_CLOCK_DRIVER_REACH TOP_PORT_SKEW_LIMIT TOP_PORT_CLOCK_RESERVE TOP_PORT_CLOCK_LEVELS TOP_SRAM_CLOCK_LEAD TOP_SRAM_CLOCK_BUFFER TOP_HOLD_DELAY_CELLS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT \
+  TOP_PORT_SKEW_RESERVE TOP_PORT_CLOCK_ROUNDS
 TOP_FINAL = $(TOP_ORFS_RESULTS)/6_final
 
-top-cts: top-place
-	$(TOP_STAGE) 6_cts 5_place "$(TOP_BUILD)/6_cts.odb" \
+top-cts: top-spares
+	$(TOP_STAGE) 6_cts 5_spares "$(TOP_BUILD)/6_cts.odb" \
 	  "$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/scan_reorder.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc $(TOP_MACRO_VIEWS)" \
 	  "$(TOP_CTS_VARIABLES)" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl
@@ -135,8 +147,10 @@ top-route: top-global-route
 
 top-eco: top-route
 	$(TOP_STAGE) 7_eco 7_route "$(TOP_BUILD)/7_eco.odb" \
-	  "$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_apply.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/read_corners.tcl constraints/tucana_mic_func.sdc" \
-	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE TOP_PORT_SKEW_LIMIT TOP_ECO_PORT_SKEW_RESERVE TOP_ECO_PORT_SKEW_LEVELS" -- \
+	  "$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_apply.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/read_corners.tcl \
+	   constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
+	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE TOP_PORT_SKEW_LIMIT TOP_ECO_PORT_SKEW_RESERVE TOP_ECO_PORT_SKEW_LEVELS \
+	   TOP_ECO_HOLD_TARGET TOP_PORT_SKEW_RESERVE TOP_INPUT_CLOCK_LEAD" -- \
 	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco_apply.tcl'
 
 top-finish: top-eco
@@ -144,22 +158,30 @@ top-finish: top-eco
 	  "$(TOP_FLOW)/finish.tcl flow/common/read_corners.tcl flow/common/final_names.tcl constraints/tucana_mic_func.sdc" "" -- \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl
 
-# The SRAM has no layout in the kit, so its cell stays empty in the GDS
+# The platform flow's merge, whose writer stamps the time into every header,
+# run by flow/common/gds_merge.py without it, so that one database gives
+# one GDS. The SRAM has no layout in the kit, so its cell stays empty.
+TOP_CELL_GDS = $(foreach flavour,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(flavour))_220121a.gds)
+
 top-gds: top-finish
-	$(TOP_STAGE) 9_gds 8_finish "$(TOP_FINAL).gds" "$(TILE_GDS)" "" -- \
+	$(TOP_STAGE) 9_gds 8_finish "$(TOP_FINAL).gds" "$(TILE_GDS) flow/common/gds_merge.py" "" -- \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) top-orfs-gds
 
 top-orfs-gds:
-	rm -f $(TOP_ORFS_RESULTS)/6_1_merged.gds
-	$(TOP_ORFS) ADDITIONAL_GDS=$(TILE_GDS) GDS_ALLOW_EMPTY=$(SRAM_NAME) \
-	  do-klayout_tech do-klayout do-gds-merged
-	cp $(TOP_ORFS_RESULTS)/6_1_merged.gds $(TOP_FINAL).gds
+	rm -f $(TOP_ORFS_RESULTS)/6_1_merged.gds $(TOP_FINAL).gds
+	$(TOP_ORFS) do-klayout_tech do-klayout
+	klayout -v
+	GDS_ALLOW_EMPTY=$(SRAM_NAME) klayout -zz -rd design_name=tucana_mic -rd in_def=$(TOP_FINAL).def \
+	  -rd in_files="$(TOP_CELL_GDS) $(TILE_GDS)" -rd out_file=$(TOP_FINAL).gds \
+	  -rd tech_file=$(TOP_BUILD)/objects/asap7/tucana_mic/base/klayout.lyt \
+	  -rd orfs_util=$(FLOW_HOME)/util -r flow/common/gds_merge.py
 
 # Picture of the routed top with its tiles, SRAMs and cells by unit
 top-route-image: top-finish
 	$(TOP_STAGE) 8_finish_image 8_finish "$(TOP_BUILD)/reports/8_finish.png" \
 	  "$(TOP_FLOW)/route_image.tcl $(TOP_FLOW)/route_image.py" "" -- \
 	  env TOP_IMAGE_ODB=$(TOP_FINAL).odb TOP_IMAGE_PNG=$(TOP_BUILD)/reports/8_finish.png \
+	  TOP_IMAGE_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route_image.tcl
 
 .PHONY: top-cts top-global-route top-route top-eco top-finish top-gds top-orfs-gds top-route-image
@@ -173,8 +195,9 @@ TOP_VIEWS_OUT = $(TOP_ORFS_RESULTS)/tucana_mic.lef $(TOP_ORFS_RESULTS)/tucana_mi
 
 top-views-final: top-gds
 	$(TOP_STAGE) 10_views 9_gds "$(TOP_VIEWS_OUT)" \
-	  "$(TOP_FLOW)/views.tcl flow/common/read_liberty.tcl constraints/tucana_mic_views.sdc" "" -- \
+	  "$(TOP_FLOW)/views.tcl flow/common/read_liberty.tcl flow/common/liberty_order.py constraints/tucana_mic_views.sdc" "" -- \
 	  sh -c 'for corner in slow typical fast; do \
-	    TOP_VIEW_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl || exit 1; done'
+	    TOP_VIEW_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl || exit 1; \
+	    $(PYTHON_EXE) flow/common/liberty_order.py $(TOP_ORFS_RESULTS)/tucana_mic_$$corner.lib || exit 1; done'
 
 .PHONY: top-views-final

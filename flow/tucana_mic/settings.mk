@@ -80,6 +80,15 @@ export TOP_PLACE_DENSITY     = 0.55
 export TOP_TIE_SEPARATION    = 0.5
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups, and the distance in um within which every flop has a spare flop.
+# 32 groups left the farthest flop 35.7 um from a spare flop in run SP1,
+# 4.3 um inside the reach.
+export TOP_SPARE_GROUPS = 32
+export TOP_SPARE_REACH  = 40
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 export TOP_DONT_USE_PLACED   = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
@@ -110,24 +119,32 @@ export TOP_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 20 \
 # the centre of their loads
 export TOP_CLOCK_DRIVER_REACH = 30
 
-# Port registers later than the reserve after the reference register, in
-# ps, get SLVT tree drivers from the leaf up the given number of levels.
-# The limit is the specification's, 5% of the clock period.
+# Port registers later than the reserve after the mean at SS, in ps, get
+# SLVT tree drivers from the leaf up the given number of levels, in the
+# given number of rounds. The limit is the specification's, 5% of the
+# clock period. The base keeps every port register within
+# TOP_PORT_SKEW_RESERVE of the mean at SS, 5 ps under the limit, for the
+# clock loads of later metal-only changes.
 export TOP_PORT_SKEW_LIMIT    = 47.059
+export TOP_PORT_SKEW_RESERVE  = 42
 export TOP_PORT_CLOCK_RESERVE = 30
 export TOP_PORT_CLOCK_LEVELS  = 2
+export TOP_PORT_CLOCK_ROUNDS  = 2
 
 # Leaves of the eq_data and eq_valid input registers: at most this many
 # registers within the diameter in um, the leaf buffer, the reach in um to
 # the tree nets that may drive it, the largest lead in ps over the
 # reference register at SS, and the rounds of trying nets. A reach of 40
 # um left the input registers 7 ps ahead of the mean on average, 70 um
-# 16 ps (top placement record, section 21).
+# 16 ps (top placement record, section 21). Run P13's tree, with a largest
+# lead of 42 ps, left them 41.1 ps ahead and its sign-off 42.6 ps, beyond
+# the port skew reserve; the lead leaves room for routing, and the ECO
+# stage slows the leaves of input registers that routing left further ahead.
 export TOP_INPUT_CLOCK_CLUSTER  = 8
 export TOP_INPUT_CLOCK_DIAMETER = 15
 export TOP_INPUT_CLOCK_BUFFER   = BUFx4f_ASAP7_75t_L
 export TOP_INPUT_CLOCK_REACH    = 70
-export TOP_INPUT_CLOCK_LEAD     = 42
+export TOP_INPUT_CLOCK_LEAD     = 38
 export TOP_INPUT_CLOCK_ROUNDS   = 5
 
 # SRAM clock lead over the registers, in ps, toward the SRAM's 50 ps hold,
@@ -180,10 +197,16 @@ export TOP_ANTENNA_ROUNDS       = 3
 # ECO
 # ----------------------------------------------------------------------------
 # Rounds of flavour swaps on the routed top, the setup slack in ps that a
-# cell must keep to be slowed for hold, and the hold slack to be sped up
+# cell must keep to be slowed for hold, and the hold slack that a cell must
+# keep to be sped up, or a register to have its clock leaf slowed
 export TOP_ECO_ROUNDS        = 5
 export TOP_ECO_SETUP_RESERVE = 30
 export TOP_ECO_HOLD_RESERVE  = 15
+
+# Hold slack at FF in ps that the swaps repair every path up to: the base's
+# reserve of 5 ps for metal-only changes, and 6 ps for flat timing, which
+# read a tile to top path of run P13 5.3 ps worse than the top alone
+export TOP_ECO_HOLD_TARGET   = 11
 
 # Port registers still later than the reserve after the reference register
 # once routed, in ps, get SLVT tree buffers from the leaf up the given
