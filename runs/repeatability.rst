@@ -192,4 +192,84 @@ Global placement of the top is not shown to repeat, and its first
 difference lies in a step that the flow cannot split into a session of
 its own without changing the placer's timing-driven mode. Detailed
 routing of the top repeats from one global route through six passes; no
-two whole runs from one global route have been compared.
+two whole runs from one global route have been compared. Sections 11 and
+12 follow this up for release 1.3.
+
+11 Stage repeats for release 1.3
+================================
+
+Each stage was run again (run RP1) from the release 1.2 build's own input
+database with the flow scripts of commit 9b2657a, at the level's pinned
+thread count (8 at the top, 6 in the tile, 1 for the top's global route)
+on four cores, and its output compared byte for byte with the release
+build's own output of that stage, or with a second session. The table
+below gives the results (SHA-256, first 16 digits). "Changed" marks the
+stage with the change of section 12.
+
+==================  ==========  ======================================  ===========================
+Stage               Level       Sessions                                Result
+==================  ==========  ======================================  ===========================
+5_1_global          top         3 here and the release build            9e20ccfa92de604b in all
+5_place             top         1 here and the release build            0e5b6323cd282b31 (legal),
+                                                                        c4d1d404af4ea725
+6_cts               top         1 here and the release build            df5028a741c4998b
+6_cts               tile        2 here and the release build            672c57b7240c4970,
+                                                                        dea643559ef2b026,
+                                                                        1689ea4e9912e2e1
+6_cts, changed      tile        4 here                                  43072773c77d4a67 in all
+7_1_global_route    top         1 here and the release build            differ in the stored pin
+                                                                        access pattern index of two
+                                                                        repair buffers only
+7_route             tile        1 here and the release build            a2a6c66d, the same
+                                                                        violations in every pass
+7_eco               both        1 here and the release build            the same databases
+8_finish            both        1 here and the release build            the same database, DEF and
+                                                                        netlist; parasitics differ
+                                                                        in their date line only
+9_gds               both        release build and the stock step here   differ in the dates only
+9_gds, changed      both        2 here                                  9804d764832124f9 (tile),
+                                                                        3a1561530e698c1e (top)
+10_views            tile        1 here and the release build            the same four files
+10_views            top         1 here and the release build            same abstract and fast
+                                                                        view; slow and typical
+                                                                        views differ in order
+==================  ==========  ======================================  ===========================
+
+12 Causes and changes for release 1.3
+=====================================
+
+The causes that run RP1 found, and the change made at each, are listed
+below.
+
+==================  ===================================================  =====================================
+Place               Cause                                                Change
+==================  ===================================================  =====================================
+Tile tree stage     flow/mic_tile/port_leaves.tcl sorted instances and   A sort by object name; four sessions
+                    nets with lsort -unique on their handles, whose      then wrote one database (43072773),
+                    text is a memory address that changes from one       at no cost in time and with the same
+                    session to the next, so port registers came in       slack and area
+                    another order, and 16 late port leaf buffers took
+                    other places and members
+Top global          None in the stage: four sessions from the release    None
+placement           build's scan database and tile views wrote the
+                    release build's database. P12 and P13 read the
+                    views of tiles T10 and T11, which differed by the
+                    tile's tree stage; a tile view with every arc 1 ps
+                    later changed the placement from its first
+                    timing-driven step on
+GDS                 The platform's merge writes the time of writing      flow/common/gds_merge.py runs the
+                    into the library and every cell header               platform's merge with KLayout's time
+                                                                         stamps off; two runs of each level
+                                                                         wrote one file, equal to the stock
+                                                                         step's with its dates zeroed
+Top views           write_timing_model lists scan_en's timing groups     flow/common/liberty_order.py orders
+                    for clk and pclk in an order of its session          each pin's groups by related pin
+Top global route    The incremental route's own pin access numbers the   On trial: the stage clears the
+                    access patterns of two repair buffers in another     stored patterns and computes them
+                    order                                                afresh before it writes its database
+Parasitics          The extractor writes its date into the header        Not listed in the release record;
+                                                                         written again wherever needed
+==================  ===================================================  =====================================
+
+The top's detailed routing was not run twice in RP1; section 9 records
+six equal passes of two starts from one global route.

@@ -60,4 +60,9 @@ T11  mic_tile    052c0fa  sign-off    +15.1     0.0       +8.0   0         0    
 E1   tucana_mic  913d696  sign-off    +20.5     0.0       +2.1   0         0    4,592 std. cells      eco_hold.rst
 P13  tucana_mic  5c4a93a  sign-off    +18.6     0.0       +1.6   0         0    4,601 std. cells      eco_hold.rst
 E2   tucana_mic  5c4a93a  sign-off    +19.3     0.0       +1.6   0         0    4,606 std. cells      eco_hold.rst
+SP1  mic_tile    4acd8a8  finish      n/a       n/a       n/a    0         0    2,934 at the tree     release_1_3.rst
+RS1  tucana_mic  4acd8a8  clock tree  +3.5      n/a       +8.6   n/a       n/a  n/a                   release_1_3.rst
+RS1  tucana_mic  4acd8a8  global rt.  +20.2     n/a       +6.9   n/a       n/a  n/a                   release_1_3.rst
+RS2  tucana_mic  4acd8a8  ECO         +18.4     0.0       +5.9   n/a       n/a  n/a                   release_1_3.rst
+RS3  mic_tile    4acd8a8  ECO         +15.1     0.0       +11.2  n/a       n/a  n/a                   release_1_3.rst
 ===  ==========  =======  ==========  ========  ========  =====  ========  ===  ====================  =========================

@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. release_1_3.rst  Record of release 1.3, the base with spare cells
+.. ===========================================================================
+
+=======================================
+Tucana-MIC release 1.3 run record
+=======================================
+
+1 Scope
+=======
+
+Release 1.3 is the block's next full implementation and the base that
+metal-only changes are made on. Its function is release 1.2's, with the
+HOLD register in the main line; its outline, pins, clocks, modes, port
+budgets and limits are those of release 1.2. It adds spare cells at both
+levels, a flow that rebuilds each level byte for byte, and two reserves
+for metal-only changes: a port register skew of at most 42 ps at SS and a
+hold slack of at least +5 ps at FF at both levels, flat timing included.
+
+This record holds the development runs that built those parts on release
+1.2's databases. The release build, its release runs, its hand-off and the
+second build for the hashes have not run yet; their sections follow when
+they have. No figure here is a release figure.
+
+2 Development runs
+==================
+
+Each run below started from a database of release 1.2's release build
+(tile T11, top P13), with the flow scripts of commit 4acd8a8 and the
+changes that commits 3e79988 to 78d51c9 then took in, as they stood when
+the run started, at the level's pinned thread count (8 at the top, 6 in
+the tile, 1 for the top's global route) on three or four cores.
+
+=====  ==========  ==============================================  =========================================
+Run    Level       What ran                                        Record
+=====  ==========  ==============================================  =========================================
+SP1    both        Spare stage on T11's and P13's placements,      Floorplan notes, section 3
+                   tree stage of both; the tile on through
+                   routing, fill and GDS
+RP1    both        Stages run again from the release build's own   runs/repeatability.rst, section 11
+                   inputs, compared byte for byte
+RS1    tucana_mic  Tree stage with the new SLVT step on P13's      Section 3
+                   placement, and its global route
+RS2    tucana_mic  ECO stage on P13's routed database              Section 3
+RS3    mic_tile    ECO stage on T11's routed database              Section 3
+RS4    both        Flat timing at FF on the sign-off netlists of   Section 3
+                   P13 and T11 with RS2's and RS3's swaps
+=====  ==========  ==============================================  =========================================
+
+3 Reserves
+==========
+
+3.1 Causes
+----------
+
+Release 1.2 read a top hold slack of +1.62 ps at FF and a clk port register
+skew of 42.6 ps at SS (run P13), against the reserves of +5 ps and 42 ps.
+The runs of section 2 found these causes.
+
+==============================================  ==================================================
+Cause                                           Evidence
+==============================================  ==================================================
+The top's ECO stage read the SDC before the     On P13's ECO database that order reads -59.14 ps
+parasitics, so its port budgets at the          of setup and -16.43 ps of hold on port paths;
+clock's mean arrival took the wrong register    read after the parasitics, +18.40 and +1.62 ps, as
+                                                sign-off read. On P13's routed database it showed
+                                                a false -8.49 ps on eq_data[83] (+5.37 ps), on
+                                                which P13's ECO spent its swaps
+The ECO repaired hold only below 0 ps; its      P13's sign-off kept 11 endpoints between 0 and 5
+15 ps reserve guarded setup swaps only          ps at FF
+Clock arrivals move between global and          Per endpoint at FF from P13's global route to its
+detailed routing by more than the 10 ps hold    routed database: median -0.6 ps, 1% of endpoints
+margin of global route                          lose more than 10.9 ps, the worst 21.7 ps
+                                                (u_config.snapshot[46], +11.8 to -5.1 ps before
+                                                the ECO)
+The tree stage's SLVT step skipped the input    P13's tree left scan_retime_in_flop_36 and 37 53.2
+port registers' leaves and the scan port        ps late, and the SRAM buffers and detailed
+registers, and measured before the SRAM         placement after the step moved one egress leaf
+buffers and detailed placement                  from 35.9 to 41.4 ps
+Flat timing loses the common path inside a      The tile's first clock buffers branch at its clk
+tile                                            pin, after 60 to 70 ps of the top's wire at FF:
+                                                hold inside tile 0 +12.5 ps alone and +5.67 ps
+                                                flat, tile to top +8.97 and +3.68 ps
+==============================================  ==================================================
+
+3.2 Changes
+-----------
+
+The changes below are in commit 78d51c9.
+
+==================  ==================================================================
+Stage               Change
+==================  ==================================================================
+Top tree            SDC read after the parasitics; the SLVT step runs after the SRAM
+                    buffers and detailed placement, covers the input leaves and the
+                    scan port registers, measures each port register against the mean
+                    at SS as sign-off does, and climbs past drivers already SLVT, in
+                    TOP_PORT_CLOCK_ROUNDS rounds; input lead over the mean at most 38
+                    ps (was 42)
+Top ECO             SPEF, SDC, SPEF in sign-off's order; hold repaired to
+                    TOP_ECO_HOLD_TARGET (11 ps) at FF in func and shift; a launching
+                    register's leaf buffer may take RVT where it drives registers alone
+                    and keeps both reserves; port skew reported after the step
+Tile ECO            Extraction, then SPEF, SDC, SPEF; SLVT on the leaf of a port
+                    register more than 38 ps late; hold to TILE_ECO_HOLD_TARGET (13
+                    ps) at FF; RVT on every output port register for tile to top hold
+                    in flat timing; the swaps applied to a fresh copy of the routed
+                    database, since extraction drops the router's patches
+==================  ==================================================================
+
+3.3 Figures
+-----------
+
+The tables below compare release 1.2's runs with the development runs of
+section 2. Port skew is each port register's clock latency at SS against
+the mean of the clock's registers.
+
+The top's tree stage, on P13's placement with placement parasitics, read
+as follows.
+
+==========================  ===============  ===============
+Figure                      P13 tree         RS1 tree
+==========================  ===============  ===============
+Worst port skew, SS         53.2 ps          36.7 ps
+Input port registers        -37.8 to 31.4    -36.7 to 27.5
+Other port registers        -28.0 to 53.2    -25.4 to 29.1
+Setup, hold at stage end    +21.4, +9.5 ps   +3.5, +8.6 ps
+Hold buffers                1,609            1,555
+==========================  ===============  ===============
+
+RS1's global route read a port skew of 36.7 ps (P13 51.5 ps), setup +20.24
+ps (P13 +20.55 ps) and hold +6.87 ps (P13 +8.73 ps), with 550 hold buffers
+(P13 425).
+
+The ECO stages, each on its level's routed database of release 1.2 and
+read in a fresh session in sign-off's order, gave the figures below.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.2      After the ECO
+=====================================  ===============  ===============
+Top setup, SS                          +18.6 ps (P13)   +18.40 ps (RS2)
+Top hold, FF, func                     +1.62 ps         +5.87 ps
+Top hold, FF, shift                    +1.62 ps         +7.33 ps
+Top endpoints under 5 ps of hold       11               0
+Top port skew, SS                      42.6 ps          38.7 ps
+Tile setup, SS                         +15.12 ps (T11)  +15.12 ps (RS3)
+Tile hold, FF                          +8.04 ps         +11.15 ps
+Tile port skew, SS                     42.2 ps          37.4 ps
+=====================================  ===============  ===============
+
+Flat timing at FF in func (run RS4) read the worst hold of each kind of
+path below; setup at SS stayed at +10.48 ps, inside a tile.
+
+==================  ===========  ===========
+Path                Before       After
+==================  ===========  ===========
+Top to top          +1.62 ps     +5.87 ps
+Tile to top         +3.68 ps     +13.25 ps
+Inside a tile       +5.67 ps     +6.16 ps
+Port to top         +8.90 ps     +7.35 ps
+==================  ===========  ===========
+
+These runs used P13's tree, not RS1's, and no run has yet routed RS1's
+tree. The top's worst hold path, u_config.snapshot[46], keeps +5.87 ps,
+and the ECO can give it no more: every cell on it and its launching
+register are RVT already. Routing moves port registers by -14.1 to +18.0
+ps (inputs) and -50.6 to +21.5 ps (others) from the tree stage on P13, so
+a skew met at the tree stage is not met at sign-off by itself; the ECO's
+clock swaps stay the backstop, which a metal-only change cannot use.
+
+4 What failed on the way
+========================
+
+The table below lists what failed during the development runs, with what
+was done about it.
+
+==============================================  ==================================================
+Failure                                         Outcome
+==============================================  ==================================================
+The spare map named each tie net as its tie     The tie nets are spare_NN_logic_high and
+cell (spare_NN_tie_low); the netlist that       spare_NN_logic_low; SP1's databases keep the old
+OpenROAD writes then declares one name twice,   names
+which Icarus rejects, so scan shift and gate
+simulation would fail on it
+The tile's ECO stage failed in SP1's working    SP1 ran its tile from the ECO stage on with the
+tree, since the changed eco.tcl needs           scripts of the head; the settings are committed
+TILE_PORT_SKEW_LIMIT, not yet in settings.mk    with the stage
+A tree stage of RS1's series broke at its       Later runs used copied scripts; RS1 is the run
+repair step, its script edited during the run   that completed
+The tile ECO session reported -847.8 ps of      The stage reads the parasitics again before its
+setup after its swaps, with stale parasitics;   final report
+a fresh read of the same database gave +15.1
+ps
+==============================================  ==================================================
+
+5 Open
+======
+
+- The release build, the --release runs, make handoff with the drop-in
+  check against release 1.2's abstract, and the second build for the
+  hashes.
+- The spare pin access check on each level's final database and the
+  trial hookups.
+- The top's global route stage repeats in everything but two stored pin
+  access pattern indices (runs/repeatability.rst, section 11).
+- The ECO's own parasitics leave four tile nets unannotated
+  (scan_output_buffer_scan_out[N], STA-1650).

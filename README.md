@@ -15,37 +15,32 @@ flow/tucana_mic/route_image.py: the eight tiles (T0 to T7), the six SRAMs
 in three columns, and the top's cells as a density coloured by unit, with
 the estimator in the centre channel.
 
-Release 1.1 is the design of commit 96efd14, signed off by its release
-build: `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an
-empty build folder rebuilt the tile (run T10) and the top (run P12) to GDS
-and views, and both levels end their whole sign-off run SIGNOFF PASS (tile
-27 checks, top 29), with every project check passing. The sign-off
-command's release runs (`signoff run signoff/NAME.toml --release`) then
-ran on the same build: the tile SIGNOFF PASS with 28 checks and the top
-SIGNOFF PASS with 30, the record included (report.json release true at
-both levels). The build's stages through the top's detailed routing ran
-at commit 60f543c; the top's ECO stage was corrected on that build in four
-commits (16fd5ad to 96efd14), and the stage runner found every earlier
-stage's inputs unchanged. The run is recorded in runs/release_1_1.rst.
-Later commits add release 1.2 beside it and leave the inputs of release
-1.1's stages unchanged; signoff/pending holds one row of the project's
-own: the top's hold cell goal of release 1.1, missed (section "Release
-1.1 against release 1.0").
+The head of this repository is release 1.3 in the making, the block's
+next full implementation and the base for the metal-only changes that
+follow it. Its function is release 1.2's: the estimate hold register HOLD
+(APB offset 0x034) is now in rtl/, model/, tb/ and tests/cases/ rather
+than in patches to a copy. Its outline, pins, pin order, clocks, modes,
+port budgets and limits are those of releases 1.1 and 1.2. Each level
+gains groups of spare cells, made by a stage of their own after placement
+(floorplan notes, section 3), the flow is made to rebuild each level byte
+for byte, and the base keeps reserves for metal-only changes (port
+register skew at most 42 ps at SS, hold at least +5 ps at FF). Release 1.3
+is not yet built or signed off: no figure in the tables below is of
+release 1.3 (section "Release 1.3").
 
-Release 1.2 adds the estimate hold register HOLD (APB offset 0x034) to
-release 1.1 as an engineering change on release 1.1's routed top: patches
-in eco/estimate_hold/ that make applies to a copy, a scripted ECO stage
-on release 1.1's final top database, and a sign-off configuration of its
-own, signoff/tucana_mic_hold.toml (runs/eco_hold.rst). It is signed off by
-its release build at commit 5c4a93a: one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder
-rebuilt the tile (run T11), release 1.1's top (run P13) and the ECO on it
-(run E2), and all three sign-off runs ended SIGNOFF PASS (section
-"Release 1.2", below).
-
-Release 1.0 is the design of commit 0ea6f4b (runs T7 and P10,
-runs/release.rst), signed off at both levels, and is built from that
-commit.
+Release 1.2 is the signed-off release. It added HOLD to release 1.1 as an
+engineering change on release 1.1's routed top, and is signed off by its
+release build at commit 5c4a93a: one `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone with an empty build folder rebuilt the tile (run T11),
+release 1.1's top (run P13) and the ECO on it (run E2), and all three
+sign-off runs ended SIGNOFF PASS (section "Release 1.2", below;
+runs/eco_hold.rst). Release 1.1 is the design of commit 96efd14 (runs T10
+and P12, runs/release_1_1.rst) and release 1.0 that of commit 0ea6f4b
+(runs T7 and P10, runs/release.rst); each is signed off at both levels.
+Each earlier release is built from its own commit (section "Earlier
+releases"). signoff/pending holds one row of the project's own: the top's
+hold cell goal of release 1.1, missed (section "Release 1.1 against
+release 1.0").
 
 Chip integration takes the macro by the integration notes
 (doc/integration.rst): slot, pin map, clocks and port budgets, resets, APB,
@@ -146,8 +141,9 @@ margin is the price of the 10 ps repair margin and the fewer delay cells.
 ## Release 1.2
 
 Release 1.2 is the estimate hold ECO on release 1.1's routed top
-(runs/eco_hold.rst). Release 1.1's RTL, scripts and database are
-unchanged: `make hold-copy` applies the patches of eco/estimate_hold/ to a
+(runs/eco_hold.rst). The files named in this section are those of its
+commit, 5c4a93a; the head carries HOLD in its main line instead. Release
+1.1's RTL, scripts and database were unchanged: `make hold-copy` applies the patches of eco/estimate_hold/ to a
 copy under build/, `make hold-synth` synthesizes the copy, and the stages
 of flow/tucana_mic_hold/rules.mk change release 1.1's final top database by
 eco/estimate_hold/eco.tcl, route it, fill it and write its GDS and views.
@@ -192,6 +188,39 @@ timing-driven repair on, and detailed routing took 15 passes against 10
 ps, hold +1.62 ps). Run E1, the same ECO on P12 made earlier in a scratch
 copy, gave setup +20.51 ps and hold +2.14 ps (runs/eco_hold.rst, sections
 5 and 6).
+
+## Release 1.3
+
+Release 1.3 is built at the head by the same commands as every release:
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then
+`signoff run signoff/NAME.toml --release` for each level with its own
+`--out`, `make handoff`, and `make release-hashes`. Its sign-off
+configurations are signoff/mic_tile.toml and signoff/tucana_mic.toml under
+the same locked limits, with files.synth the main line's own synthesis.
+Its work stands as follows; the figures name the development runs that
+made them, on release 1.2's databases, and none is a release figure.
+
+| Item | State | Where |
+|---|---|---|
+| HOLD in the main line | Done: the twelve bench runs pass at both levels with 100% of lines and branches (646 of 646 and 205 of 205 at the top), hold_resets follows every reset with a COMMIT in its first cycle, mutants in the HOLD logic caught | verification plan, sections 3 and 4 |
+| Spare cells | Stage written: 32 groups at the top (768 cells, 87.7 um2), 10 in the tile (240 cells, 27.4 um2); worst flop 35.7 um of 40 at the top and 21.2 um of 25 in the tile (run SP1) | floorplan notes, section 3 |
+| Own checks with spares | Floorplan, CI timing, flat timing and clock arrival set aside the map's cells by name and fail on a spare that the map lacks | tests/spare_checks_own_test.py |
+| Spare pin access and trial hookup | Being written | |
+| A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route differs in two stored pin access indices (open) | runs/repeatability.rst, section 11 |
+| Reserves | Top tree stage's SLVT step covers the input and scan port registers; both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
+| Release build, second build, hand-off | Not run | |
+
+## Earlier releases
+
+Each earlier release is built from its own commit in a clean clone, with
+an empty build folder, by the commands that its README gives. The table
+below gives the commit and the commands.
+
+| Release | Commit | Commands |
+|---|---|---|
+| 1.2 | 5c4a93a | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`; release 1.1's top, the ECO on it and their sign-off runs |
+| 1.1 | 96efd14 | `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` |
+| 1.0 | 0ea6f4b | `make signoff`, then `make handoff` |
 
 ## Closed and open
 
@@ -252,28 +281,30 @@ with its reason, are listed below.
 
 Open:
 
-- The released pattern run reads and writes offset 0x034 and expects
-  pslverr, which release 1.2 maps to HOLD, so its release 1.2 vectors
-  differ from the released ones in those two responses (verification
-  plan, section 6.1).
-- The bench run hold_resets follows its first presetn with reads and a
-  snapshot rather than a COMMIT; every other reset of that run is followed
-  by a COMMIT in the first cycle after it.
-- The ECO's detailed routing works over the whole die: 3,008 s and four
-  passes in E2 (597 violations after the first), 63 minutes in E1.
-- The ECO stage's start report reads -59.1 ps of setup and -16.4 ps of
-  hold on E2's start, on port paths, since it reads the SDC, whose port
-  budgets sit at the clock's mean arrival, before the parasitics; read
-  again after them the same database gives +18.4 and +1.6 ps (sign-off
-  +18.61 and +1.62 ps). The stage reads the SDC again before its hold
-  repair. The report is to be mended with the next change of that stage.
-- The top's global placement does not repeat between builds at 8 threads:
-  its first timing-driven repair inserted 3,393 buffers in the release
-  build against 3,395 in P12. Its detailed routing repeats from one
-  global route through the six passes that two starts shared
-  (runs/repeatability.rst, section 9).
-- P13's clk port register skew is 42.6 ps at SS against the 47.1 ps
-  limit (P12 38.5 ps).
+- Release 1.3 is not built: its release build, the --release runs, the
+  hand-off with the drop-in check against release 1.2's abstract
+  (released/tucana_mic_1_2.lef) and the second build for the hashes are
+  still to run, and its records (runs/release_1_3.rst, the integration
+  notes) still to be completed from them.
+- The top's global route stage wrote two databases from one input at one
+  thread that differ only in the stored pin access pattern index of two
+  repair buffers, set by the incremental route's own pin access; a fix
+  that clears and recomputes the patterns before the database is written
+  is on trial (runs/repeatability.rst, section 11).
+- The top's hold reserve rests on one path with little room: on release
+  1.2's routed top the ECO stage's RVT swaps lift u_config.snapshot[46] to
+  +5.87 ps at FF and can add no more, since every cell on it is RVT
+  already. Clock arrivals move by up to 22 ps at FF between global and
+  detailed routing (runs/release_1_3.rst).
+- Flat timing reads hold inside a tile 5 to 7 ps worse than the tile
+  alone, since the tile's first clock buffers branch at its clk pin and
+  the top's 60 to 70 ps of wire to that pin keeps its derate; the tile's
+  hold target of 13 ps allows for it.
+- Only the tile's floorplan check asks that every scan flop be on a chain;
+  no check of the top does, before or after the spares.
+- Release 1.2's records: the ECO's detailed routing worked over the whole
+  die (3,008 s in E2), and its start report read the SDC before the
+  parasitics (fixed in the main line's ECO stages).
 
 Open from release 1.1, none of them a sign-off item:
 
@@ -287,11 +318,11 @@ Open from release 1.1, none of them a sign-off item:
 - The top's hold slack is +2.1 ps at FF on run P12 (release 1.0 +7.5 ps),
   on u_reduce.total_sum_q[20] to a scan input of the estimator; flat timing
   reads the same.
-- The top's ECO stage reports the port skew after its SLVT step against
-  the register that was at the mean before it, and the tree stage's own
-  SLVT step skips the input port registers' leaves (runs/top_place.rst,
-  section 24). Sign-off judges the skew; both reports are to be mended
-  with the next change of those stages.
+- The top's ECO stage of release 1.1 reported the port skew after its
+  SLVT step against the register that was at the mean before it, and the
+  tree stage's own SLVT step skipped the input port registers' leaves
+  (runs/top_place.rst, section 24). Both are mended in the main line and
+  not yet measured on a routed build.
 - The bench sees the estimate latency at the output ports; a broadcast one
   cycle later uses up the specification's spare cycle and still reads 28
   (verification plan, section 3.2). Two tile control mutants and two
@@ -312,6 +343,8 @@ Open from release 1.1, none of them a sign-off item:
 | constraints/ | SDC by level and mode |
 | flow/ | Synthesis settings and the project's own Tcl stages for each level |
 | scripts/ | The project's own checks and the hand-off generators |
+| tests/ | Good and bad inputs for the project's own checks |
+| released/ | Files of a signed-off release that later ones are held to: release 1.2's abstract |
 | signoff/ | Sign-off configurations; the `*.limits.toml` files hold the specification's limits |
 | runs/ | Table of runs and the record of each run that decided something |
 
@@ -326,15 +359,16 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the tile flow through placement with its checks, and the early sign-off runs |
+| `make ci` | The test command: bench, coverage and mutants, the tests of the project's own checks, the tile flow through its spare stage with its checks, and the early sign-off runs |
 | `make tile-views` | Tile from RTL to GDS and its views under build/mic_tile/ |
 | `make top-views-final` | Top from RTL to GDS and its views under build/tucana_mic/ |
-| `make signoff` | Both levels to GDS, release 1.1's top sign-off, then the ECO of release 1.2, the sign-off command on all three configurations, and every project check, each run even when another fails; exits non-zero on any miss. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv |
+| `make signoff` | Both levels to GDS, the sign-off command on both, and every project check, spare coverage included, each run even when another fails; exits non-zero on any miss. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv |
 | `make checks-clocks` | Clock insertion at every register of the flat design, each mode and corner (part of `make signoff`) |
 | `make breakdown` | Power by unit, cells by kind and stage, clock gates and worst paths of a built release (BREAKDOWN_BUILD) |
-| `make hold-copy`, `make hold-synth` | Release 1.2's patched copy under build/eco/estimate_hold/ with its vectors, and its resynthesis |
-| `make hold-views-final` | The estimate hold ECO on release 1.1's final top, routed, filled, with GDS and views under build/tucana_mic_hold/ (needs release 1.1's top sign-off folder) |
-| `make handoff` | After `make signoff`: GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels and of release 1.2 under build/handoff/, each read back, release 1.2's LEF held to release 1.1's |
+| `make handoff` | After `make signoff`: GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels under build/handoff/, each read back, the top's LEF held to release 1.2's |
+| `make spare-maps` | Copies each level's spare map of a build to flow/LEVEL/spare_map.tsv |
+| `make release-hashes`, `make stage-hashes` | Writes the release record of every stage file's SHA-256 (released/release_1_3.sha256), or lists a build's beside it |
+| `make base-check` | Holds a build's final databases and GDS of both levels to the release record; what a metal-only change runs before it starts |
 | `make top-route-image` | Picture of the routed top from its final database |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
