@@ -10,7 +10,9 @@ include $(TILE_FLOW)/settings.mk
 
 TILE_STAGE    = flow/common/run_stage.sh $(TILE_BUILD)
 TILE_OPENROAD = openroad -exit -no_init -no_splash -threads $(TILE_THREADS)
-TILE_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The platform flow runs alone (-j1): its synthesis rule gives two targets
+# one recipe, which a parallel make runs twice at once into one folder
+TILE_ORFS     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base \
   NUM_CORES=$(TILE_THREADS) "DONT_USE_CELLS=$(TILE_DONT_USE)"
 TILE_ORFS_RESULTS = $(TILE_BUILD)/results/asap7/mic_tile/base

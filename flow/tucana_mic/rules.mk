@@ -10,7 +10,9 @@ include $(TOP_FLOW)/settings.mk
 
 TOP_STAGE    = taskset -c $(TOP_CPUS) flow/common/run_stage.sh $(TOP_BUILD)
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
-TOP_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The platform flow runs alone (-j1): its synthesis rule gives two targets
+# one recipe, which a parallel make runs twice at once into one folder
+TOP_ORFS     = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=base \
   NUM_CORES=$(TOP_THREADS) "DONT_USE_CELLS=$(TOP_DONT_USE)"
 TOP_ORFS_RESULTS = $(TOP_BUILD)/results/asap7/tucana_mic/base
