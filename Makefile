@@ -130,7 +130,8 @@ checks-tile: checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-sli
 checks-tile-scan: tile-views
 	mkdir -p build/checks
 	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/scan_shift.py --top mic_tile \
-	  --netlist $(TILE_FINAL_NETLIST) --clock clk --reset-low rst_n --out build/checks/scan_tile
+	  --netlist $(TILE_FINAL_NETLIST) --clock clk --reset-low rst_n \
+	  --spare-map $(TILE_BUILD)/5_spares_map.tsv --out build/checks/scan_tile
 
 checks-tile-reset:
 	mkdir -p build/checks
@@ -161,7 +162,8 @@ checks-top-scan: top-views-final tile-views
 	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) scripts/scan_shift.py --top tucana_mic \
 	  --netlist $(TOP_FINAL_NETLIST) --netlist $(TILE_FINAL_NETLIST) \
 	  --model tb/fakeram7_64x256.v --clock clk --clock pclk --reset-low rst_n --reset-low presetn \
-	  --block mic_tile --out build/checks/scan_top
+	  --block mic_tile --spare-map $(TOP_BUILD)/5_spares_map.tsv \
+	  --spare-map mic_tile=$(TILE_BUILD)/5_spares_map.tsv --out build/checks/scan_top
 
 checks-top-slvt: top-views-final
 	CHECK_DB=$(TOP_FINAL).odb $(CHECK_OPENROAD) scripts/check_slvt.tcl

@@ -5,7 +5,8 @@
 """
   scan_shift.py --top tucana_mic --netlist TOP.v --netlist TILE.v \\
       --model tb/fakeram7_64x256.v --clock clk --clock pclk \\
-      --reset-low rst_n --reset-low presetn --block mic_tile --out DIR
+      --reset-low rst_n --reset-low presetn --block mic_tile \\
+      --spare-map TOP_MAP.tsv --spare-map mic_tile=TILE_MAP.tsv --out DIR
 
 Exits 0 only when every chain is traced and carries the pattern intact.
 
@@ -13,7 +14,14 @@ Exits 0 only when every chain is traced and carries the pattern intact.
 --trace-only stops after the trace, for such a table of another netlist.
 --reference FILE --added NAME ... holds each chain to the reference
 table's clock and length plus the added flops that it now carries, and
-each added flop (fnmatch pattern) to exactly one chain."""
+each added flop (fnmatch pattern) to exactly one chain.
+
+Every scan flop of the design must lie on a traced chain, in every copy
+of each netlist module, except the spare flops of the module's spare map
+(--spare-map [MODULE=]FILE, the top's if MODULE is left out, once a
+module), each set aside by name and only with the map's master, with a
+count. The map must describe the module's netlist; a module without a
+map must hold no cell named as a spare."""
 
 import argparse
 import fnmatch
@@ -302,6 +310,8 @@ class Design:
         self.parent = []
         self.key_id = {}
         self.cells = {}        # instance path to (cell type, {pin: [key ids]})
+        self.owner = {}        # instance path to (netlist module, name in it)
+        self.copies = {}       # netlist module to the path prefix of each copy
         self.markers = []      # (key id, label)
         self.ports = {}        # top port bit label to key id
         self.top = netlists[top]
@@ -356,6 +366,7 @@ class Design:
         return None, None
 
     def flatten(self, module, prefix, bound):
+        self.copies.setdefault(module.name, []).append(prefix)
         if not prefix:
             for port in module.ports:
                 for bit in module.bits(port):
@@ -381,6 +392,7 @@ class Design:
                 keys[pin] = [self.bit_key(prefix, bit, bound) for bit in bits]
             if kind != "netlist":
                 self.cells[path] = (cell, keys)
+                self.owner[path] = (module.name, name)
                 continue
             child_bound = {}
             for pin, numbers in keys.items():
@@ -681,6 +693,133 @@ def check_lengths(chains, reference, added):
 
 
 # ============================================================================
+# Chain membership
+# ============================================================================
+# The spare map's reading rules are those of scripts/spare_map.tcl: '#'
+# comment lines, one header line, then one row a cell, each field checked,
+# no name twice, at least one row, and a spare register of its role's one
+# master.
+
+SPARE_HEADER = ["group", "name", "master", "role", "x", "y", "orient"]
+SPARE_ROLES = ["flop", "clock_gate", "leaf_buffer", "nand2", "nor2", "and2", "or2", "inverter", "aoi22", "oai22",
+               "xor2", "repeater", "hold_delay", "tie_high", "tie_low"]
+SPARE_ORIENTS = ["R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90"]
+SPARE_REGISTERS = {"flop": "SDFHx1_ASAP7_75t_R", "clock_gate": "ICGx1_ASAP7_75t_R"}
+SPARE_NAME = re.compile(r"(^|/)spare_\d\d_[a-z]")
+
+
+def read_spare_map(path):
+    # Name to (group, master, role, x, y, orient) of every row
+    if not os.path.isfile(path):
+        raise ValueError(f"spare map {path}: no such file")
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if lines[-1] == "":
+        lines.pop()
+    cells, headed = {}, False
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        where = f"spare map {path}:{number}"
+        fields = line.split("\t")
+        if fields == SPARE_HEADER:
+            if headed:
+                raise ValueError(f"{where}: second header line")
+            headed = True
+            continue
+        if not headed:
+            raise ValueError(f"{where}: row before the header line: '{line}'")
+        if len(fields) != len(SPARE_HEADER):
+            raise ValueError(f"{where}: {len(fields)} fields, not {len(SPARE_HEADER)}: '{line}'")
+        group, name, master, kind, x, y, orient = fields
+        if not re.fullmatch(r"spare_\d\d", group):
+            raise ValueError(f"{where}: group '{group}' is not spare_NN")
+        if kind not in SPARE_ROLES:
+            raise ValueError(f"{where}: role '{kind}' is none of the spare roles")
+        if not re.fullmatch(rf"{group}_{kind}(_\d+)?", name):
+            raise ValueError(f"{where}: name '{name}' is not {group}_{kind} with an optional _K")
+        if not re.fullmatch(r"\w+_ASAP7_75t_(R|L|SL)", master):
+            raise ValueError(f"{where}: master '{master}' is no ASAP7 cell")
+        for value in (x, y):
+            if not re.fullmatch(r"-?\d+\.\d{3}", value):
+                raise ValueError(f"{where}: '{value}' is no place in um with 3 decimals")
+        if orient not in SPARE_ORIENTS:
+            raise ValueError(f"{where}: orient '{orient}' is no database orientation")
+        if kind in SPARE_REGISTERS and master != SPARE_REGISTERS[kind]:
+            raise ValueError(f"{where}: {name} is a {kind} of {master}, spare {kind}s are {SPARE_REGISTERS[kind]}")
+        if name in cells:
+            raise ValueError(f"{where}: {name} is listed twice")
+        cells[name] = (group, master, kind, x, y, orient)
+    if not headed:
+        header = "\\t".join(SPARE_HEADER)
+        raise ValueError(f"spare map {path}: no header line '{header}'")
+    if not cells:
+        raise ValueError(f"spare map {path}: no cell")
+    return cells
+
+
+def check_membership(design, top, chains, spare_maps):
+    # Every scan flop of every module copy on a traced chain, but the spare
+    # flops of the module's map, each by name and with the map's master.
+    # spare_maps holds a module's (map path, cells); returns the problems.
+    on_chain = {}
+    for chain in chains:
+        if chain["traced"]:
+            for flop in chain["flops"]:
+                on_chain[flop] = chain["index"]
+    scan_cells = {}
+
+    def is_scan_flop(cell):
+        if cell not in scan_cells:
+            kind, definition = design.definition(cell)
+            scan_cells[cell] = kind == "cell" and "SI" in definition.direction
+        return scan_cells[cell]
+
+    # Each map against its module's netlist
+    problems, spare_flops = [], {}
+    for module, (path, cells) in spare_maps.items():
+        masters = {name: cell for cell, name, pins, line in design.netlists[module].instances}
+        spare_flops[module] = set()
+        for name, entry in cells.items():
+            master = masters.get(name)
+            if master is None:
+                problems.append(f"spare {name} of the map {path} is not in the netlist of {module}")
+            elif master != entry[1]:
+                problems.append(f"spare {name} is {master} in the netlist of {module}, {entry[1]} in the map {path}")
+            elif is_scan_flop(master):
+                spare_flops[module].add(name)
+    for module in design.copies:
+        if module not in spare_maps:
+            named = [name for cell, name, pins, line in design.netlists[module].instances if SPARE_NAME.search(name)]
+            if named:
+                problems.append(f"{len(named)} cells of {module} are named as spares ({named[0]} first) "
+                                f"but --spare-map gives no map of {module}")
+
+    # Every scan flop of the flat design
+    scan_flops, chained, set_aside = 0, 0, {module: 0 for module in spare_maps}
+    for path in sorted(design.cells, key=natural_key):
+        if not is_scan_flop(design.cells[path][0]):
+            continue
+        scan_flops += 1
+        chained += path in on_chain
+        module, name = design.owner[path]
+        if name in spare_flops.get(module, ()):
+            if path in on_chain:
+                problems.append(f"spare flop {path} is on chain {on_chain[path]}")
+            else:
+                set_aside[module] += 1
+        elif path not in on_chain:
+            problems.append(f"scan flop {path} is on no traced chain")
+    print(f"Membership: {scan_flops} scan flops, {chained} on traced chains")
+    if not spare_maps:
+        print("Membership: spares set aside: 0 (no spare map)")
+    for module, (path, cells) in spare_maps.items():
+        copies = "" if module == top else f" in {len(design.copies[module])} copies of {module}"
+        print(f"Membership: spares set aside: {set_aside[module]} (map {path}){copies}")
+    return problems
+
+
+# ============================================================================
 # Simulation
 # ============================================================================
 
@@ -792,9 +931,24 @@ def main():
     parser.add_argument("--trace-only", action="store_true", help="trace and check the chains, no simulation")
     parser.add_argument("--reference", help="table of chains whose lengths the added flops extend")
     parser.add_argument("--added", action="append", default=[], help="flop added to a chain (fnmatch pattern)")
+    parser.add_argument("--spare-map", action="append", default=[], metavar="[MODULE=]FILE",
+                        help="spare map of a netlist module, the top's if MODULE is left out")
     arguments = parser.parse_args()
     if arguments.added and not arguments.reference:
         stop("--added needs --reference")
+
+    # Spare maps, one a module
+    spare_maps = {}
+    for given in arguments.spare_map:
+        module, equals, path = given.partition("=")
+        if not equals or not re.fullmatch(r"[A-Za-z_][\w$]*", module):
+            module, path = arguments.top, given
+        if module in spare_maps:
+            stop(f"--spare-map gives two maps of {module}")
+        try:
+            spare_maps[module] = (path, read_spare_map(path))
+        except (ValueError, OSError, UnicodeDecodeError) as error:
+            stop(f"spare map not read: {error}")
 
     # Inputs
     for path in arguments.netlist + arguments.model:
@@ -835,6 +989,9 @@ def main():
     if len(top.bits(arguments.scan_out)) != width:
         stop(f"{arguments.scan_in} and {arguments.scan_out} differ in width")
     print(f"Read {len(design.cells)} cells of {arguments.top} in {time.time() - started:.0f} s")
+    for module, (path, cells) in spare_maps.items():
+        if module not in design.copies:
+            stop(f"spare map {path} is of {module}, which is no netlist module of {arguments.top}")
 
     # Blocks that carry chains
     block_instances, block_width = None, 0
@@ -870,6 +1027,11 @@ def main():
         crossings = [label for label in chain["labels"] if ".scan_" in label]
         if crossings:
             print(f"{'':>7}through {' '.join(crossings)}")
+    print()
+
+    # Every scan flop on a chain, but the spares of the maps
+    for problem in check_membership(design, arguments.top, chains, spare_maps):
+        fail(problem)
     print()
 
     # Chain table, and lengths against the reference

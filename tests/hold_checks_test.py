@@ -5,9 +5,10 @@
 """
   hold_checks_test.py [--out DIR]
 
-Runs scripts/lef_dropin.py and the chain lengths of scripts/scan_shift.py
-on small written inputs. Each good input must pass and each bad one must
-fail with its own message. Exits 1 if any case does otherwise."""
+Runs scripts/lef_dropin.py, and the chain lengths and chain membership of
+scripts/scan_shift.py with and without spare maps, on small written
+inputs. Each good input must pass and each bad one must fail with its own
+messages. Exits 1 if any case does otherwise."""
 
 import argparse
 import os
@@ -123,6 +124,108 @@ SCAN_CASES = [
 ]
 
 
+# ============================================================================
+# Chain membership
+# ============================================================================
+# The released netlist with a scan flop of its own on no chain, or with a
+# spare flop and its tie, which only a map that names the flop sets aside
+UNCHAINED_END = RELEASED_END + "\n  SDFHx1_ASAP7_75t_L e (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(rst_n), .QN());"
+BROKEN_END = ("SDFHx1_ASAP7_75t_L d (.CLK(pclk), .D(rst_n), .SE(scan_en), .SI(c_q), .QN());\n"
+              "  assign scan_out[0] = b_q;\n  assign scan_out[1] = rst_n;")
+SPARE_FLOP = "spare_00_flop_0"
+SPARE_GROUP = """wire spare_00_logic_low;
+  SDFHx1_ASAP7_75t_R spare_00_flop_0 (.CLK(spare_00_logic_low), .D(spare_00_logic_low), .SE(spare_00_logic_low),
+    .SI(spare_00_logic_low));
+  TIELOx1_ASAP7_75t_R spare_00_tie_low (.L(spare_00_logic_low));"""
+SPARE_END = RELEASED_END + "\n  " + SPARE_GROUP
+SPARE_MASTER_END = SPARE_END.replace("SDFHx1_ASAP7_75t_R spare_00_flop_0", "SDFHx2_ASAP7_75t_R spare_00_flop_0")
+SPARE_CHAINED_END = """wire spare_00_logic_low;
+  wire s_q;
+  SDFHx1_ASAP7_75t_R spare_00_flop_0 (.CLK(pclk), .D(rst_n), .SE(scan_en), .SI(c_q), .QN(s_q));
+  TIELOx1_ASAP7_75t_R spare_00_tie_low (.L(spare_00_logic_low));
+  assign scan_out[0] = b_q;
+  assign scan_out[1] = s_q;"""
+
+# Spare maps, line by line: the group's two cells, and maps that lack the
+# flop, name a cell that the netlist lacks, or that the reader must refuse
+SPARE_HEADER = "group\tname\tmaster\trole\tx\ty\torient"
+SPARE_ROWS = ["spare_00\tspare_00_flop_0\tSDFHx1_ASAP7_75t_R\tflop\t1.080\t0.000\tR0",
+              "spare_00\tspare_00_tie_low\tTIELOx1_ASAP7_75t_R\ttie_low\t2.160\t0.000\tR0"]
+SPARE_MISSING_ROW = "spare_01\tspare_01_flop_0\tSDFHx1_ASAP7_75t_R\tflop\t3.240\t0.000\tR0"
+SPARE_MAPS = {
+    "whole": [SPARE_HEADER] + SPARE_ROWS,
+    "lacking": [SPARE_HEADER] + SPARE_ROWS[1:],
+    "extra": [SPARE_HEADER] + SPARE_ROWS + [SPARE_MISSING_ROW],
+    "empty": [SPARE_HEADER],
+    "short_line": [SPARE_HEADER, SPARE_ROWS[0].rsplit("\t", 1)[0]] + SPARE_ROWS[1:],
+    "twice": [SPARE_HEADER] + SPARE_ROWS + SPARE_ROWS[:1],
+    "no_header": SPARE_ROWS,
+}
+
+# Name, netlist end, maps (None for none), whether it must pass, texts
+# that the output must hold
+MEMBER_CASES = [
+    ("unchained", UNCHAINED_END, None, False, ["FAIL scan flop e is on no traced chain", "SCAN TRACE FAIL"]),
+    ("broken_chain", BROKEN_END, None, False, ["FAIL chain 1 not traced: d.QN drives nothing",
+                                               "FAIL scan flop c is on no traced chain",
+                                               "FAIL scan flop d is on no traced chain"]),
+    ("spare_no_map", SPARE_END, None, False,
+     ["FAIL 2 cells of chip are named as spares (spare_00_flop_0 first) but --spare-map gives no map of chip",
+      f"FAIL scan flop {SPARE_FLOP} is on no traced chain", "spares set aside: 0 (no spare map)"]),
+    ("spare_mapped", SPARE_END, "whole", True, ["Membership: 4 scan flops, 3 on traced chains",
+                                                "spares set aside: 1 (map ", "SCAN TRACE PASS"]),
+    ("spare_lacking", SPARE_END, "lacking", False,
+     [f"FAIL scan flop {SPARE_FLOP} is on no traced chain", "spares set aside: 0 (map "]),
+    ("spare_missing_cell", SPARE_END, "extra", False,
+     ["FAIL spare spare_01_flop_0 of the map", "is not in the netlist of chip", "spares set aside: 1 (map "]),
+    ("spare_master", SPARE_MASTER_END, "whole", False,
+     [f"FAIL spare {SPARE_FLOP} is SDFHx2_ASAP7_75t_R in the netlist of chip, SDFHx1_ASAP7_75t_R in the map",
+      f"FAIL scan flop {SPARE_FLOP} is on no traced chain"]),
+    ("spare_chained", SPARE_CHAINED_END, "whole", False, [f"FAIL spare flop {SPARE_FLOP} is on chain 1"]),
+    ("map_empty", SPARE_END, "empty", False, ["FAIL spare map not read", "empty.tsv: no cell"]),
+    ("map_short_line", SPARE_END, "short_line", False, ["FAIL spare map not read", "6 fields, not 7"]),
+    ("map_twice", SPARE_END, "twice", False, [f"{SPARE_FLOP} is listed twice"]),
+    ("map_no_header", SPARE_END, "no_header", False, ["FAIL spare map not read", "row before the header line"]),
+    ("map_missing", SPARE_END, "missing", False, ["FAIL spare map not read", "missing.tsv: no such file"]),
+    ("map_given_twice", SPARE_END, ["whole", "whole"], False, ["FAIL --spare-map gives two maps of chip"]),
+]
+
+# Two copies of a block, each with one chain flop and a spare group; the
+# block's map applies in each copy, and only as the block's
+BLOCK_NETLIST = """module blk (clk, scan_en, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire f_q;
+  SDFHx1_ASAP7_75t_L f (.CLK(clk), .D(scan_en), .SE(scan_en), .SI(scan_in[0]), .QN(f_q));
+  assign scan_out[0] = f_q;
+  SPARE_GROUP
+endmodule
+""".replace("SPARE_GROUP", SPARE_GROUP)
+BLOCK_TOP_NETLIST = """module chip (clk, pclk, rst_n, scan_en, scan_in, scan_out);
+  input clk;
+  input pclk;
+  input rst_n;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  blk u_block0 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[0]), .scan_out(scan_out[0]));
+  blk u_block1 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[1]), .scan_out(scan_out[1]));
+endmodule
+"""
+
+# Name, module of the map (None for the top), whether it must pass, texts
+BLOCK_CASES = [
+    ("block_mapped", "blk", True, ["spares set aside: 2 (map ", " in 2 copies of blk", "SCAN TRACE PASS"]),
+    ("block_map_as_top", None, False, ["FAIL spare spare_00_flop_0 of the map",
+                                       "FAIL 2 cells of blk are named as spares (spare_00_flop_0 first)",
+                                       "FAIL scan flop u_block0/spare_00_flop_0 is on no traced chain",
+                                       "FAIL scan flop u_block1/spare_00_flop_0 is on no traced chain"]),
+    ("block_other_module", "other", False, ["is of other, which is no netlist module of chip"]),
+]
+
+
 def run(command, log):
     with open(log, "w") as handle:
         code = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
@@ -138,12 +241,14 @@ def main():
     failures = []
 
     def judge(name, code, output, must_pass, text):
-        passed = code == 0
-        if passed != must_pass or text not in output:
+        texts = [text] if isinstance(text, str) else text
+        missing = [item for item in texts if item not in output]
+        if (code == 0) != must_pass or missing:
             failures.append(name)
-            print(f"FAIL {name}: exit {code}, expected {'0' if must_pass else 'non-zero'} and '{text}'")
+            print(f"FAIL {name}: exit {code}, expected {'0' if must_pass else 'non-zero'} and "
+                  f"'{(missing or texts)[0]}'")
         else:
-            print(f"PASS {name}: exit {code}, '{text}'")
+            print(f"PASS {name}: exit {code}, '{texts[-1]}'")
 
     # Abstracts
     released = os.path.join(arguments.out, "released.lef")
@@ -177,6 +282,47 @@ def main():
             command += ["--added", pattern]
         code, output = run(command, os.path.join(arguments.out, f"scan_{name}.log"))
         judge(f"scan_shift {name}", code, output, must_pass, text)
+
+    # Chain membership, with and without spare maps
+    maps = os.path.join(arguments.out, "spare_maps")
+    os.makedirs(maps, exist_ok=True)
+    for name, lines in SPARE_MAPS.items():
+        with open(os.path.join(maps, f"{name}.tsv"), "w") as handle:
+            handle.write("# Generated by tests/hold_checks_test.py; do not edit\n")
+            handle.write("\n".join(lines) + "\n")
+    for name, end, spare_map, must_pass, texts in MEMBER_CASES:
+        netlist = os.path.join(arguments.out, f"{name}.v")
+        with open(netlist, "w") as handle:
+            handle.write(NETLIST.replace("CHAIN_END", end))
+        command = [PYTHON, "scripts/scan_shift.py"] + common + ["--netlist", netlist,
+                                                                "--out", os.path.join(arguments.out, f"scan_{name}")]
+        for given in [spare_map] if isinstance(spare_map, str) else spare_map or []:
+            command += ["--spare-map", os.path.join(maps, f"{given}.tsv")]
+        code, output = run(command, os.path.join(arguments.out, f"scan_{name}.log"))
+        judge(f"scan_shift {name}", code, output, must_pass, texts)
+
+    # The mapped spare's netlist through the shift simulation
+    netlist = os.path.join(arguments.out, "spare_mapped.v")
+    command = [PYTHON, "scripts/scan_shift.py"] + [item for item in common if item != "--trace-only"] + [
+        "--netlist", netlist, "--spare-map", os.path.join(maps, "whole.tsv"),
+        "--out", os.path.join(arguments.out, "scan_spare_shift")]
+    code, output = run(command, os.path.join(arguments.out, "scan_spare_shift.log"))
+    judge("scan_shift spare_shift", code, output, True, ["spares set aside: 1 (map ", "SCAN SHIFT PASS"])
+
+    # A block's map in each of its copies
+    block = os.path.join(arguments.out, "block.v")
+    block_top = os.path.join(arguments.out, "block_top.v")
+    for path, text in ((block, BLOCK_NETLIST), (block_top, BLOCK_TOP_NETLIST)):
+        with open(path, "w") as handle:
+            handle.write(text)
+    for name, module, must_pass, texts in BLOCK_CASES:
+        spare_map = os.path.join(maps, "whole.tsv")
+        command = [PYTHON, "scripts/scan_shift.py"] + common + [
+            "--netlist", block_top, "--netlist", block, "--block", "blk",
+            "--spare-map", f"{module}={spare_map}" if module else spare_map,
+            "--out", os.path.join(arguments.out, f"scan_{name}")]
+        code, output = run(command, os.path.join(arguments.out, f"scan_{name}.log"))
+        judge(f"scan_shift {name}", code, output, must_pass, texts)
 
     print(f"Own check tests: {len(failures)} failed" + (f": {', '.join(failures)}" if failures else ""))
     sys.exit(1 if failures else 0)

@@ -18,8 +18,9 @@ spare_99 is added, spare_98 named as missing). Then runs each check on them:
 with the whole map it must pass and set the spare registers aside, and
 with a map that lacks a spare, or names a cell that the design does not
 have, it must fail and name that cell. The floorplan check also takes the
-maps that the reader must refuse. scan_shift.py reads no map; it traces
-and shifts the tile's chains with the spare group in the netlist.
+maps that the reader must refuse. scan_shift.py traces and shifts the
+tile's chains with the spare group in the netlist and the whole map, and
+must fail, in a trace alone, with the map that lacks a spare flop.
 
 Needs PLATFORM_DIR and ASAP7_USE_VT as for the flow. Flat timing and clock
 arrival read the func mode at the corner of the parasitics given
@@ -431,9 +432,10 @@ def main():
             parts = [part for part in parts if part not in ("flat", "arrival", "scan")]
         else:
             print(f"Netlists in {folder}: {len(CELLS)} spare cells added to each level", flush=True)
+    if "flat" in parts or "arrival" in parts or "scan" in parts:
+        tile_maps = write_maps(os.path.join(folder, "tile_maps"), tile_rows, arguments.tile_netlist)
     if "flat" in parts or "arrival" in parts:
         top_maps = write_maps(os.path.join(folder, "top_maps"), top_rows, arguments.top_netlist)
-        tile_maps = write_maps(os.path.join(folder, "tile_maps"), tile_rows, arguments.tile_netlist)
         top_count, tile_count = flops(top_rows), 8 * flops(tile_rows)
 
     def flat_environment(top_map, tile_map):
@@ -480,15 +482,21 @@ def main():
             judge(f"clock_arrival {name}", code, output, must_pass, texts, seconds)
 
     # ------------------------------------------------------------------------
-    # Scan shift, which traces from the scan ports and reads no map
+    # Scan shift, which also holds every scan flop but the map's to a chain
     # ------------------------------------------------------------------------
     if "scan" in parts:
-        command = [PYTHON, "scripts/scan_shift.py", "--top", "mic_tile", "--netlist", tile_netlist,
-                   "--clock", "clk", "--reset-low", "rst_n", "--out", os.path.join(arguments.out, "scan_tile")]
-        if arguments.cpus:
-            command += ["--cpus", arguments.cpus]
-        code, output, seconds = run(command, os.path.join(arguments.out, "scan_tile.log"), {})
-        judge("scan_shift tile", code, output, True, ["SCAN SHIFT PASS"], seconds)
+        cases = [
+            ("whole", [], True, [f"spares set aside: {flops(tile_rows)} (map", "SCAN SHIFT PASS"]),
+            ("lacking", ["--trace-only"], False, [f"FAIL scan flop {LEFT_OUT} is on no traced chain"]),
+        ]
+        for name, options, must_pass, texts in cases:
+            command = [PYTHON, "scripts/scan_shift.py", "--top", "mic_tile", "--netlist", tile_netlist,
+                       "--clock", "clk", "--reset-low", "rst_n", "--spare-map", tile_maps[name],
+                       "--out", os.path.join(arguments.out, f"scan_tile_{name}")] + options
+            if arguments.cpus:
+                command += ["--cpus", arguments.cpus]
+            code, output, seconds = run(command, os.path.join(arguments.out, f"scan_tile_{name}.log"), {})
+            judge(f"scan_shift tile {name}", code, output, must_pass, texts, seconds)
 
     print(f"Spare check tests: {len(failures)} failed" + (f": {', '.join(failures)}" if failures else ""))
     sys.exit(1 if failures else 0)
