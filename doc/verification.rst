@@ -700,16 +700,27 @@ At the top, the tile's netlist is linked into every tile copy, so that chains
 ``scan_in[c]`` and leave it at ``scan_out[c]``, with T = k / 4 and c = k mod 4.
 Chains 32 to 39 must not enter a tile.
 
+Every scan flip-flop of every netlist read, in every copy of every module,
+must lie on a traced chain. The only exceptions are the cells of a level's
+spare map (``--spare-map``, the tile's map given as ``mic_tile=FILE`` and
+applied in every tile copy), matched by name and master and counted in the
+output. A spare on a chain, a map cell missing from the netlist, a cell
+named as a spare in a module without a map, and a map that does not read
+each fail the run. tests/hold_checks_test.py holds the check to 18 written
+cases, and tests/spare_checks_own_test.py sees it fail on a tile netlist
+whose map lacks one spare flip-flop.
+
 The runs are made as follows.
 
 =====  ==========================================================================
 Level  Command
 =====  ==========================================================================
 Tile   ``scan_shift.py --top mic_tile --netlist TILE.v --clock clk
-       --reset-low rst_n --out DIR``
+       --reset-low rst_n --spare-map TILE_MAP --out DIR``
 Top    ``scan_shift.py --top tucana_mic --netlist TOP.v --netlist TILE.v
        --model tb/fakeram7_64x256.v --clock clk --clock pclk --reset-low rst_n
-       --reset-low presetn --block mic_tile --out DIR``
+       --reset-low presetn --block mic_tile --spare-map TOP_MAP
+       --spare-map mic_tile=TILE_MAP --out DIR``
 =====  ==========================================================================
 
 The chain lengths and run times on the final netlists of runs T7 and P10

@@ -300,8 +300,6 @@ Open:
   alone, since the tile's first clock buffers branch at its clk pin and
   the top's 60 to 70 ps of wire to that pin keeps its derate; the tile's
   hold target of 13 ps allows for it.
-- Only the tile's floorplan check asks that every scan flop be on a chain;
-  no check of the top does, before or after the spares.
 - Release 1.2's records: the ECO's detailed routing worked over the whole
   die (3,008 s in E2), and its start report read the SDC before the
   parasitics (fixed in the main line's ECO stages).
