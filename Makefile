@@ -81,7 +81,8 @@ TOP_FINAL_NETLIST  = $(TOP_ORFS_RESULTS)/6_final.v
 .PHONY: signoff signoff-runs signoff-tile signoff-top signoff-tile-status signoff-top-status \
   checks-tile checks-top checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices \
   checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat \
-  checks-clocks checks-spare-tests checks-tile-spares checks-top-spares spare-maps handoff
+  checks-clocks checks-spare-tests checks-tile-spares checks-top-spares checks-tile-spare-access \
+  checks-top-spare-access checks-spare-access-test spare-maps tile-spare-trial top-spare-trial handoff
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -125,7 +126,8 @@ TOP_SIGNOFF    = build/signoff/tucana_mic
 # ----------------------------------------------------------------------------
 # Own checks of the tile
 # ----------------------------------------------------------------------------
-checks-tile: checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices checks-tile-spares
+checks-tile: checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices checks-tile-spares \
+  checks-tile-spare-access checks-spare-access-test
 
 checks-tile-scan: tile-views
 	mkdir -p build/checks
@@ -144,10 +146,20 @@ checks-tile-slices: tile-views
 	CHECK_DB=$(TILE_FINAL).odb CHECK_SLICE_MAP=$(TILE_FLOW)/slice_map.tsv \
 	  $(CHECK_OPENROAD) scripts/check_slices.tcl
 
-# Spare coverage on the final, filled database
+# Spare coverage and spare pin access on the final, filled database
 checks-tile-spares: tile-views
 	CHECK_DB=$(TILE_FINAL).odb CHECK_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv \
 	  CHECK_SPARE_REACH=$(TILE_SPARE_REACH) $(CHECK_OPENROAD) scripts/spare_coverage.tcl
+
+checks-tile-spare-access: tile-views
+	mkdir -p build/checks
+	CHECK_DB=$(TILE_FINAL).odb CHECK_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv \
+	  CHECK_SPARE_ACCESS_REPORT=build/checks/spare_access_tile.tsv $(CHECK_OPENROAD) scripts/spare_access.tcl
+
+# The access check seen to fail on a blocked pin and on bad inputs
+checks-spare-access-test: tile-views
+	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) tests/spare_access_test.py \
+	  --db $(TILE_FINAL).odb --map $(TILE_BUILD)/5_spares_map.tsv --out build/checks/spare_access_test
 
 # ----------------------------------------------------------------------------
 # Own checks of the top
@@ -155,7 +167,7 @@ checks-tile-spares: tile-views
 # The feed check takes the tile's power from the tile's sign-off run, and
 # flat timing reads both runs' netlists and parasitics.
 checks-top: checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat \
-  checks-clocks checks-spare-tests checks-top-spares
+  checks-clocks checks-spare-tests checks-top-spares checks-top-spare-access
 
 checks-top-scan: top-views-final tile-views
 	mkdir -p build/checks
@@ -174,6 +186,11 @@ checks-top-channels: top-views-final
 checks-top-spares: top-views-final
 	CHECK_DB=$(TOP_FINAL).odb CHECK_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv \
 	  CHECK_SPARE_REACH=$(TOP_SPARE_REACH) $(CHECK_OPENROAD) scripts/spare_coverage.tcl
+
+checks-top-spare-access: top-views-final
+	mkdir -p build/checks
+	CHECK_DB=$(TOP_FINAL).odb CHECK_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv \
+	  CHECK_SPARE_ACCESS_REPORT=build/checks/spare_access_top.tsv $(CHECK_OPENROAD) scripts/spare_access.tcl
 
 checks-top-feed: top-views-final signoff-tile-status
 	mkdir -p build/checks
@@ -234,6 +251,51 @@ checks-clock-%: signoff-top-status
 spare-maps: tile-spares top-spares
 	cp $(TILE_BUILD)/5_spares_map.tsv $(TILE_FLOW)/spare_map.tsv
 	cp $(TOP_BUILD)/5_spares_map.tsv $(TOP_FLOW)/spare_map.tsv
+
+# ----------------------------------------------------------------------------
+# Trial hookups
+# ----------------------------------------------------------------------------
+# One spare group of each level hooked up by metal alone on a scratch copy
+# of its final database (flow/common/spare_trial.tcl): the tie cut, a flop
+# on a gate's leaf through the group's leaf buffer, a gate on its D, the
+# clock gate and the second flop, routed incrementally, then timed at SS
+# and FF before and after. Not part of make signoff; its record is the
+# release record's.
+SPARE_TRIAL    = build/spare_trial
+TRIAL_OPENROAD = taskset -c $(CHECK_CPUS) nice openroad -exit -no_init -no_splash
+TILE_TRIAL_HOLD_CELLS ?= 0
+TOP_TRIAL_HOLD_CELLS  ?= 0
+
+tile-spare-trial: tile-views
+	rm -rf $(SPARE_TRIAL)/mic_tile && mkdir -p $(SPARE_TRIAL)/mic_tile
+	TRIAL_DB=$(TILE_FINAL).odb TRIAL_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv TRIAL_OUT=$(SPARE_TRIAL)/mic_tile \
+	  TRIAL_SIGNAL_LAYERS=$(TILE_MIN_ROUTING_LAYER)-$(TILE_MAX_ROUTING_LAYER) \
+	  TRIAL_CLOCK_LAYERS=$(TILE_MIN_CLOCK_LAYER)-$(TILE_MAX_ROUTING_LAYER) \
+	  TRIAL_ROUTING_ADJUSTMENT="$(TILE_MIN_ROUTING_LAYER)-$(TILE_MAX_ROUTING_LAYER) $(TILE_ROUTING_ADJUSTMENT)" \
+	  TRIAL_HOLD_CELLS=$(TILE_TRIAL_HOLD_CELLS) \
+	  $(TRIAL_OPENROAD) -threads 3 flow/common/spare_trial.tcl > $(SPARE_TRIAL)/mic_tile/route.log 2>&1
+	for run in start:$(TILE_FINAL).odb trial:$(SPARE_TRIAL)/mic_tile/trial.odb; do for corner in SS FF; do \
+	  TRIAL_STEP=timing TRIAL_TIMING_DB=$${run#*:} TRIAL_CORNER=$$corner TRIAL_SDC=constraints/mic_tile_func.sdc \
+	  TRIAL_ENDPOINTS=$(SPARE_TRIAL)/mic_tile/trial_endpoints.tsv \
+	  TRIAL_REPORT=$(SPARE_TRIAL)/mic_tile/timing_$${run%%:*}_$$corner.tsv \
+	  $(TRIAL_OPENROAD) -threads 1 flow/common/spare_trial.tcl \
+	  > $(SPARE_TRIAL)/mic_tile/timing_$${run%%:*}_$$corner.log 2>&1 || exit 1; done; done
+
+top-spare-trial: top-views-final
+	rm -rf $(SPARE_TRIAL)/tucana_mic && mkdir -p $(SPARE_TRIAL)/tucana_mic
+	TRIAL_DB=$(TOP_FINAL).odb TRIAL_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv TRIAL_OUT=$(SPARE_TRIAL)/tucana_mic \
+	  TRIAL_SIGNAL_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
+	  TRIAL_CLOCK_LAYERS=$(TOP_MIN_CLOCK_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
+	  TRIAL_ROUTING_ADJUSTMENT="$(TOP_ROUTING_ADJUSTMENT)" TRIAL_HOLD_CELLS=$(TOP_TRIAL_HOLD_CELLS) \
+	  $(TRIAL_OPENROAD) -threads 3 flow/common/spare_trial.tcl > $(SPARE_TRIAL)/tucana_mic/route.log 2>&1
+	for run in start:$(TOP_FINAL).odb trial:$(SPARE_TRIAL)/tucana_mic/trial.odb; do for corner in SS FF; do \
+	  libs=$$([ $$corner = SS ] && echo "$(TILE_LIB_SLOW) $(SRAM_LIB)" || echo "$(TILE_LIB_FAST) $(SRAM_LIB)"); \
+	  TRIAL_STEP=timing TRIAL_TIMING_DB=$${run#*:} TRIAL_CORNER=$$corner TRIAL_SDC=constraints/tucana_mic_func.sdc \
+	  TRIAL_MACRO_LIBERTY="$$libs" TRIAL_LAYER_RC="M8 8.4e-3 M9 8.9e-3" \
+	  TRIAL_ENDPOINTS=$(SPARE_TRIAL)/tucana_mic/trial_endpoints.tsv \
+	  TRIAL_REPORT=$(SPARE_TRIAL)/tucana_mic/timing_$${run%%:*}_$$corner.tsv \
+	  $(TRIAL_OPENROAD) -threads 1 flow/common/spare_trial.tcl \
+	  > $(SPARE_TRIAL)/tucana_mic/timing_$${run%%:*}_$$corner.log 2>&1 || exit 1; done; done
 
 # ============================================================================
 # Released base

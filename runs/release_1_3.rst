@@ -168,7 +168,96 @@ ps (inputs) and -50.6 to +21.5 ps (others) from the tree stage on P13, so
 a skew met at the tree stage is not met at sign-off by itself; the ECO's
 clock swaps stay the backstop, which a metal-only change cannot use.
 
-4 What failed on the way
+4 Spare pin access and a trial hookup
+=====================================
+
+4.1 Access check
+----------------
+
+scripts/spare_access.tcl judges, on a level's final, filled database,
+whether every signal pin of every spare cell can be reached on M2 and M3
+without moving anything. The router's own pin access was tried first and
+set aside: it analyses one representative of each cell kind, so an M2
+obstruction, special wire or routed wire laid over one spare's pin left
+that pin's access point unchanged, and it skips pins without a net. The
+check is geometric instead. For each pin it takes every crossing of an M2
+track with the pin's M1 shapes, and counts a point free when the M1 to M2
+via there keeps the layer's minimum spacing from every shape of another
+net on M1, V1 and M2 (wires, vias, router patches, the power grid, other
+cells' pins and obstructions, fill and decap included) and the free
+stretch of its M2 track reaches an M3 track within 1 um whose M2 to M3 via
+is free too. Each cell needs one such point on every pin at once, with
+pins' pads and cuts apart. The wiring of the cell's own tie nets does not
+block it, since a change that uses the cell cuts that tie and routes the
+tie net again. The check fails on a blocked pin, a cell without a pattern,
+a missing or unread input, an empty map and a map cell that the database
+lacks.
+
+The table below gives its figures on run SP1's filled tile. The router's
+own 410 vias on the tied spare pins all fell on points that the check
+counts, and all 410 were judged free.
+
+=======================================  ==============================
+Figure                                   SP1 tile
+=======================================  ==============================
+Pins checked                             690 of 240 cells
+Pins with a free point and escape        690
+Free points per pin                      least 1 (spare_00_flop_0/D),
+                                         mean 8.1, most 36
+Run time                                 55 to 70 s
+=======================================  ==============================
+
+Its limits are these. It checks minimum spacing only, not end-of-line or
+minimum-step rules, nor the spacing between V1 and V2 cuts; it models a
+router patch as a wire-wide rectangle of the layer's minimum area; and it
+proves the escape up to the first M3 via, not a whole route.
+tests/spare_access_test.py sees it pass on SP1's tile and fail on a routed
+wire and on a special wire laid over every M2 track of one spare's pin, on
+a map cell missing from the database, an unparsed map line, an empty map
+and a missing database (7 of 7 cases as expected).
+
+4.2 Trial hookup of the tile
+----------------------------
+
+flow/common/spare_trial.tcl (make tile-spare-trial) hooked up one group by
+metal alone on a scratch copy of run SP1's filled tile. It took group
+spare_05, whose leaf buffer it hung on the window gate's leaf net of
+interpolation level 0 (8 registers), clocking the first spare flop and the
+spare clock gate. The first flop's D comes from u_interpolate.g_level[0].
+current_q[4], 1.57 um away, through the group's first NAND2; its QN drives
+the NOR2 that enables the spare clock gate, whose output clocks the second
+flop, and the second flop's D. Nine nets were touched. The table below
+gives the result, timed with extracted parasitics, one corner a session,
+the constraints read after the parasitics.
+
+=====================================  ======================================
+Figure                                 Trial on SP1's tile
+=====================================  ======================================
+Wire on the touched nets               61.22 to 72.13 um (+10.91 um)
+Violations after detailed routing      0
+Detailed routing                       2,392 s on 3 threads
+Cells added, removed or moved          0 of 44,358, fill kept
+New flop D, hold FF / setup SS         +36.7 ps / +744.6 ps
+Second flop D, hold FF / setup SS      +20.6 ps / +794.7 ps
+Clock gate enable, hold FF / setup SS  +49.7 ps / +727.8 ps
+Leaf's other registers at FF           arrival +0.1 to +0.4 ps, hold slack
+                                       -0.1 to -0.7 ps (worst +15.4 ps)
+Design worst, setup SS / hold FF       +13.3 to +12.8 ps / +5.2 to +5.1 ps
+=====================================  ======================================
+
+No hold delay cell was needed: the source register's QN drives nine loads
+(47.4 ps from clock to QN), which covers the later clock that the spare
+leaf buffer gives the new flop (133.7 ps against 100.9 ps at the source).
+The trial therefore did not measure the hold delay that a group's
+HB4xp67 cells give by metal; the floorplan notes' figure (section 3.2) is
+from Liberty on estimated wire. Detailed routing on the loaded database
+also changed the wiring of 49 nets that the change did not touch, clock
+roots among them (clknet_0_frontend_clk, clknet_0_clk_regs), over two
+passes with 34 to 83 violations on the way. A metal-only change made so
+would alter wiring outside itself; holding the other nets (special wiring
+of the held nets, as for a metal-only ECO) was not tried.
+
+5 What failed on the way
 ========================
 
 The table below lists what failed during the development runs, with what
@@ -193,14 +282,16 @@ a fresh read of the same database gave +15.1
 ps
 ==============================================  ==================================================
 
-5 Open
+6 Open
 ======
 
 - The release build, the --release runs, make handoff with the drop-in
   check against release 1.2's abstract, and the second build for the
   hashes.
-- The spare pin access check on each level's final database and the
-  trial hookups.
+- The spare pin access check on the top's final database and both levels'
+  trial hookups on the release build; a trial with the hold delay cells in
+  a D path; a detailed route that leaves the untouched nets' wiring as it
+  was.
 - The top's global route stage repeats in everything but two stored pin
   access pattern indices (runs/repeatability.rst, section 11).
 - The ECO's own parasitics leave four tile nets unannotated
