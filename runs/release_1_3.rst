@@ -292,7 +292,7 @@ ps
   trial hookups on the release build; a trial with the hold delay cells in
   a D path; a detailed route that leaves the untouched nets' wiring as it
   was.
-- The top's global route stage repeats in everything but two stored pin
-  access pattern indices (runs/repeatability.rst, section 11).
+- The top's detailed routing has not been run twice in full from one
+  global route (runs/repeatability.rst, section 12).
 - The ECO's own parasitics leave four tile nets unannotated
   (scan_output_buffer_scan_out[N], STA-1650).

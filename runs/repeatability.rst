@@ -264,12 +264,18 @@ GDS                 The platform's merge writes the time of writing      flow/co
                                                                          step's with its dates zeroed
 Top views           write_timing_model lists scan_en's timing groups     flow/common/liberty_order.py orders
                     for clk and pclk in an order of its session          each pin's groups by related pin
-Top global route    The incremental route's own pin access numbers the   On trial: the stage clears the
-                    access patterns of two repair buffers in another     stored patterns and computes them
-                    order                                                afresh before it writes its database
+Top global route    The incremental route's own pin access numbers the   The stage clears the stored
+                    access patterns of two repair buffers in another     patterns and computes them afresh
+                    order                                                before it writes its database; two
+                                                                         sessions then wrote one database
+                                                                         (run RP2, c13fa5b4e35506be), at
+                                                                         about 20 minutes more
 Parasitics          The extractor writes its date into the header        Not listed in the release record;
                                                                          written again wherever needed
 ==================  ===================================================  =====================================
 
-The top's detailed routing was not run twice in RP1; section 9 records
-six equal passes of two starts from one global route.
+Run RP2 ran the top's global route stage with that change twice, side by
+side, one thread each, from the release 1.2 build's tree database: both
+wrote the database c13fa5b4e35506be, in 5,364 and 5,419 s (4,355 to 4,696
+s before the change). The top's detailed routing was not run twice in RP1;
+section 9 records six equal passes of two starts from one global route.

@@ -52,4 +52,30 @@ global_route -end_incremental -resistance_aware \
 # Antennas
 repair_antennas -iterations 5 -ratio_margin 20
 
+# ----------------------------------------------------------------------------
+# Pin access afresh
+# ----------------------------------------------------------------------------
+# The incremental route's own pin access numbers the access patterns of
+# some cells in an order that changes from one session to the next, so the
+# stored patterns are cleared and computed again over the whole block
+set block [ord::get_db_block]
+set used [dict create]
+foreach inst [$block getInsts] {
+  dict set used [[$inst getMaster] getName] [$inst getPinAccessIdx] 1
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![dict exists $used [$master getName]]} continue
+    foreach index [lsort -integer [dict keys [dict get $used [$master getName]]]] {
+      if {$index >= 0} {
+        $master clearPinAccess $index
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setPinAccessIdx -1
+}
+pin_access
+
 write_db $build/7_1_global_route.odb

@@ -206,7 +206,7 @@ made them, on release 1.2's databases, and none is a release figure.
 | Spare cells | Stage written: 32 groups at the top (768 cells, 87.7 um2), 10 in the tile (240 cells, 27.4 um2); worst flop 35.7 um of 40 at the top and 21.2 um of 25 in the tile (run SP1) | floorplan notes, section 3 |
 | Own checks with spares | Floorplan, CI timing, flat timing, clock arrival and scan shift set aside the map's cells by name and fail on a spare that the map lacks; scan shift now holds every other scan flop of both levels to a chain | tests/spare_checks_own_test.py |
 | Spare pin access and trial hookup | Access check in make signoff on both final databases, seen to fail on a blocked pin (690 of 690 pins free on SP1's filled tile); tile trial on SP1 routed clean with +20.6 ps hold at FF on its new paths, and rerouted 49 untouched nets (open) | runs/release_1_3.rst, section 4 |
-| A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route differs in two stored pin access indices (open) | runs/repeatability.rst, section 11 |
+| A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route clears and recomputes its pin access patterns, and two sessions wrote one database (run RP2); the top's detailed routing not yet run twice | runs/repeatability.rst, sections 11 and 12 |
 | Reserves | Top tree stage's SLVT step covers the input and scan port registers; both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
 | Release build, second build, hand-off | Not run | |
 
@@ -286,11 +286,6 @@ Open:
   (released/tucana_mic_1_2.lef) and the second build for the hashes are
   still to run, and its records (runs/release_1_3.rst, the integration
   notes) still to be completed from them.
-- The top's global route stage wrote two databases from one input at one
-  thread that differ only in the stored pin access pattern index of two
-  repair buffers, set by the incremental route's own pin access; a fix
-  that clears and recomputes the patterns before the database is written
-  is on trial (runs/repeatability.rst, section 11).
 - The top's hold reserve rests on one path with little room: on release
   1.2's routed top the ECO stage's RVT swaps lift u_config.snapshot[46] to
   +5.87 ps at FF and can add no more, since every cell on it is RVT
