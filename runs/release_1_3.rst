@@ -45,6 +45,9 @@ RS2    tucana_mic  ECO stage on P13's routed database              Section 3
 RS3    mic_tile    ECO stage on T11's routed database              Section 3
 RS4    both        Flat timing at FF on the sign-off netlists of   Section 3
                    P13 and T11 with RS2's and RS3's swaps
+SK1    tucana_mic  Tree stage on the main line's own placement,    Section 3.4
+                   with its spares, before and after the input
+                   leaves' reach change
 =====  ==========  ==============================================  =========================================
 
 3 Reserves
@@ -167,6 +170,35 @@ register are RVT already. Routing moves port registers by -14.1 to +18.0
 ps (inputs) and -50.6 to +21.5 ps (others) from the tree stage on P13, so
 a skew met at the tree stage is not met at sign-off by itself; the ECO's
 clock swaps stay the backstop, which a metal-only change cannot use.
+
+3.4 Tree stage on the main line
+-------------------------------
+
+On the main line's own placement, with HOLD in the netlist and the spares
+in place, the tree stage of commit 78d51c9 left 16 input port registers,
+u_ingress.word_data[207] to [224] on two input leaves, 42 to 46.3 ps after
+the mean at SS after its SLVT step (run SK1, before). The input leaves'
+search took a tree net within reach only when its driver stood within
+TOP_INPUT_CLOCK_REACH (70 um); the two nets with the right lead had their
+drivers 71 to 76 um from those leaves and passed within 43 to 47 um, and
+the nets in reach led by -36 to -55 ps or +56 to +112 ps. The stage now
+measures the reach to each net's pin nearest the leaf buffer and predicts
+the lead from the arrival there. The table below compares the two runs,
+both on placement parasitics.
+
+=================================  ==================  ==================
+Figure                             SK1 before          SK1 after
+=================================  ==================  ==================
+Input leaf leads at SS             -61.6 to 33.6 ps    -2.8 to 32.3 ps
+Port skew after the tree           83.4 ps, 70 beyond  51.3 ps, 10 beyond
+                                   42 ps               42 ps
+Port skew after the SLVT step      46.3 ps, 16 beyond  32.9 ps, none
+                                   42 ps               beyond 42 ps
+Setup, hold at stage end           +10.9, +9.8 ps      +10.9, +10.0 ps
+Hold buffers                       210                 208
+=================================  ==================  ==================
+
+Two sessions of the changed stage wrote the same database.
 
 4 Spare pin access and a trial hookup
 =====================================

@@ -183,13 +183,23 @@ foreach inst [$block getInsts] {
 # at most TOP_INPUT_CLOCK_CLUSTER registers within TOP_INPUT_CLOCK_DIAMETER
 # um, each with a leaf buffer at its centre, first driven as a sibling of
 # the nearest register leaf. Each round then tries, for each leaf buffer,
-# the register tree net driven within TOP_INPUT_CLOCK_REACH um whose
-# arrival, corrected by the previous tries, is predicted to give its
-# earliest register a lead over the reference register at SS nearest to
-# TOP_INPUT_CLOCK_LEAD less 3 ps, and reads the lead. Each leaf buffer
-# keeps the net tried that gave the largest lead within the limit. The
-# builder's levels are 20 to 60 ps apart at SS, too coarse to climb one by
-# one (top placement record, section 21).
+# the register tree net with a pin within TOP_INPUT_CLOCK_REACH um whose
+# arrival at that pin, corrected by the previous tries, is predicted to
+# give its earliest register a lead over the reference register at SS
+# nearest to TOP_INPUT_CLOCK_LEAD less 3 ps, and reads the lead. Each leaf
+# buffer keeps the net tried that gave the largest lead within the limit.
+# The builder's levels are 20 to 60 ps apart at SS, too coarse to climb one
+# by one (top placement record, section 21).
+#
+# A net is within reach by its pin nearest the buffer, where the buffer's
+# wire would join it, not by its driver. On the main line's placement (run
+# SK1) the drivers of the two nets that suit the leaves of word_data[207]
+# to [224] stood 71 to 76 um from them and their nets passed within 43 to
+# 47 um.
+# Measured to the drivers, those leaves found no net between 36 ps behind
+# the reference and 56 ps ahead, kept the net 36 ps behind, and their
+# registers stayed 46.3 ps after the mean although the SLVT step below
+# had swapped every driver up to the fifth level.
 
 proc cluster_centre {registers} {
   set xs {}
@@ -260,13 +270,20 @@ foreach registers $clusters {
 }
 puts "CTS: [llength $input_leaves] input port register leaves"
 
-# Register tree nets by driver location
+# Register tree nets, with the pins of the tree on each: its driver and
+# its loads other than the input leaf buffers
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || ![ungated_clock_net $net]} continue
-  lappend tree_nets [list $net {*}[$inst getLocation] [$inst getName]/Y]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[string match input_clock_buffer_* [[$iterm getInst] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y [$iterm getInst] [$iterm getMTerm]]
+  }
+  lappend tree_nets [list $net $points]
 }
 
 proc leaf_leads {registers reference_arrival} {
@@ -277,7 +294,33 @@ proc leaf_leads {registers reference_arrival} {
   return [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
+# The tree nets within reach of each leaf buffer, each with its pin
+# nearest the buffer, where the buffer's wire would join the net
 set reach [expr {$::env(TOP_INPUT_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+set candidates [dict create]
+set joins [dict create]
+foreach leaf $input_leaves {
+  set buffer [lindex $leaf 0]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  dict set candidates $buffer {}
+  foreach entry $tree_nets {
+    lassign $entry net points
+    set nearest ""
+    set nearest_distance 0
+    foreach point $points {
+      lassign $point x y inst mterm
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest "[$inst getName]/[$mterm getName]"
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest_distance > $reach} continue
+    dict lappend candidates $buffer [list $net $nearest]
+    dict set joins $nearest 1
+  }
+}
+
 set target [expr {$::env(TOP_INPUT_CLOCK_LEAD) - 3}]
 set tried [dict create]
 set errors [dict create]
@@ -286,9 +329,8 @@ for {set round 0} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
   set reference_arrival [clock_arrival [lindex [at_mean_arrival clk] end]]
   set arrivals [dict create]
-  foreach entry $tree_nets {
-    lassign $entry net x y pin
-    dict set arrivals $net [clock_arrival [get_pins $pin]]
+  foreach pin [dict keys $joins] {
+    dict set arrivals $pin [clock_arrival [get_pins $pin]]
   }
   foreach leaf $input_leaves {
     lassign $leaf buffer registers first
@@ -307,14 +349,12 @@ for {set round 0} {$round <= $rounds} {incr round} {
       set list [dict get $errors $buffer]
       set error [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
     }
-    lassign [$buffer getLocation] buffer_x buffer_y
     set best ""
     set best_lead 0
-    foreach entry $tree_nets {
-      lassign $entry net x y pin
+    foreach candidate [dict get $candidates $buffer] {
+      lassign $candidate net pin
       if {[dict exists $tried $buffer $net]} continue
-      if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach} continue
-      set lead [expr {$reference_arrival - [dict get $arrivals $net] - $above + $error}]
+      set lead [expr {$reference_arrival - [dict get $arrivals $pin] - $above + $error}]
       if {$best eq "" || abs($lead - $target) < abs($best_lead - $target)} {
         set best $net
         set best_lead $lead

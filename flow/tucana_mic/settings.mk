@@ -133,13 +133,14 @@ export TOP_PORT_CLOCK_ROUNDS  = 2
 
 # Leaves of the eq_data and eq_valid input registers: at most this many
 # registers within the diameter in um, the leaf buffer, the reach in um to
-# the tree nets that may drive it, the largest lead in ps over the
-# reference register at SS, and the rounds of trying nets. A reach of 40
-# um left the input registers 7 ps ahead of the mean on average, 70 um
-# 16 ps (top placement record, section 21). Run P13's tree, with a largest
-# lead of 42 ps, left them 41.1 ps ahead and its sign-off 42.6 ps, beyond
-# the port skew reserve; the lead leaves room for routing, and the ECO
-# stage slows the leaves of input registers that routing left further ahead.
+# the nearest pin of each tree net that may drive it, the largest lead in
+# ps over the reference register at SS, and the rounds of trying nets. A
+# reach of 40 um to the driver left the input registers 7 ps ahead of the
+# mean on average, 70 um 16 ps (top placement record, section 21). Run
+# P13's tree, with a largest lead of 42 ps, left them 41.1 ps ahead and its
+# sign-off 42.6 ps, beyond the port skew reserve; the lead leaves room for
+# routing, and the ECO stage slows the leaves of input registers that
+# routing left further ahead.
 export TOP_INPUT_CLOCK_CLUSTER  = 8
 export TOP_INPUT_CLOCK_DIAMETER = 15
 export TOP_INPUT_CLOCK_BUFFER   = BUFx4f_ASAP7_75t_L

@@ -207,7 +207,7 @@ made them, on release 1.2's databases, and none is a release figure.
 | Own checks with spares | Floorplan, CI timing, flat timing, clock arrival and scan shift set aside the map's cells by name and fail on a spare that the map lacks; scan shift now holds every other scan flop of both levels to a chain | tests/spare_checks_own_test.py |
 | Spare pin access and trial hookup | Access check in make signoff on both final databases, seen to fail on a blocked pin (690 of 690 pins free on SP1's filled tile); tile trial on SP1 routed clean with +20.6 ps hold at FF on its new paths, and rerouted 49 untouched nets (open) | runs/release_1_3.rst, section 4 |
 | A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route clears and recomputes its pin access patterns, and two sessions wrote one database (run RP2); the top's detailed routing not yet run twice | runs/repeatability.rst, sections 11 and 12 |
-| Reserves | Top tree stage's SLVT step covers the input and scan port registers; both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
+| Reserves | Top tree stage's SLVT step covers the input and scan port registers, and its input leaves find tree nets by their nearest pin: on the main line's placement port skew 32.9 ps at the tree stage, none beyond 42 ps (run SK1; 46.3 ps before); both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
 | Release build, second build, hand-off | Not run | |
 
 ## Earlier releases
