@@ -45,6 +45,9 @@ RS2    tucana_mic  ECO stage on P13's routed database              Section 3
 RS3    mic_tile    ECO stage on T11's routed database              Section 3
 RS4    both        Flat timing at FF on the sign-off netlists of   Section 3
                    P13 and T11 with RS2's and RS3's swaps
+D1     both        The main line in the project's build folder     Section 3.5
+                   (make): tile to GDS and views, its sign-off
+                   run and own checks; top to global route
 SK1    tucana_mic  Tree stage on the main line's own placement,    Section 3.4
                    with its spares, before and after the input
                    leaves' reach change
@@ -200,6 +203,51 @@ Hold buffers                       210                 208
 
 Two sessions of the changed stage wrote the same database.
 
+3.5 The main line's tile and top
+--------------------------------
+
+Run D1 built the main line with make in the project's build folder: the
+tile from the scan stage's database of release 1.2's build (its RTL and
+earlier stages are unchanged) through the spare stage, tree, routing, ECO,
+fill, GDS and views at commit 27dfd94, then its whole sign-off run
+(``signoff run signoff/mic_tile.toml``, its own --out) and ``make
+checks-tile``. The table below compares it with release 1.2's tile.
+
+===================================  ===================  ===================
+Figure                               T11 (release 1.2)    D1 tile
+===================================  ===================  ===================
+Sign-off                             SIGNOFF PASS, 27     SIGNOFF PASS, 28
+Setup, func SS                       +15.1 ps             +16.6 ps
+Hold, func FF                        +8.0 ps              +10.1 ps
+Port register skew, SS               42.2 ps              37.9 ps
+Power, TT, workload                  8.03 mW              8.02 mW
+Cells placed                         20,548               20,791 (240 spares)
+Cell area                            2,884.4 um2          2,912.1 um2
+Wire length, vias                    92,337 um, 203,378   92,596 um, 204,161
+SLVT share                                                17.60% of 20,791
+Spare coverage, flops                                     2,451 of 2,451,
+                                                          worst 21.22 um
+Spare coverage, gated leaf nets                           80 of 80, worst
+                                                          17.31 um
+Spare pin access                                          690 of 690 pins
+Scan shift                           4 chains             4 chains, 2,451 on
+                                                          chains, 20 spares
+                                                          set aside
+Slice registers                      496 of 496           496 of 496
+===================================  ===================  ===================
+
+Every own check of the tile passed on D1 (scan shift, four-state reset,
+SLVT share, slices, spare coverage, spare access and its test). The top of
+D1 ran from synthesis through the tree stage (port skew 46.3 ps, the
+"before" of run SK1) and then stopped in its global route stage:
+global_route ended with GRT-0183, a heap underflow during 3D maze routing
+on the net u_delay.selected_data[255], which runs 56 um at y = 101 um from
+an inverter at x = 101 um to a delay buffer flop at x = 158 um; no spare
+group lies within 40 um of either end. Release 1.2's tree database routed
+globally with the same script (run RP2). The same stage on SK1's changed
+tree and, separately, without -resistance_aware on D1's tree were started
+to tell the causes apart.
+
 4 Spare pin access and a trial hookup
 =====================================
 
@@ -317,6 +365,8 @@ ps
 6 Open
 ======
 
+- The main line's top stopped in its global route stage with GRT-0183
+  (section 3.5); the cause is not yet found.
 - The release build, the --release runs, make handoff with the drop-in
   check against release 1.2's abstract, and the second build for the
   hashes.
