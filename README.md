@@ -373,12 +373,11 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make top-route-image` | Picture of the routed top from its final database |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit c04086d
-in 11 minutes, and at commit 052c0fa, with release 1.2's patched copy and
-its lock, design and bench runs added, in 54 minutes at low priority beside
-two detailed routings (the added part took about a minute when timed
-alone). The project's CI run of commit 8d77fe3 passed in 610 s, and
-`make ci` passed at commit 5d143ad in a clean clone with an empty HOME in
-531 s.
+`make ci` passed from a clean clone with an empty HOME at commit 6504f07
+in 934 s on six cores beside other runs, with the main line's twelve bench
+runs, mutants and the tests of the project's own checks (spare map,
+coverage and base checks included). Earlier, it passed at commit 5d143ad
+in 531 s, before the main line took HOLD.
+
 Build output goes to build/, which is never committed. Every result is
 rebuilt from the committed files.
