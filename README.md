@@ -286,7 +286,10 @@ Open:
   hand-off with the drop-in check against release 1.2's abstract
   (released/tucana_mic_1_2.lef) and the second build for the hashes are
   still to run, and its records (runs/release_1_3.rst, the integration
-  notes) still to be completed from them.
+  notes) still to be completed from them. Until the release build writes
+  the release record released/release_1_3.sha256 (make release-hashes),
+  make base-check fails for want of it, and flow/LEVEL/spare_map.tsv are
+  not yet committed.
 - The main line's top stopped in its global route stage (run D1) with
   GRT-0183, a heap underflow during 3D maze routing on
   u_delay.selected_data[255]; release 1.2's tree database routes with the
