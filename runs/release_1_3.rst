@@ -239,11 +239,14 @@ Slice registers                      496 of 496           496 of 496
 Every own check of the tile passed on D1 (scan shift, four-state reset,
 SLVT share, slices, spare coverage, spare access and its test). The top of
 D1 ran from synthesis through the tree stage (port skew 46.3 ps, the
-"before" of run SK1) and then stopped in its global route stage:
-global_route ended with GRT-0183, a heap underflow during 3D maze routing
-on the net u_delay.selected_data[255], which runs 56 um at y = 101 um from
-an inverter at x = 101 um to a delay buffer flop at x = 158 um; no spare
-group lies within 40 um of either end. Release 1.2's tree database routed
+"before" of run SK1) and then stopped in its global route stage. The
+global route itself ended; the repair_design that follows it on
+global-route parasitics stopped in its first iteration with GRT-0183, a
+heap underflow during 3D maze routing in the incremental route of the net
+u_delay.selected_data[255], which runs 56 um at y = 101 um from an
+inverter at x = 101 um, between SRAM column C0 and tile T1, over T1 to a
+delay buffer flop at x = 158 um; no spare group lies within 40 um of
+either end. Release 1.2's tree database routed
 globally with the same script (run RP2). The same stage on SK1's changed
 tree and, separately, without -resistance_aware on D1's tree were started
 to tell the causes apart.

@@ -208,7 +208,7 @@ made them, on release 1.2's databases, and none is a release figure.
 | Spare pin access and trial hookup | Access check in make signoff on both final databases, seen to fail on a blocked pin (690 of 690 pins free on SP1's filled tile); tile trial on SP1 routed clean with +20.6 ps hold at FF on its new paths, and rerouted 49 untouched nets (open) | runs/release_1_3.rst, section 4 |
 | A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route clears and recomputes its pin access patterns, and two sessions wrote one database (run RP2); the top's detailed routing not yet run twice | runs/repeatability.rst, sections 11 and 12 |
 | Reserves | Top tree stage's SLVT step covers the input and scan port registers, and its input leaves find tree nets by their nearest pin: on the main line's placement port skew 32.9 ps at the tree stage, none beyond 42 ps (run SK1; 46.3 ps before); both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
-| The main line built by make (run D1) | Tile to GDS: SIGNOFF PASS with 28 checks, setup +16.6 ps, hold +10.1 ps at FF, port skew 37.9 ps, every own check passing; top: its global route stage stopped with GRT-0183 (heap underflow in 3D maze routing) on one delay buffer net, cause not yet found | runs/release_1_3.rst, section 3.5 |
+| The main line built by make (run D1) | Tile to GDS: SIGNOFF PASS with 28 checks, setup +16.6 ps, hold +10.1 ps at FF, port skew 37.9 ps, every own check passing; top: the repair after its global route stopped with GRT-0183 (heap underflow in 3D maze routing) on one delay buffer net, cause not yet found | runs/release_1_3.rst, section 3.5 |
 | Release build, second build, hand-off | Not run | |
 
 ## Earlier releases
@@ -290,10 +290,12 @@ Open:
   the release record released/release_1_3.sha256 (make release-hashes),
   make base-check fails for want of it, and flow/LEVEL/spare_map.tsv are
   not yet committed.
-- The main line's top stopped in its global route stage (run D1) with
-  GRT-0183, a heap underflow during 3D maze routing on
-  u_delay.selected_data[255]; release 1.2's tree database routes with the
-  same script. This blocks the release build until its cause is found.
+- The main line's top stopped in its global route stage (run D1): the
+  repair_design after the global route ended with GRT-0183, a heap
+  underflow during 3D maze routing in its incremental route of
+  u_delay.selected_data[255]; release 1.2's tree database goes through
+  the same script. This blocks the release build until its cause is
+  found.
 - The top's hold reserve rests on one path with little room: on release
   1.2's routed top the ECO stage's RVT swaps lift u_config.snapshot[46] to
   +5.87 ps at FF and can add no more, since every cell on it is RVT
