@@ -246,10 +246,15 @@ heap underflow during 3D maze routing in the incremental route of the net
 u_delay.selected_data[255], which runs 56 um at y = 101 um from an
 inverter at x = 101 um, between SRAM column C0 and tile T1, over T1 to a
 delay buffer flop at x = 158 um; no spare group lies within 40 um of
-either end. Release 1.2's tree database routed
-globally with the same script (run RP2). The same stage on SK1's changed
-tree and, separately, without -resistance_aware on D1's tree were started
-to tell the causes apart.
+either end. Release 1.2's tree database went
+through the same script (run RP2). Two runs were then started to tell the
+causes apart. With the first global_route called without
+-resistance_aware, D1's own tree database went through repair_design
+(1,313 buffers in 747 nets) and setup repair (+20.15 ps on global-route
+parasitics) and was into hold repair when this record was written (run
+D1b). The same stage with -resistance_aware on SK1's changed tree had not
+ended its repair_design then. Neither run has finished, so neither the
+cause nor a fix is established.
 
 4 Spare pin access and a trial hookup
 =====================================

@@ -294,8 +294,9 @@ Open:
   repair_design after the global route ended with GRT-0183, a heap
   underflow during 3D maze routing in its incremental route of
   u_delay.selected_data[255]; release 1.2's tree database goes through
-  the same script. This blocks the release build until its cause is
-  found.
+  the same script, and D1's own tree went through the repair when the
+  first global route ran without -resistance_aware (run D1b, unfinished).
+  This blocks the release build until its cause is found.
 - The top's hold reserve rests on one path with little room: on release
   1.2's routed top the ECO stage's RVT swaps lift u_config.snapshot[46] to
   +5.87 ps at FF and can add no more, since every cell on it is RVT
