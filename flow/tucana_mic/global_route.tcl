@@ -28,10 +28,8 @@ set_routing_layers -signal $layers -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP
 foreach {layer adjustment} $::env(TOP_ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Without -resistance_aware, whose incremental maze route stopped with a heap
-# underflow (GRT-0183) in repair_design on one net that crosses a tile
 pin_access
-global_route -congestion_iterations 50 \
+global_route -resistance_aware -congestion_iterations 50 \
   -congestion_report_file $reports/7_route_congestion.rpt
 
 # Repair on global-route parasitics, each mode as written
@@ -48,7 +46,7 @@ read_sdc constraints/tucana_mic_func.sdc
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -resistance_aware \
   -congestion_report_file $reports/7_route_congestion_repair.rpt
 
 # Antennas
