@@ -51,6 +51,9 @@ D1     both        The main line in the project's build folder     Section 3.5
 SK1    tucana_mic  Tree stage on the main line's own placement,    Section 3.4
                    with its spares, before and after the input
                    leaves' reach change
+GR1    tucana_mic  Global route stage on SK1's tree, both          Section 3.5
+                   global_route calls without -resistance_aware
+GR2    tucana_mic  Global route stage on SK1's tree as committed   Section 3.5
 =====  ==========  ==============================================  =========================================
 
 3 Reserves
@@ -246,15 +249,40 @@ heap underflow during 3D maze routing in the incremental route of the net
 u_delay.selected_data[255], which runs 56 um at y = 101 um from an
 inverter at x = 101 um, between SRAM column C0 and tile T1, over T1 to a
 delay buffer flop at x = 158 um; no spare group lies within 40 um of
-either end. Release 1.2's tree database went
-through the same script (run RP2). Two runs were then started to tell the
-causes apart. With the first global_route called without
--resistance_aware, D1's own tree database went through repair_design
-(1,313 buffers in 747 nets) and setup repair (+20.15 ps on global-route
-parasitics) and was into hold repair when this record was written (run
-D1b). The same stage with -resistance_aware on SK1's changed tree had not
-ended its repair_design then. Neither run has finished, so neither the
-cause nor a fix is established.
+either end. Release 1.2's tree database went through the same script (run
+RP2).
+
+The stage was then run on two trees at one thread. With the first
+global_route called without -resistance_aware, D1's own tree went through
+repair_design (1,313 buffers in 747 nets) and setup repair (+20.15 ps on
+global-route parasitics) (run D1b, stopped at the session's end in hold
+repair). The head's tree stage on the same placement writes SK1's tree
+database byte for byte (sha256 7fa8ada4 in both), so runs GR1 and GR2
+took that tree. The table below compares them.
+
+==============================  ======================  ======================
+Figure                          GR1, without            GR2, with
+                                -resistance_aware       -resistance_aware
+==============================  ======================  ======================
+repair_design                   1,254 buffers in 709    1,158 buffers in 652
+                                nets                    nets
+Setup before and after repair   -123.3 to +20.87 ps     -22.2 to +20.07 ps
+Hold endpoints before repair    1,222, down to -66.5    246, down to -16.0
+                                ps                      ps
+Hold repair, func               2 buffers, -5.3 ps      246 buffers, +10.0 ps
+                                left (RSZ-0064)
+Hold repair, shift              330 buffers             none needed
+Stage                           stopped after hold      written, 5,119 s
+                                repair                  
+==============================  ======================  ======================
+
+Without -resistance_aware the global-route parasitics put the SRAM
+address paths 123 ps short and the eq_data input registers 66 ps short of
+hold, which hold repair could not mend in func. With it, the head's tree
+goes through repair_design, so the GRT-0183 of D1 belongs to D1's older
+tree, whose long nets over tile T1 the incremental route failed on; its
+cause inside the router is not known. The stage keeps -resistance_aware,
+as release 1.2 did (commit 5bf7288, reverting 25f5d34).
 
 4 Spare pin access and a trial hookup
 =====================================
@@ -368,13 +396,21 @@ The tile ECO session reported -847.8 ps of      The stage reads the parasitics a
 setup after its swaps, with stale parasitics;   final report
 a fresh read of the same database gave +15.1
 ps
+D1's top stopped in its global route stage      The head's tree goes through the stage with the
+with GRT-0183                                   option (GR2); runs D1b and GR1 tried it without
+                                                (section 3.5)
+Commit 25f5d34 dropped -resistance_aware from   Reverted by 5bf7288 once GR1 showed the hold cost;
+the top's global route, and a first release     the release build started again from an empty
+build began from it at 18:59 UTC                build folder at 5bf7288 at 19:45 UTC; the first
+                                                had reached the tile's routing
 ==============================================  ==================================================
 
 6 Open
 ======
 
-- The main line's top stopped in its global route stage with GRT-0183
-  (section 3.5); the cause is not yet found.
+- GRT-0183 on D1's older tree (section 3.5): the head's tree goes through
+  the stage, but the cause inside the router is not known, so another
+  tree may meet it again.
 - The release build, the --release runs, make handoff with the drop-in
   check against release 1.2's abstract, and the second build for the
   hashes.

@@ -65,4 +65,6 @@ RS1  tucana_mic  4acd8a8  clock tree  +3.5      n/a       +8.6   n/a       n/a  
 RS1  tucana_mic  4acd8a8  global rt.  +20.2     n/a       +6.9   n/a       n/a  n/a                   release_1_3.rst
 RS2  tucana_mic  4acd8a8  ECO         +18.4     0.0       +5.9   n/a       n/a  n/a                   release_1_3.rst
 RS3  mic_tile    4acd8a8  ECO         +15.1     0.0       +11.2  n/a       n/a  n/a                   release_1_3.rst
+GR1  tucana_mic  25f5d34  global rt.  +20.9     0.0       -5.3   n/a       n/a  n/a                   release_1_3.rst
+GR2  tucana_mic  5bf7288  global rt.  +20.1     0.0       +10.0  n/a       n/a  n/a                   release_1_3.rst
 ===  ==========  =======  ==========  ========  ========  =====  ========  ===  ====================  =========================

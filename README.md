@@ -290,13 +290,12 @@ Open:
   the release record released/release_1_3.sha256 (make release-hashes),
   make base-check fails for want of it, and flow/LEVEL/spare_map.tsv are
   not yet committed.
-- The main line's top stopped in its global route stage (run D1): the
-  repair_design after the global route ended with GRT-0183, a heap
-  underflow during 3D maze routing in its incremental route of
-  u_delay.selected_data[255]; release 1.2's tree database goes through
-  the same script, and D1's own tree went through the repair when the
-  first global route ran without -resistance_aware (run D1b, unfinished).
-  This blocks the release build until its cause is found.
+- The release build runs at commit 5bf7288 (started 19:45 UTC in a clean
+  clone from an empty build folder). The main line's top had stopped in
+  its global route stage (run D1) with GRT-0183, a heap underflow in the
+  router's incremental route during repair_design, on D1's older tree;
+  the head's tree goes through the same stage (run GR2), but the
+  router's cause is not known (runs/release_1_3.rst, section 3.5).
 - The top's hold reserve rests on one path with little room: on release
   1.2's routed top the ECO stage's RVT swaps lift u_config.snapshot[46] to
   +5.87 ps at FF and can add no more, since every cell on it is RVT
