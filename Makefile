@@ -82,7 +82,7 @@ TOP_FINAL_NETLIST  = $(TOP_ORFS_RESULTS)/6_final.v
   checks-tile checks-top checks-tile-scan checks-tile-reset checks-tile-slvt checks-tile-slices \
   checks-top-scan checks-top-slvt checks-top-channels checks-top-feed checks-top-flat \
   checks-clocks checks-spare-tests checks-tile-spares checks-top-spares checks-tile-spare-access \
-  checks-top-spare-access checks-spare-access-test spare-maps tile-spare-trial top-spare-trial handoff
+  checks-top-spare-access checks-spare-access-test spare-maps tile-spare-trial top-spare-trial spare-trial-tests handoff
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
@@ -256,46 +256,79 @@ spare-maps: tile-spares top-spares
 # Trial hookups
 # ----------------------------------------------------------------------------
 # One spare group of each level hooked up by metal alone on a scratch copy
-# of its final database (flow/common/spare_trial.tcl): the tie cut, a flop
-# on a gate's leaf through the group's leaf buffer, a gate on its D, the
-# clock gate and the second flop, routed incrementally, then timed at SS
-# and FF before and after. Not part of make signoff; its record is the
-# release record's.
+# of its final database (flow/common/spare_trial.tcl), twice: as set by
+# TILE_TRIAL_HOLD_CELLS or TOP_TRIAL_HOLD_CELLS, and with the group's three
+# hold delay cells in the new flop's D path (LEVEL_hold_delay). The ties
+# are cut, a flop hung on a gate's leaf through the group's leaf buffer, a
+# gate put on its D, the clock gate and the second flop hooked up, and the
+# touched nets routed with every other routed net held as it was. The
+# route step then runs the router's design check on the start and on the
+# trial over the touched area, and while that finds a new violation
+# between a touched net and another, routes the touched nets it names
+# again round an obstruction over it, up to three rounds, and fails if
+# one remains. The wiring of every net outside the touched set is then
+# compared with the start (scripts/wiring_compare.tcl), and the start and
+# the trial are timed at SS and FF. Each variant runs even when the other
+# fails, and the recipe then exits non-zero. Not part of make signoff;
+# its record is the release record's.
 SPARE_TRIAL    = build/spare_trial
 TRIAL_OPENROAD = taskset -c $(CHECK_CPUS) nice openroad -exit -no_init -no_splash
 TILE_TRIAL_HOLD_CELLS ?= 0
 TOP_TRIAL_HOLD_CELLS  ?= 0
 
 tile-spare-trial: tile-views
-	rm -rf $(SPARE_TRIAL)/mic_tile && mkdir -p $(SPARE_TRIAL)/mic_tile
-	TRIAL_DB=$(TILE_FINAL).odb TRIAL_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv TRIAL_OUT=$(SPARE_TRIAL)/mic_tile \
-	  TRIAL_SIGNAL_LAYERS=$(TILE_MIN_ROUTING_LAYER)-$(TILE_MAX_ROUTING_LAYER) \
-	  TRIAL_CLOCK_LAYERS=$(TILE_MIN_CLOCK_LAYER)-$(TILE_MAX_ROUTING_LAYER) \
-	  TRIAL_ROUTING_ADJUSTMENT="$(TILE_MIN_ROUTING_LAYER)-$(TILE_MAX_ROUTING_LAYER) $(TILE_ROUTING_ADJUSTMENT)" \
-	  TRIAL_HOLD_CELLS=$(TILE_TRIAL_HOLD_CELLS) \
-	  $(TRIAL_OPENROAD) -threads 3 flow/common/spare_trial.tcl > $(SPARE_TRIAL)/mic_tile/route.log 2>&1
-	for run in start:$(TILE_FINAL).odb trial:$(SPARE_TRIAL)/mic_tile/trial.odb; do for corner in SS FF; do \
-	  TRIAL_STEP=timing TRIAL_TIMING_DB=$${run#*:} TRIAL_CORNER=$$corner TRIAL_SDC=constraints/mic_tile_func.sdc \
-	  TRIAL_ENDPOINTS=$(SPARE_TRIAL)/mic_tile/trial_endpoints.tsv \
-	  TRIAL_REPORT=$(SPARE_TRIAL)/mic_tile/timing_$${run%%:*}_$$corner.tsv \
-	  $(TRIAL_OPENROAD) -threads 1 flow/common/spare_trial.tcl \
-	  > $(SPARE_TRIAL)/mic_tile/timing_$${run%%:*}_$$corner.log 2>&1 || exit 1; done; done
+	rm -rf $(SPARE_TRIAL)/mic_tile $(SPARE_TRIAL)/mic_tile_hold_delay
+	status=0; for variant in mic_tile:$(TILE_TRIAL_HOLD_CELLS) mic_tile_hold_delay:3; do \
+	  out=$(SPARE_TRIAL)/$${variant%%:*}; mkdir -p $$out; \
+	  TRIAL_DB=$(TILE_FINAL).odb TRIAL_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv TRIAL_OUT=$$out \
+	    TRIAL_SIGNAL_LAYERS=$(TILE_MIN_ROUTING_LAYER)-$(TILE_MAX_ROUTING_LAYER) \
+	    TRIAL_CLOCK_LAYERS=$(TILE_MIN_CLOCK_LAYER)-$(TILE_MAX_ROUTING_LAYER) \
+	    TRIAL_ROUTING_ADJUSTMENT="$(TILE_MIN_ROUTING_LAYER)-$(TILE_MAX_ROUTING_LAYER) $(TILE_ROUTING_ADJUSTMENT)" \
+	    TRIAL_HOLD_CELLS=$${variant#*:} \
+	    $(TRIAL_OPENROAD) -threads 3 flow/common/spare_trial.tcl > $$out/route.log 2>&1 \
+	    || { tail -3 $$out/route.log; status=1; continue; }; \
+	  CHECK_START_DB=$(TILE_FINAL).odb CHECK_DB=$$out/trial.odb CHECK_TOUCHED_NETS=$$out/trial_touched.txt \
+	    CHECK_WIRING_REPORT=$$out/wiring.tsv $(TRIAL_OPENROAD) scripts/wiring_compare.tcl > $$out/wiring.log 2>&1 \
+	    || { tail -3 $$out/wiring.log; status=1; }; \
+	  for run in start:$(TILE_FINAL).odb trial:$$out/trial.odb; do \
+	    for corner in SS FF; do \
+	      TRIAL_STEP=timing TRIAL_TIMING_DB=$${run#*:} TRIAL_CORNER=$$corner TRIAL_SDC=constraints/mic_tile_func.sdc \
+	      TRIAL_ENDPOINTS=$$out/trial_endpoints.tsv TRIAL_REPORT=$$out/timing_$${run%%:*}_$$corner.tsv \
+	      $(TRIAL_OPENROAD) -threads 1 flow/common/spare_trial.tcl > $$out/timing_$${run%%:*}_$$corner.log 2>&1 \
+	      || { tail -3 $$out/timing_$${run%%:*}_$$corner.log; status=1; }; done; done; \
+	done; exit $$status
 
 top-spare-trial: top-views-final
-	rm -rf $(SPARE_TRIAL)/tucana_mic && mkdir -p $(SPARE_TRIAL)/tucana_mic
-	TRIAL_DB=$(TOP_FINAL).odb TRIAL_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv TRIAL_OUT=$(SPARE_TRIAL)/tucana_mic \
-	  TRIAL_SIGNAL_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
-	  TRIAL_CLOCK_LAYERS=$(TOP_MIN_CLOCK_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
-	  TRIAL_ROUTING_ADJUSTMENT="$(TOP_ROUTING_ADJUSTMENT)" TRIAL_HOLD_CELLS=$(TOP_TRIAL_HOLD_CELLS) \
-	  $(TRIAL_OPENROAD) -threads 3 flow/common/spare_trial.tcl > $(SPARE_TRIAL)/tucana_mic/route.log 2>&1
-	for run in start:$(TOP_FINAL).odb trial:$(SPARE_TRIAL)/tucana_mic/trial.odb; do for corner in SS FF; do \
-	  libs=$$([ $$corner = SS ] && echo "$(TILE_LIB_SLOW) $(SRAM_LIB)" || echo "$(TILE_LIB_FAST) $(SRAM_LIB)"); \
-	  TRIAL_STEP=timing TRIAL_TIMING_DB=$${run#*:} TRIAL_CORNER=$$corner TRIAL_SDC=constraints/tucana_mic_func.sdc \
-	  TRIAL_MACRO_LIBERTY="$$libs" TRIAL_LAYER_RC="M8 8.4e-3 M9 8.9e-3" \
-	  TRIAL_ENDPOINTS=$(SPARE_TRIAL)/tucana_mic/trial_endpoints.tsv \
-	  TRIAL_REPORT=$(SPARE_TRIAL)/tucana_mic/timing_$${run%%:*}_$$corner.tsv \
-	  $(TRIAL_OPENROAD) -threads 1 flow/common/spare_trial.tcl \
-	  > $(SPARE_TRIAL)/tucana_mic/timing_$${run%%:*}_$$corner.log 2>&1 || exit 1; done; done
+	rm -rf $(SPARE_TRIAL)/tucana_mic $(SPARE_TRIAL)/tucana_mic_hold_delay
+	status=0; for variant in tucana_mic:$(TOP_TRIAL_HOLD_CELLS) tucana_mic_hold_delay:3; do \
+	  out=$(SPARE_TRIAL)/$${variant%%:*}; mkdir -p $$out; \
+	  TRIAL_DB=$(TOP_FINAL).odb TRIAL_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv TRIAL_OUT=$$out \
+	    TRIAL_SIGNAL_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
+	    TRIAL_CLOCK_LAYERS=$(TOP_MIN_CLOCK_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
+	    TRIAL_ROUTING_ADJUSTMENT="$(TOP_ROUTING_ADJUSTMENT)" TRIAL_HOLD_CELLS=$${variant#*:} \
+	    $(TRIAL_OPENROAD) -threads 3 flow/common/spare_trial.tcl > $$out/route.log 2>&1 \
+	    || { tail -3 $$out/route.log; status=1; continue; }; \
+	  CHECK_START_DB=$(TOP_FINAL).odb CHECK_DB=$$out/trial.odb CHECK_TOUCHED_NETS=$$out/trial_touched.txt \
+	    CHECK_WIRING_REPORT=$$out/wiring.tsv $(TRIAL_OPENROAD) scripts/wiring_compare.tcl > $$out/wiring.log 2>&1 \
+	    || { tail -3 $$out/wiring.log; status=1; }; \
+	  for run in start:$(TOP_FINAL).odb trial:$$out/trial.odb; do \
+	    for corner in SS FF; do \
+	      libs=$$([ $$corner = SS ] && echo "$(TILE_LIB_SLOW) $(SRAM_LIB)" || echo "$(TILE_LIB_FAST) $(SRAM_LIB)"); \
+	      TRIAL_STEP=timing TRIAL_TIMING_DB=$${run#*:} TRIAL_CORNER=$$corner TRIAL_SDC=constraints/tucana_mic_func.sdc \
+	      TRIAL_MACRO_LIBERTY="$$libs" TRIAL_LAYER_RC="M8 8.4e-3 M9 8.9e-3" \
+	      TRIAL_ENDPOINTS=$$out/trial_endpoints.tsv TRIAL_REPORT=$$out/timing_$${run%%:*}_$$corner.tsv \
+	      $(TRIAL_OPENROAD) -threads 1 flow/common/spare_trial.tcl > $$out/timing_$${run%%:*}_$$corner.log 2>&1 \
+	      || { tail -3 $$out/timing_$${run%%:*}_$$corner.log; status=1; }; done; done; \
+	done; exit $$status
+
+# The wiring comparison and the trial's connection check, each seen to fail
+# on changed copies of the tile trial's databases
+spare-trial-tests: tile-spare-trial
+	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) tests/wiring_compare_test.py --db $(TILE_FINAL).odb \
+	  --trial $(SPARE_TRIAL)/mic_tile/trial.odb --touched $(SPARE_TRIAL)/mic_tile/trial_touched.txt \
+	  --out build/tests/wiring_compare
+	taskset -c $(CHECK_CPUS) nice $(PYTHON_EXE) tests/spare_trial_test.py --db $(SPARE_TRIAL)/mic_tile/trial.odb \
+	  --touched $(SPARE_TRIAL)/mic_tile/trial_touched.txt --out build/tests/spare_trial
 
 # ============================================================================
 # Released base

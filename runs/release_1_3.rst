@@ -51,6 +51,8 @@ D1     both        The main line in the project's build folder     Section 3.5
 SK1    tucana_mic  Tree stage on the main line's own placement,    Section 3.4
                    with its spares, before and after the input
                    leaves' reach change
+TR1    mic_tile    Trial hookups with the other wiring held, on    Section 4.3
+                   D1's filled tile
 GR1    tucana_mic  Global route stage on SK1's tree, both          Section 3.5
                    global_route calls without -resistance_aware
 GR2    tucana_mic  Global route stage on SK1's tree as committed   Section 3.5
@@ -373,6 +375,70 @@ passes with 34 to 83 violations on the way. A metal-only change made so
 would alter wiring outside itself; holding the other nets (special wiring
 of the held nets, as for a metal-only ECO) was not tried.
 
+4.3 Trial with the other wiring held
+------------------------------------
+
+The trial now holds every net that it does not touch. Before it routes,
+each other routed net is made special, its shapes (the router's patches
+included) copied into special wires, which the router neither routes nor
+moves; its own wire and guides are set aside and put back unchanged after
+the route. The flow's stored access points are deleted first, since with
+the held nets special the router crashed writing its own over them
+(dbITerm::setAccessPoint); trial.odb keeps 344 access points against the
+start's 13,040, which are not mask data. The router applies no corner
+spacing against held special wiring, so a check step runs its design
+checker in a session of its own on the start and on the trial over the
+touched area, and fails on a violation that the start lacks and that
+names a touched net beside another net or object. While one remains, a
+repair round puts a routing obstruction over it on its layer (the box
+bloated by the layer's pitch and spacing), routes the touched nets that it
+names again, and checks again, up to three rounds. scripts/wiring_compare.tcl
+then compares every net's wiring with the start, as shapes and as the
+wire's full encoding, and fails on any untouched net that differs.
+
+Run TR1 ran ``make spare-trial-tests`` on run D1's filled tile, with the
+scripts of the commit that adds this section: the trial twice, as before and with the
+group's three HB4xp67 hold delay cells in the new flop's D path, then the
+tests of the comparison and of the connection check. The table below
+gives its figures, timed as in section 4.2.
+
+=====================================  ===================  ===================
+Figure                                 TR1, as before       TR1, three HB4xp67
+=====================================  ===================  ===================
+Touched nets                           9                    12
+Wire on the touched nets               60.63 to 72.35 um    60.63 to 77.56 um
+Nets held as special wiring            20,879               20,879
+Detailed routing, 3 threads            120.3 s, then 36.4   92.7 s
+                                       s in one repair
+                                       round
+Router violations, pins apart          0, 0                 0, 0
+Check, new between a touched net and   1 (M3 corner         0
+another                                spacing, 3 nm), 0
+                                       after round 1
+Check, new of a touched net alone      0                    8, listed
+Untouched nets whose wiring differs    0 of 20,881          0 of 20,881
+Cells added, removed or moved          0 of 44,372          0 of 44,372
+New flop D, hold FF / setup SS         +35.8 / +746.6 ps    +162.4 / +417.9 ps
+Second flop D, hold FF / setup SS      +20.7 / +794.4 ps    +20.7 / +794.6 ps
+Clock gate enable, hold FF / setup SS  +49.5 / +728.9 ps    +49.7 / +728.4 ps
+Leaf's other registers at FF           arrival +0.2 to      arrival +0.2 to
+                                       +0.5 ps, hold -0.9   +0.6 ps, hold -0.9
+                                       to +0.1 ps           to +0.3 ps
+=====================================  ===================  ===================
+
+The three HB4xp67 cells raise the new flop's hold slack at FF by 126.7 ps
+and take 328.7 ps of its setup slack at SS, by metal alone, against the
+floorplan notes' 110 to 135 ps from Liberty on estimated wire. The eight
+violations of one touched net alone are 8 nm gaps within a net over
+unbroken M3 along x = 31.932 um, a kind that the checker lists in
+untouched nets of the start too; they are listed and not judged, which
+is a weakness of the check. The repair's bloat of pitch and spacing is
+measured on this one violation only. tests/wiring_compare_test.py (10 of
+10 cases as expected: a destroyed, moved and patched wire, a supply box
+removed and a net added each fail and name the net) and
+tests/spare_trial_test.py (5 of 5: a destroyed and a moved touched wire
+fail) ran on TR1's databases.
+
 5 What failed on the way
 ========================
 
@@ -415,9 +481,7 @@ build began from it at 18:59 UTC                build folder at 5bf7288 at 19:45
   check against release 1.2's abstract, and the second build for the
   hashes.
 - The spare pin access check on the top's final database and both levels'
-  trial hookups on the release build; a trial with the hold delay cells in
-  a D path; a detailed route that leaves the untouched nets' wiring as it
-  was.
+  trial hookups on the release build; the top's trial has not run.
 - The top's detailed routing has not been run twice in full from one
   global route (runs/repeatability.rst, section 12).
 - The ECO's own parasitics leave four tile nets unannotated

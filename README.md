@@ -205,7 +205,7 @@ made them, on release 1.2's databases, and none is a release figure.
 | HOLD in the main line | Done: the twelve bench runs pass at both levels with 100% of lines and branches (646 of 646 and 205 of 205 at the top), hold_resets follows every reset with a COMMIT in its first cycle, mutants in the HOLD logic caught | verification plan, sections 3 and 4 |
 | Spare cells | Stage written: 32 groups at the top (768 cells, 87.7 um2), 10 in the tile (240 cells, 27.4 um2); worst flop 35.7 um of 40 at the top and 21.2 um of 25 in the tile (run SP1) | floorplan notes, section 3 |
 | Own checks with spares | Floorplan, CI timing, flat timing, clock arrival and scan shift set aside the map's cells by name and fail on a spare that the map lacks; scan shift now holds every other scan flop of both levels to a chain | tests/spare_checks_own_test.py |
-| Spare pin access and trial hookup | Access check in make signoff on both final databases, seen to fail on a blocked pin (690 of 690 pins free on SP1's filled tile); tile trial on SP1 routed clean with +20.6 ps hold at FF on its new paths, and rerouted 49 untouched nets (open) | runs/release_1_3.rst, section 4 |
+| Spare pin access and trial hookup | Access check in make signoff on both final databases, seen to fail on a blocked pin (690 of 690 pins free on SP1's filled tile); the trial hookup now holds every other net's wiring and mends a violation that the router's own check misses: on D1's filled tile (run TR1) 0 of 20,881 untouched nets changed, +35.8 ps hold at FF on the new flop, and the group's three hold delay cells gave +126.7 ps by metal; make spare-trial-tests runs it with tests of its wiring comparison and connection check; the top's trial has not run | runs/release_1_3.rst, section 4 |
 | A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route clears and recomputes its pin access patterns, and two sessions wrote one database (run RP2); the top's detailed routing not yet run twice | runs/repeatability.rst, sections 11 and 12 |
 | Reserves | Top tree stage's SLVT step covers the input and scan port registers, and its input leaves find tree nets by their nearest pin: on the main line's placement port skew 32.9 ps at the tree stage, none beyond 42 ps (run SK1; 46.3 ps before); both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
 | The main line built by make (run D1) | Tile to GDS: SIGNOFF PASS with 28 checks, setup +16.6 ps, hold +10.1 ps at FF, port skew 37.9 ps, every own check passing; top: the repair after its global route stopped with GRT-0183 (heap underflow in 3D maze routing) on one delay buffer net, cause not yet found | runs/release_1_3.rst, section 3.5 |
@@ -305,9 +305,11 @@ Open:
   alone, since the tile's first clock buffers branch at its clk pin and
   the top's 60 to 70 ps of wire to that pin keeps its derate; the tile's
   hold target of 13 ps allows for it.
-- A metal-only hookup routed by detailed_route on the loaded final
-  database changes the wiring of nets that it does not touch (49 in the
-  tile's trial); a route that holds them is not yet tried.
+- The trial hookup holds untouched wiring by making it special for the
+  route, and the router's checker then judges corner spacing against it
+  in a session of its own; a violation of a touched net alone is listed
+  and not judged, and the repair's obstruction size rests on one case
+  (run TR1).
 - Release 1.2's records: the ECO's detailed routing worked over the whole
   die (3,008 s in E2), and its start report read the SDC before the
   parasitics (fixed in the main line's ECO stages).
