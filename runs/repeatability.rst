@@ -279,3 +279,38 @@ side, one thread each, from the release 1.2 build's tree database: both
 wrote the database c13fa5b4e35506be, in 5,364 and 5,419 s (4,355 to 4,696
 s before the change). The top's detailed routing was not run twice in RP1;
 section 9 records six equal passes of two starts from one global route.
+
+13 Builds at release 1.3
+========================
+
+Three builds of the main line wrote their stage databases from committed
+files at the levels' pinned thread counts: run D1 in the project's build
+folder (tile at commit 27dfd94, top through its spare stage at 27dfd94 and
+its tree stage at d2e3534), the release build in a clean clone at 5bf7288,
+and the harness of runs GR1 and GR2, which ran the top's global route stage
+outside make with the same scripts. No stage input of the tile, nor of the
+top through its global route, changed between those commits. The table
+below compares the databases by sha256, first 16 digits.
+
+======================  ==================  ==================  ====================
+Stage                   Release build       D1 or GR2           Equal
+======================  ==================  ==================  ====================
+Tile 1_synth            4264a5cd33c392a0    4264a5cd33c392a0    yes
+Tile 4_scan             23d81ccf28c51a77    23d81ccf28c51a77    yes
+Tile 5_spares           32624032b0643436    32624032b0643436    yes
+Tile 6_cts              42bec36614ac2202    42bec36614ac2202    yes
+Tile 7_route            97af0d907429d89b    97af0d907429d89b    yes
+Tile 7_eco              8bfdebd57ae909fa    8bfdebd57ae909fa    yes
+Top 1_synth             1ef0c891b06fe575    1ef0c891b06fe575    yes
+Top 5_1_global          2f949b662087618c    2f949b662087618c    yes
+Top 5_place             34039fd02d76e7ed    34039fd02d76e7ed    yes
+Top 5_spares            7718e70ec59ecb34    7718e70ec59ecb34    yes
+Top 6_cts               7fa8ada43862c352    7fa8ada43862c352    yes (D1 rerun)
+Top 7_1_global_route    9e4c0f4cabd81ad3    9e4c0f4cabd81ad3    yes (GR2)
+======================  ==================  ==================  ====================
+
+Every other stage database of the tile through 7_eco, and of the top
+through 5_spares, was equal too. The builds ran in folders of different
+paths and in different sessions, so neither enters a database. The second build for the release
+record runs from empty in a clean clone of its own; its comparison belongs
+to the release record.
