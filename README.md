@@ -288,8 +288,9 @@ Open:
   still to run, and its records (runs/release_1_3.rst, the integration
   notes) still to be completed from them. Until the release build writes
   the release record released/release_1_3.sha256 (make release-hashes),
-  make base-check fails for want of it, and flow/LEVEL/spare_map.tsv are
-  not yet committed.
+  make base-check fails for want of it. flow/LEVEL/spare_map.tsv are the
+  release build's spare maps (its spare stages, copied as make spare-maps
+  does).
 - The release build runs at commit 5bf7288 (started 19:45 UTC in a clean
   clone from an empty build folder). The main line's top had stopped in
   its global route stage (run D1) with GRT-0183, a heap underflow in the
