@@ -634,3 +634,45 @@ The HOLD register is a ``pclk`` port register, since it takes
 ``pwdata[0]``. Its clock arrives 66.1 ps before the mean of the ``pclk``
 port registers at SS in E2, within the 500 ps that ``pclk`` allows, so the APB
 budgets of section 3.3 stand.
+
+12 Release 1.3
+==============
+
+Release 1.3 is the block's next full implementation, built from RTL with
+the HOLD register in its main line, and the base on which later revisions
+change metal and vias only (run record runs/release_1_3.rst). Its function,
+outline, pins, pin order, clocks, modes and port budgets are those of
+release 1.2, so the macro takes release 1.2's slot as it is. The changes
+that chip integration sees are listed below.
+
+==================  =========================================================
+Item                Release 1.3
+==================  =========================================================
+LEF                 Equal to release 1.2's in outline, pins and
+                    obstructions, which ``make handoff`` checks against
+                    released/tucana_mic_1_2.lef (scripts/lef_dropin.py)
+APB and function    As release 1.2 (section 11)
+Spare cells         32 groups at the top and 10 in each tile copy, 112
+                    groups of 24 cells, 2,688 cells in all (floorplan
+                    notes, section 3), inside the outline and on no port.
+                    Their instances and tie nets are named spare_NN_*, the
+                    tile's inside each tile copy. Every input is tied to
+                    the group's own tie cells and every output is open
+Clocks              The spare flops, clock gates and leaf buffers have
+                    their clock pins tied low, so they load no clock tree
+                    and the clock pins' loads are those of the tree
+Scan                The spare flops lie on no chain. The chains are
+                    stitched anew by place, so their lengths are those
+                    that the release record lists
+Test                The spares' inputs are tied and their outputs unread,
+                    so their faults cannot be tested; fault coverage at
+                    the chip counts them as untestable
+Later revisions     A revision on release 1.3 hooks up spare cells by
+                    metal and via changes alone. It starts from the
+                    release build's final databases, which
+                    released/release_1_3.sha256 names by sha256 and
+                    ``make base-check`` compares with a build
+==================  =========================================================
+
+The timing, power and view figures of release 1.3 come from its release
+build, which has not yet ended; this section gives them when it has.
