@@ -18,9 +18,9 @@ for metal-only changes: a port register skew of at most 42 ps at SS and a
 hold slack of at least +5 ps at FF at both levels, flat timing included.
 
 This record holds the development runs that built those parts on release
-1.2's databases. The release build, its release runs, its hand-off and the
-second build for the hashes have not run yet; their sections follow when
-they have. No figure here is a release figure.
+1.2's databases, and the release build and the second build so far
+(section 5). Neither build has ended, and the release runs and the
+hand-off have not run; no figure outside section 5 is a release figure.
 
 2 Development runs
 ==================
@@ -439,7 +439,82 @@ removed and a net added each fail and name the net) and
 tests/spare_trial_test.py (5 of 5: a destroyed and a moved touched wire
 fail) ran on TR1's databases.
 
-5 What failed on the way
+5 Release build
+===============
+
+The release build ran ``make -j6 signoff SIGNOFF_FLAGS=--record
+SIGNOFF_THREADS=10 CHECK_CPUS=0-14`` in a clean clone at commit 5bf7288
+with an empty build folder, from 19:45 UTC on 27 December 2026. A first
+build at 25f5d34, begun at 18:59 UTC, was stopped in the tile's routing
+and removed when that commit's change to the top's global route was
+reverted (section 6). The second build for the hashes ran from an empty
+build folder in a clean clone of its own at 5bf7288, from 20:31 UTC, beside
+the first, through the top's global route (``make top-global-route
+TOP_CPUS=0-6``).
+
+5.1 Stages
+----------
+
+The table below gives each stage that has ended, with its run time and
+the time its log was last written, in UTC on 27 December 2026, for both
+builds. Every stage ran at commit 5bf7288.
+
+=======================  ==============  ==============  ==============  ==============
+Stage                    Release build                   Second build
+-----------------------  ------------------------------  ------------------------------
+\                        Seconds         Ended           Seconds         Ended
+=======================  ==============  ==============  ==============  ==============
+Tile 1_synth             132             19:47           122             20:33
+Tile 2_floorplan         6               19:47           6               20:33
+Tile 3_pdn               18              19:47           15              20:33
+Tile 4_scan              1               19:47           2               20:33
+Tile 5_1_global          100             19:49           100             20:35
+Tile 5_place             64              19:50           40              20:36
+Tile 5_spares            15              19:50           16              20:36
+Tile 6_cts               108             19:52           108             20:38
+Tile 7_route             2,203           20:29           2,427           21:18
+Tile 7_eco               104             20:31           92              21:20
+Tile 8_finish            51              20:31           35              21:20
+Tile 9_gds               11              20:32           13              21:21
+Tile 10_views            77              20:33           97              21:22
+Top 1_synth              132             20:35           106             21:24
+Top 2_floorplan          2               20:35           2               21:24
+Top 3_pdn                78              20:36           83              21:25
+Top 4_scan               239             20:40           36              21:26
+Top 5_1_global           210             20:44           127             21:28
+Top 5_place              1,100           21:02           1,075           21:46
+Top 5_spares             43              21:03           39              21:47
+Top 6_cts                765             21:16           629             21:57
+Top 7_1_global_route     4,958           22:38           5,394           23:27
+=======================  ==============  ==============  ==============  ==============
+
+The tile's sign-off run of the release build ended SIGNOFF PASS (26 checks
+passed; lock, frozen, macros, antenna, rebuilt, levels, faults and record
+not applicable without --release). The top's detailed routing began at
+22:38 UTC.
+
+5.2 Hashes so far
+-----------------
+
+Every stage database of both builds in the table above, and the tile's
+final database and GDS, are equal byte for byte. The table below gives
+the first 16 digits of their sha256; the full list is written by ``make
+release-hashes`` once the release build has ended.
+
+==============================  ==================  ==================
+File                            Release build       Second build
+==============================  ==================  ==================
+Tile 5_spares.odb               32624032b0643436    32624032b0643436
+Tile 7_route.odb                97af0d907429d89b    97af0d907429d89b
+Tile 7_eco.odb                  8bfdebd57ae909fa    8bfdebd57ae909fa
+Tile 6_final.odb                2bc037f7cbaa9a33    2bc037f7cbaa9a33
+Tile 6_final.gds                3c6b0d00cc90a31d    3c6b0d00cc90a31d
+Top 5_spares.odb                7718e70ec59ecb34    7718e70ec59ecb34
+Top 6_cts.odb                   7fa8ada43862c352    7fa8ada43862c352
+Top 7_1_global_route.odb        9e4c0f4cabd81ad3    9e4c0f4cabd81ad3
+==============================  ==================  ==================
+
+6 What failed on the way
 ========================
 
 The table below lists what failed during the development runs, with what
@@ -471,7 +546,7 @@ build began from it at 18:59 UTC                build folder at 5bf7288 at 19:45
                                                 had reached the tile's routing
 ==============================================  ==================================================
 
-6 Open
+7 Open
 ======
 
 - GRT-0183 on D1's older tree (section 3.5): the head's tree goes through
