@@ -491,7 +491,8 @@ Top 7_1_global_route     4,958           22:38           5,394           23:27
 The tile's sign-off run of the release build ended SIGNOFF PASS (26 checks
 passed; lock, frozen, macros, antenna, rebuilt, levels, faults and record
 not applicable without --release). The top's detailed routing began at
-22:38 UTC.
+22:38 UTC and had 51 violations left after its eleventh pass at 00:20 UTC
+on 28 December, when this record was last written.
 
 5.2 Hashes so far
 -----------------
