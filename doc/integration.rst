@@ -283,7 +283,8 @@ Tile rst_n  Top, two registers    3 clk cycles          A shorter reset within t
 No order is needed between the two resets. Either may be asserted alone, or
 both together, at any time. Both clocks must run for the minimum times
 above, since each reset reaches the other domain only through that domain's
-clock.
+clock. Either clock may stop outside a reset. A COMMIT or SNAPSHOT then waits
+until ``clk`` runs again.
 
 After ``rst_n`` rises, the core's synchronizer releases at the second
 ``clk`` edge, and the first word that the macro accepts at ``eq_data`` is the
@@ -294,7 +295,8 @@ dropped and never reach ``fec_data``. ``fec_valid`` is low from the fourth
 After ``presetn`` rises, ``pready`` stays low until the synchronized
 ``presetn`` is high. A transfer whose setup phase falls in that time waits
 and is decoded at the first ``pclk`` edge after the release. A transfer in
-progress when ``presetn`` falls is lost.
+progress when ``presetn`` falls is lost. If the master keeps it on the bus,
+it is decoded anew at the first ``pclk`` edge after the release.
 
 The core leaves every reset with the default configuration and keeps it
 until the next commit. The APB staging registers keep their contents through
@@ -343,6 +345,7 @@ Offset           Registers                        Access  Contents
 0x028            COMMIT                           W       Hands the staged set to the core
 0x02C            SNAPSHOT                         W       Takes a snapshot of the estimates
 0x030            STATUS                           R       Core in reset, bit 0
+0x034            HOLD                             RW      Estimate hold, bit 0
 0x040 to 0x04C   ESTIMATE0 to ESTIMATE3           R       Estimate of each level at the last
                                                           snapshot, 16 bits
 ===============  ===============================  ======  ===================================

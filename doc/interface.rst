@@ -111,7 +111,9 @@ of one or two cycles that falls within two cycles after ``raw_last`` leaves
 part of the cut window in the next window's ``acc_sum`` (bench run
 tile_resets, reset lengths 1 to 8 at eight offsets). The top's core reset
 lasts at least 43 cycles. A window's estimates arrive after the previous
-window's ``dly_first`` and no later than two cycles before its own.
+window's ``dly_first`` and no later than two cycles before its own. The tile
+takes words and estimates from the second cycle in which ``rst_n`` is high,
+and the estimates of the first window after a reset arrive from then on.
 
 3 APB protocol
 ==============
@@ -119,9 +121,9 @@ window's ``dly_first`` and no later than two cycles before its own.
 The APB port follows the AMBA APB protocol with wait states and error
 response. Outputs are registered. For an ordinary register the APB block
 decodes the setup phase and raises ``pready`` in the first access cycle,
-so the transfer takes two ``pclk`` cycles. ``prdata`` holds read data only in
-the access cycle in which ``pready`` is high and is zero otherwise. ``paddr``
-bits 1 and 0 are ignored.
+so the transfer takes two ``pclk`` cycles. ``prdata`` holds read data in the
+ready cycle of a read that ends without ``pslverr`` and is zero in every
+other cycle. ``paddr`` bits 1 and 0 are ignored.
 
 The APB block is idle between transfers. At a ``pclk`` edge at which
 ``psel`` is high, the block is idle and the synchronized ``presetn`` is high,
@@ -149,7 +151,8 @@ From the first ``pclk`` edge after ``presetn`` falls until the
 synchronized ``presetn`` is high again, ``pready`` stays low and no transfer
 is accepted. A transfer whose setup phase falls in that time waits
 and is decoded at the first edge after the release. A transfer that is in
-progress when ``presetn`` falls is lost.
+progress when ``presetn`` falls is lost. If the master keeps it on the bus,
+it is decoded anew at the first edge after the release.
 
 4 Registers
 ===========
@@ -250,7 +253,13 @@ rst_n falls after an apply, before the acknowledge                  The apply st
                                                                     default; pslverr is returned.
 presetn falls during a commit or snapshot                           The transfer is lost; the core
                                                                     drops the request if it has
-                                                                    not applied it yet.
+                                                                    not applied it yet. A set
+                                                                    whose apply edge, or a
+                                                                    snapshot whose edge, is no
+                                                                    later than the clk edge that
+                                                                    loads the core view of the
+                                                                    APB reset low is applied or
+                                                                    taken.
 A transfer in the first cycle after presetn ends                    Wait states until the
                                                                     synchronized presetn is high.
 A word at eq_data in the first cycles after rst_n ends              Words before the sixth edge

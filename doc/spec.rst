@@ -94,7 +94,9 @@ is the lowest. The error of a valid raw sample x is ``e = x - level[slice(x)]``
 
 For each window and level the tile forms the sum of the errors and the count
 of the valid samples of its eight lanes whose decision is that level. Invalid
-samples add nothing.
+samples add nothing. Since the front end slices raw samples, the beat is
+removed fully only while beat and noise leave every raw sample in its own
+level's slice.
 
 1.5 Estimator
 -------------
@@ -156,7 +158,8 @@ thresholds. An invalid cycle leaves the output data and decision at zero.
 
 ``INTERP_POINTS`` of ``mic_tile`` accepts 2 to 8 and is set as the default of
 the parameter, never overridden at instantiation. Throughput is 64 symbols a
-cycle at every value. The value is chosen from the first synthesis (section 8).
+cycle at every value. The value is 5, chosen from the first synthesis
+(section 8).
 
 2 Pipeline and latency
 ======================
@@ -512,6 +515,8 @@ rst_n low           Window counter, delay-buffer flags, accumulators,
                     estimator state, tile estimates and every valid bit are
                     cleared; the core and tiles take the default set.
                     ``fec_valid`` is low from the fourth edge after the fall.
+                    Until then ``fec_*`` carries the words already in the
+                    pipeline.
                     Both core ends of both handshakes are held idle. The APB
                     staging and ESTIMATE registers keep their contents.
                     COMMIT and SNAPSHOT requests are answered with
