@@ -39,7 +39,7 @@ ci:
 ci-function:
 	nice -n 5 signoff run signoff/tucana_mic.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/tucana_mic_function
-	nice -n 5 signoff run signoff/mic_tile.toml --only lock,design,bench,coverage -j $(CI_THREADS) \
+	nice -n 5 signoff run signoff/mic_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/mic_tile_function
 
 ci-flow: ci-tile

@@ -368,7 +368,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the tests of the project's own checks, the tile flow through its spare stage with its checks, and the early sign-off runs |
+| `make ci` | The test command: bench, coverage and mutants of both levels, the tests of the project's own checks, the tile flow through its spare stage with its checks, and the early sign-off runs |
 | `make tile-views` | Tile from RTL to GDS and its views under build/mic_tile/ |
 | `make top-views-final` | Top from RTL to GDS and its views under build/tucana_mic/ |
 | `make signoff` | Both levels to GDS, the sign-off command on both, and every project check, spare coverage included, each run even when another fails; exits non-zero on any miss. SIGNOFF_FLAGS=--record records the figures in runs/signoff.csv |
