@@ -381,10 +381,11 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make top-route-image` | Picture of the routed top from its final database |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit e51f594
-in 739 s on six cores beside other runs (at 6504f07 in 934 s), with the main line's twelve bench
-runs, mutants and the tests of the project's own checks (spare map,
-coverage and base checks included). Earlier, it passed at commit 5d143ad
+`make ci` passed from a clean clone with an empty HOME at commit acab705
+in 542 s on six cores beside the release build, with the main line's twelve
+bench runs, the mutant draws of both levels (top 372 s, tile 81 s) and the
+tests of the project's own checks (spare map, coverage and base checks
+included). Earlier, it passed at commit 5d143ad
 in 531 s, before the main line took HOLD.
 
 Build output goes to build/, which is never committed. Every result is
