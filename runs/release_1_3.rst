@@ -19,8 +19,9 @@ hold slack of at least +5 ps at FF at both levels, flat timing included.
 
 This record holds the development runs that built those parts on release
 1.2's databases, and the release build and the second build so far
-(section 5). Neither build has ended, and the release runs and the
-hand-off have not run; no figure outside section 5 is a release figure.
+(section 5). The release build has not ended: its tile is built and
+signed off, with the tile's release run, and its top is in detailed
+routing. No figure outside section 5 is a release figure.
 
 2 Development runs
 ==================
@@ -442,78 +443,109 @@ fail) ran on TR1's databases.
 5 Release build
 ===============
 
-The release build ran ``make -j6 signoff SIGNOFF_FLAGS=--record
+The first release build ran ``make -j6 signoff SIGNOFF_FLAGS=--record
 SIGNOFF_THREADS=10 CHECK_CPUS=0-14`` in a clean clone at commit 5bf7288
-with an empty build folder, from 19:45 UTC on 27 December 2026. A first
-build at 25f5d34, begun at 18:59 UTC, was stopped in the tile's routing
-and removed when that commit's change to the top's global route was
-reverted (section 6). The second build for the hashes ran from an empty
-build folder in a clean clone of its own at 5bf7288, from 20:31 UTC, beside
-the first, through the top's global route (``make top-global-route
-TOP_CPUS=0-6``).
+with an empty build folder, from 19:45 UTC on 27 December 2026, and a
+second build for the hashes ran beside it in a clean clone of its own from
+20:31 UTC, through the top's global route (``make top-global-route
+TOP_CPUS=0-6``). A build at 25f5d34, begun at 18:59 UTC, was stopped in
+the tile's routing and removed when that commit's change to the top's
+global route was reverted (section 6). The machine was replaced while the
+first build's top was in detailed routing (51 violations left after its
+eleventh pass at 00:20 UTC), and both build folders were lost with it.
+
+The release build then ran again, with the same command, on the new
+machine in a clean clone at commit 3981b46 with an empty build folder,
+from 06:53 UTC on 28 December 2026. No stage input changed between
+5bf7288 and 3981b46 (runs/repeatability.rst, section 14).
 
 5.1 Stages
 ----------
 
-The table below gives each stage that has ended, with its run time and
-the time its log was last written, in UTC on 27 December 2026, for both
-builds. Every stage ran at commit 5bf7288.
+The table below gives each stage's run time in seconds in the three
+builds, and the time at which its log was last written in the build on
+the new machine, in UTC on 28 December 2026.
 
-=======================  ==============  ==============  ==============  ==============
-Stage                    Release build                   Second build
------------------------  ------------------------------  ------------------------------
-\                        Seconds         Ended           Seconds         Ended
-=======================  ==============  ==============  ==============  ==============
-Tile 1_synth             132             19:47           122             20:33
-Tile 2_floorplan         6               19:47           6               20:33
-Tile 3_pdn               18              19:47           15              20:33
-Tile 4_scan              1               19:47           2               20:33
-Tile 5_1_global          100             19:49           100             20:35
-Tile 5_place             64              19:50           40              20:36
-Tile 5_spares            15              19:50           16              20:36
-Tile 6_cts               108             19:52           108             20:38
-Tile 7_route             2,203           20:29           2,427           21:18
-Tile 7_eco               104             20:31           92              21:20
-Tile 8_finish            51              20:31           35              21:20
-Tile 9_gds               11              20:32           13              21:21
-Tile 10_views            77              20:33           97              21:22
-Top 1_synth              132             20:35           106             21:24
-Top 2_floorplan          2               20:35           2               21:24
-Top 3_pdn                78              20:36           83              21:25
-Top 4_scan               239             20:40           36              21:26
-Top 5_1_global           210             20:44           127             21:28
-Top 5_place              1,100           21:02           1,075           21:46
-Top 5_spares             43              21:03           39              21:47
-Top 6_cts                765             21:16           629             21:57
-Top 7_1_global_route     4,958           22:38           5,394           23:27
-=======================  ==============  ==============  ==============  ==============
+=======================  ===========  ===========  ===========  ==========
+Stage                    First        Second       New          Ended
+                         machine      build        machine
+=======================  ===========  ===========  ===========  ==========
+Tile 1_synth             132          122          85           06:54
+Tile 2_floorplan         6            6            2            06:54
+Tile 3_pdn               18           15           11           06:55
+Tile 4_scan              1            2            1            06:55
+Tile 5_1_global          100          100          49           06:55
+Tile 5_place             64           40           29           06:56
+Tile 5_spares            15           16           10           06:56
+Tile 6_cts               108          108          59           06:57
+Tile 7_route             2,203        2,427        1,334        07:19
+Tile 7_eco               104          92           70           07:20
+Tile 8_finish            51           35           26           07:21
+Tile 9_gds               11           13           5            07:21
+Tile 10_views            77           97           46           07:22
+Top 1_synth              132          106          69           07:23
+Top 2_floorplan          2            2            2            07:23
+Top 3_pdn                78           83           45           07:24
+Top 4_scan               239          36           154          07:26
+Top 5_1_global           210          127          145          07:29
+Top 5_place              1,100        1,075        756          07:41
+Top 5_spares             43           39           27           07:42
+Top 6_cts                765          629          563          07:51
+Top 7_1_global_route     4,958        5,394        4,283        09:02
+=======================  ===========  ===========  ===========  ==========
 
-The tile's sign-off run of the release build ended SIGNOFF PASS (26 checks
-passed; lock, frozen, macros, antenna, rebuilt, levels, faults and record
-not applicable without --release). The top's detailed routing began at
-22:38 UTC and had 51 violations left after its eleventh pass at 00:20 UTC
-on 28 December, when this record was last written.
+On the new machine the tile's sign-off run of the build ended SIGNOFF
+PASS at 07:29 UTC (26 checks passed; lock, frozen, macros, antenna,
+rebuilt, levels, faults and record not applicable without --release, the
+lock since the clone had no lock copy beside it), and every own check of
+the tile passed (slices, SLVT, spare coverage, spare access with its bad
+inputs, scan shift, reset). The top's detailed routing began at 09:03 UTC.
 
 5.2 Hashes so far
 -----------------
 
-Every stage database of both builds in the table above, and the tile's
-final database and GDS, are equal byte for byte. The table below gives
-the first 16 digits of their sha256; the full list is written by ``make
-release-hashes`` once the release build has ended.
+Every stage database of the three builds in the table above, and the
+tile's final database and GDS, are equal byte for byte. The table below
+gives the first 16 digits of their sha256; the full list is written by
+``make release-hashes`` once the release build has ended.
 
-==============================  ==================  ==================
-File                            Release build       Second build
-==============================  ==================  ==================
-Tile 5_spares.odb               32624032b0643436    32624032b0643436
-Tile 7_route.odb                97af0d907429d89b    97af0d907429d89b
-Tile 7_eco.odb                  8bfdebd57ae909fa    8bfdebd57ae909fa
-Tile 6_final.odb                2bc037f7cbaa9a33    2bc037f7cbaa9a33
-Tile 6_final.gds                3c6b0d00cc90a31d    3c6b0d00cc90a31d
-Top 5_spares.odb                7718e70ec59ecb34    7718e70ec59ecb34
-Top 6_cts.odb                   7fa8ada43862c352    7fa8ada43862c352
-Top 7_1_global_route.odb        9e4c0f4cabd81ad3    9e4c0f4cabd81ad3
-==============================  ==================  ==================
+==============================  ==================  ==================  ==================
+File                            First machine       Second build        New machine
+==============================  ==================  ==================  ==================
+Tile 5_spares.odb               32624032b0643436    32624032b0643436    32624032b0643436
+Tile 7_route.odb                97af0d907429d89b    97af0d907429d89b    97af0d907429d89b
+Tile 7_eco.odb                  8bfdebd57ae909fa    8bfdebd57ae909fa    8bfdebd57ae909fa
+Tile 6_final.odb                2bc037f7cbaa9a33    2bc037f7cbaa9a33    2bc037f7cbaa9a33
+Tile 6_final.gds                3c6b0d00cc90a31d    3c6b0d00cc90a31d    3c6b0d00cc90a31d
+Top 5_spares.odb                7718e70ec59ecb34    7718e70ec59ecb34    7718e70ec59ecb34
+Top 6_cts.odb                   7fa8ada43862c352    7fa8ada43862c352    7fa8ada43862c352
+Top 7_1_global_route.odb        9e4c0f4cabd81ad3    9e4c0f4cabd81ad3    9e4c0f4cabd81ad3
+==============================  ==================  ==================  ==================
+
+5.3 Tile release steps
+----------------------
+
+The tile's steps that need no top ran on the new machine's build beside
+the top's stages. The table below lists them.
+
+========================================================  =========================================
+Command                                                   Result
+========================================================  =========================================
+``signoff run signoff/mic_tile.toml --release -j 4``      SIGNOFF PASS, 28 checks (lock included;
+``--out build/signoff_release/mic_tile``                  frozen, macros, antenna, rebuilt, levels
+                                                          and faults not applicable), 07:51 to
+                                                          08:08 UTC
+``make handoff-tile``                                     Tile views and SDC written, exit 0
+``make spare-trial-tests``                                Trial hookups as run TR1, to the tenth
+                                                          of a picosecond; 0 of 20,881 untouched
+                                                          nets changed; tests 10 of 10 and 5 of 5
+========================================================  =========================================
+
+A first tile release run, made in the clone before a lock copy stood
+beside it, passed 27 checks with lock not applicable; it is not counted.
+The tile's sign-off figures equal those of run D1's tile in section 3.5,
+in every digit given there, since its stage databases through 7_eco are
+D1's.
 
 6 What failed on the way
 ========================

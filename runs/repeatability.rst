@@ -314,3 +314,41 @@ through 5_spares, was equal too. The builds ran in folders of different
 paths and in different sessions, so neither enters a database. The second build for the release
 record runs from empty in a clean clone of its own; its comparison belongs
 to the release record.
+
+14 A build on another machine
+=============================
+
+The machine that held the builds of section 13 was replaced before the
+release build ended, and every build folder was lost with it. The release
+build was then run again on the new machine, of the same kind (15 cores,
+48 GiB; OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8), in a clean clone at
+commit 3981b46 with an empty build folder (runs/release_1_3.rst, section
+5). No stage input changed between 5bf7288 and 3981b46. The table below
+compares its databases with those of section 13 by sha256, first 16
+digits.
+
+======================  ==================  ==================  =========
+Stage                   This machine        Section 13          Equal
+======================  ==================  ==================  =========
+Tile 1_synth            4264a5cd33c392a0    4264a5cd33c392a0    yes
+Tile 4_scan             23d81ccf28c51a77    23d81ccf28c51a77    yes
+Tile 5_spares           32624032b0643436    32624032b0643436    yes
+Tile 6_cts              42bec36614ac2202    42bec36614ac2202    yes
+Tile 7_route            97af0d907429d89b    97af0d907429d89b    yes
+Tile 7_eco              8bfdebd57ae909fa    8bfdebd57ae909fa    yes
+Tile 6_final.odb        2bc037f7cbaa9a33    2bc037f7cbaa9a33    yes
+Tile 6_final.gds        3c6b0d00cc90a31d    3c6b0d00cc90a31d    yes
+Top 1_synth             1ef0c891b06fe575    1ef0c891b06fe575    yes
+Top 5_1_global          2f949b662087618c    2f949b662087618c    yes
+Top 5_place             34039fd02d76e7ed    34039fd02d76e7ed    yes
+Top 5_spares            7718e70ec59ecb34    7718e70ec59ecb34    yes
+Top 6_cts               7fa8ada43862c352    7fa8ada43862c352    yes
+Top 7_1_global_route    9e4c0f4cabd81ad3    9e4c0f4cabd81ad3    yes
+======================  ==================  ==================  =========
+
+The stages ran 1.3 to 1.7 times faster than on the first machine (tile
+routing 1,334 s against 2,203 s, the top's global route 4,283 s against
+4,958 s), and wrote the same databases, so neither the machine nor its
+speed enters a database at the pinned thread counts. The tile's trial
+hookups on this build (make spare-trial-tests) gave run TR1's figures to
+the tenth of a picosecond and passed their tests (10 of 10 and 5 of 5).
