@@ -19,9 +19,9 @@ hold slack of at least +5 ps at FF at both levels, flat timing included.
 
 This record holds the development runs that built those parts on release
 1.2's databases, and the release build and the second build so far
-(section 5). The release build has not ended: its tile is built and
-signed off, with the tile's release run, and its top is in detailed
-routing. No figure outside section 5 is a release figure.
+(section 5). The release build ended with the tile signed off and the
+top's sign-off failing on hold by 0.96 ps and one blocked spare pin
+(section 5.4). No figure outside section 5 is a release figure.
 
 2 Development runs
 ==================
@@ -546,6 +546,52 @@ beside it, passed 27 checks with lock not applicable; it is not counted.
 The tile's sign-off figures equal those of run D1's tile in section 3.5,
 in every digit given there, since its stage databases through 7_eco are
 D1's.
+
+5.4 Top result (run P14)
+------------------------
+
+The build's tile is run T12 and its top run P14. The top's detailed
+routing took 4,812 s and ended with 0 violations at 10:23 UTC; the ECO
+stage took 131 s, fill 39 s, GDS 10 s and views 52 s. The top's sign-off
+run with --record ended SIGNOFF FAIL, so make signoff exited 2; the tile
+passed. The table below gives P14's figures and what failed.
+
+====================================  ==========================================
+Figure                                P14
+====================================  ==========================================
+Sign-off checks failed                slack (40 of 42 items): hold at FF in func
+                                      and shift -0.96 ps, 2 of 15,199 endpoints
+Worst hold paths at FF                u_kalman.innovate_predict_q[10] to
+                                      partial_predict_q[10]/D, -0.96 ps;
+                                      u_kalman.prep_remainder_q[6] to
+                                      active_gain_value_q[10]/SI, -0.82 ps
+Setup, func SS                        +2.3 ps
+Port register skew, clk, SS           37.8 ps
+Cells placed, cell area               30,834, 4,669.9 um2
+Wire length, vias                     592,788 um, 360,977
+Power, TT, workload                   125.35 mW (leakage 0.83 mW)
+Static IR drop, VDD                   1.585%
+Own checks failed                     flat timing at FF (the same two
+                                      endpoints, -0.96 ps), spare access
+                                      (spare_12_or2_0/Y blocked by M2 of
+                                      u_delay.u_bank0_col1.write_data wires;
+                                      2,207 of 2,208 pins free)
+Own checks passed                     channels, SLVT, spare coverage, tile
+                                      feed, clock arrival, scan shift
+====================================  ==========================================
+
+The ECO stage read the same -1.0 ps and could not lift it. On the first
+path the launching register and the inverter between the two registers are
+RVT already, and the capturing register's leaf runs 43 ps after the
+launching one. The launching leaf (clkbuf_2_0__f_u_kalman.innovate_clk)
+was left LVT because one of its registers keeps only 12.1 ps of hold at
+its scan input, under the stage's 15 ps reserve; the capturing leaf
+(clkbuf_4_4__f_u_kalman.partial_clk) has a register with 13.4 ps at its
+output. On the second path the launching leaf is RVT already. A swap of a
+leaf tried, timed and kept only where no register of the leaf falls
+under the base's +5 ps would serve both paths; it is not yet written.
+The top's --release run and make handoff had not ended when the session
+closed, and the second build, the hashes and the top's trial did not run.
 
 6 What failed on the way
 ========================

@@ -67,4 +67,6 @@ RS2  tucana_mic  4acd8a8  ECO         +18.4     0.0       +5.9   n/a       n/a  
 RS3  mic_tile    4acd8a8  ECO         +15.1     0.0       +11.2  n/a       n/a  n/a                   release_1_3.rst
 GR1  tucana_mic  25f5d34  global rt.  +20.9     0.0       -5.3   n/a       n/a  n/a                   release_1_3.rst
 GR2  tucana_mic  5bf7288  global rt.  +20.1     0.0       +10.0  n/a       n/a  n/a                   release_1_3.rst
+T12  mic_tile    3981b46  sign-off    +16.6     0.0       +10.1  0         0    2,912 of 4,859        release_1_3.rst
+P14  tucana_mic  3981b46  sign-off    +2.3      0.0       -1.0   0         0    4,670 std. cells      release_1_3.rst
 ===  ==========  =======  ==========  ========  ========  =====  ========  ===  ====================  =========================

@@ -209,7 +209,7 @@ made them, on release 1.2's databases, and none is a release figure.
 | A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route clears and recomputes its pin access patterns, and two sessions wrote one database (run RP2); the top's detailed routing not yet run twice | runs/repeatability.rst, sections 11 and 12 |
 | Reserves | Top tree stage's SLVT step covers the input and scan port registers, and its input leaves find tree nets by their nearest pin: on the main line's placement port skew 32.9 ps at the tree stage, none beyond 42 ps (run SK1; 46.3 ps before); both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
 | The main line built by make (run D1) | Tile to GDS: SIGNOFF PASS with 28 checks, setup +16.6 ps, hold +10.1 ps at FF, port skew 37.9 ps, every own check passing; top: the repair after its global route stopped with GRT-0183 (heap underflow in 3D maze routing) on D1's older tree; the head's tree goes through that stage (run GR2) | runs/release_1_3.rst, section 3.5 |
-| Release build, second build, hand-off | Release build running at 5bf7288 from an empty build folder (started 19:45 UTC, top in detailed routing); a second build from empty at 5bf7288 wrote the same databases byte for byte through the top's global route, and the tile's final database and GDS; release runs and hand-off not run | runs/release_1_3.rst, section 5 |
+| Release build, second build, hand-off | Release build from empty at 3981b46 on a new machine (the first, at 5bf7288, was lost with its machine): every stage database through the top's global route equals the first machine's byte for byte; tile (run T12) SIGNOFF PASS, and its --release run SIGNOFF PASS with 28 checks; top (run P14) SIGNOFF FAIL on hold at FF, -0.96 ps on 2 of 15,199 endpoints, and one blocked spare pin (spare_12_or2_0/Y), setup +2.3 ps; top --release run, hand-off, hashes, second build and top trial not run | runs/release_1_3.rst, section 5 |
 
 ## Earlier releases
 
@@ -282,7 +282,12 @@ with its reason, are listed below.
 
 Open:
 
-- Release 1.3 is not built: its release build, the --release runs, the
+- Release 1.3's release build (runs T12 and P14, commit 3981b46) fails at
+  the top: hold at FF -0.96 ps on u_kalman.partial_predict_q[10]/D and
+  -0.82 ps on u_kalman.active_gain_value_q[10]/SI, which the ECO stage's
+  swaps cannot lift, and spare_12_or2_0/Y has no free access point after
+  routing (runs/release_1_3.rst, section 5.4).
+- Release 1.3 is not signed off: its release build, the --release runs, the
   hand-off with the drop-in check against release 1.2's abstract
   (released/tucana_mic_1_2.lef) and the second build for the hashes are
   still to run, and its records (runs/release_1_3.rst, the integration
