@@ -293,6 +293,140 @@ proc swap_launching_leaves {port_registers} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold by tried leaf swaps
+# ----------------------------------------------------------------------------
+# A path still under the target tries the RVT flavour of its launching leaf,
+# then the SLVT flavour of its capturing leaf, on the same kind of leaf as
+# above. A swap stays only where the path gains, the least hold slack over
+# the path and every other pin of the leaf's registers rises, no such pin
+# falls below the lesser of its own slack and TOP_ECO_LEAF_HOLD_FLOOR in
+# hold or TOP_ECO_SETUP_RESERVE in setup, and neither of the design's worst
+# slacks falls; else the leaf gets its master back.
+
+proc leaf_register_pins {leaf ports} {
+  set output [get_pins -of_objects $leaf -filter "direction==output"]
+  set pins {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+    set register [get_cells -of_objects $load]
+    if {[get_property $load lib_pin_name] ne "CLK" || ![string match SDF* [get_property $register ref_name]] \
+          || [dict exists $ports [get_full_name $load]]} {
+      return {}
+    }
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+# The timer's worst slack drifts from its paths' over many swaps (-735.6 ps
+# against +18.4 ps on a test of these swaps on the routed tile), so the
+# worst path of each group is searched for each time
+proc worst_path_slack {delay} {
+  set worst INF
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "INF" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc slack_or_reserve {slack reserve} {
+  if {$slack eq "INF" || $slack > $reserve} { return $reserve }
+  return $slack
+}
+
+proc try_leaf_swap {leaf flavour endpoint ports} {
+  global swaps
+  set name [get_full_name $leaf]
+  set inst [sta::sta_to_db_inst $leaf]
+  if {![string match clkbuf_* $name]} { return 0 }
+  set master [$inst getMaster]
+  if {![regexp {^(BUFx[0-9]+f?_ASAP7_75t_)L$} [$master getName] -> stem]} { return 0 }
+  set pins [leaf_register_pins $leaf $ports]
+  if {$pins eq {}} { return 0 }
+  set floor $::env(TOP_ECO_LEAF_HOLD_FLOOR)
+  set reserve $::env(TOP_ECO_SETUP_RESERVE)
+
+  set path_before [get_property $endpoint slack_min]
+  set least_before $path_before
+  set before [dict create]
+  foreach pin $pins {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    dict set before [get_full_name $pin] [list $hold $setup]
+    if {$hold ne "INF" && $hold < $least_before} { set least_before $hold }
+  }
+  set worst_hold_before [worst_path_slack min]
+  set worst_setup_before [worst_path_slack max]
+
+  $inst swapMaster [[ord::get_db] findMaster $stem$flavour]
+  set path_after [get_property $endpoint slack_min]
+  set least_after $path_after
+  set refusal ""
+  foreach pin $pins {
+    lassign [dict get $before [get_full_name $pin]] hold setup
+    set hold_after [get_property $pin slack_min]
+    set setup_after [get_property $pin slack_max]
+    if {$hold_after ne "INF" && $hold_after < $least_after} { set least_after $hold_after }
+    if {$hold_after ne "INF" && $hold_after < [slack_or_reserve $hold $floor]} {
+      set refusal "hold [format %.2f $hold_after] ps at [get_full_name $pin]"
+    }
+    if {$setup_after ne "INF" && $setup_after < [slack_or_reserve $setup $reserve]} {
+      set refusal "setup [format %.2f $setup_after] ps at [get_full_name $pin]"
+    }
+  }
+  set worst_hold_after [worst_path_slack min]
+  set worst_setup_after [worst_path_slack max]
+  if {$path_after <= $path_before} {
+    set refusal "path [format %.2f $path_before] to [format %.2f $path_after] ps"
+  } elseif {$least_after <= $least_before} {
+    set refusal "least hold [format %.2f $least_before] to [format %.2f $least_after] ps"
+  } elseif {$worst_hold_after < $worst_hold_before} {
+    set refusal "worst hold [format %.2f $worst_hold_before] to [format %.2f $worst_hold_after] ps"
+  } elseif {$worst_setup_after < $worst_setup_before} {
+    set refusal "worst setup [format %.2f $worst_setup_before] to [format %.2f $worst_setup_after] ps"
+  }
+  if {$refusal ne ""} {
+    $inst swapMaster $master
+    puts "ECO: leaf $name to $flavour refused, $refusal"
+    return 0
+  }
+  dict set swaps [$inst getName] [[$inst getMaster] getName]
+  puts "ECO: leaf $name to $flavour, [get_full_name $endpoint]\
+    [format %.2f $path_before] to [format %.2f $path_after] ps"
+  return 1
+}
+
+proc try_leaf_swaps {port_registers} {
+  global hold_target
+  set ports [dict create]
+  foreach pin $port_registers { dict set ports [get_full_name $pin] 1 }
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} continue
+    lappend candidates [list $start $end]
+  }
+  set leaf_swaps 0
+  foreach candidate $candidates {
+    lassign $candidate start end
+    set sides {}
+    foreach {pin flavour} [list $start R $end SL] {
+      set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name==CLK"]
+      if {$clock_pin ne ""} { lappend sides [driver_of $clock_pin] $flavour }
+    }
+    foreach {leaf flavour} $sides {
+      if {[get_property $end slack_min] >= $hold_target} break
+      incr leaf_swaps [try_leaf_swap $leaf $flavour $end $ports]
+    }
+  }
+  puts "ECO: $leaf_swaps leaves swapped on trial"
+}
+
+# ----------------------------------------------------------------------------
 # Repair in each mode
 # ----------------------------------------------------------------------------
 # The functional mode first, with setup, then the shift mode for hold alone,
@@ -301,6 +435,7 @@ proc swap_launching_leaves {port_registers} {
 swap_rounds 1
 swap_launching_registers
 swap_launching_leaves $port_registers
+try_leaf_swaps $port_registers
 report_worst_slack -min -digits 1
 read_constraints constraints/tucana_mic_shift.sdc
 report_worst_slack -min -digits 1
@@ -318,6 +453,8 @@ report_check_types -max_slew -violators > $reports/7_eco_slew.txt
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "ECO: worst path slack, setup [format %.2f [worst_path_slack max]] ps,\
+  hold [format %.2f [worst_path_slack min]] ps"
 report_port_skew "after the ECO" $port_registers
 
 set file [open $build/7_eco_swaps.txt w]

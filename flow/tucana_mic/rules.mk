@@ -152,7 +152,7 @@ top-eco: top-route
 	  "$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_apply.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/read_corners.tcl \
 	   constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
 	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE TOP_PORT_SKEW_LIMIT TOP_ECO_PORT_SKEW_RESERVE TOP_ECO_PORT_SKEW_LEVELS \
-	   TOP_ECO_HOLD_TARGET TOP_PORT_SKEW_RESERVE TOP_INPUT_CLOCK_LEAD" -- \
+	   TOP_ECO_HOLD_TARGET TOP_ECO_LEAF_HOLD_FLOOR TOP_PORT_SKEW_RESERVE TOP_INPUT_CLOCK_LEAD" -- \
 	  sh -c '$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && $(TOP_OPENROAD) $(TOP_FLOW)/eco_apply.tcl'
 
 top-finish: top-eco

@@ -209,6 +209,10 @@ export TOP_ECO_HOLD_RESERVE  = 15
 # read a tile to top path of run P13 5.3 ps worse than the top alone
 export TOP_ECO_HOLD_TARGET   = 11
 
+# Hold slack in ps under which a tried leaf swap may not take a pin of the
+# leaf's registers that had more, the base's reserve for metal-only changes
+export TOP_ECO_LEAF_HOLD_FLOOR = 5
+
 # Port registers still later than the reserve after the reference register
 # once routed, in ps, get SLVT tree buffers from the leaf up the given
 # number of levels, as a last resort
