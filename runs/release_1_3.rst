@@ -587,11 +587,77 @@ launching one. The launching leaf (clkbuf_2_0__f_u_kalman.innovate_clk)
 was left LVT because one of its registers keeps only 12.1 ps of hold at
 its scan input, under the stage's 15 ps reserve; the capturing leaf
 (clkbuf_4_4__f_u_kalman.partial_clk) has a register with 13.4 ps at its
-output. On the second path the launching leaf is RVT already. A swap of a
-leaf tried, timed and kept only where no register of the leaf falls
-under the base's +5 ps would serve both paths; it is not yet written.
-The top's --release run and make handoff had not ended when the session
-closed, and the second build, the hashes and the top's trial did not run.
+output. On the second path the launching leaf is RVT already. The top's
+--release run and make handoff of this build did not end, and the second
+build, the hashes and the top's trial did not run. Run P15 (section 5.5)
+replaces P14.
+
+5.5 Top with tried leaf swaps (run P15)
+---------------------------------------
+
+The ECO stage of commit bbf9ba9 tries the RVT flavour of a launching leaf
+and the SLVT flavour of a capturing leaf for each path left under its
+hold target, and keeps a swap only under the conditions that
+flow/tucana_mic/eco.tcl states (TOP_ECO_LEAF_HOLD_FLOOR of 5 ps). The
+build ran at bbf9ba9 from an empty build folder on a third machine, from
+21:21 UTC on 28 December 2026: ``make -j6 -k top-route
+signoff-tile-status checks-tile SIGNOFF_THREADS=6``, then ``make -j6
+signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=10 CHECK_CPUS=0-14``. The
+tile's final database and the top's 5_spares, 6_cts and
+7_1_global_route databases equal those of section 5.2; the top's detailed
+routing took 3,347 s and ended with 0 violations (7_route.odb
+0ca035182b70e53e). The tile is therefore run T12 again, with the same
+figures. The ECO stage kept 9 of the leaf swaps it tried; the table below
+gives those on the two paths that P14 missed.
+
+========================================  ======  ==========================================
+Leaf                                      To      Hold at FF on the path (ps)
+========================================  ======  ==========================================
+clkbuf_2_0__f_u_kalman.innovate_clk       RVT     partial_predict_q[10]/D -0.96 to +1.21
+clkbuf_4_4__f_u_kalman.partial_clk        SLVT    partial_predict_q[10]/D +1.21 to +3.28
+clkbuf_1_0__f_u_kalman.active_clk         SLVT    active_gain_value_q[10]/SI -0.82 to +0.27
+========================================  ======  ==========================================
+
+The other six went to paths between +3.5 and +11.0 ps. Both levels'
+sign-off runs, with --record, ended SIGNOFF PASS, the tile with 28 checks
+and the top with 29 (frozen, antenna, rebuilt, faults and record not
+applicable); runs/signoff.csv holds their figures. make signoff exited 2
+on two of the project's own checks. The table below gives P15's figures.
+
+====================================  ==========================================
+Figure                                P15
+====================================  ==========================================
+Setup, func SS                        +2.28 ps
+Hold, func and shift FF               +0.27 ps, at u_kalman.prep_remainder_q[6]
+                                      to active_gain_value_q[10]/SI
+Port register skew, clk, SS           37.8 ps
+Cells placed, cell area               30,834, 4,669.9 um2
+Wire length, vias                     592,788 um, 360,977
+Power, TT, workload                   125.35 mW (leakage 0.83 mW)
+Static IR drop, VDD                   1.585%
+Excepted endpoints                    736
+Own checks failed                     flat timing in func at SS, setup -27.32
+                                      ps on 1 of 53,194 endpoints
+                                      (tile_scan_in_q[2] to
+                                      u_tile0/u_window.bus_count[1]/SI);
+                                      spare access (spare_12_or2_0/Y blocked
+                                      by M2 of u_delay.u_bank0_col1.write_data
+                                      wires; 2,207 of 2,208 pins free)
+Own checks passed                     flat timing in func at FF and in shift
+                                      at SS and FF (hold +0.27 ps inside the
+                                      top, +4.90 ps tile to top), channels,
+                                      SLVT, spare coverage, tile feed, clock
+                                      arrival, scan shift
+====================================  ==========================================
+
+The flat setup miss does not come from the leaf swaps: with the nine
+swapped leaves set back to their masters in a copy of the sign-off
+netlist, flat timing in func at SS read the same -27.32 ps on the same
+path, so P14's database has it too. The top's own sign-off, which reads
+the tile through its timing view, passes that path. Neither own check
+was changed; both stay failing and listed in section 7. The --release
+runs, make handoff, the hashes, the second build and the top's trial did
+not run on this build.
 
 6 What failed on the way
 ========================
@@ -627,6 +693,15 @@ build began from it at 18:59 UTC                build folder at 5bf7288 at 19:45
 
 7 Open
 ======
+
+- Flat timing in func at SS misses setup by 27.32 ps on one top to tile
+  scan input path (tile_scan_in_q[2] to u_tile0/u_window.bus_count[1]/SI)
+  on P15, which the top's sign-off passes on the tile's timing view; the
+  cause of the difference is not yet traced.
+- The spare pin access check fails on P15 as on P14: spare_12_or2_0/Y
+  has no free access point after routing.
+- The top's hold at FF is +0.27 ps on P15, under the base's reserve of
+  +5 ps for metal-only changes.
 
 - GRT-0183 on D1's older tree (section 3.5): the head's tree goes through
   the stage, but the cause inside the router is not known, so another

@@ -2,34 +2,34 @@ name,figure,value
 mic_tile,bench_estimate_latency_cycles,28
 mic_tile,bench_latency_cycles,48
 mic_tile,bench_symbols_per_cycle,64
-mic_tile,cell_area_um2,2884.41
+mic_tile,cell_area_um2,2912.11
 mic_tile,core_area_um2,4859.4
 mic_tile,die_area_um2,5023.8
 mic_tile,excepted_endpoints,0
 mic_tile,exceptions,2
-mic_tile,hold_slack_ns,0.008044
+mic_tile,hold_slack_ns,0.010058
 mic_tile,period_ns,0.941176
-mic_tile,power_mw,8.03197
-mic_tile,setup_slack_ns,0.015118
+mic_tile,power_mw,8.01761
+mic_tile,setup_slack_ns,0.016641
 mic_tile,synth_cells,19821
 mic_tile,timed_endpoints,10126
-mic_tile,wire_length_um,92336.7
+mic_tile,wire_length_um,92596.3
 tucana_mic,bench_estimate_latency_cycles,28
 tucana_mic,bench_latency_cycles,48
 tucana_mic,bench_symbols_per_cycle,64
-tucana_mic,cell_area_um2,4601.33
+tucana_mic,cell_area_um2,4669.89
 tucana_mic,core_area_um2,69032.2
 tucana_mic,die_area_um2,70567.2
-tucana_mic,excepted_endpoints,732
+tucana_mic,excepted_endpoints,736
 tucana_mic,exceptions,26
-tucana_mic,hold_slack_ns,0.001623
+tucana_mic,hold_slack_ns,0.000273
 tucana_mic,max_delays_ns,0.941176
 tucana_mic,period_ns,0.941176
-tucana_mic,power_mw,125.582
-tucana_mic,setup_slack_ns,0.018605
-tucana_mic,synth_cells,21895
-tucana_mic,timed_endpoints,32526
-tucana_mic,wire_length_um,601283
+tucana_mic,power_mw,125.354
+tucana_mic,setup_slack_ns,0.002275
+tucana_mic,synth_cells,21983
+tucana_mic,timed_endpoints,32548
+tucana_mic,wire_length_um,592788
 tucana_mic_hold,bench_estimate_latency_cycles,28
 tucana_mic_hold,bench_latency_cycles,48
 tucana_mic_hold,bench_symbols_per_cycle,64

@@ -25,8 +25,10 @@ gains groups of spare cells, made by a stage of their own after placement
 (floorplan notes, section 3), the flow is made to rebuild each level byte
 for byte, and the base keeps reserves for metal-only changes (port
 register skew at most 42 ps at SS, hold at least +5 ps at FF). Release 1.3
-is not yet built or signed off: no figure in the tables below is of
-release 1.3 (section "Release 1.3").
+is not yet released: its build at bbf9ba9 passes sign-off at both levels
+but fails two of the project's own checks, and its release steps have not
+run (section "Release 1.3"). The targets table below holds release 1.1's
+figures.
 
 Release 1.2 is the signed-off release. It added HOLD to release 1.1 as an
 engineering change on release 1.1's routed top, and is signed off by its
@@ -209,7 +211,7 @@ made them, on release 1.2's databases, and none is a release figure.
 | A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route clears and recomputes its pin access patterns, and two sessions wrote one database (run RP2); the top's detailed routing not yet run twice | runs/repeatability.rst, sections 11 and 12 |
 | Reserves | Top tree stage's SLVT step covers the input and scan port registers, and its input leaves find tree nets by their nearest pin: on the main line's placement port skew 32.9 ps at the tree stage, none beyond 42 ps (run SK1; 46.3 ps before); both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
 | The main line built by make (run D1) | Tile to GDS: SIGNOFF PASS with 28 checks, setup +16.6 ps, hold +10.1 ps at FF, port skew 37.9 ps, every own check passing; top: the repair after its global route stopped with GRT-0183 (heap underflow in 3D maze routing) on D1's older tree; the head's tree goes through that stage (run GR2) | runs/release_1_3.rst, section 3.5 |
-| Release build, second build, hand-off | Release build from empty at 3981b46 on a new machine (the first, at 5bf7288, was lost with its machine): every stage database through the top's global route equals the first machine's byte for byte; tile (run T12) SIGNOFF PASS, and its --release run SIGNOFF PASS with 28 checks; top (run P14) SIGNOFF FAIL on hold at FF, -0.96 ps on 2 of 15,199 endpoints, and one blocked spare pin (spare_12_or2_0/Y), setup +2.3 ps; top --release run, hand-off, hashes, second build and top trial not run | runs/release_1_3.rst, section 5 |
+| Release build, second build, hand-off | Release build from empty at 3981b46 on a new machine (the first, at 5bf7288, was lost with its machine): every stage database through the top's global route equals the first machine's byte for byte; tile (run T12) SIGNOFF PASS, and its --release run SIGNOFF PASS with 28 checks; top (run P14) SIGNOFF FAIL on hold at FF, -0.96 ps on 2 of 15,199 endpoints. The ECO stage's tried leaf swaps (commit bbf9ba9, run P15, built from empty on a third machine with the same databases through detailed routing): both levels SIGNOFF PASS with --record, top setup +2.3 ps, hold +0.27 ps at FF, 736 excepted endpoints; make signoff still exits 2 on two own checks, flat timing in func at SS (-27.32 ps on one top to tile scan input path, the same without the swaps) and spare access (spare_12_or2_0/Y blocked); top --release run, hand-off, hashes, second build and top trial not run | runs/release_1_3.rst, sections 5.4 and 5.5 |
 
 ## Earlier releases
 
@@ -282,11 +284,16 @@ with its reason, are listed below.
 
 Open:
 
-- Release 1.3's release build (runs T12 and P14, commit 3981b46) fails at
-  the top: hold at FF -0.96 ps on u_kalman.partial_predict_q[10]/D and
-  -0.82 ps on u_kalman.active_gain_value_q[10]/SI, which the ECO stage's
-  swaps cannot lift, and spare_12_or2_0/Y has no free access point after
-  routing (runs/release_1_3.rst, section 5.4).
+- Release 1.3's build at commit bbf9ba9 (runs T12 and P15) passes
+  sign-off at both levels (top setup +2.3 ps at SS, hold +0.27 ps at FF),
+  but `make signoff` exits 2 on two of the project's own checks, listed
+  as misses: flat timing in func at SS reads setup -27.32 ps on one top
+  to tile scan input path (tile_scan_in_q[2] to
+  u_tile0/u_window.bus_count[1]/SI), which the top's sign-off passes on
+  the tile's timing view, and spare_12_or2_0/Y has no free access point
+  after routing (2,207 of 2,208 spare pins free). The top's hold of +0.27
+  ps is under the base's +5 ps reserve for metal-only changes
+  (runs/release_1_3.rst, section 5.5).
 - Release 1.3 is not signed off: its release build, the --release runs, the
   hand-off with the drop-in check against release 1.2's abstract
   (released/tucana_mic_1_2.lef) and the second build for the hashes are
@@ -296,8 +303,7 @@ Open:
   make base-check fails for want of it. flow/LEVEL/spare_map.tsv are the
   release build's spare maps (its spare stages, copied as make spare-maps
   does).
-- The release build runs at commit 5bf7288 (started 19:45 UTC in a clean
-  clone from an empty build folder). The main line's top had stopped in
+- The main line's top had stopped in
   its global route stage (run D1) with GRT-0183, a heap underflow in the
   router's incremental route during repair_design, on D1's older tree;
   the head's tree goes through the same stage (run GR2), but the
