@@ -58,6 +58,7 @@ ci-flow: ci-tile
 check-tests:
 	$(PYTHON_EXE) tests/hold_checks_test.py --out build/tests/hold_checks
 	$(PYTHON_EXE) tests/base_check_test.py --out build/tests/base_check
+	$(PYTHON_EXE) tests/table_views_test.py --out build/tests/table_views
 
 # ============================================================================
 # Sign-off

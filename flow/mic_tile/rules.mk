@@ -146,16 +146,28 @@ tile-orfs-gds:
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# One corner a session, slow first, which also writes the abstract
+# One corner a session, the three side by side; the slow one also writes
+# the abstract. Each session's tables are joined into the corner's view.
 TILE_VIEWS_OUT = $(TILE_ORFS_RESULTS)/mic_tile.lef $(TILE_ORFS_RESULTS)/mic_tile_slow.lib \
   $(TILE_ORFS_RESULTS)/mic_tile_typical.lib $(TILE_ORFS_RESULTS)/mic_tile_fast.lib
+TILE_VIEW_VARIABLES = TILE_VIEW_CLOCK_TRANSITIONS TILE_VIEW_DATA_TRANSITIONS TILE_VIEW_DERATE TILE_VIEW_LOADS \
+  TILE_VIEW_LATE_CORNERS
 
 tile-views: tile-gds
 	$(TILE_STAGE) 10_views 9_gds "$(TILE_VIEWS_OUT)" \
-	  "$(TILE_FLOW)/views.tcl flow/common/read_liberty.tcl flow/common/liberty_order.py constraints/mic_tile_views.sdc" "" -- \
-	  sh -c 'for corner in slow typical fast; do \
-	    TILE_VIEW_CORNER=$$corner $(TILE_OPENROAD) $(TILE_FLOW)/views.tcl || exit 1; \
-	    $(PYTHON_EXE) flow/common/liberty_order.py $(TILE_ORFS_RESULTS)/mic_tile_$$corner.lib || exit 1; done'
+	  "$(TILE_FLOW)/views.tcl $(TILE_FLOW)/table_views.py flow/common/read_liberty.tcl \
+	   flow/common/liberty_order.py constraints/mic_tile_views.sdc" "$(TILE_VIEW_VARIABLES)" -- \
+	  sh -c 'jobs=""; for corner in slow typical fast; do \
+	    TILE_VIEW_CORNER=$$corner VIEW_OUT=$(TILE_BUILD)/views/$$corner \
+	      openroad -exit -no_init -no_splash -threads 2 $(TILE_FLOW)/views.tcl \
+	      > $(TILE_BUILD)/logs/10_views_$$corner.log 2>&1 & jobs="$$jobs $$!"; done; \
+	    status=0; for job in $$jobs; do wait $$job || status=1; done; [ $$status -eq 0 ] || exit 1; \
+	    for corner in slow typical fast; do \
+	      $(PYTHON_EXE) $(TILE_FLOW)/table_views.py --folder $(TILE_BUILD)/views/$$corner \
+	        --clock-transitions "$(TILE_VIEW_CLOCK_TRANSITIONS)" --data-transitions "$(TILE_VIEW_DATA_TRANSITIONS)" \
+	        --loads "$(TILE_VIEW_LOADS)" --output-arrivals $$(case " $(TILE_VIEW_LATE_CORNERS) " in *" $$corner "*) echo max;; *) echo min;; esac) \
+	        --out $(TILE_ORFS_RESULTS)/mic_tile_$$corner.lib || exit 1; \
+	      $(PYTHON_EXE) flow/common/liberty_order.py $(TILE_ORFS_RESULTS)/mic_tile_$$corner.lib || exit 1; done'
 
 # ----------------------------------------------------------------------------
 # Checks

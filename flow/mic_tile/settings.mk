@@ -119,3 +119,19 @@ export TILE_ECO_PORT_SKEW_RESERVE = 38
 export TILE_ECO_ROUNDS        = 5
 export TILE_ECO_SETUP_RESERVE = 30
 export TILE_ECO_HOLD_TARGET   = 13
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Clock and data transitions in ps at the tile's pins that the views' tables
+# span, and the corners whose clock to output arcs take the late arrivals. The top drives the clock pins at 50 to 168 ps and the data inputs
+# at up to 560 ps (run P15, SS). The derates are the top's on-chip
+# variation, early and late, as its constraints set them.
+export TILE_VIEW_CLOCK_TRANSITIONS = 20 60 120 180
+export TILE_VIEW_DATA_TRANSITIONS  = 10 60 150 300 600
+export TILE_VIEW_LATE_CORNERS      = slow
+export TILE_VIEW_DERATE            = 0.95 1.05
+
+# Output loads in fF at which the outputs' arrivals are timed, every load of
+# the tool's own tables
+export TILE_VIEW_LOADS = 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32
