@@ -4,7 +4,7 @@
 
 set build   $::env(TILE_BUILD)
 set reports $build/reports
-read_db $build/7_route.odb
+read_db $build/7_access.odb
 set block [ord::get_db_block]
 
 source flow/common/read_corners.tcl
@@ -287,7 +287,7 @@ report_port_skew "after the ECO" $port_registers
 # router's patches
 
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/7_route.odb
+odb::read_db $routed $build/7_access.odb
 set routed_block [[$routed getChip] getBlock]
 dict for {name master} $swaps {
   [$routed_block findInst $name] swapMaster [$routed findMaster $master]

@@ -29,7 +29,7 @@ TILE_PLACE_VARIABLES = ASAP7_USE_VT TILE_DONT_USE_PLACED TILE_MIN_ROUTING_LAYER 
   TILE_MAX_ROUTING_LAYER TILE_PLACE_DENSITY TILE_SCAN_CHAINS
 
 .PHONY: tile-synth tile-orfs-synth tile-floorplan tile-pdn tile-scan tile-global-place \
-  tile-place tile-checks tile-early ci-tile tile-spares tile-cts tile-route tile-eco tile-finish tile-gds tile-orfs-gds tile-views
+  tile-place tile-checks tile-early ci-tile tile-spares tile-cts tile-route tile-eco tile-access tile-finish tile-gds tile-orfs-gds tile-views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -114,8 +114,20 @@ tile-route: tile-cts
 	  "TILE_ROUTING_ADJUSTMENT" -- \
 	  $(TILE_OPENROAD) $(TILE_FLOW)/route.tcl
 
-tile-eco: tile-route
-	$(TILE_STAGE) 7_eco 7_route "$(TILE_BUILD)/7_eco.odb" \
+# One reserved access to every open spare output, cleared of other wiring
+tile-access: tile-route
+	$(TILE_STAGE) 7_access 7_route "$(TILE_BUILD)/7_access.odb" \
+	  "flow/common/spare_access.tcl scripts/spare_map.tcl $(TILE_BUILD)/5_spares_map.tsv" \
+	  "TILE_MIN_ROUTING_LAYER TILE_MAX_ROUTING_LAYER TILE_MIN_CLOCK_LAYER TILE_ACCESS_DROUTE_END_ITERATION" -- \
+	  env ACCESS_IN=$(TILE_BUILD)/7_route.odb ACCESS_OUT=$(TILE_BUILD)/7_access.odb \
+	    ACCESS_SPARE_MAP=$(TILE_BUILD)/5_spares_map.tsv ACCESS_REPORT=$(TILE_BUILD)/reports/7_access.txt \
+	    ACCESS_SIGNAL_LAYERS=$(TILE_MIN_ROUTING_LAYER)-$(TILE_MAX_ROUTING_LAYER) \
+	    ACCESS_CLOCK_LAYERS=$(TILE_MIN_CLOCK_LAYER)-$(TILE_MAX_ROUTING_LAYER) \
+	    ACCESS_DROUTE_END_ITERATION=$(TILE_ACCESS_DROUTE_END_ITERATION) \
+	  $(TILE_OPENROAD) flow/common/spare_access.tcl
+
+tile-eco: tile-access
+	$(TILE_STAGE) 7_eco 7_access "$(TILE_BUILD)/7_eco.odb" \
 	  "$(TILE_FLOW)/eco.tcl flow/common/read_corners.tcl $(TILE_CONSTRAINTS)" \
 	  "TILE_ECO_HOLD_PORTS TILE_PORT_SKEW_LIMIT TILE_PORT_SKEW_RESERVE TILE_ECO_PORT_SKEW_RESERVE TILE_ECO_ROUNDS \
 	   TILE_ECO_SETUP_RESERVE TILE_ECO_HOLD_TARGET" -- \

@@ -120,6 +120,10 @@ export TILE_ECO_ROUNDS        = 5
 export TILE_ECO_SETUP_RESERVE = 30
 export TILE_ECO_HOLD_TARGET   = 13
 
+# Passes of the detailed router when the spare access stage routes again,
+# the router's default, as the routing stage uses
+export TILE_ACCESS_DROUTE_END_ITERATION = 64
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

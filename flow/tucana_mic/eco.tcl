@@ -4,7 +4,7 @@
 
 set build   $::env(TOP_BUILD)
 set reports $build/reports
-read_db $build/7_route.odb
+read_db $build/7_access.odb
 
 set macro_liberty_slow [list $::env(TILE_LIB_SLOW) $::env(SRAM_LIB)]
 set macro_liberty_fast [list $::env(TILE_LIB_FAST) $::env(SRAM_LIB)]

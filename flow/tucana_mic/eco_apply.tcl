@@ -3,7 +3,7 @@
 # ============================================================================
 
 set build $::env(TOP_BUILD)
-read_db $build/7_route.odb
+read_db $build/7_access.odb
 set block [ord::get_db_block]
 
 # A fresh session, since extraction drops the router's patches from the

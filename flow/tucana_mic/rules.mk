@@ -147,8 +147,20 @@ top-route: top-global-route
 	  "TOP_DROUTE_END_ITERATION TOP_ANTENNA_ROUNDS TOP_ROUTE_THREADS" -- \
 	  openroad -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl
 
-top-eco: top-route
-	$(TOP_STAGE) 7_eco 7_route "$(TOP_BUILD)/7_eco.odb" \
+# One reserved access to every open spare output, cleared of other wiring
+top-access: top-route
+	taskset -c $(TOP_ROUTE_CPUS) flow/common/run_stage.sh $(TOP_BUILD) 7_access 7_route "$(TOP_BUILD)/7_access.odb" \
+	  "flow/common/spare_access.tcl scripts/spare_map.tcl $(TOP_BUILD)/5_spares_map.tsv" \
+	  "TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_DROUTE_END_ITERATION TOP_ROUTE_THREADS" -- \
+	  env ACCESS_IN=$(TOP_BUILD)/7_route.odb ACCESS_OUT=$(TOP_BUILD)/7_access.odb \
+	    ACCESS_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv ACCESS_REPORT=$(TOP_BUILD)/reports/7_access.txt \
+	    ACCESS_SIGNAL_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
+	    ACCESS_CLOCK_LAYERS=$(TOP_MIN_CLOCK_LAYER)-$(TOP_MAX_ROUTING_LAYER) \
+	    ACCESS_DROUTE_END_ITERATION=$(TOP_DROUTE_END_ITERATION) \
+	  openroad -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) flow/common/spare_access.tcl
+
+top-eco: top-access
+	$(TOP_STAGE) 7_eco 7_access "$(TOP_BUILD)/7_eco.odb" \
 	  "$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_apply.tcl $(TOP_FLOW)/port_clocks.tcl flow/common/read_corners.tcl \
 	   constraints/tucana_mic_func.sdc constraints/tucana_mic_shift.sdc" \
 	  "TOP_ECO_ROUNDS TOP_ECO_SETUP_RESERVE TOP_ECO_HOLD_RESERVE TOP_PORT_SKEW_LIMIT TOP_ECO_PORT_SKEW_RESERVE TOP_ECO_PORT_SKEW_LEVELS \
@@ -186,7 +198,7 @@ top-route-image: top-finish
 	  TOP_IMAGE_SPARE_MAP=$(TOP_BUILD)/5_spares_map.tsv \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/route_image.tcl
 
-.PHONY: top-cts top-global-route top-route top-eco top-finish top-gds top-orfs-gds top-route-image
+.PHONY: top-cts top-global-route top-route top-eco top-access top-finish top-gds top-orfs-gds top-route-image
 
 # ----------------------------------------------------------------------------
 # Views for chip integration
