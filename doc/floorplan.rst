@@ -527,3 +527,27 @@ parasitics). Routed and filled, it kept 0 routing and antenna violations
 and 20,789 cells without fill and taps, against 20,548 in run T11. The
 top's tree stage read +21.4 ps of setup and +9.0 ps of hold in run SP1,
 against +21.4 and +9.5 ps in run P13.
+
+3.6 Pin access
+--------------
+
+A metal-only change reaches a spare pin from M2. The detailed router
+protects no pin without a net, so signal wiring may cover every access
+point of an open spare output: on runs P14 and P15 the M2 of
+u_delay.u_bank0_col1.write_data[104] covered all 26 points of
+spare_12_or2_0/Y. The access stage (flow/common/spare_access.tcl, stage
+7_access at both levels, between detailed routing and the ECO stage)
+therefore reserves one access point on every open spare output, as the
+access check counts them, with its via to M2, the M2 run to an M3 track
+and the via up to M3, a free point where one exists. The nets whose
+wiring comes within spacing of a reserved shape are routed again with
+every reserved shape held as an obstruction, and the obstructions are
+removed before the ECO stage. The table below gives the stage on run
+P15's ECO database, a scratch run ahead of its place in the flow.
+
+=====  ============  =======  ============  ====================
+Level  Open outputs  Covered  Nets routed   Access check after
+=====  ============  =======  ============  ====================
+Tile   220           0        none          database unchanged
+Top    704           1        6             2,208 of 2,208 pins
+=====  ============  =======  ============  ====================

@@ -517,7 +517,18 @@ SDC               func and shift at each corner, as           yes   yes
 The Liberty views are written from the final database and its parasitics,
 with constraints that hold the clocks alone and leave ``scan_en`` free, so
 that they carry the arcs of both modes. Port drivers, loads and derates are
-left out for the chip to add. ASAP7 has one set of RC rules, and the SS, TT
+left out for the chip to add. The tile's views, which the top's flow and
+sign-off read for the eight copies, are tables over the transition at each
+pin: each input's setup and hold over the clock and data transitions (20
+to 180 ps and 10 to 600 ps), each clock to output arc over the clock
+transition and the load. Their setup and hold values carry the on-chip
+variation derate of the tile's own paths (0.95 early, 1.05 late, as the
+top's constraints set it), since a derate set at the top scales delay arcs
+only. The slow view's clock to output arcs are the late arrivals and the
+typical and fast views' the early ones. The top's views are the tool's own:
+each input has one setup and one hold value, at zero transition and
+without the derate, and each clock to output arc is the late arrival at
+zero clock transition. ASAP7 has one set of RC rules, and the SS, TT
 and FF extractions of the sign-off runs of P9 and T6 are the same file byte
 for byte. The hand-off SDC turns each budget against the mean register
 arrival into a plain delay against the clock pin at that corner, so that it
