@@ -13,15 +13,18 @@ Release 1.3 is the block's next full implementation and the base that
 metal-only changes are made on. Its function is release 1.2's, with the
 HOLD register in the main line; its outline, pins, clocks, modes, port
 budgets and limits are those of release 1.2. It adds spare cells at both
-levels, a flow that rebuilds each level byte for byte, and two reserves
-for metal-only changes: a port register skew of at most 42 ps at SS and a
-hold slack of at least +5 ps at FF at both levels, flat timing included.
+levels, a flow that rebuilds each level byte for byte, and aims at two
+reserves for metal-only changes: a port register skew of at most 42 ps at
+SS and a hold slack of at least +5 ps at FF at both levels, flat timing
+included. Run P16's top misses the hold aim (section 5.6).
 
 This record holds the development runs that built those parts on release
 1.2's databases, and the release build and the second build so far
 (section 5). The release build ended with the tile signed off and the
 top's sign-off failing on hold by 0.96 ps and one blocked spare pin
-(section 5.4). No figure outside section 5 is a release figure.
+(section 5.4); the build of section 5.6 (run P16) passes sign-off at both
+levels and every own check. No figure outside section 5 is a release
+figure.
 
 2 Development runs
 ==================
@@ -659,6 +662,102 @@ was changed; both stay failing and listed in section 7. The --release
 runs, make handoff, the hashes, the second build and the top's trial did
 not run on this build.
 
+5.6 Tile views and spare access mended, run P16
+-----------------------------------------------
+
+Two of the project's own checks failed on P14 and P15. The table below
+gives the cause of each, as found on P15's databases.
+
+=====================================  ==================================================
+Miss on P15                            Cause
+=====================================  ==================================================
+Flat timing in func at SS, setup       The tile's timing view disagreed with the tile at
+-27.32 ps on tile_scan_in_q[2] to      its pins. write_timing_model leaves out the
+u_tile0/u_window.bus_count[1]/SI,      derates (a view written with the top's 0.95 and
+which the top's sign-off read at       1.05 equals one without, byte for byte), and a
++2.27 ps on the tile's view            derate at the top scales delay arcs only, so each
+                                       setup and hold value missed 5% of the tile's own
+                                       clock and data paths (21 ps on this pin). It
+                                       times each value and each clock to output arc at
+                                       zero transition, while the top drives the tiles'
+                                       clock pins at 50 to 168 ps and their inputs at up
+                                       to 560 ps (8 ps more on this pin). Its clock to
+                                       output arcs are the late arrivals, which the top
+                                       also reads for hold (9 ps early on
+                                       u_tile6/out_data[82] at FF)
+Spare access, spare_12_or2_0/Y         The router protects no pin without a net; the M2
+without a free access point            of u_delay.u_bank0_col1.write_data[104] covered
+                                       all 26 of the pin's points
+=====================================  ==================================================
+
+The tile's views stage now writes tables over each pin's transitions,
+with derated setup and hold values and, in the typical and fast views,
+early clock to output arcs (commit 6a27038; integration notes, section
+9). Timed without derates at the grid's first point, every setup and hold
+value equals the tool's within 0.01 ps at all three corners. The table
+below compares the views on P15's top, each level's worst path, with flat
+timing of the same database.
+
+=======================  ==========  ==========  ==========
+P15, worst path          Old view    New view    Flat
+=======================  ==========  ==========  ==========
+SS setup, top to tile    +2.27 ps    -24.99 ps   -27.32 ps
+SS setup, tile to top    +129.41 ps  +108.77 ps  +92.05 ps
+FF hold, top to tile     +47.00 ps   +40.62 ps   +41.43 ps
+FF hold, tile to top     +10.20 ps   +7.91 ps    +4.90 ps
+=======================  ==========  ==========  ==========
+
+The tile to top paths still read better on the view than flat. On the SS
+path the view's arc to the tile pin is 11 ps later than flat timing's,
+but the top's wire from the pin to its first gate, 24 fF driven by the
+tile's BUFx4 output buffer, reads 24 ps shorter from the view's table
+drive than from the buffer itself. The tile's views are inputs of every
+top stage from synthesis on, so the top was built again from synthesis.
+
+The spare access stage (commit 2167e74; floorplan notes, section 3.6)
+reserves one access point on every open spare output between detailed
+routing and the ECO stage. On P15's ECO database in a scratch folder it
+cleared spare_12_or2_0/Y by routing six nets again (0 violations, 41 min
+44 s), after which the access check passed on 2,208 of 2,208 pins; the
+tile had nothing covered and kept its database.
+
+Run P16 built the head from the tile's views on: ``make top-route`` at
+6a27038 from 03:47 UTC on 29 December 2026, on the tile databases of
+section 5.5 (the tile's 7_access, 7_eco, 8_finish and GDS equal T12's
+byte for byte, and its views were written twice with one result), then
+``make -j6 -k signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=10
+CHECK_CPUS=0-14`` at the head. The top's tree stage read -31.1 ps of setup
+on placement parasitics (P15 +10.9 ps), on tile_scan_in_q[6] and
+u_kalman.partial_value1_q; its global route stage repaired setup to
++20.3 ps and inserted 224 hold buffers (3,063 s). Detailed routing took
+5,008 s, 48 violations stood over four passes of about 8 minutes each on
+one thread, and it ended with 0. The access stage found no reserved shape
+covered on the routed top (704 open outputs) and kept its database. The
+ECO stage kept 136 swaps, six of them leaf swaps on trial, and read setup
++16.32 ps and hold +3.77 ps. Both sign-off runs, with --record, ended
+SIGNOFF PASS, the tile with 27 checks and the top with 29, and every own
+check of make signoff passed. The table below gives P16's figures beside
+P15's.
+
+====================================  =====================  =====================
+Figure                                P15                    P16
+====================================  =====================  =====================
+Setup, func SS                        +2.28 ps               +16.32 ps
+Hold, func and shift FF               +0.27 ps               +3.77 ps
+Port register skew, clk, SS           37.8 ps                29.4 ps
+Cells placed, cell area               30,834, 4,669.9 um2    30,444, 4,598.9 um2
+Wire length, vias                     592,788 um, 360,977    592,339 um, 360,487
+Power, TT, workload                   125.35 mW              125.37 mW
+Static IR drop, VDD                   1.585%                 1.585%
+Excepted endpoints                    736                    736
+Flat timing, func SS setup            -27.32 ps, 1 negative  +12.30 ps (top to
+                                                             tile +122.76 ps)
+Flat timing, func FF hold             +0.27 ps               +0.96 ps, tile to top
+                                                             (u_tile6 to
+                                                             u_egress.fec_data[587])
+Spare access, top                     2,207 of 2,208 pins    2,208 of 2,208 pins
+====================================  =====================  =====================
+
 6 What failed on the way
 ========================
 
@@ -694,14 +793,17 @@ build began from it at 18:59 UTC                build folder at 5bf7288 at 19:45
 7 Open
 ======
 
-- Flat timing in func at SS misses setup by 27.32 ps on one top to tile
-  scan input path (tile_scan_in_q[2] to u_tile0/u_window.bus_count[1]/SI)
-  on P15, which the top's sign-off passes on the tile's timing view; the
-  cause of the difference is not yet traced.
-- The spare pin access check fails on P15 as on P14: spare_12_or2_0/Y
-  has no free access point after routing.
-- The top's hold at FF is +0.27 ps on P15, under the base's reserve of
-  +5 ps for metal-only changes.
+- The top's hold at FF is +3.77 ps on P16 (flat timing +0.96 ps, tile to
+  top), short of the +5 ps aimed at as the base's reserve for metal-only
+  changes.
+- Paths from a tile output read better on the tile's views than flat
+  (section 5.6): the top's wire from a tile pin, driven by the view's
+  table, reads shorter than from the tile's output buffer.
+- The top's own views for chip integration are still the tool's, with
+  the three shortcomings of section 5.6.
+- The access stage's reroute, when it has one, also changes the wiring of
+  nets it was not given (226 on the scratch run on P15), and its
+  repeatability has not been tested on a reroute.
 
 - GRT-0183 on D1's older tree (section 3.5): the head's tree goes through
   the stage, but the cause inside the router is not known, so another

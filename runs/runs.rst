@@ -70,4 +70,5 @@ GR2  tucana_mic  5bf7288  global rt.  +20.1     0.0       +10.0  n/a       n/a  
 T12  mic_tile    3981b46  sign-off    +16.6     0.0       +10.1  0         0    2,912 of 4,859        release_1_3.rst
 P14  tucana_mic  3981b46  sign-off    +2.3      0.0       -1.0   0         0    4,670 std. cells      release_1_3.rst
 P15  tucana_mic  bbf9ba9  sign-off    +2.3      0.0       +0.3   0         0    4,670 std. cells      release_1_3.rst
+P16  tucana_mic  6fe612c  sign-off    +16.3     0.0       +3.8   0         0    4,599 std. cells      release_1_3.rst
 ===  ==========  =======  ==========  ========  ========  =====  ========  ===  ====================  =========================

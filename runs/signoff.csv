@@ -17,19 +17,19 @@ mic_tile,wire_length_um,92596.3
 tucana_mic,bench_estimate_latency_cycles,28
 tucana_mic,bench_latency_cycles,48
 tucana_mic,bench_symbols_per_cycle,64
-tucana_mic,cell_area_um2,4669.89
+tucana_mic,cell_area_um2,4598.85
 tucana_mic,core_area_um2,69032.2
 tucana_mic,die_area_um2,70567.2
 tucana_mic,excepted_endpoints,736
 tucana_mic,exceptions,26
-tucana_mic,hold_slack_ns,0.000273
+tucana_mic,hold_slack_ns,0.003773
 tucana_mic,max_delays_ns,0.941176
 tucana_mic,period_ns,0.941176
-tucana_mic,power_mw,125.354
-tucana_mic,setup_slack_ns,0.002275
+tucana_mic,power_mw,125.373
+tucana_mic,setup_slack_ns,0.016317
 tucana_mic,synth_cells,21983
 tucana_mic,timed_endpoints,32548
-tucana_mic,wire_length_um,592788
+tucana_mic,wire_length_um,592339
 tucana_mic_hold,bench_estimate_latency_cycles,28
 tucana_mic_hold,bench_latency_cycles,48
 tucana_mic_hold,bench_symbols_per_cycle,64

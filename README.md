@@ -23,12 +23,13 @@ than in patches to a copy. Its outline, pins, pin order, clocks, modes,
 port budgets and limits are those of releases 1.1 and 1.2. Each level
 gains groups of spare cells, made by a stage of their own after placement
 (floorplan notes, section 3), the flow is made to rebuild each level byte
-for byte, and the base keeps reserves for metal-only changes (port
-register skew at most 42 ps at SS, hold at least +5 ps at FF). Release 1.3
-is not yet released: its build at bbf9ba9 passes sign-off at both levels
-but fails two of the project's own checks, and its release steps have not
-run (section "Release 1.3"). The targets table below holds release 1.1's
-figures.
+for byte, and the ECO stages aim at reserves for metal-only changes: port
+register skew at most 42 ps at SS and hold at least +5 ps at FF. Release
+1.3 is not yet released. Its build at 6fe612c (runs T12 and P16) passes
+sign-off at both levels and every project check, with hold at FF of +10.1
+ps in the tile and +3.77 ps at the top, short of the +5 ps aim; its
+release steps have not run (section "Release 1.3"). The targets table
+below holds release 1.1's figures.
 
 Release 1.2 is the signed-off release. It added HOLD to release 1.1 as an
 engineering change on release 1.1's routed top, and is signed off by its
@@ -211,7 +212,9 @@ made them, on release 1.2's databases, and none is a release figure.
 | A base that repeats | Tile tree stage fixed (sort by name); GDS without time stamps; views in a fixed order; the top's global placement repeats from equal tile views; the top's global route clears and recomputes its pin access patterns, and two sessions wrote one database (run RP2); the top's detailed routing not yet run twice | runs/repeatability.rst, sections 11 and 12 |
 | Reserves | Top tree stage's SLVT step covers the input and scan port registers, and its input leaves find tree nets by their nearest pin: on the main line's placement port skew 32.9 ps at the tree stage, none beyond 42 ps (run SK1; 46.3 ps before); both ECO stages read the constraints after the parasitics and repair hold to 11 ps (top) and 13 ps (tile) at FF: on release 1.2's databases hold +5.87 ps top and +11.15 ps tile, port skew 38.7 and 37.4 ps | runs/release_1_3.rst |
 | The main line built by make (run D1) | Tile to GDS: SIGNOFF PASS with 28 checks, setup +16.6 ps, hold +10.1 ps at FF, port skew 37.9 ps, every own check passing; top: the repair after its global route stopped with GRT-0183 (heap underflow in 3D maze routing) on D1's older tree; the head's tree goes through that stage (run GR2) | runs/release_1_3.rst, section 3.5 |
-| Release build, second build, hand-off | Release build from empty at 3981b46 on a new machine (the first, at 5bf7288, was lost with its machine): every stage database through the top's global route equals the first machine's byte for byte; tile (run T12) SIGNOFF PASS, and its --release run SIGNOFF PASS with 28 checks; top (run P14) SIGNOFF FAIL on hold at FF, -0.96 ps on 2 of 15,199 endpoints. The ECO stage's tried leaf swaps (commit bbf9ba9, run P15, built from empty on a third machine with the same databases through detailed routing): both levels SIGNOFF PASS with --record, top setup +2.3 ps, hold +0.27 ps at FF, 736 excepted endpoints; make signoff still exits 2 on two own checks, flat timing in func at SS (-27.32 ps on one top to tile scan input path, the same without the swaps) and spare access (spare_12_or2_0/Y blocked); top --release run, hand-off, hashes, second build and top trial not run | runs/release_1_3.rst, sections 5.4 and 5.5 |
+| Tile views | The tile's timing views are tables over each pin's clock and data transitions, with the derates in their setup and hold values and early clock to output arcs in the typical and fast views; on P15's top the worst top to tile setup read -24.99 ps on them against -27.32 ps flat (+2.27 ps on the old views) | runs/release_1_3.rst, section 5.6; integration notes, section 9 |
+| Spare pin access | A stage reserves one access point on every open spare output between detailed routing and the ECO and routes again what covers it; P16: 2,208 of 2,208 spare pins free at the top, nothing covered at either level | floorplan notes, section 3.6 |
+| Release build, second build, hand-off | Release build from empty at 3981b46 on a new machine (the first, at 5bf7288, was lost with its machine): every stage database through the top's global route equals the first machine's byte for byte; tile (run T12) SIGNOFF PASS, and its --release run SIGNOFF PASS with 28 checks; top (run P14) SIGNOFF FAIL on hold at FF, -0.96 ps on 2 of 15,199 endpoints. The ECO stage's tried leaf swaps (commit bbf9ba9, run P15, built from empty on a third machine with the same databases through detailed routing): both levels SIGNOFF PASS with --record, top setup +2.3 ps, hold +0.27 ps at FF, 736 excepted endpoints; make signoff still exits 2 on two own checks, flat timing in func at SS (-27.32 ps on one top to tile scan input path, the same without the swaps) and spare access (spare_12_or2_0/Y blocked). With the tile views and the access stage the top was built again from synthesis (run P16, at 6fe612c): both levels SIGNOFF PASS with --record, top setup +16.3 ps at SS, hold +3.77 ps at FF, port skew 29.4 ps, 125.37 mW; make signoff passes every own check, flat timing included (func SS setup +12.30 ps, func FF hold +0.96 ps); --release runs, hand-off, hashes, second build and top trial not run | runs/release_1_3.rst, sections 5.4 to 5.6 |
 
 ## Earlier releases
 
@@ -284,16 +287,18 @@ with its reason, are listed below.
 
 Open:
 
-- Release 1.3's build at commit bbf9ba9 (runs T12 and P15) passes
-  sign-off at both levels (top setup +2.3 ps at SS, hold +0.27 ps at FF),
-  but `make signoff` exits 2 on two of the project's own checks, listed
-  as misses: flat timing in func at SS reads setup -27.32 ps on one top
-  to tile scan input path (tile_scan_in_q[2] to
-  u_tile0/u_window.bus_count[1]/SI), which the top's sign-off passes on
-  the tile's timing view, and spare_12_or2_0/Y has no free access point
-  after routing (2,207 of 2,208 spare pins free). The top's hold of +0.27
-  ps is under the base's +5 ps reserve for metal-only changes
-  (runs/release_1_3.rst, section 5.5).
+- The top's hold at FF is +3.77 ps on P16 (flat timing +0.96 ps, on
+  u_tile6/g_lane[0].out_sample_q[11] to u_egress.fec_data[587]), short of
+  the +5 ps aimed at as the base's reserve for metal-only changes.
+- The top reads a path from a tile output better on the tile's views than
+  flat timing does: on P15's top +108.77 against +92.05 ps of setup at SS
+  and +7.91 against +4.90 ps of hold at FF. The top's wire from a tile
+  pin, driven by the view's table, reads shorter than from the tile's
+  output buffer itself (runs/release_1_3.rst, section 5.6).
+- The top's own Liberty views, for chip integration, are still the tool's:
+  one setup and hold value an input at zero transition without the
+  derate, and the late clock to output arcs (integration notes, section
+  9).
 - Release 1.3 is not signed off: its release build, the --release runs, the
   hand-off with the drop-in check against release 1.2's abstract
   (released/tucana_mic_1_2.lef) and the second build for the hashes are
@@ -308,11 +313,6 @@ Open:
   router's incremental route during repair_design, on D1's older tree;
   the head's tree goes through the same stage (run GR2), but the
   router's cause is not known (runs/release_1_3.rst, section 3.5).
-- The top's hold reserve rests on one path with little room: on release
-  1.2's routed top the ECO stage's RVT swaps lift u_config.snapshot[46] to
-  +5.87 ps at FF and can add no more, since every cell on it is RVT
-  already. Clock arrivals move by up to 22 ps at FF between global and
-  detailed routing (runs/release_1_3.rst).
 - Flat timing reads hold inside a tile 5 to 7 ps worse than the tile
   alone, since the tile's first clock buffers branch at its clk pin and
   the top's 60 to 70 ps of wire to that pin keeps its derate; the tile's
