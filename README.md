@@ -392,8 +392,10 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make top-route-image` | Picture of the routed top from its final database |
 | `python3 model/gen_cases.py` | Regenerates tests/cases/ from the model |
 
-`make ci` passed from a clean clone with an empty HOME at commit acab705
-in 542 s on six cores beside the release build, with the main line's twelve
+`make ci` passed from a clean clone with an empty HOME at commit bf753ee
+in 409 s, with the tests of the tile views' join (tests/table_views_test.py)
+among the tests of the project's own checks. Before, it passed at commit
+acab705 in 542 s on six cores beside the release build, with the main line's twelve
 bench runs, the mutant draws of both levels (top 372 s, tile 81 s) and the
 tests of the project's own checks (spare map, coverage and base checks
 included). Earlier, it passed at commit 5d143ad
